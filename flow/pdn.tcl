@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# taps: five per rail along the north and east edges, from the northwest corner at s/2, 3s/2, ...
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [ord::dbu_to_microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [ord::dbu_to_microns [expr {[$die yMax] - [$die yMin]}]]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_urx [ord::dbu_to_microns [$core xMax]]
+set tap_spacing [expr {($die_width + $die_height) / 5.0}]
+set ::north_taps {}
+set ::east_taps {}
+for {set k 0} {$k < 5} {incr k} {
+  set distance [expr {($k + 0.5) * $tap_spacing}]
+  if {$distance <= $die_width} {
+    lappend ::north_taps $distance
+  } else {
+    lappend ::east_taps [expr {$die_height - ($distance - $die_width)}]
+  }
+}
+
+# trunk width for 8 mV along the full height, each tap feeding a fifth of 90 mW at 1.2 V through
+# TopMetal1 (0.021 ohm/sq) that is drawn evenly along its length
+set tap_current [expr {0.090 / 1.2 / 5}]
+set ::trunk_width [format %.2f [expr {$tap_current * 0.021 * $die_height / (2 * 0.008)}]]
+set trunk_spacing 4.0
+set pair_offset [expr {($::trunk_width + $trunk_spacing) / 2.0}]
+
+# standard cell grid
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+foreach tap $::north_taps {
+  set vdd_x [format %.2f [expr {$tap - $pair_offset - $core_llx}]]
+  set vss_x [format %.2f [expr {$tap + $pair_offset - $core_llx}]]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::trunk_width -nets VDD -offset $vdd_x \
+    -pitch $die_width -number_of_straps 1 -extend_to_boundary
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::trunk_width -nets VSS -offset $vss_x \
+    -pitch $die_width -number_of_straps 1 -extend_to_boundary
+}
+set east_vss_x [expr {$core_urx - $core_llx - $::trunk_width}]
+set east_vdd_x [expr {$east_vss_x - 2 * $pair_offset}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $::trunk_width -nets VDD -offset $east_vdd_x \
+  -pitch $die_width -number_of_straps 1 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $::trunk_width -nets VSS -offset $east_vss_x \
+  -pitch $die_width -number_of_straps 1 -extend_to_boundary
+
+# straps: rails are fed every 75.6 um along their length, metal5 links the straps and trunks
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 2.0 -starts_with POWER
+
+# metal5 straps run mid-row between the rails, so that the rail vias pass beside them
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 60.48 -offset 1.89 -spacing 1.78 -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# macros: metal5 across their metal4 supply pins
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [$master getName] ni $macro_masters} {
+    lappend macro_masters [$master getName]
+  }
+}
+define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary -voltage_domains CORE \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -pitch 30.24 -offset 7.56 -spacing 2.0
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

@@ -1,0 +1,64 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# scan twin of a flop: same name with an s after the prefix, holding every pin plus SCD and SCE
+proc scan_twin {master} {
+  set name [$master getName]
+  regsub {^sg13g2_} $name sg13g2_s twin_name
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || $twin eq ""} {
+    return ""
+  }
+  foreach pin [concat SCD SCE [lmap mterm [$master getMTerms] {$mterm getName}]] {
+    if {[$twin findMTerm $pin] eq "NULL"} {
+      return ""
+    }
+  }
+  return $twin
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master findMTerm D] eq "NULL" || [$master findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[$master findMTerm SCD] ne "NULL"} {
+    continue
+  }
+  lappend flops $inst
+}
+
+set swapped 0
+foreach inst $flops {
+  set master [$inst getMaster]
+  set twin [scan_twin $master]
+  if {$twin eq ""} {
+    utl::error FLW 921 "flop [$inst getName] ([$master getName]) has no scan twin with reset"
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  if {![dict exists $connections Q]} {
+    dict set connections Q [odb::dbNet_create $block "${name}_q"]
+  }
+  set q_net [dict get $connections Q]
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SCE] connect $scan_enable
+
+  # each flop shifts its own output until the chains are stitched after placement
+  [$scan_flop findITerm SCD] connect $q_net
+  incr swapped
+}
+utl::info FLW 922 "scan swap: $swapped flops replaced by their scan twins"
