@@ -1,0 +1,872 @@
+uvira-lsu interface
+===================
+
+``uvira_lsu`` meets the core's execute stage on a request and a response port
+and its fetch unit on two pulse outputs, all at the west edge. It reaches memory
+through an AXI4 master at the east edge and is configured through an AXI4-Lite
+slave at the north edge, which alone runs on ``clk_cfg``. Test and memory-test
+pins complete the set. The design behind these ports is described in
+*uvira-lsu specification*.
+
+Cycles are counted in ``clk_core`` rising edges. A transfer is accepted at an
+edge at which its valid and ready are both high. "Edge n" is the acceptance edge
+of the request under discussion.
+
+
+Ports
+-----
+
+All ports are on ``clk_core`` unless the table says otherwise.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - register clock, 66.5 MHz, ``clk_core`` divided by two, rising edges
+       aligned with every second ``clk_core`` rising edge
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core-domain reset, asserted low asynchronously, released through a
+       two-flop synchronizer on ``clk_core``
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - register-domain reset, asserted low asynchronously, released through a
+       two-flop synchronizer on ``clk_cfg``
+
+Execute request
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ex_req_valid``
+     - in
+     - 1
+     - core
+     - a request is presented
+   * - ``ex_req_ready``
+     - out
+     - 1
+     - core
+     - the unit takes a request at this edge. Register output that depends on
+       no input of the same cycle
+   * - ``ex_req_tid``
+     - in
+     - 2
+     - core
+     - thread
+   * - ``ex_req_pc``
+     - in
+     - 32
+     - core
+     - PC of the instruction
+   * - ``ex_req_addr``
+     - in
+     - 32
+     - core
+     - byte address
+   * - ``ex_req_wdata``
+     - in
+     - 32
+     - core
+     - store data, in the low bytes for a byte or half store
+   * - ``ex_req_op``
+     - in
+     - 2
+     - core
+     - 0 load, 1 store, 2 fence, 3 reserved (handled as a fence)
+   * - ``ex_req_size``
+     - in
+     - 2
+     - core
+     - 0 byte, 1 half, 2 word, 3 reserved (handled as a word)
+   * - ``ex_req_signed``
+     - in
+     - 1
+     - core
+     - sign-extend a byte or half load
+
+Load response
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ex_rsp_valid``
+     - out
+     - 1
+     - core
+     - a load response is presented. Register output
+   * - ``ex_rsp_ready``
+     - in
+     - 1
+     - core
+     - the core takes the response at this edge
+   * - ``ex_rsp_tid``
+     - out
+     - 2
+     - core
+     - thread of the load
+   * - ``ex_rsp_data``
+     - out
+     - 32
+     - core
+     - load data aligned to bit 0, sign- or zero-extended. Not defined when
+       ``ex_rsp_error`` is high
+   * - ``ex_rsp_error``
+     - out
+     - 1
+     - core
+     - the load failed (read error on its fill, or a dirty line lost to a tag
+       parity error in its set)
+
+Fetch
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``fe_flush_valid``
+     - out
+     - 1
+     - core
+     - one-cycle pulse, register output. The thread stops and its operations
+       in flight are discarded
+   * - ``fe_flush_tid``
+     - out
+     - 2
+     - core
+     - thread to flush
+   * - ``fe_restart_valid``
+     - out
+     - 1
+     - core
+     - one-cycle pulse, register output. The thread is to run from
+       ``fe_restart_pc``
+   * - ``fe_restart_tid``
+     - out
+     - 2
+     - core
+     - thread to run
+   * - ``fe_restart_pc``
+     - out
+     - 32
+     - core
+     - its restart PC
+
+AXI4 master
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axi_arvalid``, ``m_axi_arready``
+     - out, in
+     - 1, 1
+     - core
+     - read address handshake
+   * - ``m_axi_arid``
+     - out
+     - 2
+     - core
+     - thread of the miss
+   * - ``m_axi_araddr``
+     - out
+     - 32
+     - core
+     - line address, bits 3:0 zero
+   * - ``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``
+     - out
+     - 8, 3, 2
+     - core
+     - always 1 (two beats), 3 (8 bytes), 1 (INCR)
+   * - ``m_axi_rvalid``, ``m_axi_rready``
+     - in, out
+     - 1, 1
+     - core
+     - read data handshake
+   * - ``m_axi_rid``
+     - in
+     - 2
+     - core
+     - ID of the read
+   * - ``m_axi_rdata``
+     - in
+     - 64
+     - core
+     - beat 0 bytes 0 to 7 of the line, beat 1 bytes 8 to 15
+   * - ``m_axi_rresp``
+     - in
+     - 2
+     - core
+     - OKAY, or SLVERR or DECERR (the fill fails)
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     - core
+     - high on beat 1
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1, 1
+     - core
+     - write address handshake
+   * - ``m_axi_awid``
+     - out
+     - 2
+     - core
+     - thread of the miss that evicted the line
+   * - ``m_axi_awaddr``
+     - out
+     - 32
+     - core
+     - line address, bits 3:0 zero
+   * - ``m_axi_awlen``, ``m_axi_awsize``, ``m_axi_awburst``
+     - out
+     - 8, 3, 2
+     - core
+     - always 1, 3, 1 (INCR)
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1, 1
+     - core
+     - write data handshake
+   * - ``m_axi_wdata``
+     - out
+     - 64
+     - core
+     - beat 0 bytes 0 to 7, beat 1 bytes 8 to 15
+   * - ``m_axi_wstrb``
+     - out
+     - 8
+     - core
+     - always all ones
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - core
+     - high on beat 1
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1, 1
+     - core
+     - write response handshake
+   * - ``m_axi_bid``
+     - in
+     - 2
+     - core
+     - ID of the write
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - core
+     - OKAY, or an error (logged)
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1, 1
+     - cfg
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - cfg
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1, 1
+     - cfg
+     - write data handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - cfg
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - cfg
+     - byte strobes. Only byte 0 of CMD carries bits that act
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1, 1
+     - cfg
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - cfg
+     - 0 OKAY, 2 SLVERR
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1, 1
+     - cfg
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - cfg
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1, 1
+     - cfg
+     - read data handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - cfg
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - cfg
+     - always 0 (OKAY)
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``scan_in``
+     - in
+     - 8
+     - core, cfg
+     - chain inputs, chains 0 to 6 on ``clk_core``, chain 7 on ``clk_cfg``
+   * - ``scan_out``
+     - out
+     - 8
+     - core, cfg
+     - chain outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - shift enable of every scan flop and test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - a rising edge starts the memory test (two-flop synchronizer on
+       ``clk_core``)
+   * - ``mbist_done``
+     - out
+     - 1
+     - core
+     - high from the end of a test until the next start or ``rst_core_n``
+   * - ``mbist_fail``
+     - out
+     - 1
+     - core
+     - valid while ``mbist_done`` is high, some macro failed
+
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses on the AXI4-Lite port. Counters
+and the error log live on ``clk_core``. Registers marked S read a snapshot, which
+the SNAPSHOT command copies from the live values in one ``clk_core`` cycle.
+STATUS is live. Counters saturate at 2^32 - 1. Other addresses read 0 and ignore
+writes, with OKAY. Writes to read-only registers are ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 50 18
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset value
+   * - 0x00
+     - CMD
+     - W
+     - 0 MBIST_START, 1 INJECT_PARITY, 2 SNAPSHOT, 3 CLEAR_COUNTERS,
+       4 CLEAR_ERRORS. Reads 0
+     - 0
+   * - 0x04
+     - STATUS
+     - R
+     - 0 core_ready, 1 sweep_busy, 2 mbist_busy, 3 mbist_done, 4 mbist_fail,
+       5 inject_armed, 27:16 mbist_pass
+     - 0
+   * - 0x08
+     - PARITY_COUNT
+     - S
+     - 31:0 tag parity errors, one per way in error per lookup
+     - 0
+   * - 0x0C
+     - PARITY_LAST
+     - S
+     - 31 valid, 10 dirty, 9:8 way, 7:0 set of the last parity error
+     - 0
+   * - 0x10
+     - READ_ERRORS
+     - S
+     - 31:0 fills answered SLVERR or DECERR, one per failed fill
+     - 0
+   * - 0x14
+     - WRITE_ERRORS
+     - S
+     - 31:0 write-backs answered with an error
+     - 0
+   * - 0x18
+     - ERROR_ADDR
+     - S
+     - 31:4 line address of the last AXI4 error (read or write), 3:0 zero
+     - 0
+   * - 0x1C
+     - DROPPED_STORES
+     - S
+     - 31:0 stores dropped after a read error
+     - 0
+   * - 0x20
+     - HITS
+     - S
+     - 31:0 loads and stores that hit at S3. Error responses and dropped
+       stores are not counted
+     - 0
+   * - 0x24
+     - MISSES
+     - S
+     - 31:0 loads and stores that switched their thread, joined misses and
+       misses waiting for an eligible way included
+     - 0
+   * - 0x28
+     - SWITCHES
+     - S
+     - 31:0 ``fe_flush_valid`` pulses
+     - 0
+   * - 0x2C
+     - REFILLS
+     - S
+     - 31:0 fills that installed a line
+     - 0
+   * - 0x30
+     - WRITEBACKS
+     - S
+     - 31:0 write-backs sent (AW accepted)
+     - 0
+
+Every reset value above is set by ``rst_core_n``, except CMD, whose port logic is
+reset by ``rst_cfg_n``. While the core domain is in reset, every register reads
+0.
+
+Commands
+~~~~~~~~
+
+Each 1 written to a CMD bit is one command. In one write, SNAPSHOT copies the
+values before the clears of the same write take effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Effect
+   * - MBIST_START
+     - starts the memory test, as a rising edge of ``mbist_en`` does
+   * - INJECT_PARITY
+     - sets inject_armed. The next full tag write (victim invalidation, parity
+       invalidation or refill tag write) gets an inverted parity bit, and
+       inject_armed clears. A second INJECT_PARITY while armed changes nothing
+   * - SNAPSHOT
+     - copies every live S value into its register
+   * - CLEAR_COUNTERS
+     - clears the live HITS, MISSES, SWITCHES, REFILLS and WRITEBACKS
+   * - CLEAR_ERRORS
+     - clears the live PARITY_COUNT, PARITY_LAST, READ_ERRORS, WRITE_ERRORS,
+       ERROR_ADDR and DROPPED_STORES
+
+A CMD write is answered SLVERR and does nothing while the core domain is in
+reset or in the tag sweep, or while a memory test runs. During a test a write
+whose only set bit is SNAPSHOT is carried out with OKAY. A write with
+``s_axil_wstrb[0]`` low carries no command. An event in the cycle that takes a
+clear is counted after the clear.
+
+The core takes a command at the first ``clk_core`` edge after the ``clk_cfg``
+edge that raises the write response, before the response can be accepted, so a
+read sent after the response sees the command's effect. A live count covers every event up
+to the ``clk_core`` edge that takes SNAPSHOT. When several ways are in error in
+one lookup, PARITY_LAST holds the highest-numbered one. When a read error and a
+write error are logged in one cycle, ERROR_ADDR holds the read's line.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - core_ready
+     - the core domain is out of reset, and neither the sweep nor a memory test
+       runs
+   * - 1
+     - sweep_busy
+     - the tag sweep runs
+   * - 2
+     - mbist_busy
+     - from the start of a test being taken until ``mbist_done`` rises
+   * - 3
+     - mbist_done
+     - as the pin
+   * - 4
+     - mbist_fail
+     - as the pin
+   * - 5
+     - inject_armed
+     - a parity injection waits for its tag write
+   * - 27:16
+     - mbist_pass
+     - bit k set when macro k passed the last test. Bits 0 to 7 are the data
+       macros w0b0, w0b1, w1b0, w1b1, w2b0, w2b1, w3b0, w3b1, bits 8 to 11 the
+       tag macros w0 to w3. Cleared at the start of a test
+
+
+Handshakes
+----------
+
+Execute request
+~~~~~~~~~~~~~~~
+
+- ``ex_req_ready`` is a register output. It may be high while
+  ``ex_req_valid`` is low and may fall while a request waits.
+- Once the core raises ``ex_req_valid`` it holds it, with every ``ex_req_*``
+  field unchanged, until the request is accepted. The one exception follows.
+- Withdraw rule. ``fe_flush_valid`` for thread t is loaded at some edge m-1 and
+  sampled by the core at edge m. A request of thread t that is not accepted by
+  edge m must be withdrawn after edge m. From edge m on, the core presents no
+  request of thread t until t has been sent on ``fe_restart``.
+- A request of thread t accepted at edge m, or at any edge while t waits, is
+  discarded with no response and no effect.
+- The core presents requests only of the thread it runs. After
+  ``rst_core_n`` that is thread 0, later it is the thread last sent on
+  ``fe_restart``.
+
+Load response
+~~~~~~~~~~~~~
+
+- ``ex_rsp_valid`` is a register output. Once high, it stays high with every
+  ``ex_rsp_*`` field unchanged until the core accepts the response.
+- ``ex_rsp_ready`` may be low for any number of cycles. The unit then stops
+  accepting requests before its response queue would overflow. No response is
+  lost, duplicated or reordered.
+- Only loads answer. Stores and fences give no response. A load that misses or is
+  discarded gives none either, and its reissue answers later.
+- Responses leave in the order in which their loads were accepted.
+
+Fetch
+~~~~~
+
+- ``fe_flush_valid`` and ``fe_restart_valid`` are one-cycle pulses from registers.
+  The fetch unit has no ready and takes every pulse.
+- A restart is sent in the cycle of a flush, for the next ready thread
+  round-robin after the flushed one, or later when no thread was ready at the
+  flush, as soon as one becomes ready.
+- At most one thread runs. Between two ``fe_restart_valid`` pulses there is an
+  ``fe_flush_valid`` pulse for the thread restarted first, in the same cycle as
+  the second restart or earlier.
+- The flushed thread is never the restarted thread of the same cycle.
+- Pulses for different threads may come in consecutive cycles.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+- AW and W may arrive in either order or in the same cycle. B follows both.
+- One write and one read are handled at a time. The read and write channels are
+  independent.
+- Every write gets one B and every read one R, in the order of the requests on
+  each channel.
+
+AXI4 master
+~~~~~~~~~~~
+
+- The unit follows AXI4. Its valids and readys are low while ``rst_core_n`` is
+  asserted. ``m_axi_rready`` and ``m_axi_bready`` may be low in any cycle.
+- Other attributes are listed in section AXI4 master attributes.
+
+Memory test pins
+~~~~~~~~~~~~~~~~
+
+- ``mbist_en`` passes a two-flop synchronizer on ``clk_core``. A rising edge
+  after it starts a test. A level that is high when the release of
+  ``rst_core_n`` is synchronized counts as a rising edge, and that test starts
+  after the tag sweep.
+- ``mbist_done`` and ``mbist_fail`` fall when a start is taken and are low while
+  ``rst_core_n`` is asserted. ``mbist_done`` rises at the end of the test with
+  ``mbist_fail`` valid in the same cycle, and both hold until the next start or
+  reset.
+- A start while a test runs is ignored.
+
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Figure
+   * - load hit accepted at edge n
+     - response register loaded at edge n+4, when ``ex_rsp_ready`` was high and
+       no older response waits. Hit latency 4 cycles (limit 4)
+   * - load or store miss accepted at edge n
+     - ``fe_flush_valid`` loaded at edge n+3 and sampled by the core at edge
+       n+4. Switch latency 3 cycles (limit 4)
+   * - restart with the flush
+     - ``fe_restart_valid`` in the same cycle as ``fe_flush_valid`` when some
+       thread is ready
+   * - fence with an empty buffer
+     - completes at S3, no port activity
+   * - sustained hits, response port always ready
+     - one access accepted per cycle (1,000 per 1,000 cycles), with no refill
+       landing in the window
+   * - slot taken from the request stream
+     - ``ex_req_ready`` low for one cycle, at most three per miss plus one per
+       parity invalidation
+   * - ``rst_core_n`` released
+     - two ``clk_core`` edges for the synchronizer, then the 256-cycle sweep,
+       then ``ex_req_ready`` rises
+   * - ``rst_cfg_n`` released
+     - two ``clk_cfg`` edges for the synchronizer, then the channels may be
+       ready
+   * - memory test
+     - 5,120 march cycles plus the wait for quiet, guard cycles and the sweep.
+       Measured *[first synthesis: +test=mbist]*
+
+The testbench prints ``FIGURE hit_latency_cycles`` and
+``FIGURE switch_latency_cycles`` as the worst of each run, counted from the
+acceptance edge to the edge that loads the response or flush register, and
+``FIGURE hit_ops_per_kcycle`` for the sustained-hit window.
+
+
+Collisions
+----------
+
+The table gives the outcome wherever requests meet on one address or resource.
+"Order free" means that either order can be seen at the ports and both are
+correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - two threads hit one line
+     - each access acts in acceptance order. A load sees the line as last
+       written by drains plus the committed stores of its own thread
+   * - two threads miss on one line
+     - the second miss joins the first one's fill and sends no read. One AR.
+       Both threads are made ready when the fill completes and reissue
+   * - two threads miss on different lines of one set
+     - the victims differ, because a way reserved by a fill is not eligible.
+       The reads may complete in either order (order free)
+   * - miss in a set with no eligible way (every way reserved, holding
+       committed stores, or protected after a fill)
+     - the thread is switched out as for a miss, with no read. It is made ready
+       when any fill completes, any protection ends or any store drains, and
+       reissues. It may wait again
+   * - filled line and another thread's miss in its set
+     - the filled way is not chosen as victim until every thread that waited
+       on that fill has reissued past S3. The waiting load then hits
+   * - hit on a way reserved by a fill
+     - handled as a miss that joins that fill
+   * - store then load, same thread, same bytes
+     - the load returns the store's data, merged byte by byte with the youngest
+       matching store, wherever the store is (pipeline or buffer)
+   * - store then load, same thread, store misses
+     - the load is discarded with the rest of the thread. After the fill both
+       reissue in program order
+   * - store then load, other thread
+     - the load sees the store once it has drained. Before that the load may
+       return the old or the new bytes (order free). After a fence of the
+       storing thread has completed, every later load sees the store
+   * - store then store, same bytes, same thread
+     - drained in program order, the younger value remains
+   * - store then store, same bytes, two threads
+     - drains alternate round-robin between threads. Which value remains is
+       order free
+   * - load during its line's refill
+     - a lookup that reads the tags after the fill's tag write hits. A lookup
+       that read them before misses, finds the finished fill and its thread is
+       made ready at once. It never returns stale data and the line is never
+       installed twice
+   * - load of a line whose fill another thread waits on
+     - misses and joins the fill
+   * - drain against refill
+     - the refill beat has the slot and the drain waits. A refill never writes
+       a way that holds committed stores, and the two never touch one line. Their
+       order in one set is free and not visible
+   * - read against a pending write-back of the same line
+     - the AR is not sent until the write-back's B response. The read returns
+       the written-back data
+   * - write-back and a later write-back of the same line
+     - the second can only follow a refill of the line, which waits for the
+       first B, so memory sees them in order
+   * - memory test against traffic
+     - ``ex_req_ready`` falls. Accepted operations complete, fills and
+       write-backs finish, committed stores drain and the responses are taken,
+       and only then does the test run. Misses among the accepted operations
+       still switch threads, and completing fills still make threads ready, so
+       flushes and restarts may appear during the wait. Afterwards every line is invalid and dirty data is
+       lost. The first access misses and reads memory
+   * - CMD write while the core domain is in reset or sweeping, or during a
+       test (other than SNAPSHOT alone)
+     - SLVERR, no effect
+   * - CMD write and ``rst_cfg_n``
+     - the write's response is lost. A command the core had not yet taken is
+       lost with it, and one already taken acts
+   * - CMD write and ``rst_core_n``
+     - a pending or taken command is cleared and never acts after the release
+   * - parity error in one way
+     - the way is invalidated and the error logged. The access goes on with
+       the other ways' compare. A load returns ``ex_rsp_error`` if the way was
+       dirty
+   * - parity errors in several ways of one lookup
+     - every way in error is invalidated. PARITY_COUNT grows by their number,
+       PARITY_LAST holds the highest way. A load returns ``ex_rsp_error`` if any
+       of them was dirty
+   * - parity errors in different tag words in consecutive cycles
+     - each is counted and logged
+   * - one bad tag word read by lookups in consecutive cycles
+     - every lookup that read the word before its invalidation was written
+       counts and logs it again. Lookups after the write see the way invalid
+       through the tag-write bypass
+   * - parity error on a way holding committed stores
+     - the way is invalidated and logged as dirty. Its committed stores still
+       drain, into the invalid way, without effect. The storing thread's loads
+       still see them until they drain
+   * - parity error on a way protected after its fill
+     - the way is invalidated. The waiting thread's reissue misses and fetches
+       the line again
+   * - read error on beat 0, beat 1 or both
+     - one failed fill, logged once. Nothing is installed and the way stays
+       invalid. Each waiting thread's first access after its restart takes the
+       error once (a load returns ``ex_rsp_error``, a store is dropped and
+       counted). The next access to the line fetches it again
+   * - read error on a joined miss
+     - every thread that joined takes the error once, as above
+   * - write error
+     - counted and logged in ERROR_ADDR. No other effect
+   * - reset of either domain in mid-traffic
+     - see *uvira-lsu specification*, section Resets. An access presented in the
+       first cycle in which ``ex_req_ready`` is high after ``rst_core_n`` is
+       accepted and handled as any other
+
+
+AXI4 master attributes
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Attribute
+     - Value
+   * - IDs
+     - 2 bits. ARID is the thread of the miss, AWID the thread of the miss that
+       evicted the line
+   * - bursts
+     - INCR, length 2 (``arlen``, ``awlen`` 1), size 8 bytes, 16-byte aligned
+   * - beat order
+     - beat 0 carries bytes 0 to 7 of the line, beat 1 (last) bytes 8 to 15
+   * - write strobes
+     - all ones
+   * - reads outstanding
+     - at most one per ID, four in all. Joined misses send none
+   * - read data
+     - beats of different IDs may interleave and may return in any order
+       across IDs, as AXI4 allows. The unit needs no buffer shared between
+       fills
+   * - read response
+     - SLVERR or DECERR on either beat fails the fill
+   * - writes outstanding
+     - at most one per ID, four in all
+   * - write data
+     - W beats follow the order of the write addresses and may be presented
+       before their AW is accepted. B errors are logged
+   * - ordering between reads and writes
+     - a read of a line is not sent while a write-back of that line waits for
+       its B. No other order is required
+   * - signals not present
+     - lock, cache, protection, QoS, region and user signals. The integrator
+       ties them at the interconnect for normal, non-exclusive accesses
+   * - reset
+     - ``rst_core_n`` cancels every outstanding transaction. The attached
+       interconnect port must be reset with ``rst_core_n``, so that it delivers
+       no response of a cancelled transaction after the release
