@@ -1,0 +1,214 @@
+TOP := uvira_lsu
+THREADS := 4
+
+# parameters of the top for a trial synthesis, as NAME=VALUE words; empty for the design as written
+DESIGN_PARAMETERS :=
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+space := $(subst ,, )
+comma := ,
+
+# sources, from design.json
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design,d["files"])
+RESETS := $(call design,[r["port"] for r in [d["reset"]$(comma) *d.get("more_resets"$(comma) [])]])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_RUNS := $(call design,[p.replace(" "$(comma) "$(comma)") for p in d["bench"]["plusargs"]])
+FLOW_SDC := constraints/flow.sdc
+MODE_SDCS := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+SDC_PARTS := constraints/clocks.tcl constraints/ports.tcl
+LAYOUT_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl flow/*.py))
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# kit views, the flow's own where the platform has them
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+STD_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+MACRO_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# build folders
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR := build/flow-main
+FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
+PLACED_DIR := $(FLOW_DIR)/placed
+PLACED_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_DEF := $(PLACED_DIR)/$(TOP).def
+PLACED_NETLIST := $(PLACED_DIR)/$(TOP).v
+VIEWS_DIR := build/views
+EQUIV_DIR := build/equiv
+LINT_DIR := build/lint
+BENCH_DIR := build/bench
+MODEL_DIR := build/model
+CI_DIR := build/ci
+
+include tools/flow.mk
+
+EQUIV_REAL = $(realpath build)/equiv
+
+# A stage's inputs are summed into its .sum file, which is rewritten only when the sums change,
+# so a stage runs again when the content of an input changes and not when only its date does.
+define sum-inputs
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan global-place place cts route finish gds views model bench lint equiv early \
+	check-floorplan check-placed ci-flow signoff signoff-quick ci lock FORCE
+all: finish
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call sum-inputs,design.json $(RTL_FILES) $(FLOW_SDC) $(SDC_PARTS) tools/synth.tcl tools/flow.mk,\
+		$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) "$(DONT_USE_CELLS)" "$(DESIGN_PARAMETERS)" $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
+	$(run-synthesis)
+	mkdir -p runs
+	{ echo "# written by make synth (tools/synth.tcl) from $(SYNTH_NETLIST); macros are not counted"; \
+	  cat $(SYNTH_DIR)/counts.txt; } > runs/synth_cells.txt
+	cat runs/synth_cells.txt
+
+# layout, stage by stage; each stage runs after its own inputs or an earlier stage changed
+$(FLOW_DIR)/floorplan.sum: FORCE
+	$(call sum-inputs,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS) $(LAYOUT_FILES) tools/flow.mk,$(THREADS))
+
+$(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum $(SYNTH_NETLIST)
+	python3 flow/outline.py --netlist $(SYNTH_NETLIST) --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) \
+		--lef $(MACRO_LEFS) --out $(FLOW_DIR)/outline
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	touch $@
+
+$(FLOW_DIR)/global-place.done: $(FLOW_DIR)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_DIR)/place.done: $(FLOW_DIR)/global-place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(FLOW_DIR)/route.done: $(FLOW_DIR)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(FLOW_DIR)/finish.done: $(FLOW_DIR)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+$(FLOW_DIR)/gds.done: $(FLOW_DIR)/finish.done
+	$(ORFS) do-gds
+	touch $@
+
+floorplan: $(FLOW_DIR)/floorplan.done
+global-place: $(FLOW_DIR)/global-place.done
+place: $(FLOW_DIR)/place.done
+cts: $(FLOW_DIR)/cts.done
+route: $(FLOW_DIR)/route.done
+finish: $(FLOW_DIR)/finish.done
+gds: $(FLOW_DIR)/gds.done
+
+# the placed design: its checks, its DEF and its netlist
+check-placed: $(PLACED_DIR)/checked.done
+
+$(PLACED_DIR)/checked.done: $(FLOW_DIR)/global-place.done
+	mkdir -p $(PLACED_DIR)
+	$(check-placed)
+	touch $@
+
+ci-flow: check-placed
+
+# hand-off views
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done
+	mkdir -p $(VIEWS_DIR)
+	$(write-views)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/ 2>/dev/null || true
+	touch $@
+
+# equivalence of the last netlist of the CI flow with the RTL
+equiv: $(EQUIV_DIR)/equiv.done
+
+$(EQUIV_DIR)/inputs.sum: FORCE
+	$(call sum-inputs,$(RTL_FILES) $(PLACED_NETLIST) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(THREADS))
+
+$(EQUIV_DIR)/equiv.done: $(EQUIV_DIR)/inputs.sum $(PLACED_DIR)/checked.done
+	$(run-equivalence)
+	touch $@
+
+# sign-off on the placed DEF: constraints and taps in every mode
+early: $(PLACED_DIR)/checked.done
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
+
+# floorplan and scan targets on the placed design and the flow's settings
+check-floorplan: $(PLACED_DIR)/checked.done
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --config flow/config.mk
+
+# RTL checks
+lint:
+	mkdir -p $(LINT_DIR)
+	$(run-lint)
+
+bench:
+	mkdir -p $(BENCH_DIR)
+	$(run-bench)
+
+# protocol models, outside CI
+model:
+	MODEL_BUILD=$(CURDIR)/$(MODEL_DIR) sh model/run.sh
+
+# sign-off
+lock:
+	signoff lock
+
+signoff-quick:
+	signoff validate $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design --out build/signoff-quick
+
+signoff: $(FLOW_DIR)/gds.done
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--config flow/config.mk || status=1; \
+	exit $$status
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan
+
+.PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci
+CI_CHECKS := lock,design,bench,mutants
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff-ci
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_DIR)/$$step.log; then \
+			passed=$$((passed + 1)); echo "== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
