@@ -1,5 +1,5 @@
 TOP := uvira_lsu
-THREADS := 4
+THREADS := 8
 
 # parameters of the top for a trial synthesis, as NAME=VALUE words; empty for the design as written
 DESIGN_PARAMETERS :=
@@ -40,6 +40,7 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # build folders
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_RECORD := runs/synth_cells.txt
 FLOW_DIR := build/flow-main
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 PLACED_DIR := $(FLOW_DIR)/placed
@@ -78,13 +79,13 @@ $(SYNTH_DIR)/inputs.sum: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	$(run-synthesis)
-	mkdir -p runs
+	mkdir -p $(dir $(SYNTH_RECORD))
 	{ echo "# written by make synth (tools/synth.tcl) from $(SYNTH_NETLIST); macros are not counted"; \
-	  cat $(SYNTH_DIR)/counts.txt; } > runs/synth_cells.txt
-	cat runs/synth_cells.txt
+	  cat $(SYNTH_DIR)/counts.txt; } > $(SYNTH_RECORD)
+	cat $(SYNTH_RECORD)
 
 # layout, stage by stage; each stage runs after its own inputs or an earlier stage changed
-$(FLOW_DIR)/floorplan.sum: FORCE
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call sum-inputs,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS) $(LAYOUT_FILES) tools/flow.mk,$(THREADS))
 
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum $(SYNTH_NETLIST)
@@ -148,7 +149,7 @@ $(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done
 # equivalence of the last netlist of the CI flow with the RTL
 equiv: $(EQUIV_DIR)/equiv.done
 
-$(EQUIV_DIR)/inputs.sum: FORCE
+$(EQUIV_DIR)/inputs.sum: $(PLACED_DIR)/checked.done FORCE
 	$(call sum-inputs,$(RTL_FILES) $(PLACED_NETLIST) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(THREADS))
 
 $(EQUIV_DIR)/equiv.done: $(EQUIV_DIR)/inputs.sum $(PLACED_DIR)/checked.done
