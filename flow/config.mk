@@ -42,9 +42,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 
-# clock tree: the Liberty fanout limit of 8 binds the leaves too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree: the Liberty fanout limit of 8 binds the leaves too, and skew is bounded so that the
+# registers on port paths stay within 300 ps of the mean arrival
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
