@@ -157,9 +157,17 @@ dict for {clock chains} $chains_per_clock {
     set tie [$tie_output getInst]
     set tie_net [$tie_output getNet]
     if {$sink eq ""} {
+      # buffer_ports passed over the port while it was constant, so it gets its buffer here
       set port [$block findBTerm "scan_out\[$chain\]"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+      set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
       $port disconnect
-      $port connect $previous
+      $port connect $port_net
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $port_net
+      set pin_box [[lindex [$port getBPins] 0] getBBox]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
     } else {
       $sink disconnect
       $sink connect $previous
