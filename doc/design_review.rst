@@ -36,9 +36,10 @@ First review
        that line, which still hits, and the refill then overwrites the way, so
        the store never reaches memory.
      - serious
-     - A hit on a reserved way is a miss that joins the fill. The refill clears
-       the line's dirty-pending bit. S1 later removes the stale tag altogether.
-     - ``+test=axi``, read data held back 30 cycles while another thread loads
+     - A hit on a reserved way switches the thread out until the fill ends, and
+       its reissue misses. The victim slot (case S1) removes the stale tag before the
+       read is sent.
+     - ``+test=flush``, a fill held back 40 cycles while another thread loads
        and stores the victim line
    * - R3
      - A lookup reads the tags just before another thread's refill writes them,
@@ -46,10 +47,11 @@ First review
        finished entry lingers, the thread joins a fill that has already woken its
        waiters and waits forever.
      - serious
-     - Tag writes are held two cycles and bypassed into S3. A thread that joins
-       a just-finished fill is made ready at once.
-     - ``+test=axi``, the refill slot swept from three cycles before to three
-       after a load of the same line, no lookup matching two valid ways
+     - A tag write in a lookup's slot is read through, and one in the next slot
+       is held one cycle and bypassed into S3. A thread that joins a fill ending
+       in its S3 cycle is made ready at once.
+     - ``+test=flush``, the refill's last beat swept from eight cycles before to
+       six after a load of the same line, each line read once
    * - R4
      - With stores entering the buffer at acceptance, back-to-back stores of one
        thread hold four entries. At ``SB_DEPTH`` 2 or 3 the third store of a
@@ -57,8 +59,9 @@ First review
      - serious
      - Stores enter the buffer at S3 and are forwarded from the pipeline until
        then. ``ex_req_ready`` falls before a buffer can overflow.
-     - ``+test=hits``, store bursts with a refill inside and no
-       ``fe_flush_valid``, at ``SB_DEPTH`` 2, 4 and 6
+     - ``+test=hits``, store bursts with refills inside, at most one lost cycle
+       per refill, at the default ``SB_DEPTH`` of 2. Other depths are not run,
+       because the testbench has no parameter for them
    * - R5
      - Queued dirty-bit updates get only idle slots, because every lookup reads
        all four tag macros. Stores at a 16-byte stride to clean lines then run at
@@ -68,8 +71,8 @@ First review
        write when its tag macro is free. Parity leaves out the dirty bit, which
        is stored twice.
      - ``+test=hits``, stride-16 stores and a 1:1 load and store mix to clean
-       lines at 1,000 per kcycle. ``+test=axi``, write-back of a line whose
-       dirty bit is still pending
+       lines at 1,000 per kcycle, and write-back of a line whose dirty bit may
+       still be pending
    * - R6
      - Four misses are outstanding and the slave interleaves beats of two IDs.
        With one line buffer the unit holds ``m_axi_rready`` low for one ID while
@@ -89,7 +92,8 @@ First review
        either side of each ``A_BIST_EN`` change, and the sweep runs afterwards.
        The contents are stated as lost.
      - ``+test=mbist``, started by pin and by register with fills, a write-back
-       and committed stores pending, guard-cycle assertion at the wrappers
+       and committed stores pending. The guard cycles at the wrappers are not
+       checked by the testbench
    * - R8
      - A command kept as a level survives a reset of one domain and starts the
        test in mid-traffic or at the release. A one-cycle core event that falls
@@ -164,56 +168,49 @@ Second review
      - Fix
      - Covered by
    * - S1
-     - A clean victim keeps its valid tag until the refill writes the tag. When
-       beat 0 has been written and beat 1 comes back SLVERR, the old line reads
-       back with the new line's first doubleword.
+     - A clean victim keeps its tag until beat 1. If beat 0 is written and beat
+       1 fails, the old line hits with the new first doubleword.
      - serious
-     - Every victim's tag, clean or dirty, is invalidated in the victim slot
-       before the read is sent, so a failed fill leaves the way invalid.
-     - ``+test=axi``, SLVERR on beat 1 with a clean victim, then a load of the
-       old line
+     - Every victim is invalidated in its victim slot, before the read and any
+       beat.
+     - ``+test=axi``, SLVERR on beat 1 over a clean victim, then loads of the
+       old lines
    * - S2
-     - Before a waiting thread reissues, another thread's miss in the same set
-       evicts the line just filled for it, and this can repeat forever. When
-       every way of a set is reserved or holds committed stores, a miss has no
-       victim at all.
+     - Another thread's miss evicts a line before its waiting thread reissues,
+       possibly forever. A set whose ways are all reserved or hold committed
+       stores gives no victim.
      - serious
-     - A filled way is not a victim until every thread that waited on it has
-       reissued past S3. With no eligible way the miss waits, switched out, and
-       retries when a fill completes, a protection ends or a store drains.
-     - ``+test=flush``, the recorded case walked through, the waiting load
-       completes
+     - A filled way is protected until each waiting thread has reissued. A miss
+       with no eligible way waits, switched out, until a fill, a protection or a
+       drain ends.
+     - ``+test=flush``, the record walk in a set whose other ways wait on held
+       fills
    * - S3
-     - With ``ex_req_ready`` low during the flush, the core keeps presenting a
-       flushed thread's request. It is accepted after the thread has been made
-       ready again and runs ahead of the reissued miss.
+     - A flushed thread's request, held under ``ex_req_ready`` low, is accepted
+       after the thread is ready again and runs ahead of its reissued miss.
      - serious
-     - The core withdraws every request of a flushed thread not accepted by the
-       edge at which it samples the flush. The testbench's core model does so
-       and asserts it.
-     - ``+test=flush``, ``ex_req_ready`` low during the flush
+     - The core withdraws the request after the first edge at which it samples
+       the flush (*uvira-lsu interface*, section Handshakes).
+     - ``+test=flush``, flushes that meet a waiting request, checked by the
+       core model
    * - S4
-     - ``rst_core_n`` alone cancels the unit's transactions, but the
-       interconnect still holds them and returns R and B responses after the
-       release, which the unit would take for new ones.
+     - After ``rst_core_n`` alone, the interconnect returns responses of
+       cancelled transactions.
      - serious
      - The attached interconnect port is reset with ``rst_core_n``, a rule of
-       integration. The testbench resets its memory model the same way.
-     - ``+test=resets``
+       integration.
+     - ``+test=resets``, with the memory model reset by ``rst_core_n``
    * - S5
-     - With the thread state after reset left open, the core and the unit could
-       disagree on which thread runs and where the others start.
+     - The thread state after reset is undefined between core and unit.
      - moderate
-     - The core starts thread 0. Threads 1 to 3 are ready at ``BOOT_PC``. The
-       ready mask holds threads that are ready and not running.
-     - ``+test=resets``, the first miss after reset restarts thread 1 at
+     - The core starts thread 0. Threads 1 to 3 are ready at ``BOOT_PC``.
+     - ``+test=resets``, the first restart of each thread checked at
        ``BOOT_PC``
    * - S6
-     - A store's slot comes three cycles before it commits. A burst of three
-       stores followed by loads of the same bank therefore needs three committed entries
-       before a drain slot appears, one more than ``SB_DEPTH`` 2 gives.
+     - At ``SB_DEPTH`` 2 a burst of three stores followed by loads of the same
+       bank needs a third committed entry before any drain slot appears.
      - serious
-     - At ``SB_DEPTH`` 2 one extra committed-store entry is shared by all
-       threads and included in forwarding, drain order and the victim check.
-     - ``+test=hits`` in a build at ``SB_DEPTH`` 2, a burst of three stores
-       followed by loads of the same bank
+     - One overflow entry at ``SB_DEPTH`` 2, shared by all threads and included
+       in forwarding, drain order and the victim check.
+     - the overflow entry. The directed testbench test of this burst is not yet
+       in the testbench

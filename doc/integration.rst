@@ -1,8 +1,9 @@
 uvira-lsu integration notes
 ===========================
 
-``uvira_lsu`` is delivered as a hard block of about 2,262 x 1,414 um with twelve SRAM
-macros inside, for the data side of the four-thread protocol core. These notes
+``uvira_lsu`` is delivered as a hard block of about 2,262 x 1,414 um (estimate)
+with twelve SRAM macros inside, for the data side of the four-thread protocol
+core. These notes
 give what the chip needs to place, connect, time, power and test it. Port
 meanings and timing are given in *uvira-lsu interface*, and the design in
 *uvira-lsu specification*.
@@ -11,8 +12,9 @@ meanings and timing are given in *uvira-lsu interface*, and the design in
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Target and file names
-*[first layout]*.
+The Makefile builds the layout views from a clean checkout with ``make views``,
+which runs the flow to GDS first. They are written to ``build/views/``. No view
+has yet been built from the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +23,24 @@ The Makefile builds every view from a clean checkout. Target and file names
    * - View
      - Content
      - Corners or modes
-   * - GDS
+   * - GDS (``6_final.gds``)
      - full layout, merged with the kit's standard cells and SRAM macros
      - one
-   * - LEF abstract
+   * - LEF abstract (``uvira_lsu.lef``)
      - outline, signal and supply pins, obstructions
      - one
-   * - Liberty timing model
+   * - Liberty timing model (``uvira_lsu_slow.lib``, ``uvira_lsu_typ.lib``,
+       ``uvira_lsu_fast.lib``)
      - port arcs and constraints of the routed block
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V)
-   * - netlist
+   * - netlist (``6_final.v``)
      - routed Verilog netlist, macros as instances, with scan
      - one
-   * - SPEF
+   * - SPEF (``6_final.spef``)
      - extracted parasitics
      - max RC, typical, min RC
-   * - SDC
+   * - SDC (``6_final.sdc``, and ``constraints/func.sdc``, ``mbist.sdc``,
+       ``shift.sdc``)
      - constraints of the block
      - ``func``, ``mbist``, ``shift``
    * - IR result
@@ -53,8 +57,10 @@ as such in the specification and in these notes.
 Outline, pins and layers
 ------------------------
 
-The outline is estimated at 2,262.24 x 1,413.72 um and is fixed at RTL freeze
-(final figure *[first synthesis]*). The coordinates below follow the estimate. Signal pins lie on three edges:
+The outline is estimated at 2,262.24 x 1,413.72 um and is fixed at RTL freeze.
+The first synthesized netlist (``SB_DEPTH`` 4) gave 2,364.96 x 1,477.98 um
+(run real-01). The outline at the delivered ``SB_DEPTH`` of 2 is not yet
+computed. The coordinates below follow the estimate. Signal pins lie on three edges:
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +124,9 @@ The two clocks are synchronous and every path between them is timed as a
 one-cycle ``clk_core`` path, with no synchronizer. The block is timed with the
 two clocks in phase at its pins. A phase difference between them at the pins
 adds to the skew of every crossing path in both directions, so the chip must keep
-it below the smallest setup or hold slack of those paths. Allowed phase
-difference *[first layout: worst crossing slack at the slow and fast corners]*.
-Clock insertion delay inside the block *[first layout, from the Liberty
-models]*.
+it below the smallest setup or hold slack of those paths. The allowed phase
+difference and the clock insertion delay inside the block come from the routed
+block's crossing slack and Liberty models, and are not yet measured.
 
 The AXI4-Lite port is timed against ``clk_cfg`` at the boundary, so the chip's
 AXI4-Lite master must run on that clock or on a clock of the same phase.
@@ -154,8 +159,9 @@ Power taps
 
 Each rail (VDD and VSS) enters at five taps, evenly spaced along the north and
 east edges taken as one path from the northwest corner, 735.19 um apart. Each tap
-is a pair of TopMetal1 pins, VDD and VSS side by side, at the end of a 30 um
-TopMetal1 trunk. The macros' ``VDDARRAY!`` is joined to VDD inside the block.
+is a pair of TopMetal1 pins, VDD and VSS side by side, at the end of a TopMetal1
+trunk. The trunk width is computed from the drop budget and the die height, and
+was 29.09 um on the outline of the first synthesized netlist (run real-07). The macros' ``VDDARRAY!`` is joined to VDD inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -170,27 +176,27 @@ TopMetal1 trunk. The macros' ``VDDARRAY!`` is joined to VDD inside the block.
      - VDD, VSS
      - north
      - x 367.60
-     - *[first layout, from the LEF]*
+     - from the LEF, not yet built
    * - 2
      - VDD, VSS
      - north
      - x 1,102.79
-     - *[first layout, from the LEF]*
+     - from the LEF, not yet built
    * - 3
      - VDD, VSS
      - north
      - x 1,837.98
-     - *[first layout, from the LEF]*
+     - from the LEF, not yet built
    * - 4
      - VDD, VSS
      - east
      - y 1,102.79
-     - *[first layout, from the LEF]*
+     - from the LEF, not yet built
    * - 5
      - VDD, VSS
      - east
      - y 367.60
-     - *[first layout, from the LEF]*
+     - from the LEF, not yet built
 
 The chip's TopMetal2 lands on each of the ten pins with TopVia2 over the full pin
 area. The block has no other supply connection and no power ring. Taps must not
@@ -209,22 +215,25 @@ Power and IR drop
      - Measured
    * - power of the workload run, typical corner
      - 90 mW
-     - *[first layout]*
+     - not yet measured
    * - current per rail
      - 75 mA
-     - *[first layout]*
+     - not yet measured
    * - current per tap, average
      - 15 mA
-     - *[first layout, per tap]*
+     - not yet measured
    * - power at 1.25 times the workload
      - 112.5 mW
-     - *[first layout]*
+     - not yet measured
    * - static IR drop per rail at the workload's power
      - at most 19.2 mV
-     - *[first layout, VDD and VSS]*
+     - not yet measured
 
 The estimates rest on the macros' typical-only energy figures and an assumed
-activity. The workload run is a testbench run of under 50,000 cycles in which all
+activity. A first estimate with an activity of 0.1 on every net instead of the
+workload's gave 110 mW and a drop of 22.4 mV on VDD and 23.7 mV on VSS on a
+placed, unrouted block (runs real-04 and real-07). The workload run is a
+testbench run (``+test=workload``) of under 50,000 cycles in which all
 four threads send back-to-back loads and stores across every way and bank with
 toggling data, with a refill and a write-back every fourth access.
 
@@ -242,8 +251,10 @@ Scan and MBIST
 The block has eight scan chains, stitched by location in the layout. Chains 0 to
 6 are clocked by ``clk_core`` and chain 7 by ``clk_cfg``. No chain crosses
 clocks, and no lock-up latch is needed at the block's boundary. Each chain starts
-at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. Chain lengths
-*[first layout]*.
+at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. On the first
+synthesized netlist (``SB_DEPTH`` 4) the chains held 911 or 912 flops each on
+``clk_core`` and 53 on ``clk_cfg`` (run real-01). The lengths in the delivered
+block are not yet measured.
 
 Shift runs at 25 MHz (40 ns) on both clock pins with ``test_mode`` and
 ``scan_en`` high. ``scan_en`` opens every clock gate. The reset pins must be held
@@ -257,8 +268,27 @@ through ``rst_core_n`` starts one after the tag sweep. The test waits for the
 block to finish all outstanding work, which needs the AXI4 slave to answer and
 the core to take its load responses. It destroys the cache contents, dirty data
 included, and belongs in a test sequence or before the cache is used. The test
-can also be started from the MBIST_START command. Duration *[first synthesis:
-+test=mbist]*.
+can also be started from the MBIST_START command. With the block already quiet
+the test takes about 5,390 ``clk_core`` cycles from the start to
+``ex_req_ready`` (*uvira-lsu specification*, section MBIST). A measured duration
+is not yet recorded in a run.
+
+
+Core connection
+---------------
+
+The core's execute stage and fetch unit must keep three rules of *uvira-lsu
+interface*, section Handshakes:
+
+- It presents requests only for the thread it runs. After ``rst_core_n`` that is
+  thread 0, started at the core's own boot address, and later the thread last
+  sent on ``fe_restart``.
+- It holds a presented request until it is accepted, with one exception. A
+  request of a flushed thread that has not been accepted by the first edge at
+  which the core samples ``fe_flush_valid`` high for that thread is withdrawn
+  after that edge.
+- It takes every ``fe_flush_valid`` and ``fe_restart_valid`` pulse, since the
+  fetch port has no ready.
 
 
 Boot PC

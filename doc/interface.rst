@@ -462,7 +462,7 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
    * - 0x08
      - PARITY_COUNT
      - S
-     - 31:0 tag parity errors, one per way in error per lookup
+     - 31:0 tag parity errors, one per bad tag word found (see Collisions)
      - 0
    * - 0x0C
      - PARITY_LAST
@@ -509,7 +509,8 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
    * - 0x2C
      - REFILLS
      - S
-     - 31:0 fills that installed a line
+     - 31:0 fills that ended without a read error and so installed a line.
+       Failed fills count in READ_ERRORS only
      - 0
    * - 0x30
      - WRITEBACKS
@@ -536,9 +537,11 @@ values before the clears of the same write take effect.
    * - MBIST_START
      - starts the memory test, as a rising edge of ``mbist_en`` does
    * - INJECT_PARITY
-     - sets inject_armed. The next full tag write (victim invalidation, parity
-       invalidation or refill tag write) gets an inverted parity bit, and
-       inject_armed clears. A second INJECT_PARITY while armed changes nothing
+     - sets inject_armed. The next tag write takes the error and inject_armed
+       clears. A full write (victim invalidation, parity invalidation or refill
+       tag write) gets an inverted parity bit. A dirty-bit write sets bit 21 and
+       leaves bit 23 clear. The sweep does not take it. A second INJECT_PARITY
+       while armed changes nothing
    * - SNAPSHOT
      - copies every live S value into its register
    * - CLEAR_COUNTERS
@@ -555,8 +558,11 @@ clear is counted after the clear.
 
 The core takes a command at the first ``clk_core`` edge after the ``clk_cfg``
 edge that raises the write response, before the response can be accepted, so a
-read sent after the response sees the command's effect. A live count covers every event up
-to the ``clk_core`` edge that takes SNAPSHOT. When several ways are in error in
+read sent after the response sees the command's effect. A live count covers every event
+that has reached the counters by the ``clk_core`` edge that takes SNAPSHOT. Events reach
+them through registers. A write-back error accepted on B at edge b is added to
+WRITE_ERRORS and written to ERROR_ADDR at edge b+2, so a SNAPSHOT taken at edge b+3 or
+later includes it. When several ways are in error in
 one lookup, PARITY_LAST holds the highest-numbered one. When a read error and a
 write error are logged in one cycle, ERROR_ADDR holds the read's line.
 
@@ -615,6 +621,22 @@ Execute request
 - The core presents requests only of the thread it runs. After
   ``rst_core_n`` that is thread 0, later it is the thread last sent on
   ``fe_restart``.
+
+Stores
+~~~~~~
+
+- A store gives no response. It commits at S3 into its thread's store-buffer
+  entries (``SB_DEPTH`` per thread) and drains into the data macro later, in
+  program order within its thread.
+- At ``SB_DEPTH`` 2 the store buffer also has one overflow entry, shared by all
+  threads, which holds the youngest committed store of a thread whose two
+  entries are full. Only one thread at a time can use it. Forwarding, drain
+  order, the victim check and a fence's wait include it.
+- ``ex_req_ready`` falls before any thread's stores could find its entries (and
+  the overflow entry, where the thread may use it) full at S3. A store never
+  causes a switch, and hits run at one access per cycle at every ``SB_DEPTH``.
+- A load of the same thread sees every older store, wherever it is. A load of
+  another thread sees a store only after it has drained.
 
 Load response
 ~~~~~~~~~~~~~
@@ -696,8 +718,11 @@ Latency
      - one access accepted per cycle (1,000 per 1,000 cycles), with no refill
        landing in the window
    * - slot taken from the request stream
-     - ``ex_req_ready`` low for one cycle, at most three per miss plus one per
-       parity invalidation
+     - ``ex_req_ready`` low for one cycle after background work (a refill beat,
+       a victim slot, a parity invalidation, or a committed store that a thread
+       or the memory test waits for) has found no slot for six consecutive
+       cycles. At most three per miss and one per parity invalidation, unless a
+       freed slot cannot be used (*uvira-lsu specification*, section Slots)
    * - ``rst_core_n`` released
      - two ``clk_core`` edges for the synchronizer, then the 256-cycle sweep,
        then ``ex_req_ready`` rises
@@ -705,8 +730,9 @@ Latency
      - two ``clk_cfg`` edges for the synchronizer, then the channels may be
        ready
    * - memory test
-     - 5,120 march cycles plus the wait for quiet, guard cycles and the sweep.
-       Measured *[first synthesis: +test=mbist]*
+     - 5,120 march cycles plus the wait for quiet, guard cycles and the 256-cycle
+       sweep, about 5,390 cycles with the unit already quiet. A measured figure
+       is not yet recorded in a run
 
 The testbench prints ``FIGURE hit_latency_cycles`` and
 ``FIGURE switch_latency_cycles`` as the worst of each run, counted from the
@@ -744,8 +770,11 @@ correct.
    * - filled line and another thread's miss in its set
      - the filled way is not chosen as victim until every thread that waited
        on that fill has reissued past S3. The waiting load then hits
-   * - hit on a way reserved by a fill
-     - handled as a miss that joins that fill
+   * - hit on a way reserved by a fill (the victim's old line, before its
+       victim slot)
+     - the thread is switched out as for a miss and made ready when that fill
+       ends. Its reissue misses and fetches its line. It takes neither the
+       fill's error nor its protection
    * - store then load, same thread, same bytes
      - the load returns the store's data, merged byte by byte with the youngest
        matching store, wherever the store is (pipeline or buffer)
@@ -762,16 +791,21 @@ correct.
      - drains alternate round-robin between threads. Which value remains is
        order free
    * - load during its line's refill
-     - a lookup that reads the tags after the fill's tag write hits. A lookup
-       that read them before misses, finds the finished fill and its thread is
-       made ready at once. It never returns stale data and the line is never
-       installed twice
+     - a lookup in S1 or S2 when the fill's tag is written, or later, hits and
+       returns the new data. Refill beat 1 is never written in the slot of a
+       bank-1 load, nor in the slot right after a bank-1 load of the same
+       set. A lookup in S3
+       when the tag is written misses, joins the fill that ends in that cycle
+       and its thread is made ready at once. No load returns stale data and no
+       line is installed twice
    * - load of a line whose fill another thread waits on
      - misses and joins the fill
    * - drain against refill
-     - the refill beat has the slot and the drain waits. A refill never writes
-       a way that holds committed stores, and the two never touch one line. Their
-       order in one set is free and not visible
+     - in the slot of a store, the drain of that thread's oldest committed
+       store goes first and a refill beat into the same data macro waits. In
+       any other slot the refill beat goes first and the drain waits. A refill
+       never writes a way that holds committed stores, and the two never touch
+       one line. Their order in one set is free and not visible
    * - read against a pending write-back of the same line
      - the AR is not sent until the write-back's B response. The read returns
        the written-back data
@@ -801,12 +835,17 @@ correct.
      - every way in error is invalidated. PARITY_COUNT grows by their number,
        PARITY_LAST holds the highest way. A load returns ``ex_rsp_error`` if any
        of them was dirty
+   * - bad tag word in a way whose invalidation of another set still waits
+     - counted and logged, but not recorded for invalidation. Each later lookup
+       of its set counts and logs it again until the way's earlier invalidation
+       has been written and this one can be recorded
    * - parity errors in different tag words in consecutive cycles
      - each is counted and logged
    * - one bad tag word read by lookups in consecutive cycles
-     - every lookup that read the word before its invalidation was written
-       counts and logs it again. Lookups after the write see the way invalid
-       through the tag-write bypass
+     - counted and logged once, by the first lookup that reaches S3. Every later
+       lookup of the set sees the way invalid, through the waiting
+       invalidation and then through the tag-write bypass. Only the first lookup
+       of a load can return ``ex_rsp_error`` for a lost dirty line
    * - parity error on a way holding committed stores
      - the way is invalidated and logged as dirty. Its committed stores still
        drain, into the invalid way, without effect. The storing thread's loads

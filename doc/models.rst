@@ -51,8 +51,9 @@ every drain changes the line.
 
 A load reads the data of both ways at the end of S1 and takes forwarded data
 from its thread's buffer entries and the older stores in S2 and S3. S3 compares
-against the tags as they stand after the previous edge, which is what the
-two-cycle hold of every tag write delivers. S3 commits a store hit to the
+against the tags as they stand after the previous edge, which is what the RTL's
+read-through of a tag write in the lookup's slot and its one-cycle hold of a tag
+write in the next slot deliver. S3 commits a store hit to the
 buffer, sets the dirty-pending bit of a clean line, completes a fence with an
 empty buffer, and otherwise switches the thread out with a flush. The S1 slot
 is shared by the access, the engine (beat writes, victim read and invalidation),
@@ -218,6 +219,23 @@ the RTL must follow them.
   the invalid tag word in the next free slot. It has no effect, since a victim
   is written back only when it is valid.
 
+The RTL keeps the outcome of these rules but reaches four of them by other
+means:
+
+- Slots. The engine shares slots with lookups where the macros allow, and
+  ``ex_req_ready`` falls for one cycle only after background work has waited
+  six cycles (*uvira-lsu specification*, section Slots).
+- Data of the second beat. The hold register carries the tag word only. Instead
+  of holding the data, the RTL never grants refill beat 1 in the slot of a
+  bank-1 load, nor in the slot right after a bank-1 load of the same set, so a
+  load that sees the new tag through the bypass has read the new data.
+- Store-buffer room. ``ex_req_ready`` falls when any thread's committed entries,
+  its stores in S1 to S3 and up to two more accepted stores, less the drains of
+  their own slots, could exceed its entries at S3.
+- Dirty-pending bits of a victim. The victim invalidation clears the line's
+  flop and removes it from the dirty-bit queue, so nothing is written into the
+  invalid word.
+
 
 Counterexamples
 ---------------
@@ -260,8 +278,8 @@ What the models leave out
 - More than one AXI4 event per cycle in the pipeline model. AW, W and B are
   folded into one write event there, and the read address is accepted with the
   first beat.
-- The extra shared store-buffer entry at ``SB_DEPTH`` 2. The pipeline model
-  runs depths 1 and 2 per thread.
+- The overflow store-buffer entry shared by all threads at ``SB_DEPTH`` 2. The
+  pipeline model runs depths 1 and 2 per thread.
 - In the pipeline runs marked so, thread 1 issues no stores (errors, depth 2
   and three lines) and only one access is in flight (three lines), because the
   full configurations ran past five minutes. A thread waiting for an eligible

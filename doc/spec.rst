@@ -8,13 +8,13 @@ with 16-byte lines. On a miss it switches the core to another ready thread while
 the line is fetched over a 64-bit AXI4 master. Configuration, status and the
 memory test are reached over an AXI4-Lite slave on a clock of half the core's
 rate. The block is built in IHP SG13G2 for 133 MHz at the slow corner and is
-hardened flat as one level, ``uvira_lsu``, of about 31,000 instances and 12 SRAM
-macros.
+hardened flat as one level, ``uvira_lsu``, of 31,441 instances after synthesis
+(section Size) and 12 SRAM macros.
 
 The ports, registers and their cycle timing are given in *uvira-lsu interface*.
 Figures marked *estimate* rest on typical-only data or on assumed cell counts.
-Places marked *[first synthesis]* or *[first layout]* are filled in from those
-runs.
+A measured figure names the run that produced it, and a figure that no run has
+produced yet is stated as not yet measured.
 
 
 Units
@@ -33,7 +33,8 @@ Units
        byte align, response queue
    * - Store buffer
      - ``lsu_store_buffer``
-     - ``SB_DEPTH`` entries per thread, store-to-load forwarding, drain arbiter
+     - ``SB_DEPTH`` entries per thread, at ``SB_DEPTH`` 2 one overflow entry
+       shared by all threads, store-to-load forwarding, drain arbiter
    * - Miss table
      - ``lsu_miss_table``
      - one outstanding fill per thread, line match against new misses and
@@ -47,7 +48,8 @@ Units
    * - Replacement and dirty state
      - ``lsu_lru``
      - tree pseudo-LRU (3 bits for each of 256 sets) and one dirty-pending bit
-       for each of 1,024 lines, in flops
+       for each of 1,024 lines, in flops, with a four-entry queue of dirty-bit
+       writes
    * - Memory test
      - ``lsu_mbist``
      - March C- over all 12 macros through their BIST ports
@@ -73,15 +75,15 @@ The top ``uvira_lsu`` instantiates the twelve memory wrappers itself, as
      - Default
      - Meaning
    * - ``SB_DEPTH``
-     - 4 (range 2 to 6)
-     - store-buffer entries per thread. It is set after the first synthesis to
-       the value whose instance count lies nearest 31,000. Chosen value
-       *[first synthesis]*.
+     - 2 (range 2 to 6)
+     - store-buffer entries per thread. The default is the value whose instance
+       count lies nearest the planned 31,000 (section Size)
    * - ``BOOT_PC``
      - ``32'h0000_0000``
      - restart PC of threads 1 to 3 after ``rst_core_n``
 
-Hit throughput does not depend on ``SB_DEPTH``.
+Hit throughput does not depend on ``SB_DEPTH``, because at ``SB_DEPTH`` 2 the
+store buffer has one overflow entry (section Store buffer and forwarding).
 
 
 Memories and addressing
@@ -151,7 +153,8 @@ below the access size, which would align such an access down.
 
 Parity leaves out the dirty bit, so the dirty bit can be set by a bit-masked
 write of bits 21 and 23 without reading the word first. A mismatch between bits
-21 and 23 counts as a parity error. The tag capture register holds bits 23:0.
+21 and 23 counts as a parity error. The tag capture register holds all 32 bits.
+The pipeline uses bits 23:0, and the memory test compares the whole word.
 
 
 Pipeline
@@ -172,12 +175,13 @@ and moves one stage per cycle.
      - 0
    * - S1
      - the slot arbiter picks the users of the slot and drives address and
-       controls to the macros, the LRU bits are read, the thread's store-buffer
-       entries are compared
+       controls to the macros
      - 1
    * - S2
      - macros read, every output registered at its own macro's pins (64 bits for
-       a data macro, 24 for a tag)
+       a data macro, 32 for a tag). The set's LRU and dirty-pending bits are
+       read, and the thread's store-buffer entries and the store in S3 are
+       compared for forwarding and for the victim check
      - 2
    * - S3
      - tag compare and parity check, hit way, miss-table match, ready-thread
@@ -198,7 +202,8 @@ Slots
 ~~~~~
 
 Each cycle has one array slot, which the arbiter fills in S1. A slot can carry
-several users as long as they use different macros.
+several users as long as they use different macros. A user of lower priority
+takes only the macros that the users above it leave free.
 
 .. list-table::
    :header-rows: 1
@@ -213,56 +218,95 @@ several users as long as they use different macros.
    * - lookup of a store
      - four tag macros
      - 1
+   * - own-slot drain
+     - in the slot of a store, the oldest committed store of the same thread
+       (one data macro, bit-masked write)
+     - 2
    * - refill beat 0
      - data macro ``b0`` of the victim way (write)
-     - 2
+     - 3
    * - refill beat 1
      - data macro ``b1`` and tag macro of the victim way (write)
-     - 2
+     - 3
    * - victim slot
      - tag macro of the victim way (write), both data macros of that way (read)
        when the victim is dirty
-     - 3
+     - 4
    * - parity invalidation
      - tag macro of the way in error (write)
-     - 4
-   * - store drain
-     - one data macro (bit-masked write)
      - 5
+   * - other drain
+     - oldest committed store of a thread, round-robin over threads (one data
+       macro, bit-masked write)
+     - 6
    * - dirty-bit write
      - one tag macro (bit-masked write of bits 21 and 23)
-     - 6
+     - 7
    * - invalidation sweep
      - four tag macros (write)
      - only while ``ex_req_ready`` is held low
 
 A lookup accepted at edge n always has the slot of the cycle that ends at edge
-n+1. The other users take what the lookup leaves free. A user that needs a macro
-the lookup reads (a tag write, or beat 0 while loads read bank 0) gets a slot
-without a lookup, which the unit makes by holding ``ex_req_ready`` low for one
-cycle. A miss therefore takes at most three slots from the request stream (the
-victim slot and one per beat), and a parity invalidation takes one. Usually a
-miss takes none, because the next thread's requests reach the unit only some
-cycles after the restart.
+n+1. The other users are placed by these rules:
 
-A store leaves every data macro free in its slot, and the store buffer drains one
-committed store into that slot. A drain can also use any slot in which the load
-reads the other bank. Each store thus brings a drain slot, and hits sustain one
-access per cycle whatever ``SB_DEPTH`` is.
+- A full tag write (refill beat 1, victim slot, parity invalidation) shares a
+  slot with a lookup only when the lookup is to the same set (see section
+  Tag-write bypass).
+- Refill beat 0 waits while a load reads bank 0, and refill beat 1 while a load
+  reads bank 1. Either beat also waits for an own-slot drain into its macro.
+- Refill beat 1 is never granted in the slot right after the slot of a bank-1
+  load of the same set, that is while such a load is in S2.
+- The victim slot waits while refill beat 1 of any fill, or any beat into the
+  victim way, waits for its slot. A dirty victim also waits for a slot without a
+  load and without an own-slot drain into its way, and for a free write-back
+  buffer.
+- A parity invalidation waits while refill beat 1 or a victim slot of the same
+  way waits.
+- A dirty-bit write goes only into a slot without a lookup, and only while no
+  refill beat 1, victim slot or parity invalidation waits.
+
+Background work that finds no slot is counted. After six consecutive cycles in
+which a refill beat, a victim slot or a parity invalidation has waited (or a
+committed store has waited while a thread or the memory test needs it drained),
+``ex_req_ready`` is low for one cycle, which leaves the slot two cycles later
+without a lookup. The count then starts again for whatever still waits. A miss
+needs at most three such slots (the victim slot and one per beat), unless a
+freed slot cannot be used, as for refill beat 1 behind a bank-1 load of the same
+set. A parity invalidation needs at most one. Usually a miss takes none, because
+the next thread's requests reach the unit only some cycles after the restart.
+
+A store leaves every data macro free in its slot, and its thread's oldest
+committed store drains into that slot ahead of any refill beat. Other drains use
+any data macro that no load, beat or dirty victim uses, for example while loads
+read the other bank. At most one store drains per slot. Each store thus brings a
+drain slot, and hits sustain one access per cycle whatever ``SB_DEPTH`` is.
 
 Tag-write bypass
 ~~~~~~~~~~~~~~~~
 
-Every tag write (refill, victim invalidation, parity invalidation, dirty-bit
-write) is held in a register for two cycles after its slot and compared in S3
-with the set and way of each lookup that read the tags before the write took
-effect. A match overrides the stale word, so a lookup never acts on a tag that
-has just been replaced. A held invalidation makes the way invalid for the
-lookup, and a held dirty-bit write makes the line dirty. A held refill tag write
-makes the lookup miss, because its data may have been read before the second
-beat was written. The miss then matches the just-finished fill, and the thread
-is made ready at once (see section Misses and thread switching). This costs a
-switch but never returns stale data or installs a line twice.
+A lookup must never act on a tag word that a refill, a victim invalidation or a
+parity invalidation has just replaced. Two paths give it the new word:
+
+- A full tag write in the lookup's own slot is to the lookup's set, and the
+  macro reads the written word through to its output (write-through), so the
+  lookup captures the new word at S2.
+- A full tag write in the next slot, while the lookup is in S2, is copied into a
+  hold register for one cycle. In S3 the held word replaces the captured word of
+  that way when the set matches.
+
+A lookup that reads the tags after the write sees it in the macro. A held or
+read-through invalidation makes the way invalid. A held or read-through refill
+tag makes the lookup hit when its tag matches. The line's data is then current,
+because beat 0 was written in an earlier slot than beat 1, no load reads a bank
+in the slot that writes it, and beat 1 is never granted right after a bank-1 load
+of the same set (section Slots). A lookup still in S3 when the refill tag is
+written does not see it. It misses, matches the fill that ends in that cycle and
+its thread is made ready at once (see section Misses and thread switching). This
+costs a switch but never returns stale data or installs a line twice.
+
+Dirty-bit writes never share a slot with a lookup and are not held. A lookup
+that read the word before such a write still finds the line's dirty-pending bit
+set, because that bit is cleared one cycle after the write's slot.
 
 
 Store buffer and forwarding
@@ -272,28 +316,51 @@ Each thread has ``SB_DEPTH`` entries of about 70 bits (word address, data, byte
 mask, way). A store is written into its thread's buffer at S3 when it hits and
 no older access of its thread has missed. Until then it is forwarded from the
 pipeline registers. A load merges, byte by byte, the youngest matching store of
-its own thread from S2 to S4 and from the buffer. Stores of other threads are
-not visible to a load until they have drained into the data macro.
+its own thread. In S2 it looks at the buffer and at the store in S3, which
+together hold every older store of its thread, and the bytes are merged in S4.
+Stores of other threads are not visible to a load until they have drained into
+the data macro.
 
 Entries drain in program order within a thread and round-robin across threads.
-``ex_req_ready`` falls early enough that no store finds its buffer full at S3. A
-store's own slot comes three cycles before it commits, so a burst of three
-stores followed by loads of the same bank needs three committed entries before
-any drain slot appears. At ``SB_DEPTH`` 2 the unit therefore has one extra
-committed-store entry shared by all threads. Every thread can then hold three
-committed stores. Forwarding, drain order and the victim check include the
-extra entry. From ``SB_DEPTH`` 3 up there is no extra entry.
+A store's own slot (S1) comes before it commits at S3, so the first three stores
+of a burst that starts with an empty buffer find nothing of their own to drain, and loads of the same bank that
+follow leave no drain slot. Such a burst therefore needs three committed entries
+in one thread. At ``SB_DEPTH`` 2 the store buffer has one overflow entry,
+shared by all threads, for that third committed store:
 
-A store that hits a clean line sets the line's dirty-pending flop at S3. The
-pending bit is written into the tag word by a bit-masked write of bits 21 and 23
-in any slot in which that way's tag macro is not read (idle slots, and the three
-tag macros that a refill's tag write leaves free). The bit is cleared by that
-write, by the line's refill and by every invalidation of the line. A line is
-dirty when it is valid and its tag word's dirty bit or its dirty-pending flop is
-set. Hits never wait for a dirty-bit write.
+- It holds the youngest committed store of one thread, and only while that
+  thread's own entries are full. When the thread's oldest entry drains, the
+  overflow entry moves into the thread's queue behind the others, so drains stay
+  in program order.
+- Forwarding, the drain order, the victim check, the fence check and the
+  memory test's wait for an empty buffer all include it. For forwarding it is
+  the youngest store of its thread.
+- Only one thread at a time can count on it.
+
+From ``SB_DEPTH`` 3 up there is no overflow entry. ``ex_req_ready`` is held low
+whenever the next one or two accepted requests, if they were stores of one
+thread, could find that thread's entries full at S3. The count takes the
+thread's committed entries, its stores in S1 to S3 and the drain that each of
+those stores brings in its own slot. It allows ``SB_DEPTH`` entries per thread,
+and ``SB_DEPTH`` + 1 for one thread at ``SB_DEPTH`` 2 while the overflow entry is
+free or already holds that thread's store. A store therefore never finds its
+entries full and never causes a switch.
+
+A store that hits a line that is not yet dirty sets the line's dirty-pending
+flop one cycle after S3. A lookup in between sees the committed store and treats
+the line as dirty. Each mark also enters a queue of four entries, oldest first,
+from which the pending bit is written into the tag word by a bit-masked write of
+bits 21 and 23 (section Slots). A mark that finds the queue full is not queued,
+and its line stays dirty through the flop alone. The dirty-bit write, the refill
+tag write and the victim invalidation of a line clear its flop one cycle after
+their slot, and the last two also remove the line from the queue. A parity
+invalidation leaves the flop, which has no effect on an invalid line and is
+cleared by the way's next refill. A line is dirty when it is valid and its tag
+word's dirty bit or its dirty-pending flop is set. Hits never wait for a
+dirty-bit write.
 
 A fence completes at S3 if its thread has no committed store in the buffer
-(the extra entry included). Otherwise it is handled as a miss, and its thread is
+(the overflow entry included). Otherwise it is handled as a miss, and its thread is
 made ready once those stores have drained. The reissued fence then completes.
 
 
@@ -329,21 +396,29 @@ Miss table and victims
 
 The miss table holds one entry per thread: line address, victim way, state and
 an error flag. A miss to a line that another entry is already fetching joins
-that fill and sends no read. A thread that joins a fill which finished within
-the bypass window is made ready at once.
+that fill and sends no read. A miss that joins a fill in the cycle in which the
+fill ends makes its thread ready at once.
 
 A victim is the lowest invalid way among the eligible ways of the set, or, if
 every eligible way is valid, the pseudo-LRU one among them. A way is not
 eligible while any of these holds:
 
 - it is reserved by an outstanding fill,
-- it holds a committed store of any thread (the extra entry included),
+- it holds a committed store of any thread (the overflow entry included),
 - it was filled and some thread that waited on that fill has not yet reissued
   its access past S3.
 
-The last rule keeps a filled line in place until its waiters have used it. Hits
-on such a way are allowed. A hit on a way reserved by an outstanding fill is
-handled as a miss that joins that fill.
+The last rule keeps a filled line in place until its waiters have used it. The
+protection of a way ends for each waiting thread when the first access of that
+thread after its restart reaches S3. It covers the thread that allocated the fill
+and every thread that joined it, and the lookup of a protected thread counts its
+own protection. Hits on a protected way are allowed.
+
+A way reserved by an outstanding fill still holds the victim's old line until
+its victim slot. A hit on it switches the thread out until that fill ends, as
+for a miss. The thread is then made ready, reissues and misses on its line. It
+takes neither the fill's error nor its protection, because the fill brings
+another line.
 
 If no way of the set is eligible, the miss waits. The thread is switched out as
 for a miss and made ready again when any fill completes, any protection of a
@@ -351,9 +426,13 @@ filled way ends or any committed store drains. It then reissues and may wait
 again.
 
 Every victim's tag is invalidated in the victim slot, clean or dirty, before the
-read is sent. A failed fill therefore leaves the way invalid. A dirty victim is
-read in the same slot (both banks) and goes to the write-back buffer. The read of
-a line is not sent while a write-back of that line waits for its B response.
+read is sent and so before the first refill beat is written. A failed fill
+therefore leaves the way invalid. A dirty victim is read in the same slot (both
+banks) and goes to the write-back buffer two cycles later. Its victim slot waits
+until that buffer is free and until the previous write-back of the same AXI4 ID
+has had its B response, so each ID has at most one write outstanding. The read
+of a line is not sent while a write-back of that line waits for its B
+response.
 
 Refill
 ~~~~~~
@@ -361,9 +440,14 @@ Refill
 Reads use ``m_axi_arid`` equal to the thread and two 64-bit beats. AXI4 lets read
 data of different IDs interleave, so each beat is written into its bank of the
 victim way in a slot of its own as it arrives, and no fill waits for another's
-beats. The slot of the second beat also writes the tag. The fill then frees its
-entry, and every thread waiting on it becomes ready. Each hit and each fill makes
-its way the most recently used of its set.
+beats. One beat register serves all fills, and ``m_axi_rready`` is low while it
+holds a beat. The slot of the second beat also writes the tag. The fill then
+frees its entry, and every thread waiting on it becomes ready.
+
+Each hit makes its way the most recently used of its set. A miss that allocates
+a fill makes the chosen victim way the most recently used at allocation, so the
+way is touched once, when it is chosen, and not again when the fill ends. Both
+updates land one cycle after S3.
 
 Thread state after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,31 +464,47 @@ Errors
 
 A tag parity error in any way of a set invalidates that way (its dirty data, if
 any, is lost), logs the set, the way and whether the line was dirty, and leaves
-the access to the compare of the other ways. The invalidation is written in the
-first slot that leaves the way's tag macro free. A lookup that reads the word
-before then finds the error again and logs it again, and every lookup after the
-write sees the way invalid through the tag-write bypass.
-A load whose set held a dirty way with a parity error completes at S4 with
+the access to the compare of the other ways. The invalidation is recorded at S3
+and written in the first slot that leaves the way's tag macro free. From S3 on,
+every lookup of that set sees the way invalid, through the recorded
+invalidation until it is written and through the tag-write bypass or the macro
+afterwards. A bad word is therefore counted and logged once, by the lookup that
+found it.
+
+Each way records one invalidation at a time. A bad word found in a way whose
+invalidation of another set is still waiting is counted and logged but not
+recorded, and each later lookup of its set finds, counts and logs it again until
+it can be recorded. A waiting invalidation is dropped when a full tag write
+replaces the same word first.
+
+A load that finds a parity error on a dirty way of its set completes at S4 with
 ``ex_rsp_error``, whether or not another way hit, and starts no fill. A store in
 that case is handled as if the errored way were invalid.
 
 A read answered with SLVERR or DECERR on either beat installs nothing. The way
 stays invalid, the entry keeps the error and the waiting threads are made ready.
 The first access of each waiting thread (the one that missed, and each thread
-that joined) to reach S3 after its restart takes the error once. A load returns
+that joined) accepted after its restart takes the error once. A load returns
 ``ex_rsp_error``, and a store is dropped and logged. The next access to the line
 misses again and fetches it anew. A write-back answered with an error is logged
 and has no other effect.
 
-The INJECT_PARITY command inverts the parity bit of the next full tag write: a
-victim invalidation, a parity invalidation or a refill's tag write (the lowest
-way if one slot writes several). Dirty-bit writes do not touch bit 22 and the
-sweep does not take the injection. An injected invalidation leaves an invalid
-word with bad parity, which the next lookup of the set reports. To put the
-error on a valid line, the testbench arms the injection after the line's read
-address has appeared and before it returns the second beat, because the victim
-slot comes before the read. With it the testbench reaches every parity path from
-the ports.
+The INJECT_PARITY command arms an error for the next tag write, full or
+dirty-bit. A full write (a victim invalidation, a parity invalidation or a
+refill's tag write) gets its parity bit inverted. A dirty-bit write, which is
+taken only in a slot without a full tag write, sets bit 21 and leaves bit 23
+clear, so the word reads back as a parity error on a dirty line. If one slot
+writes several tag words, the lowest way takes the injection. The sweep does not
+take it. A lookup that sees an injected word through the tag-write bypass finds
+the parity error as it would in the macro.
+
+An injected invalidation leaves an invalid word with bad parity, which the next
+lookup of the set reports. To put the error on a valid clean line, the testbench
+arms the injection after the line's read address has appeared and before it
+returns the second beat, because the victim slot comes before the read. To put it
+on a dirty line, the testbench arms it before a store to a clean line whose
+dirty-bit write is the next tag write. With these the testbench reaches every
+parity path from the ports.
 
 
 Clocks, resets and modes
@@ -554,17 +654,25 @@ and shared BIST buses, at ``clk_core``. A test proceeds as follows:
    take the pending responses for the test to go on.
 #. Every functional ``A_MEN`` is held low. ``A_MEN`` and ``A_BIST_MEN`` are low in
    the cycle before and the cycle after each change of ``A_BIST_EN``, as the
-   macro datasheet requires.
-#. The march runs, 2 x 10 x 256 = 5,120 macro cycles. Each macro's read data is
-   compared with the expected word, and each macro has its own pass bit.
+   macro datasheet requires. ``A_BIST_EN`` also selects the macro's clock, so it
+   is driven through a latch that is open while ``clk_core`` is low and changes
+   half a cycle after its sequence register, away from the rising edge.
+#. The march runs, 2 x 10 x 256 = 5,120 macro cycles. Each read is captured in
+   the macro's capture register, as in functional operation, and compared with
+   the expected word in the next cycle. Each macro has its own pass bit.
 #. ``mbist_done`` rises with ``mbist_fail`` valid. The sweep runs again, the LRU
    and dirty-pending bits are cleared, and ``ex_req_ready`` rises after the
    sweep.
 
 The test destroys the cache contents, and dirty data is not written back. After a
 checkerboard background each tag word reads as valid with correct parity, which
-is why the sweep must follow. Thread state is kept. Measured duration from start
-to ``ex_req_ready`` *[first synthesis: +test=mbist]*.
+is why the sweep must follow. Thread state is kept.
+
+With the unit already quiet, a test takes about 5,390 ``clk_core`` cycles from
+the start to ``ex_req_ready``: the 5,120 march cycles, the 256-cycle sweep and
+about a dozen cycles of hand-over and guard. The duration measured by the
+testbench run ``+test=mbist``, which starts the test with traffic pending, is not
+yet recorded in a run.
 
 Scan
 ~~~~
@@ -576,7 +684,10 @@ ports are declared in the RTL, where ``scan_in`` is read by nothing and
 ``scan_out`` is tied low. In shift mode ``test_mode`` bypasses the reset
 synchronizers. The reset pins then reach the flops directly and must be held
 high.
-Chain lengths *[first layout]*.
+
+On the first synthesized netlist (``SB_DEPTH`` 4, 6,431 flops) the flow stitched
+seven ``clk_core`` chains of 911 or 912 flops and one ``clk_cfg`` chain of 53
+flops (run real-01). Chain lengths at ``SB_DEPTH`` 2 are not yet measured.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -633,48 +744,43 @@ less the BIST byte mask, which is tied).
 
 .. list-table:: Outline estimate at ``SB_DEPTH`` 4
    :header-rows: 1
-   :widths: 34 42 24
+   :widths: 34 66
 
    * - Item
      - Estimate
-     - At RTL freeze
    * - scan flops
      - 5,400 x 63.5 um2 (``sg13g2_sdfrbpq_1``) = 342,900 um2
-     - *[first synthesis]*
    * - logic cells
      - 22,000 x 9.7 um2 on average = 213,400 um2
-     - *[first synthesis]*
    * - cells after the scan swap
      - 556,300 um2
-     - *[first synthesis]*
    * - clock tree and repair
      - 15% of 556,300 = 83,400 um2
-     - *[first synthesis]*
    * - hold cells
      - (8 x 215 + 4 x 119) x 16.3 um2 = 2,196 x 16.3 = 35,900 um2
-     - *[first synthesis]*
    * - macros
      - 8 x 93,180.5 + 4 x 49,488.5 = 943,400 um2
-     - fixed
    * - total
      - 1,619,000 um2
-     - *[first synthesis]*
    * - core at 52%
      - 1,619,000 / 0.52 = 3,113,500 um2
-     - *[first synthesis]*
    * - die height
      - (1.6 H - 20.16) x (H - 22.68) = 3,113,500 gives H = 1,412.6 um
-     - *[first synthesis]*
    * - core, rounded to sites and rows
      - 2,242.08 x 1,391.04 um
-     - *[first synthesis]*
    * - die
      - 2,262.24 x 1,413.72 um
-     - *[first synthesis]*
+
+The first synthesized netlist (``SB_DEPTH`` 4, 36,795 cells, 6,431 flops) gave a
+die of 2,364.96 x 1,477.98 um by these steps, at 52.0% planned utilization, of
+which 47.9% are the cells after the scan swap and the macros and the rest the
+allowances for the clock tree, repair and hold cells (run real-01). The placement
+runs real-01 to real-07 use that outline. The outline at ``SB_DEPTH`` 2 is fixed
+at RTL freeze and is not yet computed.
 
 All coordinates below are in um from the die's southwest corner and follow from
-this estimate. The floorplan script computes them again from the outline at RTL
-freeze.
+the estimate. The floorplan script computes them again from the outline of the
+synthesized netlist.
 
 Fuse keep-out
 ~~~~~~~~~~~~~
@@ -787,9 +893,17 @@ the crossing carries the refill write data (128 bits), the write-back read data
    * - same with a gap of 80 um
      - 270 / (2 x 166 x 0.8)
      - 101%
-   * - measured gap use and overflow
-     - global route at the floorplan
-     - *[first layout]*
+   * - measured use, rows of ways 1 and 2
+     - global route after placement, run real-03 (gap 120.32 um)
+     - 460 of 500 tracks (92%)
+   * - measured overflow in the gap layers
+     - same run, Metal2 and Metal4
+     - 2,254 and 1,134 tracks
+
+The measured crossing is larger than the estimate because repair buffers and the
+capture wiring also use the gap. Run real-07, the latest placement, reports a
+total overflow of 6,019 tracks (1.9% of the die over capacity). Detailed routing
+of the current RTL is not yet measured.
 
 Central band and tag strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,8 +937,8 @@ Macros carry a placement halo of 10 um.
      - global placement density map
      - 60%
    * - measured strip density
-     - density map at global placement
-     - *[first layout]*
+     - after detailed placement of the development netlist, run dev-03
+     - 19.0% (ways 0 and 1), 32.9% (ways 2 and 3)
    * - rest of the band, placeable after halos
      - (367.7 - 10) x (433.1 - 20) + (368.2 - 10) x (433.1 - 20)
      - 295,700 um2
@@ -837,8 +951,9 @@ Macros carry a placement halo of 10 um.
      - 81%
    * - measured density of the rest of the band
      - density map at global placement
-     - *[first layout]*
+     - not yet measured
 
+The strip and band densities of the synthesized netlist are not yet measured.
 At the estimate the rest of the band is denser than the strips are allowed to
 be. Channels A and B are each about 11% full at the estimate (372,300 um2
 placeable, 30,300 um2 of capture registers and hold cells, 30% buffering). The
@@ -936,16 +1051,16 @@ sign-off holds 24 / 1.25 = 19.2 mV (1.6%) at the workload's own power.
    * - TopMetal1 trunks
      - 8 mV
      - see below, 30 um trunks
-     - *[first layout]*
+     - not yet measured
    * - Metal5 straps
      - 6 mV
      - 2.8% of the layer in straps over a span of s at the average current
        density, more where the drop map asks
-     - *[first layout]*
+     - not yet measured
    * - vias and Metal1 rails
      - 5 mV
      - TopMetal1 strap pitch set from the drop map
-     - *[first layout]*
+     - not yet measured
    * - unassigned
      - 0.2 mV
      -
@@ -953,7 +1068,12 @@ sign-off holds 24 / 1.25 = 19.2 mV (1.6%) at the workload's own power.
    * - total at the workload's power
      - 19.2 mV
      -
-     - *[first layout]*
+     - not yet measured
+
+The drop with the workload's activity is not yet measured. A first static
+estimate with an activity of 0.1 on every net gave 110 mW, 68.6 mW of it in the
+macros (run real-04). On the placement of run real-07 it gave 22.4 mV on VDD and
+23.7 mV on VSS, against a limit of 23.5 mV when 19.2 mV is scaled by 110 / 90.
 
 The first estimate of the workload's power is 90 mW at the typical corner
 (*estimate*), over half of it in the macros (a 256x64 read takes 50 pJ and a write
@@ -964,7 +1084,9 @@ A trunk of width w fed at one end and drawn on evenly over its length L drops
 I x R x L / (2w), with R = 0.021 ohm/sq for TopMetal1. A north trunk with 15 mA
 over 1,413.7 um needs w of at least 27.8 um for 8 mV. The first trunk carries the
 west region's 16.5 mA over 1,130.2 um and needs 24.5 um. Trunks of 30 um cover
-both.
+both. The grid script computes the width from the same formula with 15 mA over
+the die height, which gave 29.09 um on the outline of the first synthesized
+netlist (height 1,477.98 um, run real-07).
 
 A Metal5 strap of width w at pitch p, fed from both ends over a span D, drops
 J x p x D^2 x R / (8w) at current density J, with R = 0.103 ohm/sq. Over a span of
@@ -974,7 +1096,10 @@ between the trunks shorten the span.
 The expected hot spots are the far southwest, next to the keep-out, and the west
 port registers, which toggle every cycle. Strap pitches follow the drop map
 rather than a uniform pitch, because the metal added for IR takes tracks from the
-select nets. Measured drop at the west port registers *[first layout]*.
+select nets. The drop at the west port registers is not yet measured. In the
+estimates of run real-04 the worst point was a cluster of LRU clock gates
+(``u_lru.g_group[*].u_gate``) at (820, 597) um, west of tag way 1, where the
+drop rises from 15 to 23 mV within 100 um.
 
 Timing budget
 -------------
@@ -1060,50 +1185,77 @@ inside path is a wire and a buffer. The AXI4 inputs reach the refill engine,
 east of the east tag pair, over about 370 um from the east pins. The minimum
 input delay is 0 at every port, so input paths to port registers need
 hold margin of their own. Hold into the macros' input pins is met by the delay
-cells counted in section Outline. Measured worst slack per stage and port path
-*[first layout]*.
+cells counted in section Outline.
+
+Slack per stage and port path after routing is not yet measured. After
+placement, before the clock tree and repair, run real-07 reports a worst setup
+slack of -1.79 ns, a total of -423.1 ns and a worst hold slack of -0.25 ns at
+the slow corner. In run real-03 the worst path was the memory test's compare of
+the read data of ``u_data_w1_b0`` before it was registered (-1.66 ns). The test
+now compares the captured word, so every macro output drives only its capture
+register. The routed layout listed by the sign-off check was built from an
+earlier RTL and does not measure this one.
 
 
 Size
 ----
 
+The plan sized the unit at ``SB_DEPTH`` 4 as follows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 24 26
+   :widths: 60 40
 
    * - Unit
-     - Flops (``SB_DEPTH`` 4)
-     - First synthesis
+     - Flops, plan at ``SB_DEPTH`` 4
    * - store buffers, 16 entries of about 70 bits
      - 1,120
-     - *[first synthesis]*
    * - pseudo-LRU
      - 768
-     - *[first synthesis]*
    * - dirty-pending bits
      - 1,024
-     - *[first synthesis]*
    * - capture registers
      - 608 (8 x 64 + 4 x 24)
-     - *[first synthesis]*
    * - pipeline and response queue
      - 600
-     - *[first synthesis]*
    * - refill, write-back, miss table
      - 600
-     - *[first synthesis]*
    * - registers and counters
      - 400
-     - *[first synthesis]*
    * - thread switch, MBIST
      - 300
-     - *[first synthesis]*
    * - total, with about 22,000 logic cells
      - about 5,400
-     - *[first synthesis]*
 
-Each step of ``SB_DEPTH`` adds four entries, about 24,500 um2 with their
-forwarding logic.
+``SB_DEPTH`` is set to the value whose synthesized instance count lies nearest
+the planned 31,000. Synthesis with ``make synth`` counted, without the macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - ``SB_DEPTH``
+     - Instances
+     - Registers
+     - Record
+   * - 2
+     - 31,441
+     - 5,979
+     - synthesis cell count of the RTL at ``SB_DEPTH`` 2, 2,236 buffers
+   * - 4
+     - 32,611
+     - 6,476
+     - synthesis cell count at commit e092fd2, 2,247 buffers
+   * - 6
+     - 34,772
+     -
+     - synthesis at ``SB_DEPTH`` 6, kept in no run record
+
+``SB_DEPTH`` is therefore 2. The count at 2 includes the overflow entry, so the
+store buffer holds (4 x 2 + 1) x 70 = 630 bits of entries. No record breaks the
+count down by unit. Run synth-01 counted 35,230 instances at depth 2 to 38,466 at
+depth 6 on a netlist that does not match these records (6,431 registers at depth
+4), and its counts are not used here.
 
 
 Model checking
