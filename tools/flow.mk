@@ -41,7 +41,7 @@ define write-views
 	for corner in slow typ fast; do \
 		$(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 		cp $(FLOW_RESULTS)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef; \
-		cp $(FLOW_RESULTS)/$(TOP)_typ.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib; \
+		cp $(FLOW_RESULTS)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib; \
 	done
 endef
 
