@@ -177,6 +177,42 @@ bench:
 model:
 	MODEL_BUILD=$(CURDIR)/$(MODEL_DIR) sh model/run.sh
 
+# scan and reset checks in the simulator; a missing netlist fails, and no check starts a layout
+SCAN_DIR := build/scan
+RESET_X_DIR := build/reset-x
+SCAN_CLOCKS := clk_core=0-6 clk_cfg=7
+ROUTED_NETLIST := $(FLOW_RESULTS)/6_final.v
+NETLIST := $(PLACED_NETLIST)
+
+include tools/sim.mk
+
+.PHONY: scan-sim scan-sim-broken reset-x reset-x-rtl reset-x-synth reset-x-placed reset-x-routed reset-x-broken
+
+scan-sim:
+	$(call run-scan-sim,$(NETLIST),$(SCAN_DIR)/shift)
+
+# passes only when the check fails on a copy of the netlist with chain 3 broken
+scan-sim-broken:
+	$(call run-scan-sim-broken,$(NETLIST),$(SCAN_DIR)/broken,3)
+
+reset-x: reset-x-rtl reset-x-synth reset-x-placed
+
+reset-x-rtl:
+	$(call run-reset-x-rtl,$(RESET_X_DIR)/rtl)
+
+reset-x-synth:
+	$(call run-reset-x-netlist,$(SYNTH_NETLIST),$(RESET_X_DIR)/synth)
+
+reset-x-placed:
+	$(call run-reset-x-netlist,$(PLACED_NETLIST),$(RESET_X_DIR)/placed)
+
+reset-x-routed:
+	$(call run-reset-x-netlist,$(ROUTED_NETLIST),$(RESET_X_DIR)/routed)
+
+# passes only when the check fails on a copy of the RTL without the reset of ex_rsp_valid
+reset-x-broken:
+	$(call run-reset-x-broken,$(RESET_X_DIR)/broken,rtl/lsu_pipe.sv,ex_rsp_valid)
+
 # sign-off
 lock:
 	signoff lock
@@ -190,10 +226,12 @@ signoff: $(FLOW_DIR)/gds.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
 		--config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTED_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-x-routed || status=1; \
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan
+CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci
 CI_CHECKS := lock,design,bench,mutants
