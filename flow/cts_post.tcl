@@ -4,6 +4,33 @@ source $::env(LSU_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a buffer at every signal port, kept through later repair: placement leaves out ports whose
+# outside the constraints give, and repair takes out buffers that timing does not need
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$port getName]]} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} {
+    set buffer [lindex $cells 0]
+  } elseif {[llength $cells] == 0} {
+    continue
+  } else {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    incr port_buffers
+  }
+  if {[catch {set_dont_touch [$buffer getName]}]} {
+    set_dont_touch [get_full_name $buffer]
+  }
+}
+utl::info FLW 940 "$port_buffers port buffers added"
+
 # timing repair against the built tree
 repair_timing_helper
 detailed_placement
