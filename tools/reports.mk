@@ -1,0 +1,62 @@
+# layout reports that run in the layout tool; the Makefile names only the variables and recipes below
+
+LAYPNR ?= /usr/local/bin/laypnr
+REPORT_THREADS ?= 3
+REPORT_FLOW ?= $(FLOW_DIR)
+REPORT_RESULTS = $(REPORT_FLOW)/results/ihp-sg13g2/$(TOP)/base
+REPORT_LOGS = $(REPORT_FLOW)/logs/ihp-sg13g2/$(TOP)/base
+REPORT_REPORTS = $(REPORT_FLOW)/reports/ihp-sg13g2/$(TOP)/base
+REPORTS_DIR ?= build/reports
+REPORT_SLOW_LIBS = $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS)
+REPORT_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# run flow script $(1) in the folder $(2), with the settings $(3), and show the lines matching $(4)
+define run-layout-report
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(3) $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) $(1) > $(2)/report.log 2>&1; status=$$?; \
+		grep -E '$(4)' $(2)/report.log; \
+		[ $$status -eq 0 ] || { tail -3 $(2)/report.log; echo "$(1) failed (exit $$status)"; exit 1; }
+endef
+
+# gap column on the flow's own global route, with the routed wires of the final layout
+define report-gap-column
+	$(call run-layout-report,flow/congestion.tcl,$(REPORTS_DIR)/gap-column,\
+		STAGE_ODB=$(REPORT_RESULTS)/6_final.odb GUIDE_FILE=$(REPORT_RESULTS)/route.guide \
+		CONGESTION_REPORT=$(REPORT_REPORTS)/congestion_post_recover_power.rpt \
+		ROUTE_LOG=$(REPORT_LOGS)/5_1_grt.log REPORT_DIR=$(REPORTS_DIR)/gap-column,FLW-09)
+endef
+
+# gap column on a fresh global route of the clock tree stage
+define report-gap-column-fresh
+	$(call run-layout-report,flow/congestion.tcl,$(REPORTS_DIR)/gap-column-fresh,\
+		STAGE_ODB=$(REPORT_RESULTS)/4_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REPORT_DIR=$(REPORTS_DIR)/gap-column-fresh,FLW-09)
+endef
+
+# insertion and skew after the tree, estimated, and on the final layout, extracted
+define report-clocks
+	$(call run-layout-report,flow/clock_report.tcl,$(REPORTS_DIR)/clocks-cts,\
+		LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/4_cts.odb STAGE_SDC=$(REPORT_RESULTS)/4_cts.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR),^(parasitics|clock|between))
+	$(call run-layout-report,flow/clock_report.tcl,$(REPORTS_DIR)/clocks-final,\
+		LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/6_final.odb STAGE_SDC=$(REPORT_RESULTS)/6_final.sdc \
+		STAGE_SPEF=$(REPORT_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR),^(parasitics|clock|between))
+endef
+
+# stand-in voltage files from a static estimate at a flat activity, for when no sign-off run has written them;
+# the estimate writes beside its database, so it reads a link to the final one in its own folder
+IR_ACTIVITY ?= 0.1
+define report-ir-estimate
+	rm -rf $(REPORTS_DIR)/ir-estimate
+	mkdir -p $(REPORTS_DIR)/ir-estimate
+	ln -s $(abspath $(REPORT_RESULTS))/6_final.odb $(REPORTS_DIR)/ir-estimate/final.odb
+	TYP_LIB_FILES="$(REPORT_TYP_LIBS)" STAGE_ODB=$(REPORTS_DIR)/ir-estimate/final.odb \
+	SDC_FILE=$(REPORT_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) ACTIVITY=$(IR_ACTIVITY) \
+	$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) flow/ir_estimate.tcl > $(REPORTS_DIR)/ir-estimate/report.log 2>&1 \
+		|| { tail -5 $(REPORTS_DIR)/ir-estimate/report.log; exit 1; }
+	mv $(REPORTS_DIR)/ir-estimate/final_VDD.voltage.csv $(REPORTS_DIR)/ir-estimate/VDD.voltage.csv
+	mv $(REPORTS_DIR)/ir-estimate/final_VSS.voltage.csv $(REPORTS_DIR)/ir-estimate/VSS.voltage.csv
+	grep -E '^(Net|Total power|Worstcase IR drop)' $(REPORTS_DIR)/ir-estimate/report.log
+endef
