@@ -177,6 +177,64 @@ bench:
 model:
 	MODEL_BUILD=$(CURDIR)/$(MODEL_DIR) sh model/run.sh
 
+# layout reports of the design review on $(REPORT_FLOW); every one runs, and the last line counts them
+include tools/reports.mk
+
+REPORT_THREADS := $(THREADS)
+REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-clocks report-picture
+IR_VOLTAGES ?= build/signoff/ir
+# bins of about five rows, the scale at which the placer spreads cells
+STRIP_BIN_UM ?= 20
+STRIP_LIMIT_PCT ?= 60
+PORT_IR_LIMIT_MV ?= 19.2
+.PHONY: reports report-ir-estimate report-gap-column-fresh $(REPORT_TARGETS)
+
+reports:
+	@passed=0; failed=0; \
+	for target in $(REPORT_TARGETS); do \
+		echo "== $$target"; \
+		if $(MAKE) --no-print-directory $$target; then \
+			passed=$$((passed + 1)); echo "== $$target passed"; \
+		else \
+			failed=$$((failed + 1)); echo "== $$target FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+report-gap-column:
+	$(report-gap-column)
+
+report-gap-column-fresh:
+	$(report-gap-column-fresh)
+
+report-clocks:
+	$(report-clocks)
+
+report-ir-estimate:
+	$(report-ir-estimate)
+
+report-strip-density:
+	mkdir -p $(REPORTS_DIR)/strip-density
+	python3 scripts/strip_density.py --def $(REPORT_RESULTS)/3_3_place_gp.def \
+		--lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --bin $(STRIP_BIN_UM) --halo 10 --limit $(STRIP_LIMIT_PCT) \
+		--png $(REPORTS_DIR)/strip-density/tag_strips.png | tee $(REPORTS_DIR)/strip-density/report.txt
+
+report-port-ir:
+	mkdir -p $(REPORTS_DIR)/port-ir
+	python3 scripts/port_register_ir.py --def $(REPORT_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--vdd $(IR_VOLTAGES)/VDD.voltage.csv --vss $(IR_VOLTAGES)/VSS.voltage.csv --limit-mv $(PORT_IR_LIMIT_MV) \
+		| tee $(REPORTS_DIR)/port-ir/report.txt
+
+report-picture:
+	mkdir -p $(REPORTS_DIR)/picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(STD_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	STAGE_DEF=$(REPORT_RESULTS)/6_final.def PICTURE_WIDTH=800 PICTURE=$(REPORTS_DIR)/picture/layout.png \
+	openroad -no_init -exit -threads $(REPORT_THREADS) flow/picture.tcl > $(REPORTS_DIR)/picture/report.log 2>&1 \
+		|| { tail -5 $(REPORTS_DIR)/picture/report.log; exit 1; }
+	test -s $(REPORTS_DIR)/picture/layout.png
+	echo "picture: $(REPORTS_DIR)/picture/layout.png"
+
 # scan and reset checks in the simulator; a missing netlist fails, and no check starts a layout
 SCAN_DIR := build/scan
 RESET_X_DIR := build/reset-x
@@ -228,6 +286,7 @@ signoff: $(FLOW_DIR)/gds.done
 		--config flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x-routed || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 
 # continuous integration: every step runs, and the last line counts them
