@@ -67,7 +67,10 @@
       "+test=axi",
       "+test=parity",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=lru",
+      "+test=directed",
+      "+test=parity_pair"
     ]
   },
   "spec": "doc/spec.rst",
