@@ -6,15 +6,16 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# inputs from the caller: SYNTH_NETLIST_FILES, SDC_FILE and the outline written by flow/outline.py
+# inputs from the caller: SYNTH_NETLIST_FILES and SDC_FILE
 ifeq ($(strip $(SYNTH_NETLIST_FILES)),)
   $(error SYNTH_NETLIST_FILES is not set)
 endif
 ifeq ($(strip $(SDC_FILE)),)
   $(error SDC_FILE is not set)
 endif
-OUTLINE_MK ?= $(WORK_HOME)/outline/outline.mk
-include $(OUTLINE_MK)
+
+# the outline, fixed at RTL freeze
+include $(FLOW_DIR)/outline.mk
 
 # libraries
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)

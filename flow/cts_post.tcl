@@ -4,6 +4,28 @@ source $::env(LSU_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clk_cfg drives a far smaller tree than clk_core: its root is delayed until both reach their
+# registers together on average, because each clk_cfg edge is timed against a clk_core edge
+proc mean_insertion {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set cfg_root [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]
+set cfg_delays 0
+while {[mean_insertion clk_core] - [mean_insertion clk_cfg] > 0.06 && $cfg_delays < 40} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $cfg_root -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+  estimate_parasitics -placement
+  incr cfg_delays
+}
+utl::info FLW 941 "[format {clk_cfg root delayed by %d buffers, mean insertion %.3f ns against %.3f ns of clk_core} \
+  $cfg_delays [mean_insertion clk_cfg] [mean_insertion clk_core]]"
+
 # a buffer at every signal port, kept through later repair: placement leaves out ports whose
 # outside the constraints give, and repair takes out buffers that timing does not need
 set block [ord::get_db_block]

@@ -85,7 +85,7 @@ set way_pins(2) down
 set way_pins(3) up
 
 # columns, east flush with the core edge
-set gap_column [ord::microns_to_dbu 120]
+set gap_column [ord::microns_to_dbu 200]
 set bank_x(1) [snap [expr {$core_urx - $data_width}] $core_llx $site_width down]
 set bank_x(0) [snap [expr {$bank_x(1) - $gap_column - $data_width}] $core_llx $site_width down]
 
@@ -98,13 +98,15 @@ foreach way {0 1 2 3} {
   }
 }
 
-# tags as facing pairs beside the gap column
+# tags as facing pairs beside the gap column, 40 um back from it, so that a strip's wires leave
+# it across the whole height of the band rather than only between the two tags
 set band_top $way_y(1)
 set band_bottom [expr {$way_y(2) + $data_height}]
-set tag_x(0) [snap [expr {$bank_x(0) + $data_width - $tag_width}] $core_llx $site_width down]
+set tag_setback [ord::microns_to_dbu 40]
+set tag_x(0) [snap [expr {$bank_x(0) + $data_width - $tag_width - $tag_setback}] $core_llx $site_width down]
 set tag_x(1) $tag_x(0)
-set tag_x(2) $bank_x(1)
-set tag_x(3) $bank_x(1)
+set tag_x(2) [snap [expr {$bank_x(1) + $tag_setback}] $core_llx $site_width up]
+set tag_x(3) $tag_x(2)
 set tag_y(0) [snap [expr {$band_top - $tag_height}] $core_lly $row_height down]
 set tag_y(2) $tag_y(0)
 set tag_y(1) [snap $band_bottom $core_lly $row_height up]
@@ -144,8 +146,9 @@ set gap_urx $bank_x(1)
 create_blockage -soft -region [list [ord::dbu_to_microns $gap_llx] [ord::dbu_to_microns $core_lly] \
   [ord::dbu_to_microns $gap_urx] [ord::dbu_to_microns $core_ury]]
 
-# tag strips held to 60 % so that only capture, compare and parity settle there
-set strip_max_density 60
+# tag strips held to 45 % at global placement, so that their local density stays within 60 %
+# and only capture, compare and parity settle there
+set strip_max_density 45
 foreach {north south} {0 1 2 3} {
   set strip_llx [dict get [list 0 $tag_x(0) 2 $tag_x(2)] $north]
   create_blockage -max_density $strip_max_density -region [list \

@@ -109,9 +109,13 @@ foreach net_name {VDD VSS} {
     }
     foreach tap $::east_taps {
       set y [ord::microns_to_dbu $tap]
-      if {[$box yMin] <= $y - $pin_length / 2 && [$box yMax] >= $y + $pin_length / 2} {
+      # pin edges on the manufacturing grid, or the deck flags them off grid
+      set grid [$tech getManufacturingGrid]
+      set pin_low [expr {($y - $pin_length / 2) / $grid * $grid}]
+      set pin_high [expr {$pin_low + $pin_length}]
+      if {[$box yMin] <= $pin_low && [$box yMax] >= $pin_high} {
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $pin_layer [$box xMin] [expr {$y - $pin_length / 2}] [$box xMax] [expr {$y + $pin_length / 2}]
+        odb::dbBox_create $pin $pin_layer [$box xMin] $pin_low [$box xMax] $pin_high
         $pin setPlacementStatus FIRM
       }
     }

@@ -70,12 +70,11 @@ proc free_spans {low high covered} {
 set east_rows {}
 set north_columns {}
 set fuse_top [$core yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] + $halo >= [$core xMax]} {
+set macros [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getType]}] BLOCK]
+set east_column [tcl::mathfunc::max {*}[lmap entry $macros {[[lindex $entry 0] getBBox] xMax}]]
+foreach entry $macros {
+  set box [[lindex $entry 0] getBBox]
+  if {[$box xMax] == $east_column} {
     lappend east_rows [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
   }
   lappend north_columns [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]

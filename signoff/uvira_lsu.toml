@@ -137,12 +137,15 @@ names = ["s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[
          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "CMD, bits 4 to 0 of byte 0, is the only register that a write changes"
 
+# the power virus alone, without the set-up before it and the drain after it
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # The five taps of each rail, at s/2, 3s/2 .. along the north and east edges with s = (W + H) / 5,
-# as the floorplan places them on the 2364.96 x 1477.98 um die of the current netlist.
+# at the centres of the TopMetal1 pins of the 2310.72 x 1443.96 um outline fixed at RTL freeze.
 [power.sources]
-VDD = [["TopMetal1", 370.29, 1465.98], ["TopMetal1", 1138.88, 1465.98], ["TopMetal1", 1907.47, 1465.98], ["TopMetal1", 2302.88, 1152.882], ["TopMetal1", 2302.88, 384.294]]
-VSS = [["TopMetal1", 398.29, 1465.98], ["TopMetal1", 1166.88, 1465.98], ["TopMetal1", 1935.47, 1465.98], ["TopMetal1", 2330.88, 1152.882], ["TopMetal1", 2330.88, 384.294]]
+VDD = [["TopMetal1", 359.25, 1429.745], ["TopMetal1", 1110.19, 1429.745], ["TopMetal1", 1861.12, 1429.745], ["TopMetal1", 2239.78, 1126.4], ["TopMetal1", 2239.78, 375.465]]
+VSS = [["TopMetal1", 391.68, 1429.745], ["TopMetal1", 1142.62, 1429.745], ["TopMetal1", 1893.55, 1429.745], ["TopMetal1", 2272.21, 1126.4], ["TopMetal1", 2272.21, 375.465]]
