@@ -88,6 +88,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 $(FLOW_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call sum-inputs,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS) $(LAYOUT_FILES) tools/flow.mk,$(THREADS))
 
+# the outline that the netlist would need is written beside the fixed one in flow/outline.mk, to compare
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum $(SYNTH_NETLIST)
 	python3 flow/outline.py --netlist $(SYNTH_NETLIST) --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) \
 		--lef $(MACRO_LEFS) --out $(FLOW_DIR)/outline
