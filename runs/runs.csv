@@ -11,3 +11,7 @@ real-04,placement (grid study),-3.35,-379.2,-0.22,6829 tracks (2.4% of die over 
 real-05,placement,-1.66,-100.8,-0.09,4065 tracks (1.7% of die over capacity),not routed,1708600
 real-06,placement (grid study),-1.58,-360.1,-0.25,not measured,not routed,1711440
 real-07,placement,-1.79,-423.1,-0.25,6019 tracks (1.9% of die over capacity),not routed,1712010
+real-08,GDS and whole sign-off,-0.906,,met,2281 tracks before repair,0 (router); deck: 1036 NW.b1 in macros and 4 off-grid tap pins,1645674
+real-09a,GDS (gap 120),+0.30 (estimate),0.00,met,2312 tracks,0 (router),1650156
+real-09b,GDS (gap 200 and clk_cfg balanced),+0.35 (estimate; sign-off slack met),0.00,met,282 tracks (80 after repair),0 (router),1649592
+real-09c,GDS (tag pairs set back),+0.31 (estimate),0.00,met,6 tracks (8 after repair),0 (router),
