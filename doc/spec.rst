@@ -775,8 +775,50 @@ The first synthesized netlist (``SB_DEPTH`` 4, 36,795 cells, 6,431 flops) gave a
 die of 2,364.96 x 1,477.98 um by these steps, at 52.0% planned utilization, of
 which 47.9% are the cells after the scan swap and the macros and the rest the
 allowances for the clock tree, repair and hold cells (run real-01). The placement
-runs real-01 to real-07 use that outline. The outline at ``SB_DEPTH`` 2 is fixed
-at RTL freeze and is not yet computed.
+runs real-01 to real-07 use that outline.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6e069de with ``SB_DEPTH`` 2, and the outline was fixed
+from its synthesized netlist by the steps above (``flow/outline.mk``, written by
+``flow/outline.py``). After the freeze an RTL change needs a reason from a report,
+a review or a failing test, and the outline stays as it is.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Value
+   * - cells in the netlist
+     - 31,698, 530,342 um2
+   * - flops to scan twins
+     - 6,061, +88,013 um2
+   * - clock tree and repair, 15%
+     - 92,753 um2
+   * - hold allowance
+     - 2,156 driven macro inputs x 16.3 um2 = 35,207 um2
+   * - macros
+     - 943,398 um2
+   * - core
+     - 2,290.56 x 1,421.28 um = 3,255,527 um2
+   * - die
+     - 2,310.72 x 1,443.96 um = 3,336,596 um2
+   * - utilization, cells after the scan swap and macros
+     - 48.0%
+   * - utilization with the allowances
+     - 51.9%
+   * - tap spacing s = (W + H) / 5
+     - 750.9 um
+   * - taps on the north edge, pair centres
+     - x = 375.5, 1,126.4 and 1,877.3 um
+   * - taps on the east edge, pair centres
+     - y = 1,126.4 and 375.5 um
+
+Each tap is a pair of TopMetal1 pins, 28.43 um square, with VDD 32.43 um west of
+VSS, where the chip lands its TopMetal2. The pin centres are those that the
+sign-off configuration gives as its power sources.
 
 All coordinates below are in um from the die's southwest corner and follow from
 the estimate. The floorplan script computes them again from the outline of the
@@ -795,8 +837,9 @@ Columns and rows
 ~~~~~~~~~~~~~~~~
 
 The data macros stand in two columns: ``b0`` in the west column and ``b1`` in the
-east column, which ends at the east edge of the core. A gap column of 120 um runs
-between them over the full height. Beside the macro rows and the tag pairs it
+east column, which ends at the east edge of the core. A gap column of 200 um runs
+between them over the full height; at 120 um its rows of ways 1 and 2 overflowed
+in global routing (run real-09). Beside the macro rows and the tag pairs it
 carries a placement blockage that keeps its tracks free for north-south wiring.
 
 .. list-table::
