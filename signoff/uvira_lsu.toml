@@ -108,6 +108,11 @@ from = ["mbist_en"]
 reason = "an outside pin whose rising edge starts the memory test, taken through lsu_sync on clk_core"
 
 [[allow]]
+what = "latch"
+names = ["u_mbist.bist_en"]
+reason = "A_BIST_EN also switches the macros from their functional to their test port, so it passes a latch that is open while clk_core is low and never changes at a rising edge"
+
+[[allow]]
 what = "constant_output"
 names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb"]
 reason = "every burst is two beats of eight bytes, INCR, with all byte lanes written, so these fields are fixed by the specification"
