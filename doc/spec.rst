@@ -274,6 +274,8 @@ needs at most three such slots (the victim slot and one per beat), unless a
 freed slot cannot be used, as for refill beat 1 behind a bank-1 load of the same
 set. A parity invalidation needs at most one. Usually a miss takes none, because
 the next thread's requests reach the unit only some cycles after the restart.
+A full backlog of parity invalidations holds ``ex_req_ready`` low for longer
+(see section Errors).
 
 A store leaves every data macro free in its slot, and its thread's oldest
 committed store drains into that slot ahead of any refill beat. Other drains use
@@ -471,11 +473,19 @@ invalidation until it is written and through the tag-write bypass or the macro
 afterwards. A bad word is therefore counted and logged once, by the lookup that
 found it.
 
-Each way records one invalidation at a time. A bad word found in a way whose
-invalidation of another set is still waiting is counted and logged but not
-recorded, and each later lookup of its set finds, counts and logs it again until
-it can be recorded. A waiting invalidation is dropped when a full tag write
-replaces the same word first.
+Each way holds one invalidation ready for its slot. A bad word found in a way
+whose invalidation of another set is still waiting is counted and logged like
+any other and kept in a backlog of six entries, one per lookup, from the cycle
+after the lookup's S3. It moves up after its way's ready invalidation has been
+written or dropped, and until then every lookup of its set sees the way invalid.
+A waiting invalidation, ready or in the backlog, is dropped when a refill's tag
+write or a victim invalidation replaces the same word first.
+
+``ex_req_ready`` is low in every cycle that follows a cycle with two or more
+backlog entries in use. The lookups accepted before it falls, at most four, find
+the other four entries free, so every bad word found keeps its invalidation.
+Two bad words of one way in back-to-back lookups use one entry and do not hold
+requests back.
 
 A load that finds a parity error on a dirty way of its set completes at S4 with
 ``ex_rsp_error``, whether or not another way hit, and starts no fill. A store in
