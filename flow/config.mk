@@ -50,6 +50,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# repair aims past the limits, since sign-off extracts at the slow corner with 1.12 times the
+# nominal capacitance: the flow's own estimate read +0.31 ns where sign-off found -0.17 ns, and
+# 362 fF on a flop that the flow had left under its 300 fF
+export SETUP_SLACK_MARGIN = 0.3
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
