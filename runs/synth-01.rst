@@ -1,5 +1,5 @@
 synth-01: first synthesis of the full RTL, store-buffer depth 2 to 6
-===================================================================
+====================================================================
 
 The full RTL was synthesized at every accepted ``SB_DEPTH`` with the same script, libraries
 and constraints as ``make synth`` (slow corner, ``constraints/flow.sdc``, registers kept by
