@@ -722,7 +722,9 @@ Latency
        a victim slot, a parity invalidation, or a committed store that a thread
        or the memory test waits for) has found no slot for six consecutive
        cycles. At most three per miss and one per parity invalidation, unless a
-       freed slot cannot be used (*uvira-lsu specification*, section Slots)
+       freed slot cannot be used (*uvira-lsu specification*, section Slots).
+       Also low after each cycle with two or more entries of the parity
+       backlog in use (section Errors there)
    * - ``rst_core_n`` released
      - two ``clk_core`` edges for the synchronizer, then the 256-cycle sweep,
        then ``ex_req_ready`` rises
@@ -836,9 +838,11 @@ correct.
        PARITY_LAST holds the highest way. A load returns ``ex_rsp_error`` if any
        of them was dirty
    * - bad tag word in a way whose invalidation of another set still waits
-     - counted and logged, but not recorded for invalidation. Each later lookup
-       of its set counts and logs it again until the way's earlier invalidation
-       has been written and this one can be recorded
+     - counted and logged once. Its invalidation waits in a backlog of six
+       entries, one per lookup, until the way's earlier one has been written or
+       dropped, and every later lookup of its set sees the way invalid. While
+       two or more entries are in use, ``ex_req_ready`` is low from the next
+       cycle (*uvira-lsu specification*, section Errors)
    * - parity errors in different tag words in consecutive cycles
      - each is counted and logged
    * - one bad tag word read by lookups in consecutive cycles

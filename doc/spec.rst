@@ -274,8 +274,8 @@ needs at most three such slots (the victim slot and one per beat), unless a
 freed slot cannot be used, as for refill beat 1 behind a bank-1 load of the same
 set. A parity invalidation needs at most one. Usually a miss takes none, because
 the next thread's requests reach the unit only some cycles after the restart.
-A full backlog of parity invalidations holds ``ex_req_ready`` low for longer
-(see section Errors).
+Parity invalidations waiting in two or more backlog entries hold
+``ex_req_ready`` low beyond this (see section Errors).
 
 A store leaves every data macro free in its slot, and its thread's oldest
 committed store drains into that slot ahead of any refill beat. Other drains use
