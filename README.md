@@ -5,42 +5,66 @@ data cache of a network controller's four-thread RV32 core, in IHP SG13G2 at
 133 MHz. It takes one load or store per cycle from the execute stage, returns
 load data, and on a miss switches the core to another ready thread while the
 line is fetched over a 64-bit AXI4 master. Registers and the memory test are
-reached over AXI4-Lite on a clock of half the core's rate. It holds about
-32,600 instances and 12 SRAM macros.
+reached over AXI4-Lite on a clock of half the core's rate. It holds 32,318
+synthesized instances and 12 SRAM macros on a die of 2,310.72 x 1,443.96 um.
 
-![placed design](doc/img/placed.png)
+![routed layout](doc/img/layout.png)
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
 the review table doc/design_review.rst, the integration notes
-doc/integration.rst and the protocol models doc/models.rst.
+doc/integration.rst and the protocol models doc/models.rst. Run records are in
+runs/.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, protocol models,
-constraints and the flow through detailed placement are in. Routing, the
-clock tree and timing closure are open.
+The RTL is frozen (commit 6e069de, outline in flow/outline.mk); one change
+since, for a failing test, keeps every parity invalidation (af45951). The
+whole sign-off run on the routed layout of commit 191fe62 passed 28 checks
+in all three modes at the slow, typical and fast corners, and failed one:
+mutants, at 83.3% against 85% (runs/signoff-01.rst). The design is therefore
+not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1000 per kcycle | 1000 | bench +test=hits, commit 330655a |
-| hit latency | at most 4 cycles | 4 | every bench run, commit 330655a |
-| switch latency | at most 4 cycles | 3 | every bench run, commit 330655a |
-| instances | about 31,000 (62,000 ceiling) | 32,611 at SB_DEPTH 4 | make synth, commit 919d6e7 |
-| setup slack, placed, slow | WNS no worse than -0.38 ns | -1.79 ns | runs/real-07.rst |
-| setup slack, routed, slow | 0 | -3.66 ns (older RTL) | signoff/pending |
-| mutants | 85% | 46.7% | CI, signoff/pending |
-| IR drop | 1.6% of 1.2 V at workload power | estimate only, runs/real-07.rst | not signed off |
-| equivalence, placed netlist to RTL | proved | proved | make equiv |
+| hit throughput | 1000 per kcycle | 1000 | sign-off bench, runs/signoff-01.rst |
+| hit latency | at most 4 cycles | 4 | same |
+| switch latency | at most 4 cycles | 3 | same |
+| instances | about 31,000 (62,000 ceiling) | 32,318 at SB_DEPTH 2 | same |
+| setup slack, all modes and corners | at least 0 | +0.379 ns | same |
+| hold slack, all modes and corners | at least 0 | +0.019 ns | same |
+| static IR drop, power virus | 1.6% of 1.2 V | 0.37% VDD, 0.36% VSS | same |
+| IR drop at the west port registers | at most 19.2 mV | 4.04 mV VDD, 4.22 mV VSS | make reports on the same layout |
+| MBIST on all 12 macros, final netlist | passes | passes | sign-off gatesim, same |
+| DRC and LVS | clean | clean (kit's extra rules left out) | same |
+| coverage of lines and branches | 90% | 99.4% of lines, 99.5% of branches | same layout and RTL, sign-off coverage |
+| mutants caught | 85% | 83.3% (25 of 30) | same, listed in signoff/pending |
+| global route overflow | none | 8 tracks, none in the gap column | runs/signoff-01.rst |
+| power, power virus window | | 47.3 mW | same |
 
-Open items, each with its figure, stand in signoff/pending. SB_DEPTH is still
-4; at 2 the count (31,039) lies nearest 31,000, and the change is not yet made.
-The parity run of the bench once counted a third error in a back-to-back case
-that the bench no longer exercises; that case is listed as a weakness.
+Open and not done:
+
+- Mutants: two survivors sit in the parity backlog and need a test with three
+  bad tag words of one way in consecutive lookups (signoff/pending).
+- Global routing leaves 8 tracks of overflow outside the gap column, which the
+  detailed router routes without a violation.
+- The sign-off's design-rule check runs without the kit's extra rules, which a
+  release run of this size leaves out as well; two of their six parts had not
+  ended after 90 minutes. Density is not checked, because no fill is drawn.
+- The kit's wells deck marks NW.b1 inside eight of the twelve SRAM macros of
+  the merged GDS, which the drc check takes as black boxes. The same deck finds
+  nothing on a macro's own GDS, and the cause is not known (runs/real-08.rst).
+- Two surviving mutants are judged equivalent by reading the RTL, not by a proof.
 
 ## Build and test
 
-The test command is `make ci` (run by `.ci/run`). `make signoff` builds to GDS
-and runs the sign-off command `signoff`, which the project needs on the
-machine. `make model` runs the Murphi models outside CI. The tools for
-synthesis, layout, simulation and equivalence and their versions are listed in
-tools/README.rst. `build/` is made on first use.
+The test command is `make ci` (run by `.ci/run`): sign-off's lock, design, bench
+and mutants checks, RTL lint, the flow through global placement with its checks,
+equivalence of the placed netlist with the RTL, `signoff run --early` on the
+placed DEF, the floorplan and scan check, the scan shift through every chain and
+the four-state reset check. `make signoff` builds to GDS and runs the sign-off
+command `signoff`, which the project needs on the machine, then the project's
+own checks on the routed layout (`make reports`, `scan-sim`, `reset-x-routed`).
+`make views` writes the hand-off views. `make model` runs the Murphi models
+outside CI. The tools for synthesis, layout, simulation and equivalence, their
+versions and the step each runs are listed in tools/README.rst. `build/` is
+made on first use.
