@@ -144,7 +144,7 @@ $(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done
 	mkdir -p $(VIEWS_DIR)
 	$(write-views)
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/ 2>/dev/null || true
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
 	touch $@
 
 # equivalence of the last netlist of the CI flow with the RTL
