@@ -143,6 +143,7 @@ views: $(VIEWS_DIR)/views.done
 $(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done
 	mkdir -p $(VIEWS_DIR)
 	$(write-views)
+	python3 scripts/lef_keepout.py --def $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/$(TOP).lef
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
 	touch $@
