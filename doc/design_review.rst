@@ -117,17 +117,20 @@ First review
        are logged. Errors can be injected.
      - ``+test=parity``, injected errors on clean, dirty, reserved and
        committed-store ways. ``+test=axi``, SLVERR and DECERR on either beat,
-       joined misses included
+       joined misses included. ``+test=parity_pair``, bad words of one way and
+       of two ways in back-to-back lookups, each counted once and invalidated
    * - R10
      - With Metal5 running east to west and TopMetal1 carrying the grid, a macro
        row can be crossed only on Metal2 and Metal4. The planned gap of 40 um gave
        166 tracks for about 260 signals, and the tag pairs blocked it in the
        band.
      - serious
-     - A gap column of 120 um over the full height, tag pairs on either side of
-       it, and the west region narrowed to what remains.
-     - floorplan check (gap width, clear column), global-route overflow and
-       gap-column use report
+     - A gap column of 200 um over the full height, tag pairs on either side of
+       it and set back 40 um from it, and the west region narrowed to what
+       remains.
+     - floorplan check (gap width, clear column). ``make reports`` on the
+       layout of run signoff-01: at most 72% of the gap's Metal4 tracks in
+       guides (way 1 row), no overflow in the gap column
    * - R11
      - Sized from the first synthesis before the scan swap, the choice of
        ``SB_DEPTH`` and the hold cells, the outline reaches 56% utilization and
@@ -135,7 +138,9 @@ First review
      - serious
      - The outline is sized at RTL freeze from the scan-swapped netlist at the
        chosen ``SB_DEPTH``, with a stated hold allowance.
-     - floorplan check, utilization of the placed and stitched design at 52%
+     - outline sized at RTL freeze with the hold allowance: 48.0% utilization
+       after the scan swap, 51.9% with the allowances. Floorplan check on the
+       routed layout of run signoff-01
    * - R12
      - The first tap stood east of the west region. The west region's current
        reached it over 535 um of Metal5 fed from one end, needing 15% of
@@ -143,8 +148,9 @@ First review
      - moderate
      - The five taps are spaced evenly along the north and east edges as one
        path, the first over the west region with a trunk down to the keep-out.
-     - IR drop at the west port registers, at most 19.2 mV with the workload's
-       activity
+     - ``make reports`` on the layout of run signoff-01: 4.04 mV on VDD and
+       4.22 mV on VSS at the west port registers, against 19.2 mV, with the
+       workload's activity
    * - R13
      - The strip between facing tag macros has 68,700 um2 after halos, and the
        plan put about 94,000 um2 of LRU flops, multiplexers, capture and compare
@@ -152,7 +158,8 @@ First review
      - moderate
      - Only tag capture, compare and parity sit in the strip. The LRU and dirty
        flops go elsewhere in the band.
-     - tag-strip density map at global placement, at most 60%
+     - ``make reports`` on the layout of run signoff-01: densest 20 um bin of
+       the tag strips at global placement 43.2%, against 60%
 
 
 Second review
@@ -212,5 +219,5 @@ Second review
      - serious
      - One overflow entry at ``SB_DEPTH`` 2, shared by all threads and included
        in forwarding, drain order and the victim check.
-     - the overflow entry. The directed testbench test of this burst is not yet
-       in the testbench
+     - ``+test=directed``, bursts of three stores of one thread followed by
+       loads of the same bank, one access per cycle and no thread switch

@@ -1,10 +1,9 @@
 uvira-lsu integration notes
 ===========================
 
-``uvira_lsu`` is delivered as a hard block of about 2,262 x 1,414 um (estimate)
-with twelve SRAM macros inside, for the data side of the four-thread protocol
-core. These notes
-give what the chip needs to place, connect, time, power and test it. Port
+``uvira_lsu`` is delivered as a hard block of 2,310.72 x 1,443.96 um with twelve
+SRAM macros inside, for the data side of the four-thread protocol core. These
+notes give what the chip needs to place, connect, time, power and test it. Port
 meanings and timing are given in *uvira-lsu interface*, and the design in
 *uvira-lsu specification*.
 
@@ -12,17 +11,19 @@ meanings and timing are given in *uvira-lsu interface*, and the design in
 Hand-off views
 --------------
 
-The Makefile builds the layout views from a clean checkout with ``make views``,
-which runs the flow to GDS first. They are written to ``build/views/``. No view
-has yet been built from the current RTL.
+``make views`` runs the flow to GDS and writes the views of the routed block to
+``build/views/``. The Liberty views are written one corner at a time, slow,
+typical and fast, each in a session of its own, from a copy of the final
+constraints without their driving cells, which name the slow library. No run
+record lists a build of the views yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 30 46 24
 
    * - View
      - Content
-     - Corners or modes
+     - Corners
    * - GDS (``6_final.gds``)
      - full layout, merged with the kit's standard cells and SRAM macros
      - one
@@ -37,18 +38,17 @@ has yet been built from the current RTL.
      - routed Verilog netlist, macros as instances, with scan
      - one
    * - SPEF (``6_final.spef``)
-     - extracted parasitics
-     - max RC, typical, min RC
-   * - SDC (``6_final.sdc``, and ``constraints/func.sdc``, ``mbist.sdc``,
-       ``shift.sdc``)
-     - constraints of the block
-     - ``func``, ``mbist``, ``shift``
-   * - IR result
-     - static drop per rail with the workload's activity, current per tap
-     - typical
-   * - tap map
-     - section Power taps below, with the pin rectangles from the LEF
-     -
+     - parasitics extracted by the flow
+     - one
+   * - SDC (``6_final.sdc``)
+     - constraints of the layout flow, functional clocks with ``test_mode``
+       held at 0
+     - one
+
+The constraints of each mode are ``constraints/func.sdc``, ``mbist.sdc`` and
+``shift.sdc`` in the repository. The drop and current maps of the sign-off's IR
+check are written to ``build/signoff/ir/`` by ``make signoff`` and are not part
+of the views. The tap pins are given in section Power taps below.
 
 Figures that rest on the macros' typical-only data or on estimates are marked
 as such in the specification and in these notes.
@@ -57,10 +57,9 @@ as such in the specification and in these notes.
 Outline, pins and layers
 ------------------------
 
-The outline is estimated at 2,262.24 x 1,413.72 um and is fixed at RTL freeze.
-The first synthesized netlist (``SB_DEPTH`` 4) gave 2,364.96 x 1,477.98 um
-(run real-01). The outline at the delivered ``SB_DEPTH`` of 2 is not yet
-computed. The coordinates below follow the estimate. Signal pins lie on three edges:
+The outline is 2,310.72 x 1,443.96 um, fixed at RTL freeze (*uvira-lsu
+specification*, section RTL freeze). Signal pins lie on three edges, with the
+pin centres below taken from the layout of run signoff-01:
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +70,21 @@ computed. The coordinates below follow the estimate. Signal pins lie on three ed
      - Place
    * - west
      - execute request, load response, fetch
-     - y 283.5 to 1,413.7
+     - Metal3, y 303.66 to 1,429.68
    * - east
      - AXI4 master
-     - heights of channel A, central band and channel B
+     - Metal3, read data at y 1,075.20 to 1,299.90 (channel A), addresses and
+       write response at 509.04 to 932.82 (central band), write data at
+       141.54 to 366.66 (channel B)
    * - north
      - AXI4-Lite, clocks, resets, scan, test, MBIST
-     - x 0 to 562.6
+     - Metal2, x 12.00 to 519.36
 
 The south edge has no pins. Coordinates are in um from the block's southwest
-corner. Signals use Metal1 to Metal5, and the supply grid uses Metal1, Metal5
-and TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the whole block except
-the fuse keep-out. TopMetal2 belongs to the chip and carries no obstruction.
+corner. Signals are routed on Metal2 to Metal5, and the supply grid uses Metal1,
+Metal5 and TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the whole
+block except the fuse keep-out. TopMetal2 belongs to the chip and carries no
+obstruction.
 
 The core is adjacent to the west edge and the fetch unit lies across the core.
 The delay allowed outside the block on each interface is given in *uvira-lsu
@@ -92,8 +94,8 @@ specification*, section Timing budget.
 Fuse bank keep-out
 ------------------
 
-The chip's trim fuse bank goes in the block's southwest corner, x 0 to 339.36
-and y 0 to 283.50 (0.15 of the width by 0.2 of the height, rounded up to the
+The chip's trim fuse bank goes in the block's southwest corner, x 0 to 347.04
+and y 0 to 290.46 (0.15 of the width by 0.2 of the height, rounded up to the
 block's site and row grid). The block puts no cells,
 routing or straps there, on any layer from Metal1 to TopMetal1, because the fuses
 are programmed through open metal. The chip must keep its own TopMetal2 off the
@@ -124,9 +126,35 @@ The two clocks are synchronous and every path between them is timed as a
 one-cycle ``clk_core`` path, with no synchronizer. The block is timed with the
 two clocks in phase at its pins. A phase difference between them at the pins
 adds to the skew of every crossing path in both directions, so the chip must keep
-it below the smallest setup or hold slack of those paths. The allowed phase
-difference and the clock insertion delay inside the block come from the routed
-block's crossing slack and Liberty models, and are not yet measured.
+it below the smallest setup or hold slack of those paths. The slack of the
+crossing paths is not reported on its own. Every path of the block has at least
++0.379 ns of setup slack and +0.019 ns of hold slack (run signoff-01), so a phase
+difference of up to 0.019 ns at the pins is covered. A larger one must be timed
+with the Liberty views.
+
+Inside the block the root of ``clk_cfg`` is delayed so that both clocks reach
+their registers together. On the routed layout of run signoff-01, with its SPEF
+at the slow corner (``make reports``), the insertion delays from the pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 16 20
+
+   * - Clock
+     - Sinks
+     - Insertion, mean (min to max)
+     - Skew
+     - Against ``clk_core``
+   * - ``clk_core``
+     - 6,078
+     - 3.671 ns (3.468 to 3.895)
+     - 0.427 ns
+     -
+   * - ``clk_cfg``
+     - 53
+     - 3.638 ns (3.629 to 3.645)
+     - 0.016 ns
+     - -0.033 ns in the mean
 
 The AXI4-Lite port is timed against ``clk_cfg`` at the boundary, so the chip's
 AXI4-Lite master must run on that clock or on a clock of the same phase.
@@ -158,45 +186,44 @@ Power taps
 ----------
 
 Each rail (VDD and VSS) enters at five taps, evenly spaced along the north and
-east edges taken as one path from the northwest corner, 735.19 um apart. Each tap
-is a pair of TopMetal1 pins, VDD and VSS side by side, at the end of a TopMetal1
-trunk. The trunk width is computed from the drop budget and the die height, and
-was 29.09 um on the outline of the first synthesized netlist (run real-07). The macros' ``VDDARRAY!`` is joined to VDD inside the block.
+east edges taken as one path from the northwest corner, 750.94 um apart. Each tap
+is a pair of TopMetal1 pins, 28.43 um square, with VDD 32.43 um west of VSS, at
+the end of a TopMetal1 trunk of the same width. The north pins end at the north
+edge. The east pins stand on the east trunks, with their east sides 24.30 um
+inside the east edge. The macros' ``VDDARRAY!`` is joined to VDD inside the
+block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 16 30 36
+   :widths: 8 12 40 40
 
    * - Tap
-     - Net
      - Edge
-     - Centre of the pair (um)
-     - Pin rectangle
+     - VDD pin centre (um)
+     - VSS pin centre (um)
    * - 1
-     - VDD, VSS
      - north
-     - x 367.60
-     - from the LEF, not yet built
+     - 359.250, 1,429.745
+     - 391.680, 1,429.745
    * - 2
-     - VDD, VSS
      - north
-     - x 1,102.79
-     - from the LEF, not yet built
+     - 1,110.190, 1,429.745
+     - 1,142.620, 1,429.745
    * - 3
-     - VDD, VSS
      - north
-     - x 1,837.98
-     - from the LEF, not yet built
+     - 1,861.120, 1,429.745
+     - 1,893.550, 1,429.745
    * - 4
-     - VDD, VSS
      - east
-     - y 1,102.79
-     - from the LEF, not yet built
+     - 2,239.780, 1,126.400
+     - 2,272.210, 1,126.400
    * - 5
-     - VDD, VSS
      - east
-     - y 367.60
-     - from the LEF, not yet built
+     - 2,239.780, 375.465
+     - 2,272.210, 375.465
+
+These are the pin centres of the layout of run signoff-01, and the sources of the
+sign-off's IR check.
 
 The chip's TopMetal2 lands on each of the ten pins with TopVia2 over the full pin
 area. The block has no other supply connection and no power ring. Taps must not
@@ -212,37 +239,39 @@ Power and IR drop
 
    * - Figure
      - Estimate
-     - Measured
+     - Measured, run signoff-01
    * - power of the workload run, typical corner
      - 90 mW
-     - not yet measured
+     - 47.3 mW
    * - current per rail
      - 75 mA
-     - not yet measured
+     - 39.4 mA
    * - current per tap, average
      - 15 mA
-     - not yet measured
+     - 7.9 mA
    * - power at 1.25 times the workload
      - 112.5 mW
-     - not yet measured
+     - 59.2 mW
    * - static IR drop per rail at the workload's power
      - at most 19.2 mV
-     - not yet measured
+     - 4.45 mV on VDD, 4.31 mV on VSS
 
-The estimates rest on the macros' typical-only energy figures and an assumed
-activity. A first estimate with an activity of 0.1 on every net instead of the
-workload's gave 110 mW and a drop of 22.4 mV on VDD and 23.7 mV on VSS on a
-placed, unrouted block (runs real-04 and real-07). The workload run is a
-testbench run (``+test=workload``) of under 50,000 cycles in which all
-four threads send back-to-back loads and stores across every way and bank with
-toggling data, with a refill and a write-back every fourth access.
+The measured power is that of the final netlist with its parasitics over the
+power virus window, 61,550 to 177,763 ns of the testbench run
+``+test=workload``. In that run all four threads send back-to-back loads and
+stores across every way and bank with toggling data, with a refill and a
+write-back every fourth access. The currents are the power divided by 1.2 V. The
+drop is the sign-off's static analysis with that activity and the ten tap pins
+as the only sources. The grid was sized from the estimates, which rest on the
+macros' typical-only energy figures and an assumed activity.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The block's share is 24 mV per rail (2% of 1.2 V) at 1.25 times the
 workload's power, measured from its tap pins taken as ideal sources. The drop in
 the chip's own supply network down to the TopMetal2 landings adds to it. The
 chip must therefore budget its own network to its total limit less 24 mV, at
-1.25 times the tap currents above.
+1.25 times the tap currents above. At 1.25 times the measured power the block's
+own drop is 5.6 mV on VDD.
 
 
 Scan and MBIST
@@ -251,10 +280,9 @@ Scan and MBIST
 The block has eight scan chains, stitched by location in the layout. Chains 0 to
 6 are clocked by ``clk_core`` and chain 7 by ``clk_cfg``. No chain crosses
 clocks, and no lock-up latch is needed at the block's boundary. Each chain starts
-at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. On the first
-synthesized netlist (``SB_DEPTH`` 4) the chains held 911 or 912 flops each on
-``clk_core`` and 53 on ``clk_cfg`` (run real-01). The lengths in the delivered
-block are not yet measured.
+at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. In the delivered
+block chains 0 to 6 hold 858 or 859 flops each and chain 7 holds 53, 6,061 flops
+in all (floorplan check on the routed layout of run signoff-01).
 
 Shift runs at 25 MHz (40 ns) on both clock pins with ``test_mode`` and
 ``scan_en`` high. ``scan_en`` opens every clock gate. The reset pins must be held
@@ -271,7 +299,8 @@ included, and belongs in a test sequence or before the cache is used. The test
 can also be started from the MBIST_START command. With the block already quiet
 the test takes about 5,390 ``clk_core`` cycles from the start to
 ``ex_req_ready`` (*uvira-lsu specification*, section MBIST). A measured duration
-is not yet recorded in a run.
+is not yet recorded in a run. The test passes on all twelve macros in the gate
+simulation of the final netlist (run signoff-01).
 
 
 Core connection

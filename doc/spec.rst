@@ -8,7 +8,7 @@ with 16-byte lines. On a miss it switches the core to another ready thread while
 the line is fetched over a 64-bit AXI4 master. Configuration, status and the
 memory test are reached over an AXI4-Lite slave on a clock of half the core's
 rate. The block is built in IHP SG13G2 for 133 MHz at the slow corner and is
-hardened flat as one level, ``uvira_lsu``, of 31,441 instances after synthesis
+hardened flat as one level, ``uvira_lsu``, of 32,318 instances after synthesis
 (section Size) and 12 SRAM macros.
 
 The ports, registers and their cycle timing are given in *uvira-lsu interface*.
@@ -543,6 +543,51 @@ the core takes once, on the first ``clk_core`` edge that sees each pulse. All
 counters and the error capture run on ``clk_core`` and are read through a
 snapshot that the SNAPSHOT command copies in one ``clk_core`` cycle.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree, built with sink clusters of at most 8, the fanout
+limit of the kit's Liberty, and a skew target of 0.25 ns (``flow/config.mk``).
+Because each ``clk_cfg`` edge is timed against a ``clk_core`` edge, the two
+clocks must reach their registers together. ``clk_cfg`` drives a far smaller
+tree, so after the tree is built its root is delayed by buffers until its mean
+insertion lies within 0.06 ns of that of ``clk_core`` (``flow/cts_post.tcl``).
+
+.. list-table:: Clock trees, slow corner, layout of run signoff-01
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - After the tree (estimated wires)
+     - Routed (extracted)
+   * - ``clk_core`` sinks
+     - 6,078
+     - 6,078
+   * - ``clk_core`` insertion, mean (min to max)
+     - 3.707 ns (3.524 to 3.746)
+     - 3.671 ns (3.468 to 3.895)
+   * - ``clk_core`` skew
+     - 0.222 ns
+     - 0.427 ns
+   * - ``clk_cfg`` sinks
+     - 53
+     - 53
+   * - ``clk_cfg`` insertion, mean (min to max)
+     - 3.679 ns (3.675 to 3.681)
+     - 3.638 ns (3.629 to 3.645)
+   * - ``clk_cfg`` skew
+     - 0.005 ns
+     - 0.016 ns
+   * - mean ``clk_cfg`` minus mean ``clk_core``
+     - -0.028 ns
+     - -0.033 ns
+
+The figures are from ``make reports`` (``flow/clock_report.tcl``), on the routed
+layout with its SPEF. The routed skew of ``clk_core`` exceeds the tree's target
+of 0.25 ns, and every register still lies within 0.23 ns of the mean. Timing
+is met with the routed tree (section Timing budget), and the sign-off's
+electrical and clock checks found every tree within the fanout limit.
+
 Resets
 ~~~~~~
 
@@ -684,6 +729,9 @@ about a dozen cycles of hand-over and guard. The duration measured by the
 testbench run ``+test=mbist``, which starts the test with traffic pending, is not
 yet recorded in a run.
 
+The test passes on all twelve macros in the gate simulation of the final netlist,
+in every run from three random starts and from all ones (run signoff-01).
+
 Scan
 ~~~~
 
@@ -695,9 +743,9 @@ ports are declared in the RTL, where ``scan_in`` is read by nothing and
 synchronizers. The reset pins then reach the flops directly and must be held
 high.
 
-On the first synthesized netlist (``SB_DEPTH`` 4, 6,431 flops) the flow stitched
-seven ``clk_core`` chains of 911 or 912 flops and one ``clk_cfg`` chain of 53
-flops (run real-01). Chain lengths at ``SB_DEPTH`` 2 are not yet measured.
+On the frozen layout the chains hold 6,061 flops: seven ``clk_core`` chains of
+858 or 859 flops and one ``clk_cfg`` chain of 53 (floorplan check on the routed
+layout of run signoff-01).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -781,12 +829,6 @@ less the BIST byte mask, which is tied).
    * - die
      - 2,262.24 x 1,413.72 um
 
-The first synthesized netlist (``SB_DEPTH`` 4, 36,795 cells, 6,431 flops) gave a
-die of 2,364.96 x 1,477.98 um by these steps, at 52.0% planned utilization, of
-which 47.9% are the cells after the scan swap and the macros and the rest the
-allowances for the clock tree, repair and hold cells (run real-01). The placement
-runs real-01 to real-07 use that outline.
-
 RTL freeze
 ~~~~~~~~~~
 
@@ -830,16 +872,21 @@ Each tap is a pair of TopMetal1 pins, 28.43 um square, with VDD 32.43 um west of
 VSS, where the chip lands its TopMetal2. The pin centres are those that the
 sign-off configuration gives as its power sources.
 
-All coordinates below are in um from the die's southwest corner and follow from
-the estimate. The floorplan script computes them again from the outline of the
-synthesized netlist.
+The change of commit af45951 after the freeze raised the synthesized count to
+32,318 instances, and the outline was kept. On the routed layout of run
+signoff-01 the standard cells take 722,721 um2, which with the macros fills
+51.2% of the core, and the wire length is 4.33 m.
+
+All coordinates below are in um from the die's southwest corner on the outline
+at RTL freeze, where ``flow/floorplan.tcl`` places them.
 
 Fuse keep-out
 ~~~~~~~~~~~~~
 
-The chip's trim fuse bank takes 0.15 W x 0.2 H = 339.3 x 282.7 um in the
-southwest corner, rounded up to the site and row grid (x 0 to 339.36, y 0 to
-283.50). The keep-out carries a placement blockage and routing blockages on
+The chip's trim fuse bank takes 0.15 W x 0.2 H = 346.6 x 288.8 um in the
+southwest corner, rounded up to the site and row grid (x 0 to 347.04, y 0 to
+290.46). The keep-out ends 0.6 um short of a row edge, so that the rail along
+that edge stays whole. It carries a placement blockage and routing blockages on
 Metal1 to TopMetal1, because the fuses are programmed through open metal. No
 strap enters it.
 
@@ -848,9 +895,10 @@ Columns and rows
 
 The data macros stand in two columns: ``b0`` in the west column and ``b1`` in the
 east column, which ends at the east edge of the core. A gap column of 200 um runs
-between them over the full height; at 120 um its rows of ways 1 and 2 overflowed
-in global routing (run real-09). Beside the macro rows and the tag pairs it
-carries a placement blockage that keeps its tracks free for north-south wiring.
+between them over the full height (section Gap column). It carries a soft
+placement blockage over its full height, which keeps logic out and leaves its
+tracks to the north-south wiring, while timing repair can still buffer the long
+wires that cross it.
 
 .. list-table::
    :header-rows: 1
@@ -860,20 +908,20 @@ carries a placement blockage that keeps its tracks free for north-south wiring.
      - x (um)
      - Holds
    * - west region
-     - 10.08 to 562.56 (0.249 W)
+     - 10.08 to 531.36 (0.230 W)
      - request and response registers, thread switch, store buffers with
        forwarding, registers
    * - west column
-     - 562.56 to 1,347.04
+     - 531.36 to 1,315.84
      - ``u_data_w*_b0``
    * - gap column
-     - 1,347.04 to 1,467.36
+     - 1,315.84 to 1,515.84
      - north-south routing on Metal2 and Metal4
    * - east column
-     - 1,467.36 to 2,251.84
+     - 1,515.84 to 2,300.32
      - ``u_data_w*_b1``
 
-The rows fill the core height. The 1,391.04 - 4 x 118.78 = 915.92 um that the
+The rows fill the core height. The 1,421.28 - 4 x 118.78 = 946.16 um that the
 rows leave are shared 220:400:220 between channel A, the central band and
 channel B, and each row is then moved to the row grid.
 
@@ -885,23 +933,23 @@ channel B, and each row is then moved to the row grid.
      - y (um)
      - Contents
    * - way 0 (R0, pins down)
-     - 1,281.42 to 1,400.20
+     - 1,311.66 to 1,430.44
      - ``u_data_w0_b0``, ``u_data_w0_b1``
    * - channel A
-     - 1,041.10 to 1,281.42
+     - 1,063.78 to 1,311.66
      - data capture registers and partial way select of ways 0 and 1
    * - way 1 (MX, pins up)
-     - 922.32 to 1,041.10
+     - 945.00 to 1,063.78
      - ``u_data_w1_b0``, ``u_data_w1_b1``
    * - central band
-     - 489.22 to 922.32
+     - 496.78 to 945.00
      - tag macros, tag capture, compare and parity, LRU and dirty-pending flops,
        refill and write-back engine, miss table
    * - way 2 (R0, pins down)
-     - 370.44 to 489.22
+     - 378.00 to 496.78
      - ``u_data_w2_b0``, ``u_data_w2_b1``
    * - channel B
-     - 130.12 to 370.44
+     - 130.12 to 378.00
      - data capture registers and partial way select of ways 2 and 3
    * - way 3 (MX, pins up)
      - 11.34 to 130.12
@@ -913,10 +961,13 @@ A, central band, channel B) open west onto the west region and east onto the
 AXI4 pins.
 
 In the central band the tag macros stand as two facing pairs on either side of
-the gap column: ``u_tag_w0`` (R0) over ``u_tag_w1`` (MX) at x 930.24 to 1,346.88,
-and ``u_tag_w2`` (R0) over ``u_tag_w3`` (MX) at x 1,467.36 to 1,884.00. The upper
-macros stand at y 801.36 to 920.14 and the lower ones at y 491.40 to 610.18, so
-the pins of a pair face each other across a strip of 191.18 um.
+the gap column: ``u_tag_w0`` (R0) over ``u_tag_w1`` (MX) at x 859.20 to 1,275.84,
+and ``u_tag_w2`` (R0) over ``u_tag_w3`` (MX) at x 1,556.16 to 1,972.80. The upper
+macros stand at y 824.04 to 942.82 and the lower ones at y 498.96 to 617.74, so
+the pins of a pair face each other across a strip of 206.30 um. Each pair stands
+40 um back from the gap column (40.32 um for the east pair, on the site grid), so
+that a strip's wires can leave it over the band's whole height and not only
+between its two macros.
 
 Gap column
 ~~~~~~~~~~
@@ -935,28 +986,47 @@ the crossing carries the refill write data (128 bits), the write-back read data
      - Derivation
      - Value
    * - tracks per layer in the gap
-     - 120 um / 0.48 um pitch (Metal2 and Metal4)
-     - 250
+     - 200 um / 0.48 um pitch (Metal2 and Metal4)
+     - 416
    * - tracks usable, 20% kept for grid vias and blockages
-     - 2 x 250 x 0.8
-     - 400
+     - 2 x 416 x 0.8
+     - 666
    * - use by one row crossing (estimate)
-     - 270 / 400
+     - 270 / 666
+     - 41%
+   * - same with a gap of 120 um
+     - 270 / (2 x 250 x 0.8)
      - 68%
-   * - same with a gap of 80 um
-     - 270 / (2 x 166 x 0.8)
-     - 101%
-   * - measured use, rows of ways 1 and 2
-     - global route after placement, run real-03 (gap 120.32 um)
-     - 460 of 500 tracks (92%)
-   * - measured overflow in the gap layers
-     - same run, Metal2 and Metal4
-     - 2,254 and 1,134 tracks
+   * - way 1 row, Metal2, guides and routed wires
+     - global and detailed route, run signoff-01
+     - 258 (62%), 194 (47%)
+   * - way 1 row, Metal4, guides and routed wires
+     - same
+     - 300 (72%), 317 (76%)
+   * - way 2 row, Metal2, guides and routed wires
+     - same
+     - 138 (33%), 99 (24%)
+   * - way 2 row, Metal4, guides and routed wires
+     - same
+     - 184 (44%), 224 (54%)
+   * - rows of ways 0 and 3
+     - same
+     - at most 24 guides (6%)
+   * - overflow in the gap column
+     - global route, before and after repair
+     - none
 
 The measured crossing is larger than the estimate because repair buffers and the
-capture wiring also use the gap. Run real-07, the latest placement, reports a
-total overflow of 6,019 tracks (1.9% of the die over capacity). Detailed routing
-of the current RTL is not yet measured.
+capture wiring also use the gap. With a gap of 120 um the way 1 row asked for
+273 Metal2 and 299 Metal4 wires of 250 tracks each, and the gap column overflowed
+by 1,556 tracks after repair (run real-09).
+
+Global routing keeps 0.2 of Metal2, 0.3 of Metal3 and 0.15 of Metal4 and Metal5
+in reserve (``flow/fastroute.tcl``), the least that left the detailed router
+clean. On the layout of run signoff-01 it leaves 8 tracks of overflow before
+repair and 12 after, none of them in the gap column, and the detailed router
+ends with no violation. The use figures are from ``make reports`` on that
+layout.
 
 Central band and tag strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -974,43 +1044,52 @@ Macros carry a placement halo of 10 um.
      - Derivation
      - Value
    * - strip area, one pair
-     - 416.64 x 191.18
-     - 79,700 um2
+     - 416.64 x 206.30
+     - 86,000 um2
    * - placeable after the halos on both pin edges
-     - 416.64 x (191.18 - 20)
-     - 71,300 um2
+     - 416.64 x (206.30 - 20)
+     - 77,600 um2
    * - cells in one strip (estimate)
      - 48 capture flops, two 20-bit compares, two 21-bit parity trees, hold
        cells of two tag macros, 20% buffering
      - 9,900 um2
    * - strip density (estimate)
-     - 9,900 / 71,300
-     - 14%
+     - 9,900 / 77,600
+     - 13%
    * - strip density limit
-     - global placement density map
+     - global placement density map, 20 um bins
      - 60%
-   * - measured strip density
-     - after detailed placement of the development netlist, run dev-03
-     - 19.0% (ways 0 and 1), 32.9% (ways 2 and 3)
+   * - strip density held at global placement
+     - partial placement blockage over each strip
+     - 45%
+   * - measured densest bin
+     - ``make reports`` at global placement, layout of run signoff-01
+     - 43.2% (ways 0 and 1), 40.3% (ways 2 and 3)
+   * - measured mean over the strip
+     - same
+     - 24.6% (ways 0 and 1), 25.0% (ways 2 and 3)
    * - rest of the band, placeable after halos
-     - (367.7 - 10) x (433.1 - 20) + (368.2 - 10) x (433.1 - 20)
-     - 295,700 um2
+     - (2 x 327.84 + 40.00 + 40.32 - 4 x 10) x (448.22 - 20), the set-backs
+       included
+     - 298,000 um2
    * - cells in the rest of the band (estimate)
      - 2,392 flops (LRU, dirty-pending, refill, write-back, miss table) at
        63.5 um2, and about 86,800 um2 of logic
      - 238,700 um2
    * - density of the rest of the band (estimate)
-     - 238,700 / 295,700
-     - 81%
-   * - measured density of the rest of the band
-     - density map at global placement
-     - not yet measured
+     - 238,700 / 298,000
+     - 80%
 
-The strip and band densities of the synthesized netlist are not yet measured.
-At the estimate the rest of the band is denser than the strips are allowed to
-be. Channels A and B are each about 11% full at the estimate (372,300 um2
-placeable, 30,300 um2 of capture registers and hold cells, 30% buffering). The
-known risks below give the answer.
+Global placement holds each strip to 45% through a partial placement blockage
+(``flow/floorplan.tcl``), so that only capture, compare and parity settle there.
+The blockages are removed before detailed placement, which would take them as
+hard and empty the strips.
+
+The density of the rest of the band is not measured, because the density report
+maps the two strips only. At the estimate the rest of the band is denser than
+the strips are allowed to be. Channels A and B are each about 11% full at the
+estimate (357,600 um2 placeable outside the gap column, 30,300 um2 of capture
+registers and hold cells, 30% buffering). The known risks below give the answer.
 
 Pins
 ~~~~
@@ -1026,7 +1105,7 @@ Pins
    * - west
      - ``ex_req_*``, ``ex_rsp_*``, ``fe_*``
      - 180
-     - y 283.5 to 1,413.7, above the fuse bank
+     - y 300.5 to 1,432.6, above the fuse bank
    * - east
      - ``m_axi_*``
      - 250
@@ -1034,10 +1113,13 @@ Pins
    * - north
      - ``s_axil_*``, scan, test, MBIST, clocks, resets
      - 123
-     - x 0 to 562.6, over the west region
+     - x 10.1 to 521.4, over the west region
 
-No signal pin lies over a macro. Input and output budgets count from the mean
-clock arrival at the port registers.
+Pins on the west and east edges are on Metal3, those on the north edge on
+Metal2. No signal pin lies over a macro. Input and output budgets count from the
+mean clock arrival at the port registers. After the clock tree the flow puts a
+buffer at every signal port and keeps it through timing repair
+(``flow/cts_post.tcl``).
 
 
 Power grid and taps
@@ -1049,8 +1131,8 @@ vertical straps, with Metal5 crossing every macro's Metal4 supply pins (``VDD!``
 block pins on TopMetal1, where the chip's TopMetal2 lands.
 
 The five taps are evenly spaced along the north and east edges taken as one path
-from the northwest corner, at s/2, 3s/2 and so on, with s = (W + H)/5 = (2,262.24
-+ 1,413.72)/5 = 735.19 um = 0.52 H.
+from the northwest corner, at s/2, 3s/2 and so on, with s = (W + H)/5 = (2,310.72
++ 1,443.96)/5 = 750.94 um = 0.52 H.
 
 .. list-table::
    :header-rows: 1
@@ -1061,30 +1143,30 @@ from the northwest corner, at s/2, 3s/2 and so on, with s = (W + H)/5 = (2,262.2
      - Edge
      - Position (um)
    * - 1
-     - 367.60
+     - 375.47
      - north
-     - x 367.60 (over the west region)
+     - x 375.47 (over the west region)
    * - 2
-     - 1,102.79
+     - 1,126.40
      - north
-     - x 1,102.79
+     - x 1,126.40
    * - 3
-     - 1,837.98
+     - 1,877.34
      - north
-     - x 1,837.98
+     - x 1,877.34
    * - 4
-     - 2,573.17
-     - east, 310.93 below the northeast corner
-     - y 1,102.79 (channel A)
+     - 2,628.28
+     - east, 317.56 below the northeast corner
+     - y 1,126.40 (channel A)
    * - 5
-     - 3,308.36
-     - east, 1,046.12 below the northeast corner
-     - y 367.60 (channel B)
+     - 3,379.21
+     - east, 1,068.49 below the northeast corner
+     - y 375.47 (channel B)
 
 The VDD and VSS pins of a tap stand side by side. A TopMetal1 trunk runs south
 from each north tap over the full height, the first one over the west region
-down to the keep-out's edge at y 283.50. One trunk along the east edge joins the
-two east taps.
+down to the keep-out's edge at y 290.46. One trunk of each rail along the east
+edge joins the two east taps.
 
 IR budget
 ~~~~~~~~~
@@ -1095,51 +1177,70 @@ sign-off holds 24 / 1.25 = 19.2 mV (1.6%) at the workload's own power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 40 20
+   :widths: 30 14 56
 
    * - Part
      - Budget
      - Sizing (estimate)
-     - Measured
    * - TopMetal1 trunks
      - 8 mV
-     - see below, 30 um trunks
-     - not yet measured
+     - see below, 28.43 um trunks
    * - Metal5 straps
      - 6 mV
      - 2.8% of the layer in straps over a span of s at the average current
-       density, more where the drop map asks
-     - not yet measured
+       density
    * - vias and Metal1 rails
      - 5 mV
-     - TopMetal1 strap pitch set from the drop map
-     - not yet measured
+     - TopMetal1 straps of 2.2 um at a uniform 75.6 um pitch
    * - unassigned
      - 0.2 mV
-     -
      -
    * - total at the workload's power
      - 19.2 mV
      -
-     - not yet measured
 
-The drop with the workload's activity is not yet measured. A first static
-estimate with an activity of 0.1 on every net gave 110 mW, 68.6 mW of it in the
-macros (run real-04). On the placement of run real-07 it gave 22.4 mV on VDD and
-23.7 mV on VSS, against a limit of 23.5 mV when 19.2 mV is scaled by 110 / 90.
+.. list-table:: Power and static drop, typical corner, run signoff-01
+   :header-rows: 1
+   :widths: 50 25 25
 
-The first estimate of the workload's power is 90 mW at the typical corner
-(*estimate*), over half of it in the macros (a 256x64 read takes 50 pJ and a write
-63 pJ). That is 75 mA per rail, 15 mA per tap on average and 24.0 nA/um2 over the
-core.
+   * - Figure
+     - Measured
+     - Limit
+   * - power over the power virus window
+     - 47.3 mW
+     -
+   * - worst drop, VDD
+     - 4.45 mV (0.37%)
+     - 19.2 mV (1.6%)
+   * - worst drop, VSS
+     - 4.31 mV (0.36%)
+     - 19.2 mV (1.6%)
+   * - worst drop at the west port registers, VDD
+     - 4.04 mV
+     - 19.2 mV
+   * - worst drop at the west port registers, VSS
+     - 4.22 mV
+     - 19.2 mV
+
+The power is that of the final netlist with its parasitics over the power virus
+window, 61,550 to 177,763 ns of the testbench run ``+test=workload``. The drop
+is the sign-off's own static analysis with that activity and the ten tap pins as
+the only sources. It gives the worst point of each rail, so the parts of the
+budget are not measured one by one. The port registers are the 169 registers
+within two cells of the 180 ``ex_*`` and ``fe_*`` ports, and their drop is from
+``make reports`` on the same layout.
+
+The grid is sized from a first estimate of the workload's power of 90 mW at the
+typical corner (*estimate*), over half of it in the macros (a 256x64 read takes
+50 pJ and a write 63 pJ). That is 75 mA per rail, 15 mA per tap on average and
+23.0 nA/um2 over the core.
 
 A trunk of width w fed at one end and drawn on evenly over its length L drops
 I x R x L / (2w), with R = 0.021 ohm/sq for TopMetal1. A north trunk with 15 mA
-over 1,413.7 um needs w of at least 27.8 um for 8 mV. The first trunk carries the
-west region's 16.5 mA over 1,130.2 um and needs 24.5 um. Trunks of 30 um cover
-both. The grid script computes the width from the same formula with 15 mA over
-the die height, which gave 29.09 um on the outline of the first synthesized
-netlist (height 1,477.98 um, run real-07).
+over the die height of 1,443.96 um needs w of at least 28.43 um for 8 mV. The
+first trunk carries the west region's 16.5 mA over 1,153.5 um and needs 25.0 um.
+The grid script computes the width from the first of these, so every trunk is
+28.43 um wide.
 
 A Metal5 strap of width w at pitch p, fed from both ends over a span D, drops
 J x p x D^2 x R / (8w) at current density J, with R = 0.103 ohm/sq. Over a span of
@@ -1147,12 +1248,11 @@ s at the average density, 6 mV needs w / p of at least 2.8%. The TopMetal1 strap
 between the trunks shorten the span.
 
 The expected hot spots are the far southwest, next to the keep-out, and the west
-port registers, which toggle every cycle. Strap pitches follow the drop map
-rather than a uniform pitch, because the metal added for IR takes tracks from the
-select nets. The drop at the west port registers is not yet measured. In the
-estimates of run real-04 the worst point was a cluster of LRU clock gates
-(``u_lru.g_group[*].u_gate``) at (820, 597) um, west of tag way 1, where the
-drop rises from 15 to 23 mV within 100 um.
+port registers, which toggle every cycle. The straps are drawn at a uniform pitch,
+and the core's Metal5 straps stand only in the west region, so that the channels
+keep their Metal5 tracks for the select nets. The measured drop (section
+Sign-off) is under a fifth of the budget everywhere, so no strap was added for a
+hot spot.
 
 Timing budget
 -------------
@@ -1240,14 +1340,16 @@ input delay is 0 at every port, so input paths to port registers need
 hold margin of their own. Hold into the macros' input pins is met by the delay
 cells counted in section Outline.
 
-Slack per stage and port path after routing is not yet measured. After
-placement, before the clock tree and repair, run real-07 reports a worst setup
-slack of -1.79 ns, a total of -423.1 ns and a worst hold slack of -0.25 ns at
-the slow corner. In run real-03 the worst path was the memory test's compare of
-the read data of ``u_data_w1_b0`` before it was registered (-1.66 ns). The test
-now compares the captured word, so every macro output drives only its capture
-register. The routed layout listed by the sign-off check was built from an
-earlier RTL and does not measure this one.
+The memory test compares the captured word, so every macro output drives only
+its capture register.
+
+Timing repair after the clock tree aims 0.3 ns past the setup limit and 20% past
+the capacitance and slew limits (``flow/config.mk``), because the sign-off
+extracts at the slow corner with 1.12 times the nominal capacitance. On the
+routed layout of run signoff-01 the worst slack over the ``func``, ``mbist`` and
+``shift`` modes at the slow, typical and fast corners is +0.379 ns for setup and
++0.019 ns for hold, over 62,439 timed endpoints. The sign-off reports the worst
+path, not the slack of each stage or port path.
 
 
 Size
@@ -1294,11 +1396,11 @@ the planned 31,000. Synthesis with ``make synth`` counted, without the macros:
    * - 2
      - 31,441
      - 5,979
-     - synthesis cell count of the RTL at ``SB_DEPTH`` 2, 2,236 buffers
+     - run synth-02, 2,236 buffers
    * - 4
      - 32,611
      - 6,476
-     - synthesis cell count at commit e092fd2, 2,247 buffers
+     - run synth-02, commit e092fd2, 2,247 buffers
    * - 6
      - 34,772
      -
@@ -1309,6 +1411,68 @@ store buffer holds (4 x 2 + 1) x 70 = 630 bits of entries. No record breaks the
 count down by unit. Run synth-01 counted 35,230 instances at depth 2 to 38,466 at
 depth 6 on a netlist that does not match these records (6,431 registers at depth
 4), and its counts are not used here.
+
+The RTL at freeze synthesizes to 31,698 instances (section RTL freeze), and the
+delivered RTL of commit af45951 to 32,318 (run signoff-01), against a ceiling of
+62,000.
+
+
+Sign-off
+--------
+
+The whole sign-off command was run on the routed layout of commit 191fe62 (RTL of
+commit af45951, outline at freeze) in the ``func``, ``mbist`` and ``shift``
+modes at the slow, typical and fast corners (run signoff-01). It passed 28
+checks and failed one, so the design is not signed off. The figures of the
+timing, clock, power, drop, scan and memory test checks are given in their own
+sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Result
+     - Figure
+   * - slack, electrical, clocks
+     - pass
+     - section Timing budget and section Clock trees
+   * - power, IR drop
+     - pass
+     - section IR budget
+   * - gate simulation of the final netlist
+     - pass
+     - memory test passes on all 12 macros
+   * - design rules
+     - pass
+     - without the kit's extra rules, density not checked
+   * - layout against schematic
+     - pass
+     -
+   * - coverage
+     - pass
+     - 99.4% of lines, 99.5% of branches
+   * - mutants
+     - fail
+     - 25 of 30 caught (83.3%), at least 85% required
+
+The design-rule check runs without the kit's extra rules, which a release run of
+a design of over 10,000 cells leaves out as well. On this die two of their six
+parts had not ended after 90 minutes. Density is not checked, because no metal
+fill is drawn.
+
+The kit's wells deck marks NW.b1 inside eight of the twelve macros of the merged
+GDS (the tag macros and the data macros of ways 1 and 2) and never outside them.
+The design-rule check takes the macros as black boxes and leaves these marks
+out. The same deck finds nothing on a macro's own GDS, and the cause is not
+known (run real-08).
+
+The mutants check is open. Two of the five surviving mutants sit in the parity
+backlog and need a test with three or more bad words of one way in consecutive
+lookups. One, a memory test failure bit stuck at 0, shows only with a faulty
+macro, which the testbench cannot make. The last two, a miss table line
+register without reset and a join flag stuck at 1, are judged equivalent by
+reading the RTL, not by a proof.
 
 
 Model checking
@@ -1342,8 +1506,9 @@ Known risks
      - flush registered at S3 and applied by thread ID, its fanout buffered as
        a tree
    * - IR metal takes tracks from the select nets
-     - strap pitch set from the drop map, not uniformly
-   * - the rest of the central band is 81% full at the estimate
-     - the density map at global placement decides. Above 60%, the
-       dirty-pending flops of ways 0 and 1 move to channel A and those of ways 2
-       and 3 to channel B, as a floorplan change with its own review
+     - Metal5 straps of the core grid kept to the west region; the measured drop
+       needed no added strap
+   * - the rest of the central band is 80% full at the estimate
+     - the density map at global placement decides (not yet measured). Above
+       60%, the dirty-pending flops of ways 0 and 1 move to channel A and those
+       of ways 2 and 3 to channel B, as a floorplan change with its own review

@@ -9,7 +9,8 @@ UTILIZATION_LIMIT = 0.52
 UTILIZATION_TOLERANCE = 0.005
 FUSE_WIDTH = 0.15
 FUSE_HEIGHT = 0.20
-GAP_COLUMN_MIN = 120.0
+# the designed gap; at 120 um, the review's least, its rows overflowed in global routing
+GAP_COLUMN_MIN = 200.0
 GAP_DENSITY_LIMIT = 0.10
 STRIP_DENSITY_LIMIT = 0.60
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
