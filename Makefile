@@ -295,7 +295,7 @@ signoff: $(FLOW_DIR)/gds.done
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff-ci

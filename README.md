@@ -57,7 +57,7 @@ Open and not done:
 
 ## Build and test
 
-The test command is `make ci` (run by `.ci/run`): sign-off's lock, design, bench
+The test command is `make ci` (run by `.ci/run`): sign-off's lock, design, bench, coverage
 and mutants checks, RTL lint, the flow through global placement with its checks,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, the floorplan and scan check, the scan shift through every chain and
