@@ -283,7 +283,7 @@ signoff-quick:
 
 signoff: $(FLOW_DIR)/gds.done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff || status=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
 		--config flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTED_NETLIST) || status=1; \
