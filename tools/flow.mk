@@ -85,3 +85,11 @@ define run-bench
 			echo "pass $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 endef
+
+# a DEF of the final database with its routing blockages, which the flow's own final DEF leaves out
+define write-final-def
+	mkdir -p $(FINAL_DIR)
+	ln -sf $(abspath $(FLOW_RESULTS))/6_final.odb $(FINAL_DIR)/$(TOP).odb
+	STAGE_ODB=$(FINAL_DIR)/$(TOP).odb $(LAYPNR) -exit -no_init flow/write_def.tcl > $(FINAL_DIR)/write_def.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/write_def.log; exit 1; }
+endef
