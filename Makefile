@@ -47,6 +47,7 @@ PLACED_DIR := $(FLOW_DIR)/placed
 PLACED_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_DEF := $(PLACED_DIR)/$(TOP).def
 PLACED_NETLIST := $(PLACED_DIR)/$(TOP).v
+FINAL_DIR := $(FLOW_DIR)/final
 VIEWS_DIR := build/views
 EQUIV_DIR := build/equiv
 LINT_DIR := build/lint
@@ -281,10 +282,16 @@ signoff-quick:
 	signoff validate $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design --out build/signoff-quick
 
+# the routed design with its blockages, for the floorplan check
+.PHONY: final-def
+final-def: $(FLOW_DIR)/gds.done
+	$(write-final-def)
+
 signoff: $(FLOW_DIR)/gds.done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff || status=1; \
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+	$(MAKE) --no-print-directory final-def || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
 		--config flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x-routed || status=1; \
