@@ -281,8 +281,8 @@ The block has eight scan chains, stitched by location in the layout. Chains 0 to
 6 are clocked by ``clk_core`` and chain 7 by ``clk_cfg``. No chain crosses
 clocks, and no lock-up latch is needed at the block's boundary. Each chain starts
 at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. In the delivered
-block chains 0 to 6 hold 858 or 859 flops each and chain 7 holds 53, 6,061 flops
-in all (floorplan check on the routed layout of run signoff-01).
+block chains 0 to 6 hold 866 or 867 flops each and chain 7 holds 53, 6,118 flops
+in all (scan check on the routed netlist, run signoff-02).
 
 Shift runs at 25 MHz (40 ns) on both clock pins with ``test_mode`` and
 ``scan_en`` high. ``scan_en`` opens every clock gate. The reset pins must be held

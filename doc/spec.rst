@@ -743,9 +743,9 @@ ports are declared in the RTL, where ``scan_in`` is read by nothing and
 synchronizers. The reset pins then reach the flops directly and must be held
 high.
 
-On the frozen layout the chains hold 6,061 flops: seven ``clk_core`` chains of
-858 or 859 flops and one ``clk_cfg`` chain of 53 (floorplan check on the routed
-layout of run signoff-01).
+On the routed layout the chains hold 6,118 flops: seven ``clk_core`` chains of
+866 or 867 flops and one ``clk_cfg`` chain of 53, and a pattern shifts clean
+through every chain (scan check on the routed netlist, run signoff-02).
 
 Clock gating
 ~~~~~~~~~~~~
