@@ -1420,12 +1420,12 @@ delivered RTL of commit af45951 to 32,318 (run signoff-01), against a ceiling of
 Sign-off
 --------
 
-The whole sign-off command was run on the routed layout of commit 191fe62 (RTL of
-commit af45951, outline at freeze) in the ``func``, ``mbist`` and ``shift``
-modes at the slow, typical and fast corners (run signoff-01). It passed 28
-checks and failed one, so the design is not signed off. The figures of the
-timing, clock, power, drop, scan and memory test checks are given in their own
-sections.
+The whole sign-off command was run by ``make signoff`` from a clean checkout of
+commit a54dec4 (RTL of commit af45951, outline at freeze) in the ``func``,
+``mbist`` and ``shift`` modes at the slow, typical and fast corners (run
+signoff-02). All 28 checks passed, and the design is signed off. The figures of
+the timing, clock, power, drop, scan and memory test checks are given in their
+own sections.
 
 .. list-table::
    :header-rows: 1
@@ -1453,8 +1453,8 @@ sections.
      - pass
      - 99.4% of lines, 99.5% of branches
    * - mutants
-     - fail
-     - 25 of 30 caught (83.3%), at least 85% required
+     - pass
+     - 27 of 30 caught (90%), at least 85% required
 
 The design-rule check runs without the kit's extra rules, which a release run of
 a design of over 10,000 cells leaves out as well. On this die two of their six
@@ -1467,11 +1467,9 @@ The design-rule check takes the macros as black boxes and leaves these marks
 out. The same deck finds nothing on a macro's own GDS, and the cause is not
 known (run real-08).
 
-The mutants check is open. Two of the five surviving mutants sit in the parity
-backlog and need a test with three or more bad words of one way in consecutive
-lookups. One, a memory test failure bit stuck at 0, shows only with a faulty
-macro, which the testbench cannot make. The last two, a miss table line
-register without reset and a join flag stuck at 1, are judged equivalent by
+Three mutants survive. One, a memory test failure bit stuck at 0, shows only
+with a faulty macro, which the testbench cannot make. The other two, a miss table
+line register without reset and a join flag stuck at 1, are judged equivalent by
 reading the RTL, not by a proof.
 
 

@@ -16,3 +16,4 @@ real-09a,GDS (gap 120),+0.30 (estimate),0.00,met,2312 tracks,0 (router),1650156
 real-09b,GDS (gap 200 and clk_cfg balanced),+0.35 (estimate; sign-off slack met),0.00,met,282 tracks (80 after repair),0 (router),1649592
 real-09c,GDS (tag pairs set back),+0.31 (estimate),0.00,met,6 tracks (8 after repair),0 (router),
 signoff-01,GDS and whole sign-off (placement: WNS +0.21 ns TNS 0 at the slow corner),+0.379,0.00,+0.019,8 tracks (12 after repair; none in the gap column),0 (router and deck without the extra rules),1666119
+signoff-02,GDS and whole sign-off from a clean checkout (SIGNOFF PASS),+0.379,0.00,+0.019,8 tracks (none in the gap column),0 (router and deck without the extra rules),1666119

@@ -28,18 +28,18 @@ Every timing, layout, deck and simulation check passed. The excerpts::
    FAIL  mutants      1 of 2 items passed
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
-=================================  ==============================================
-figure                             value
-=================================  ==============================================
-setup slack, worst mode and corner +0.379 ns
-hold slack, worst mode and corner  +0.019 ns
-power, power virus window          47.3 mW
-IR drop, VDD / VSS                 4.45 / 4.31 mV (0.37% / 0.36% of 1.2 V)
-IR drop at the west port registers 4.04 / 4.22 mV (limit 19.2 mV), make reports
-instances (synthesis)              32,318
-cell area                          722,721 um2 in a core of 3,255,527 um2
-wire length                        4.33 m
-=================================  ==============================================
+===================================  ==============================================
+figure                               value
+===================================  ==============================================
+setup slack, worst mode and corner   +0.379 ns
+hold slack, worst mode and corner    +0.019 ns
+power, power virus window            47.3 mW
+IR drop, VDD / VSS                   4.45 / 4.31 mV (0.37% / 0.36% of 1.2 V)
+IR drop at the west port registers   4.04 / 4.22 mV (limit 19.2 mV), make reports
+instances (synthesis)                32,318
+cell area                            722,721 um2 in a core of 3,255,527 um2
+wire length                          4.33 m
+===================================  ==============================================
 
 The memory test passed on all twelve macros in the gate simulation of the
 final netlist (gatesim, all runs from three random starts and from all ones).

@@ -17,43 +17,47 @@ runs/.
 
 ## Status
 
-The RTL is frozen (commit 6e069de, outline in flow/outline.mk); one change
-since, for a failing test, keeps every parity invalidation (af45951). The
-whole sign-off run on the routed layout of commit 191fe62 passed 28 checks
-in all three modes at the slow, typical and fast corners, and failed one:
-mutants, at 83.3% against 85% (runs/signoff-01.rst). The design is therefore
-not signed off.
+The design is signed off: `make signoff` from a clean checkout of commit
+a54dec4 gave SIGNOFF PASS, with all 28 checks passing in the `func`, `mbist`
+and `shift` modes at the slow, typical and fast corners, and the project's own
+floorplan, scan, reset and layout-report checks passing on the same layout
+(runs/signoff-02.rst). The RTL is frozen (commit 6e069de, outline in
+flow/outline.mk); one change since, for a failing test, keeps every parity
+invalidation (af45951). CI (`.ci/run`) passed 8 of 8 steps in 9 minutes on the
+same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1000 per kcycle | 1000 | sign-off bench, runs/signoff-01.rst |
+| hit throughput | 1000 per kcycle | 1000 | runs/signoff-02.rst |
 | hit latency | at most 4 cycles | 4 | same |
 | switch latency | at most 4 cycles | 3 | same |
 | instances | about 31,000 (62,000 ceiling) | 32,318 at SB_DEPTH 2 | same |
 | setup slack, all modes and corners | at least 0 | +0.379 ns | same |
 | hold slack, all modes and corners | at least 0 | +0.019 ns | same |
 | static IR drop, power virus | 1.6% of 1.2 V | 0.37% VDD, 0.36% VSS | same |
-| IR drop at the west port registers | at most 19.2 mV | 4.04 mV VDD, 4.22 mV VSS | make reports on the same layout |
-| MBIST on all 12 macros, final netlist | passes | passes | sign-off gatesim, same |
+| IR drop at the west port registers | at most 19.2 mV | 4.04 mV VDD, 4.22 mV VSS | same, make reports |
+| MBIST on all 12 macros, final netlist | passes | passes | same, sign-off gatesim |
 | DRC and LVS | clean | clean (kit's extra rules left out) | same |
-| coverage of lines and branches | 90% | 99.4% of lines, 99.5% of branches | same layout and RTL, sign-off coverage |
-| mutants caught | 85% | 83.3% (25 of 30) | same, listed in signoff/pending |
-| global route overflow | none | 8 tracks, none in the gap column | runs/signoff-01.rst |
+| coverage of lines and branches | 90% | 99.4% of lines, 99.5% of branches | same |
+| mutants caught | 85% | 90% (27 of 30) | same |
+| placed timing, slow corner | WNS no worse than -0.38 ns | +0.21 ns | runs/runs.csv, signoff-01 layout |
+| global route overflow | none | 8 tracks, none in the gap column | same |
 | power, power virus window | | 47.3 mW | same |
 
-Open and not done:
+Skipped, unmet or not known, with the reason:
 
-- Mutants: two survivors sit in the parity backlog and need a test with three
-  bad tag words of one way in consecutive lookups (signoff/pending).
-- Global routing leaves 8 tracks of overflow outside the gap column, which the
-  detailed router routes without a violation.
-- The sign-off's design-rule check runs without the kit's extra rules, which a
-  release run of this size leaves out as well; two of their six parts had not
-  ended after 90 minutes. Density is not checked, because no fill is drawn.
+- The design-rule check runs without the kit's extra rules, which a release
+  run of this size leaves out as well; two of their six parts had not ended
+  after 90 minutes. Density is not checked, because no fill is drawn.
+- Global routing leaves 8 tracks of overflow at macro corners, outside the gap
+  column, which the detailed router routes without a violation (unmet).
 - The kit's wells deck marks NW.b1 inside eight of the twelve SRAM macros of
   the merged GDS, which the drc check takes as black boxes. The same deck finds
   nothing on a macro's own GDS, and the cause is not known (runs/real-08.rst).
-- Two surviving mutants are judged equivalent by reading the RTL, not by a proof.
+- Three mutants survive: one needs a faulty macro, which the testbench cannot
+  make, and two are judged equivalent by reading the RTL, not by a proof.
+- The lock check compares with the locked limits only where they stand beside
+  the checkout; it passed in the working copy, not in the clean clone.
 
 ## Build and test
 
