@@ -856,7 +856,7 @@ a review or a failing test, and the outline stays as it is.
    * - core
      - 2,290.56 x 1,421.28 um = 3,255,527 um2
    * - die
-     - 2,310.72 x 1,443.96 um = 3,336,596 um2
+     - 2,310.72 x 1,443.96 um = 3,336,587 um2
    * - utilization, cells after the scan swap and macros
      - 48.0%
    * - utilization with the allowances
@@ -870,7 +870,7 @@ a review or a failing test, and the outline stays as it is.
 
 Each tap is a pair of TopMetal1 pins, 28.43 um square, with VDD 32.43 um west of
 VSS, where the chip lands its TopMetal2. The pin centres are those that the
-sign-off configuration gives as its power sources.
+sign-off limits give as the power sources.
 
 The change of commit af45951 after the freeze raised the synthesized count to
 32,318 instances, and the outline was kept. On the routed layout of run

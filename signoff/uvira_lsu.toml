@@ -153,9 +153,3 @@ workload = "test=workload"
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# The five taps of each rail, at s/2, 3s/2 .. along the north and east edges with s = (W + H) / 5,
-# at the centres of the TopMetal1 pins of the 2310.72 x 1443.96 um outline fixed at RTL freeze.
-[power.sources]
-VDD = [["TopMetal1", 359.25, 1429.745], ["TopMetal1", 1110.19, 1429.745], ["TopMetal1", 1861.12, 1429.745], ["TopMetal1", 2239.78, 1126.4], ["TopMetal1", 2239.78, 375.465]]
-VSS = [["TopMetal1", 391.68, 1429.745], ["TopMetal1", 1142.62, 1429.745], ["TopMetal1", 1893.55, 1429.745], ["TopMetal1", 2272.21, 1126.4], ["TopMetal1", 2272.21, 375.465]]
