@@ -60,3 +60,23 @@ define report-ir-estimate
 	mv $(REPORTS_DIR)/ir-estimate/final_VSS.voltage.csv $(REPORTS_DIR)/ir-estimate/VSS.voltage.csv
 	grep -E '^(Net|Total power|Worstcase IR drop)' $(REPORTS_DIR)/ir-estimate/report.log
 endef
+
+# worst slack of the paths between the two clocks, one mode and one corner a session, on the sign-off's parasitics
+REPORT_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+define report-crossings
+	rm -rf $(REPORTS_DIR)/crossings
+	mkdir -p $(REPORTS_DIR)/crossings
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		case $$corner in slow*) libs="$(REPORT_SLOW_LIBS)";; *) libs="$(REPORT_FAST_LIBS)";; esac; \
+		for sdc in $(MODE_SDCS); do \
+			log=$(REPORTS_DIR)/crossings/$$(basename $$sdc .sdc)_$$corner.log; \
+			LIB_FILES="$$libs" STAGE_ODB=$(REPORT_RESULTS)/6_final.odb STAGE_SPEF=$(CROSSING_SPEF_DIR)/$$corner.spef \
+			MODE_SDC=$$sdc CORNER_NAME=$${corner%%_*} \
+			$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) flow/crossing_report.tcl > $$log 2>&1 || status=1; \
+			grep -E '^crossing|FLW-098' $$log || { tail -3 $$log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+endef
