@@ -184,8 +184,9 @@ model:
 include tools/reports.mk
 
 REPORT_THREADS := $(THREADS)
-REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-clocks report-picture
+REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-clocks report-crossings report-picture
 IR_VOLTAGES ?= build/signoff/ir
+CROSSING_SPEF_DIR ?= build/signoff/parasitics
 # bins of about five rows, the scale at which the placer spreads cells
 STRIP_BIN_UM ?= 20
 STRIP_LIMIT_PCT ?= 60
@@ -213,6 +214,9 @@ report-gap-column-fresh:
 
 report-clocks:
 	$(report-clocks)
+
+report-crossings:
+	$(report-crossings)
 
 report-ir-estimate:
 	$(report-ir-estimate)

@@ -123,14 +123,18 @@ Clocks
        40 ns in ``shift``
 
 The two clocks are synchronous and every path between them is timed as a
-one-cycle ``clk_core`` path, with no synchronizer. The block is timed with the
-two clocks in phase at its pins. A phase difference between them at the pins
-adds to the skew of every crossing path in both directions, so the chip must keep
-it below the smallest setup or hold slack of those paths. The slack of the
-crossing paths is not reported on its own. Every path of the block has at least
-+0.379 ns of setup slack and +0.019 ns of hold slack (run signoff-01), so a phase
-difference of up to 0.019 ns at the pins is covered. A larger one must be timed
-with the Liberty views.
+one-cycle ``clk_core`` path, with no synchronizer. The block tolerates a phase
+difference of up to 0.1 ns either way between the two clocks at its pins: the
+chip's clock tree must bring each ``clk_cfg`` rising edge to the pin no more than
+0.1 ns before or after the ``clk_core`` edge it is aligned with, at every corner.
+Every mode's constraints add this window to the setup and hold uncertainty of the
+crossing paths alone, in both directions (0.35 ns for setup and 0.15 ns for hold,
+against 0.25 ns and 0.05 ns inside one clock), and the layout is repaired to
+it. The crossing paths run from register to register inside the block, so a
+Liberty timing model holds none of them and the chip cannot time them. The
+window is therefore a rule on the chip's clock tree, not a figure to recompute.
+``make reports`` gives the worst setup and hold slack of the crossing paths on
+their own, in each mode at the slow and fast corners (report-crossings).
 
 Inside the block the root of ``clk_cfg`` is delayed so that both clocks reach
 their registers together. On the routed layout of run signoff-01, with its SPEF

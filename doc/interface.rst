@@ -40,7 +40,8 @@ Clocks and resets
      - 1
      -
      - register clock, 66.5 MHz, ``clk_core`` divided by two, rising edges
-       aligned with every second ``clk_core`` rising edge
+       aligned with every second ``clk_core`` rising edge, within 0.1 ns
+       either way at the pins
    * - ``rst_core_n``
      - in
      - 1

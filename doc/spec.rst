@@ -686,7 +686,10 @@ Modes
      - ``test_mode`` 1, ``scan_en`` 1
      - 40 ns on both clock ports (25 MHz)
 
-Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode. Corners
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode. The
+paths between ``clk_core`` and ``clk_cfg`` carry 0.1 ns more of each, in both
+directions, because the chip may bring ``clk_cfg`` to its pin up to 0.1 ns before
+or after ``clk_core`` (*uvira-lsu integration notes*, section Clocks). Corners
 are slow (1.08 V, 125 C, max RC), typical (1.2 V, 25 C) and fast (1.32 V, min RC), with
 5% derates. Hold is met at the slow and the fast corner.
 
