@@ -184,13 +184,17 @@ model:
 include tools/reports.mk
 
 REPORT_THREADS := $(THREADS)
-REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-clocks report-crossings report-picture
+REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-ir-result report-clocks report-crossings \
+	report-picture
 IR_VOLTAGES ?= build/signoff/ir
 CROSSING_SPEF_DIR ?= build/signoff/parasitics
 # bins of about five rows, the scale at which the placer spreads cells
 STRIP_BIN_UM ?= 20
 STRIP_LIMIT_PCT ?= 60
 PORT_IR_LIMIT_MV ?= 19.2
+# per rail at 1.25 times the workload's power, from the tap pins
+IR_LIMIT_MV ?= 24
+IR_POWER_FACTOR ?= 1.25
 .PHONY: reports report-ir-estimate report-gap-column-fresh $(REPORT_TARGETS)
 
 reports:
@@ -232,6 +236,12 @@ report-port-ir:
 	python3 scripts/port_register_ir.py --def $(REPORT_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
 		--vdd $(IR_VOLTAGES)/VDD.voltage.csv --vss $(IR_VOLTAGES)/VSS.voltage.csv --limit-mv $(PORT_IR_LIMIT_MV) \
 		| tee $(REPORTS_DIR)/port-ir/report.txt
+
+report-ir-result:
+	mkdir -p $(REPORTS_DIR)/ir-result
+	python3 scripts/ir_result.py --def $(REPORT_RESULTS)/6_final.def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--ir $(IR_VOLTAGES) --report $(IR_VOLTAGES)/../report.json --factor $(IR_POWER_FACTOR) --limit-mv $(IR_LIMIT_MV) \
+		--out $(REPORTS_DIR)/ir-result --views $(VIEWS_DIR) | tee $(REPORTS_DIR)/ir-result/report.txt
 
 report-picture:
 	mkdir -p $(REPORTS_DIR)/picture
