@@ -1464,11 +1464,14 @@ a design of over 10,000 cells leaves out as well. On this die two of their six
 parts had not ended after 90 minutes. Density is not checked, because no metal
 fill is drawn.
 
-The kit's wells deck marks NW.b1 inside eight of the twelve macros of the merged
-GDS (the tag macros and the data macros of ways 1 and 2) and never outside them.
-The design-rule check takes the macros as black boxes and leaves these marks
-out. The same deck finds nothing on a macro's own GDS, and the cause is not
-known (run real-08).
+The kit's nwell table finds no NW.b1 marker in the merged GDS, whole or reduced
+to its macros, cells or wiring (run real-10). The 1,034 markers that the same
+table finds inside eight macros lie in the copy of the layout that the sign-off's
+drc check writes for the decks. There each macro is a black box whose n-well
+columns near a facing macro are kept without their taps, so that each becomes a
+net of its own. The tag macros and the data macros of ways 1 and 2 face each
+other across 2.18 um, which is enough to keep them. The check leaves markers
+inside a black box out, and the block needs no change for them.
 
 Three mutants survive. One, a memory test failure bit stuck at 0, shows only
 with a faulty macro, which the testbench cannot make. The other two, a miss table

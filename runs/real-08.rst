@@ -29,6 +29,9 @@ NW.b1 shapes, every one inside eight of the twelve SRAM macros (the tag macros
 and the data macros of ways 1 and 2), and its back-end deck flagged the two
 east tap pins of each rail as off the manufacturing grid. The same deck finds
 nothing on the macro's own GDS alone. The tap pins are now snapped to the grid.
+Run real-10 later found that these NW.b1 markers lie in the copy of the layout
+that the sign-off writes for the decks, with the macros as black boxes, and not
+in the merged GDS, which the same deck finds clean.
 
 Global routing overflowed by 2,281 tracks before repair, 84% of it in the
 120 um gap column, which the detailed router nevertheless routed clean.
