@@ -139,15 +139,90 @@ $(PLACED_DIR)/checked.done: $(FLOW_DIR)/global-place.done
 ci-flow: check-placed
 
 # hand-off views
+MODES := func mbist shift
+VIEWS_SCRIPTS := scripts/write_mode_sdc.tcl scripts/lef_keepout.py scripts/view_header.py
+
+# The views take the parasitics of sign-off's first pass over the same layout, so that the
+# models time the block as sign-off does. Each RC corner goes with the timing corner that sign-off reads it at.
+SIGNOFF_PRE_DIR ?= build/signoff-pre
+VIEWS_RC_CORNERS := rcmax:slow_1p08V_125C rcnom:typ_1p20V_25C rcmin:fast_1p32V_m40C
+SIGNOFF_PRE_SPEFS := $(foreach pair,$(VIEWS_RC_CORNERS),$(SIGNOFF_PRE_DIR)/parasitics/$(lastword $(subst :, ,$(pair))).spef)
+
+include tools/views.mk
+
 views: $(VIEWS_DIR)/views.done
 
-$(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done
-	mkdir -p $(VIEWS_DIR)
-	$(write-views)
+$(SIGNOFF_PRE_SPEFS):
+	@echo "views: $@ is missing; the views need sign-off's parasitics of this layout (make signoff runs them first)"
+	@exit 1
+
+# taps.csv and ir_summary.txt are added to the folder by the tap map and the IR report, and are kept
+$(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done $(SIGNOFF_PRE_SPEFS) $(VIEWS_SCRIPTS) tools/views.mk
+	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	for pair in $(VIEWS_RC_CORNERS); do \
+		spef=$(SIGNOFF_PRE_DIR)/parasitics/$${pair##*:}.spef; \
+		grep -qx '\*DESIGN "$(TOP)"' <(head -5 $$spef) || { echo "views: $$spef is not of $(TOP)"; exit 1; }; \
+		cp $$spef $(VIEWS_DIR)/$(TOP)_$${pair%%:*}.spef; \
+	done
+	$(write-abstracts)
 	python3 scripts/lef_keepout.py --def $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/$(TOP).lef
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	python3 scripts/view_header.py --target views $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib \
+		$(VIEWS_DIR)/$(TOP)_typ.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+	$(write-mode-sdcs)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	touch $@
+
+# checks of the views: abstract against the routed DEF, constraints against the originals, and the timing
+# models under a wrapper top against sign-off's flat timing of the func mode
+VIEWS_CHECK_DIR := build/views-check
+SIGNOFF_DIR ?= build/signoff
+VIEW_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+VIEW_LIB_DIR ?= $(VIEWS_DIR)
+# interfaces whose models may differ from the flat timing by more than 20 ps, each with its cause
+VIEWS_KNOWN_DIFFERENCES := views/known_differences.txt
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+.PHONY: check-views check-views-lef check-views-sdc check-views-timing
+
+check-views: check-views-lef check-views-sdc check-views-timing
+
+check-views-lef: $(VIEWS_DIR)/views.done
+	python3 scripts/check_lef.py --def $(FLOW_RESULTS)/6_final.def --lef $(VIEW_LEF) --cells $(STD_LEF) $(MACRO_LEFS)
+
+check-views-sdc: $(VIEWS_DIR)/views.done
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for mode in $(MODES); do for original in 1 0; do \
+		sdc=$$([ $$original = 1 ] && echo constraints/$$mode.sdc || echo $(VIEWS_DIR)/$(TOP)_$$mode.sdc); \
+		LIBS="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) SPEF=$(VIEWS_DIR)/$(TOP)_rcmax.spef ORIGINAL=$$original \
+		MODE_SDC=$$sdc OUT=$(VIEWS_CHECK_DIR)/sdc_$${mode}_$$original.tsv \
+		sta -no_splash -no_init -threads 1 -exit scripts/check_mode_sdc.tcl > $(VIEWS_CHECK_DIR)/sdc_$${mode}_$$original.log 2>&1 & \
+	done; wait; done
+	python3 scripts/compare_sdc.py $(foreach mode,$(MODES),$(mode):$(VIEWS_CHECK_DIR)/sdc_$(mode)_1:$(VIEWS_CHECK_DIR)/sdc_$(mode)_0)
+
+check-views-timing: $(VIEWS_DIR)/views.done $(VIEWS_KNOWN_DIFFERENCES)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/wrapper_top.py --lef $(VIEWS_DIR)/$(TOP).lef --top $(TOP)_wrapper --out $(VIEWS_CHECK_DIR)/wrapper.v
+	pids=; for pair in $(SIGNOFF_CORNERS); do \
+		corner=$${pair%%:*}; name=$${pair##*:}; libs="$(SLOW_LIBS)"; \
+		[ $$corner = typ ] && libs="$(TYP_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+		LIBS="$$libs" SIGNOFF_ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/$$name.spef \
+		MODE_SDC=constraints/func.sdc OUT=$(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
+		openroad -no_splash -no_init -threads 1 -exit scripts/flat_interfaces.tcl > $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || { echo "check-views-timing: a flat run failed (see $(VIEWS_CHECK_DIR)/flat_*.log)"; exit 1; }; done
+	for corner in slow typ fast; do \
+		libs="$(SLOW_LIBS)"; [ $$corner = typ ] && libs="$(TYP_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+		python3 scripts/wrapper_sdc.py --sdc $(VIEWS_DIR)/$(TOP)_func.sdc --latency $(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
+			--out $(VIEWS_CHECK_DIR)/wrapper_$$corner.sdc || exit 1; \
+		TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef LIBS="$$(echo $$libs | cut -d' ' -f1) $(VIEW_LIB_DIR)/$(TOP)_$$corner.lib" \
+		WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v WRAPPER_TOP=$(TOP)_wrapper WRAPPER_SDC=$(VIEWS_CHECK_DIR)/wrapper_$$corner.sdc \
+		OUT=$(VIEWS_CHECK_DIR)/model_$$corner.tsv \
+		openroad -no_splash -no_init -threads 1 -exit scripts/model_interfaces.tcl > $(VIEWS_CHECK_DIR)/model_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_CHECK_DIR)/model_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/compare_interfaces.py --known $(VIEWS_KNOWN_DIFFERENCES) $(foreach corner,slow typ fast,$(corner):$(VIEWS_CHECK_DIR)/flat_$(corner).tsv:$(VIEWS_CHECK_DIR)/model_$(corner).tsv) \
+		| tee $(VIEWS_CHECK_DIR)/interfaces.txt
 
 # equivalence of the last netlist of the CI flow with the RTL
 equiv: $(EQUIV_DIR)/equiv.done

@@ -142,6 +142,23 @@ names = ["s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[
          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "CMD, bits 4 to 0 of byte 0, is the only register that a write changes"
 
+# hand-off views, written by make views and by the tap map and IR report into build/views
+[[rebuilt]]
+committed = "views/uvira_lsu.lef"
+built = "build/views/uvira_lsu.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/taps.csv"
+built = "build/views/taps.csv"
+
+[[rebuilt]]
+committed = "views/ir_summary.txt"
+built = "build/views/ir_summary.txt"
+
 # The kit's extra rules run flat on one core each: on this die two of their six parts had not
 # ended after 90 minutes. A release run of over 10,000 cells leaves them out as well.
 [decks]

@@ -36,19 +36,6 @@ define check-placed
 	grep -E '^placed:' $(PLACED_DIR)/check.log
 endef
 
-# views for the chip integrator, one timing corner a session, from a copy of the final constraints
-# without their driving cells, which name the slow library and would enter every arc of the view
-define write-views
-	ln -sf 6_final.odb $(FLOW_RESULTS)/6_views.odb
-	ln -sf 6_final.spef $(FLOW_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
-	for corner in slow typ fast; do \
-		$(ORFS) CORNERS=$$corner ABSTRACT_SOURCE=6_views do-generate_abstract || exit 1; \
-		cp $(FLOW_RESULTS)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef; \
-		cp $(FLOW_RESULTS)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib; \
-	done
-endef
-
 # equivalence of the placed, stitched netlist with the RTL; the checker refuses links and inputs in its own folder
 define run-equivalence
 	rm -rf $(EQUIV_REAL)/in $(EQUIV_REAL)/out
