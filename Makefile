@@ -68,7 +68,7 @@ define sum-inputs
 endef
 
 .PHONY: all synth floorplan global-place place cts route finish gds views model bench lint equiv early \
-	check-floorplan check-placed ci-flow signoff signoff-quick ci lock FORCE
+	check-floorplan check-placed ci-flow signoff signoff-quick release ci lock FORCE
 all: finish
 
 # synthesis
@@ -376,8 +376,15 @@ signoff-quick:
 final-def: $(FLOW_DIR)/gds.done
 	$(write-final-def)
 
+# A first pass of sign-off gives the parasitics that the views are built from and the drop files
+# of the tap map, so that the whole run can hold the committed views to this layout.
+SIGNOFF_PRE_CHECKS := parasitics,power,ir
+
 signoff: $(FLOW_DIR)/gds.done
 	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(SIGNOFF_PRE_DIR) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory report-ir-result IR_VOLTAGES=$(SIGNOFF_PRE_DIR)/ir || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory final-def || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
@@ -385,7 +392,12 @@ signoff: $(FLOW_DIR)/gds.done
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x-routed || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+
+# the release bars on the layout and views that make signoff left
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x
