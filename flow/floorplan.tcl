@@ -84,41 +84,6 @@ set way_pins(1) up
 set way_pins(2) down
 set way_pins(3) up
 
-# pin edges just past a gcell line
-# the router's gcells are 15 tracks of the lowest routing layer from the die origin, and where a
-# macro covered half the gcell that holds its pins, only three or four tracks led into it and the
-# corners overflowed, so each row may move by up to four rows until its macros cover 0.5 to 1.8 um
-set gcell [expr {15 * [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getPitch]}]
-set cover_range [list [ord::microns_to_dbu 0.5] [ord::microns_to_dbu 1.8]]
-
-proc pin_cover {y height pins gcell} {
-  if {$pins eq "down"} {
-    return [expr {($gcell - $y % $gcell) % $gcell}]
-  }
-  return [expr {($y + $height) % $gcell}]
-}
-
-proc align_pins {name y height pins low high step gcell cover_range} {
-  lassign $cover_range cover_min cover_max
-  foreach rows {0 -1 1 -2 2 -3 3 -4 4} {
-    set candidate [expr {$y + $rows * $step}]
-    set cover [pin_cover $candidate $height $pins $gcell]
-    if {$candidate >= $low && $candidate + $height <= $high && $cover >= $cover_min && $cover <= $cover_max} {
-      utl::info FLW 903 [format "%s moved %d rows, pin edge %.2f um into its gcell" \
-        $name $rows [ord::dbu_to_microns $cover]]
-      return $candidate
-    }
-  }
-  utl::info FLW 904 [format "%s kept, pin edge %.2f um into its gcell" \
-    $name [ord::dbu_to_microns [pin_cover $y $height $pins $gcell]]]
-  return $y
-}
-
-foreach way {0 1 2 3} {
-  set way_y($way) [align_pins "way $way" $way_y($way) $data_height $way_pins($way) $core_lly $core_ury \
-    $row_height $gcell $cover_range]
-}
-
 # columns, east flush with the core edge
 set gap_column [ord::microns_to_dbu 200]
 set bank_x(1) [snap [expr {$core_urx - $data_width}] $core_llx $site_width down]
@@ -142,11 +107,9 @@ set tag_x(0) [snap [expr {$bank_x(0) + $data_width - $tag_width - $tag_setback}]
 set tag_x(1) $tag_x(0)
 set tag_x(2) [snap [expr {$bank_x(1) + $tag_setback}] $core_llx $site_width up]
 set tag_x(3) $tag_x(2)
-set tag_y(0) [align_pins "tags 0 and 2" [snap [expr {$band_top - $tag_height}] $core_lly $row_height down] \
-  $tag_height down $band_bottom $band_top $row_height $gcell $cover_range]
+set tag_y(0) [snap [expr {$band_top - $tag_height}] $core_lly $row_height down]
 set tag_y(2) $tag_y(0)
-set tag_y(1) [align_pins "tags 1 and 3" [snap $band_bottom $core_lly $row_height up] \
-  $tag_height up $band_bottom $band_top $row_height $gcell $cover_range]
+set tag_y(1) [snap $band_bottom $core_lly $row_height up]
 set tag_y(3) $tag_y(1)
 foreach way {0 1 2 3} {
   set inst [dict get $tag_macros $way]
