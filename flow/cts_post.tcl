@@ -53,6 +53,42 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 940 "$port_buffers port buffers added"
 
+# Far output registers get a buffer beside them for the wire to their port buffer. The estimates
+# before routing read about half the capacitance that extraction finds on such a wire (192 fF at
+# global route, 313 fF extracted and 351 fF at sign-off's slow corner on an 850 um net), so repair
+# left a scan flop driving it alone, past its 300 fF limit.
+set far_limit [ord::microns_to_dbu 600]
+set far_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach port_iterm [$net getITerms] {
+    set port_input [[$port_iterm getInst] findITerm A]
+    if {$port_input eq "NULL" || [$port_input getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$port_input getNet] getITerms] {
+      if {![$driver isOutputSignal] || ![[[$driver getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$port_input getAvgXY] found input_x input_y
+      if {abs($driver_x - $input_x) + abs($driver_y - $input_y) > $far_limit} {
+        set port_buffer [[$port_input getInst] getName]
+        unset_dont_touch $port_buffer
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins "$port_buffer/[[$port_input getMTerm] getName]" \
+          -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+          -buffer_name far_output -net_name far_output_net
+        set_dont_touch $port_buffer
+        incr far_buffers
+      }
+    }
+  }
+}
+utl::info FLW 942 "$far_buffers far output registers buffered"
+
 # timing repair against the built tree
 repair_timing_helper
 detailed_placement
