@@ -59,13 +59,14 @@ define run-lint
 		$(addprefix --ours ,$(MACRO_MODELS)) $(RTL_FILES) 2>&1 | tee $(LINT_DIR)/lint.log
 endef
 
-# testbench runs on the RTL, one simulation a plusargs entry of design.json
+# testbench runs on the RTL, one simulation a plusargs entry of design.json; the bench's own
+# macro models wrap the kit's core and take the package of the bench, so they follow its files
 define run-bench
 	status=0; \
 	for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed -e 's/^+//' -e 's/,+/,/g' -e 's/[^A-Za-z0-9=,]/_/g'); \
 		$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) \
-			$(addprefix -v ,$(MACRO_MODELS) $(CELL_MODELS)) $(BENCH_FILES) $(RTL_FILES) \
+			$(addprefix -v ,$(MACRO_CORE_MODEL) $(CELL_MODELS)) $(BENCH_FILES) $(BENCH_MODELS) $(RTL_FILES) \
 			$$(echo $$run | tr ',' ' ') > $(BENCH_DIR)/$$name.log 2>&1; code=$$?; \
 		last=$$(grep -v '^poppy:' $(BENCH_DIR)/$$name.log | tail -1); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
