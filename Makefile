@@ -23,6 +23,9 @@ MODE_SDCS := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
 SDC_PARTS := constraints/clocks.tcl constraints/ports.tcl
 LAYOUT_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl flow/*.py))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the bench's models of the macros, as the sign-off configuration names them
+BENCH_MODELS := $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+	print(" ".join(dict.fromkeys(f for m in c.get("macro", []) for f in m.get("model", []))))')
 
 # kit views, the flow's own where the platform has them
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -33,7 +36,8 @@ MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-MACRO_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+MACRO_CORE_MODEL := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+MACRO_MODELS := $(MACRO_CORE_MODEL) $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 

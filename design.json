@@ -67,7 +67,7 @@
       "+test=axi",
       "+test=parity",
       "+test=resets",
-      "+test=mbist",
+      "+test=mbist_fault",
       "+test=lru",
       "+test=directed",
       "+test=parity_pair"

@@ -91,9 +91,9 @@ First review
      - The test waits until nothing is outstanding, ``A_MEN`` is low a cycle
        either side of each ``A_BIST_EN`` change, and the sweep runs afterwards.
        The contents are stated as lost.
-     - ``+test=mbist``, started by pin and by register with fills, a write-back
-       and committed stores pending. The guard cycles at the wrappers are not
-       checked by the testbench
+     - ``+test=mbist_fault``, started by pin and by register with fills, a
+       write-back and committed stores pending. The guard cycles at the wrappers
+       are not checked by the testbench
    * - R8
      - A command kept as a level survives a reset of one domain and starts the
        test in mid-traffic or at the release. A one-cycle core event that falls

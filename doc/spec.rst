@@ -728,9 +728,21 @@ is why the sweep must follow. Thread state is kept.
 
 With the unit already quiet, a test takes about 5,390 ``clk_core`` cycles from
 the start to ``ex_req_ready``: the 5,120 march cycles, the 256-cycle sweep and
-about a dozen cycles of hand-over and guard. The duration measured by the
-testbench run ``+test=mbist``, which starts the test with traffic pending, is not
-yet recorded in a run.
+about a dozen cycles of hand-over and guard. The testbench run
+``+test=mbist_fault`` measures its last, clean test from a quiet block: 5,137
+cycles from the MBIST_START write to ``mbist_done`` and 5,394 to
+``ex_req_ready`` (figures ``mbist_done_cycles`` and ``mbist_ready_cycles`` of
+run signoff-03).
+
+A macro that returns a wrong bit in any compared word fails the test. The test
+still runs to its end, and ``mbist_done`` rises with ``mbist_fail`` high. The
+mbist_pass bit of the failing macro in STATUS is clear, and the bits of the
+macros that compared correctly are set. The sweep runs and ``ex_req_ready``
+rises as after a passing test, so the chip's test controller must act on
+``mbist_fail``. The testbench run ``+test=mbist_fault`` plants a bit stuck at 0
+and a bit stuck at 1, one at a time, in data macro w3b0 (pass bit 6) and in tag
+macro w1 (pass bit 9), through its own models of the macros, and checks this
+result for each before a clean test and traffic.
 
 The test passes on all twelve macros in the gate simulation of the final netlist,
 in every run from three random starts and from all ones (run signoff-01).
