@@ -238,6 +238,67 @@ $(EQUIV_DIR)/equiv.done: $(EQUIV_DIR)/inputs.sum $(PLACED_DIR)/checked.done
 	$(run-equivalence)
 	touch $@
 
+# mutants of the sign-off that survive the testbench, each proved against the RTL
+include tools/mutants.mk
+
+MUTANT_DIR = $(realpath build)/mutants
+MUTANT_BUDGET_S := 1800
+MUTANTS := entry-line-unreset join-on-wait-any
+.PHONY: $(MUTANTS:%=mutant-equiv-%) mutant-equiv-entry-line-guarded mutant-equiv-unit-entry-line mutant-equiv-unit-join \
+	mutant-equiv-join-moved mutant-equiv-unit-broken mutant-equiv-broken
+
+$(MUTANTS:%=mutant-equiv-%): mutant-equiv-%:
+	mkdir -p build/mutants/$*
+	python3 scripts/mutate_rtl.py $* build/mutants/$*/rtl $(RTL_FILES)
+	$(call run-mutant-equivalence,$(MUTANT_DIR)/$*,$(TOP))
+
+# the same mutant with read beats held back for ids whose read address was never taken
+mutant-equiv-entry-line-guarded:
+	mkdir -p build/mutants/entry-line-guarded
+	python3 scripts/mutate_rtl.py entry-line-unreset build/mutants/entry-line-guarded/rtl $(RTL_FILES)
+	$(call run-mutant-equivalence,$(MUTANT_DIR)/entry-line-guarded,lsu_read_guard,tb/equiv/lsu_read_guard.sv)
+
+# single modules with all inputs free
+mutant-equiv-unit-entry-line: MUTANT_CLOCKS := 'clk'
+mutant-equiv-unit-entry-line: MUTANT_RESETS := rst_n: 0
+mutant-equiv-unit-entry-line: MUTANT_CONSTANTS := scan_en: 0
+mutant-equiv-unit-entry-line:
+	mkdir -p build/mutants/unit-entry-line
+	python3 scripts/mutate_rtl.py entry-line-unreset build/mutants/unit-entry-line/rtl $(RTL_FILES)
+	$(call run-mutant-unit-equivalence,$(MUTANT_DIR)/unit-entry-line,lsu_miss_table)
+
+mutant-equiv-unit-join: MUTANT_CLOCKS := 'clk'
+mutant-equiv-unit-join: MUTANT_RESETS := rst_n: 0
+mutant-equiv-unit-join: MUTANT_CONSTANTS :=
+mutant-equiv-unit-join:
+	mkdir -p build/mutants/unit-join
+	python3 scripts/mutate_rtl.py join-on-wait-any-unit build/mutants/unit-join/rtl $(RTL_FILES)
+	$(call run-mutant-unit-equivalence,$(MUTANT_DIR)/unit-join,lsu_thread_switch)
+
+# mutant 18 against the same change moved into the thread switch, which mutant-equiv-unit-join proves
+mutant-equiv-join-moved:
+	mkdir -p build/mutants/join-moved
+	python3 scripts/mutate_rtl.py join-on-wait-any-unit build/mutants/join-moved/reference $(RTL_FILES)
+	python3 scripts/mutate_rtl.py join-on-wait-any build/mutants/join-moved/rtl $(RTL_FILES)
+	$(call run-mutant-equivalence,$(MUTANT_DIR)/join-moved,$(TOP),,$(addprefix build/mutants/join-moved/reference/,$(notdir $(RTL_FILES))))
+
+# passes only when the unit check fails on the thread switch with fresh_join stuck at 1
+mutant-equiv-unit-broken: MUTANT_CLOCKS := 'clk'
+mutant-equiv-unit-broken: MUTANT_RESETS := rst_n: 0
+mutant-equiv-unit-broken: MUTANT_CONSTANTS :=
+mutant-equiv-unit-broken:
+	mkdir -p build/mutants/unit-broken
+	python3 scripts/mutate_rtl.py fresh-join-stuck build/mutants/unit-broken/rtl $(RTL_FILES)
+	$(call run-mutant-unit-equivalence,$(MUTANT_DIR)/unit-broken,lsu_thread_switch); status=$$?; \
+		echo "unit check on the thread switch with fresh_join stuck at 1: exit $$status"; [ $$status -eq 1 ]
+
+# passes only when the check finds the difference of a copy whose switches name the wrong thread
+mutant-equiv-broken:
+	mkdir -p build/mutants/switch-tid-inverted
+	python3 scripts/mutate_rtl.py switch-tid-inverted build/mutants/switch-tid-inverted/rtl $(RTL_FILES)
+	$(call run-mutant-equivalence,$(MUTANT_DIR)/switch-tid-inverted,$(TOP)); status=$$?; \
+		echo "check on the copy with switch_tid inverted: exit $$status"; [ $$status -eq 1 ]
+
 # sign-off on the placed DEF: constraints and taps in every mode
 early: $(PLACED_DIR)/checked.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
