@@ -5,7 +5,9 @@ The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Each row gives a case that fails in the plan as
 reviewed, its severity, the fix now in *uvira-lsu specification*, and the run or
 check that covers it. Runs are testbench runs chosen by ``+test=NAME``. A second
-review of the changed architecture gave cases S1 to S6.
+review of the changed architecture gave cases S1 to S6, and a reading of the
+signed-off layout of run signoff-02, as a chip team would read a hand-off, gave
+cases L1 to L6.
 
 
 First review
@@ -221,3 +223,67 @@ Second review
        in forwarding, drain order and the victim check.
      - ``+test=directed``, bursts of three stores of one thread followed by
        loads of the same bank, one access per cycle and no thread switch
+
+
+Review of the signed-off layout
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Every run expects ``mbist_fail`` low, so a controller whose compare or
+       fail flag is broken passes all twelve macros. The mutant of
+       ``failed[6]`` stuck at 0 survived.
+     - serious
+     - The bench's macro models can return one stuck bit, and a run plants a
+       bit stuck at 0 and at 1 in a data and a tag macro. The failing case is
+       stated in the specification, section MBIST.
+     - ``+test=mbist_fault``, in CI and on both netlists in sign-off's gate
+       simulation; the mutant is caught
+   * - L2
+     - The crossing paths were timed with both clocks in phase at the pins. A
+       chip tree that brings ``clk_cfg`` 50 ps late can break hold on a
+       crossing path, and no Liberty model holds those paths.
+     - serious
+     - A window of 0.1 ns either way, added to the uncertainty of the crossing
+       paths in every mode, and the layout repaired to it. The window is a rule
+       of integration.
+     - sign-off's slack check in every mode, and ``make reports``
+       (report-crossings), run real-13
+   * - L3
+     - The kit's well deck marks NW.b1 inside eight macros, with the cause
+       unknown.
+     - moderate
+     - None needed. The merged GDS is clean under the deck. The marks lie in
+       the copy that the drc check writes with the macros as black boxes.
+     - run real-10, the deck on the merged GDS and on copies reduced to
+       macros, cells and wiring
+   * - L4
+     - Global routing leaves overflow at macro corners, where no overflow was
+       asked for.
+     - minor
+     - Rows aligned to the gcells removed the corner overflow on the netlist
+       of signoff-02, but raised it on the current netlist, and were
+       reverted. The rest lies at the channel mouths of the east column, on
+       the first strap column, and stays unmet.
+     - runs real-12 and real-13; the detailed router leaves no violation
+   * - L5
+     - Two surviving mutants were judged equivalent by reading alone.
+     - moderate
+     - Mutant 18 is proved equivalent in two steps. Mutant 8 differs only for
+       read beats that the interface forbids and stays an unproved survivor.
+     - run real-11, ``make mutant-equiv-*``
+   * - L6
+     - The drop was stated against 1.6% at the workload's power, not against
+       the specification's 24 mV per rail at 1.25 times the power virus.
+     - minor
+     - The drop files of sign-off are scaled by 1.25, since a static drop is
+       linear in the current, and reported with the tap currents.
+     - ``make reports`` (report-ir-result)

@@ -447,11 +447,13 @@ def main():
         summaries.append(Path(args.views) / "ir_summary.txt")
     for path in tables:
         with open(path, "w", newline="") as handle:
+            handle.write("# written by make report-ir-result from the sign-off's drop and current files\n")
             writer = csv.writer(handle, lineterminator="\n")
             writer.writerow(header)
             writer.writerows(tap_rows)
 
     lines = [
+        "written by make report-ir-result from the sign-off's drop and current files",
         "uvira_lsu static IR drop, from the sign-off's own analysis (typical corner, taps as ideal sources)",
         f"power of the workload window: {power_mw:.2f} mW, {total_a * 1000:.2f} mA per rail at {args.supply} V",
         f"at {args.factor:g} times: {power_mw * args.factor:.2f} mW, {total_a * args.factor * 1000:.2f} mA per rail",
