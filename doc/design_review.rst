@@ -131,7 +131,7 @@ First review
        it and set back 40 um from it, and the west region narrowed to what
        remains.
      - floorplan check (gap width, clear column). ``make reports`` on the
-       layout of run signoff-01: at most 72% of the gap's Metal4 tracks in
+       layout of run signoff-03: at most 77% of the gap's Metal4 tracks in
        guides (way 1 row), no overflow in the gap column
    * - R11
      - Sized from the first synthesis before the scan swap, the choice of
@@ -142,7 +142,7 @@ First review
        chosen ``SB_DEPTH``, with a stated hold allowance.
      - outline sized at RTL freeze with the hold allowance: 48.0% utilization
        after the scan swap, 51.9% with the allowances. Floorplan check on the
-       routed layout of run signoff-01
+       routed layout of run signoff-03
    * - R12
      - The first tap stood east of the west region. The west region's current
        reached it over 535 um of Metal5 fed from one end, needing 15% of
@@ -150,8 +150,8 @@ First review
      - moderate
      - The five taps are spaced evenly along the north and east edges as one
        path, the first over the west region with a trunk down to the keep-out.
-     - ``make reports`` on the layout of run signoff-01: 4.04 mV on VDD and
-       4.22 mV on VSS at the west port registers, against 19.2 mV, with the
+     - ``make reports`` on the layout of run signoff-03: 4.65 mV on VDD and
+       4.76 mV on VSS at the west port registers, against 19.2 mV, with the
        workload's activity
    * - R13
      - The strip between facing tag macros has 68,700 um2 after halos, and the
@@ -160,8 +160,8 @@ First review
      - moderate
      - Only tag capture, compare and parity sit in the strip. The LRU and dirty
        flops go elsewhere in the band.
-     - ``make reports`` on the layout of run signoff-01: densest 20 um bin of
-       the tag strips at global placement 43.2%, against 60%
+     - ``make reports`` on the layout of run signoff-03: densest 20 um bin of
+       the tag strips at global placement 44.2%, against 60%
 
 
 Second review
@@ -256,7 +256,8 @@ Review of the signed-off layout
        paths in every mode, and the layout repaired to it. The window is a rule
        of integration.
      - sign-off's slack check in every mode, and ``make reports``
-       (report-crossings), run real-13
+       (report-crossings), runs real-13 and signoff-03: at least +0.077 ns of
+       hold and +2.004 ns of setup on the crossing paths
    * - L3
      - The kit's well deck marks NW.b1 inside eight macros, with the cause
        unknown.
@@ -273,7 +274,9 @@ Review of the signed-off layout
        of signoff-02, but raised it on the current netlist, and were
        reverted. The rest lies at the channel mouths of the east column, on
        the first strap column, and stays unmet.
-     - runs real-12 and real-13; the detailed router leaves no violation
+     - runs real-12, real-13 and signoff-03: 19 tracks at the end of global
+       routing, none in the gap column; the detailed router leaves no
+       violation
    * - L5
      - Two surviving mutants were judged equivalent by reading alone.
      - moderate
@@ -286,4 +289,5 @@ Review of the signed-off layout
      - minor
      - The drop files of sign-off are scaled by 1.25, since a static drop is
        linear in the current, and reported with the tap currents.
-     - ``make reports`` (report-ir-result)
+     - ``make reports`` (report-ir-result) on the layout of run signoff-03:
+       5.82 mV on VDD and 6.00 mV on VSS at 1.25 times 46.4 mW

@@ -57,15 +57,20 @@ constraints against the originals, and the Liberty views under a wrapper top
 against sign-off's flat timing of the functional mode. Each interface's worst
 setup and hold slack must lie within 20 ps of the flat figure at every corner,
 unless the interface is listed with its cause in ``views/known_differences.txt``.
-On the final layout all of them lie within 11 ps, and the list is empty.
+On the layout of run signoff-03 all 60 timed figures lie within 7.9 ps, and the
+list is empty.
 
-The constraints of each mode are ``constraints/func.sdc``, ``mbist.sdc`` and
-``shift.sdc`` in the repository. The drop and current maps of the sign-off's IR
-check are written to ``build/signoff/ir/`` by ``make signoff`` and are not part
-of the views. The tap pins are given in section Power taps below.
+The tap map (``taps.csv``) and the IR summary (``ir_summary.txt``) are written
+by ``make report-ir-result`` from the drop and current files of the same
+sign-off pass, and are committed in ``views/`` with the LEF and Liberty views.
+Each committed view starts with a line that names the target that wrote it.
+The GDS, netlist, SPEF and mode SDCs are not committed, and ``make signoff``
+rebuilds them. The drop maps of section Power and IR drop are in ``doc/img/``.
 
-Figures that rest on the macros' typical-only data or on estimates are marked
-as such in the specification and in these notes.
+The macros' timing views come at slow, typical and fast corners, but their
+power data is typical only. The power, the tap currents and the drop below rest
+on it, as does the grid's first sizing (*uvira-lsu specification*, section IR
+budget).
 
 
 Outline, pins and layers
@@ -73,7 +78,7 @@ Outline, pins and layers
 
 The outline is 2,310.72 x 1,443.96 um, fixed at RTL freeze (*uvira-lsu
 specification*, section RTL freeze). Signal pins lie on three edges, with the
-pin centres below taken from the layout of run signoff-01:
+pin centres below taken from the layout of run signoff-03:
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +122,15 @@ fuses and reach the fuse bank from outside the block's west or south edge. The
 block's west pins start above the keep-out.
 
 
+Fill
+----
+
+The block's GDS holds no metal or active fill. The chip's fill must keep off the
+fuse keep-out on every layer. Density is checked at chip level after fill, and
+the block's sign-off did not check it. Filler cells, without decap, fill the
+rows.
+
+
 Clocks
 ------
 
@@ -151,8 +165,9 @@ window is therefore a rule on the chip's clock tree, not a figure to recompute.
 their own, in each mode at the slow and fast corners (report-crossings).
 
 Inside the block the root of ``clk_cfg`` is delayed so that both clocks reach
-their registers together. On the routed layout of run signoff-01, with its SPEF
-at the slow corner (``make reports``), the insertion delays from the pins are:
+their registers together. On the routed layout of run signoff-03, with the
+flow's SPEF at the slow corner (``make reports``, report-clocks), the insertion
+delays from the pins are:
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +180,19 @@ at the slow corner (``make reports``), the insertion delays from the pins are:
      - Against ``clk_core``
    * - ``clk_core``
      - 6,078
-     - 3.671 ns (3.468 to 3.895)
-     - 0.427 ns
+     - 2.877 ns (2.696 to 3.106)
+     - 0.410 ns
      -
    * - ``clk_cfg``
      - 53
-     - 3.638 ns (3.629 to 3.645)
-     - 0.016 ns
-     - -0.033 ns in the mean
+     - 2.897 ns (2.895 to 2.899)
+     - 0.004 ns
+     - +0.020 ns in the mean
+
+The crossing paths keep, with the window, at least +0.077 ns of hold (fast
+corner, ``clk_core`` to ``clk_cfg``) and +2.004 ns of setup (slow corner,
+``clk_cfg`` to ``clk_core``) in ``func`` and ``mbist`` on the sign-off's
+parasitics (report-crossings, run signoff-03).
 
 The AXI4-Lite port is timed against ``clk_cfg`` at the boundary, so the chip's
 AXI4-Lite master must run on that clock or on a clock of the same phase.
@@ -240,7 +260,7 @@ block.
      - 2,239.780, 375.465
      - 2,272.210, 375.465
 
-These are the pin centres of the layout of run signoff-01, and the sources of the
+These are the pin centres of the layout of run signoff-03, and the sources of the
 sign-off's IR check.
 
 The chip's TopMetal2 lands on each of the ten pins with TopVia2 over the full pin
@@ -251,45 +271,162 @@ be moved, because the block's grid and its IR result are built around them.
 Power and IR drop
 -----------------
 
+The block draws its supply only through the ten tap pins above. The figures
+are from the sign-off of run signoff-03, whose static analysis takes the tap
+pins as ideal sources at the typical corner and the power of the final netlist,
+with its parasitics, over the power virus window (61,550 to 177,763 ns of the
+testbench run ``+test=workload``). A static drop scales linearly with current,
+so the drop at 1.25 times the power is 1.25 times the measured drop at every
+node (``make reports``, report-ir-result).
+
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
-     - Estimate
-     - Measured, run signoff-01
-   * - power of the workload run, typical corner
-     - 90 mW
-     - 47.3 mW
+     - Workload power
+     - 1.25 times
+   * - power
+     - 46.4 mW
+     - 58.0 mW
    * - current per rail
-     - 75 mA
-     - 39.4 mA
-   * - current per tap, average
-     - 15 mA
-     - 7.9 mA
-   * - power at 1.25 times the workload
-     - 112.5 mW
-     - 59.2 mW
-   * - static IR drop per rail at the workload's power
-     - at most 19.2 mV
-     - 4.45 mV on VDD, 4.31 mV on VSS
+     - 38.7 mA
+     - 48.3 mA
+   * - worst static drop, VDD
+     - 4.65 mV
+     - 5.82 mV
+   * - worst static drop, VSS
+     - 4.80 mV
+     - 6.00 mV
+   * - limit per rail
+     - 19.2 mV
+     - 24 mV
 
-The measured power is that of the final netlist with its parasitics over the
-power virus window, 61,550 to 177,763 ns of the testbench run
-``+test=workload``. In that run all four threads send back-to-back loads and
-stores across every way and bank with toggling data, with a refill and a
-write-back every fourth access. The currents are the power divided by 1.2 V. The
-drop is the sign-off's static analysis with that activity and the ten tap pins
-as the only sources. The grid was sized from the estimates, which rest on the
-macros' typical-only energy figures and an assumed activity.
+The power virus keeps all four threads issuing back-to-back loads and stores
+across every way and bank, with toggling data. Over its window it reaches the
+rates below, which set the power (figures ``workload_*`` of run signoff-03). An
+access is a request accepted on the execute port, which counts the replay of a
+missed operation after its refill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rate over the power virus window
+     - Measured
+   * - accesses per ``clk_core`` cycle
+     - 0.668
+   * - program operations per cycle, first acceptance
+     - 0.332
+   * - refills per access
+     - 0.125
+   * - write-backs per access
+     - 0.125
+
+Each tap's current is the sum of the currents of the grid segments that leave
+its pin in the sign-off's current files. The five taps of a rail carry its
+whole current, the power divided by 1.2 V, to within 0.01%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 30 21 21
+
+   * - Tap
+     - Rail
+     - Edge
+     - Pin centre (um), TopMetal1, 28.43 um square
+     - Workload (mA)
+     - 1.25 times (mA)
+   * - 1
+     - VDD
+     - north
+     - 359.250, 1,429.745
+     - 10.80
+     - 13.50
+   * - 2
+     - VDD
+     - north
+     - 1,110.190, 1,429.745
+     - 13.64
+     - 17.05
+   * - 3
+     - VDD
+     - north
+     - 1,861.120, 1,429.745
+     - 4.34
+     - 5.43
+   * - 4
+     - VDD
+     - east
+     - 2,239.780, 1,126.400
+     - 2.31
+     - 2.89
+   * - 5
+     - VDD
+     - east
+     - 2,239.780, 375.465
+     - 7.56
+     - 9.45
+   * - 1
+     - VSS
+     - north
+     - 391.680, 1,429.745
+     - 10.94
+     - 13.67
+   * - 2
+     - VSS
+     - north
+     - 1,142.620, 1,429.745
+     - 13.66
+     - 17.07
+   * - 3
+     - VSS
+     - north
+     - 1,893.550, 1,429.745
+     - 4.44
+     - 5.55
+   * - 4
+     - VSS
+     - east
+     - 2,272.210, 1,126.400
+     - 2.35
+     - 2.93
+   * - 5
+     - VSS
+     - east
+     - 2,272.210, 375.465
+     - 7.28
+     - 9.10
+
+Tap 2 carries about a third of each rail, since its trunk runs down near the
+middle of the die. The east taps carry the least.
+
+The worst point of both rails lies in the west region, 60 um from the west
+edge at y 824 (VDD) and 895 um (VSS), among the clock tree's leaf buffers of
+the execute port's registers. It is 630 to 680 um from tap 1, the nearest, and
+about 300 um from the nearest trunk. Its rows are fed through the via stacks of
+the TopMetal1 straps 36 and 42 um away, which already stand at 4.58 mV (VDD) and
+4.79 mV (VSS). Nearly all of the drop therefore lies in the grid above the rails,
+on the long path from the north taps.
+
+.. figure:: img/ir_vdd.png
+   :width: 600
+
+   Static drop of VDD at 1.25 times the workload's power, run signoff-03 (0 to
+   5.82 mV, taps white, worst point magenta), drawn by report-ir-result
+
+.. figure:: img/ir_vss.png
+   :width: 600
+
+   Static drop of VSS, as above (0 to 6.00 mV)
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The block's share is 24 mV per rail (2% of 1.2 V) at 1.25 times the
-workload's power, measured from its tap pins taken as ideal sources. The drop in
-the chip's own supply network down to the TopMetal2 landings adds to it. The
-chip must therefore budget its own network to its total limit less 24 mV, at
-1.25 times the tap currents above. At 1.25 times the measured power the block's
-own drop is 5.6 mV on VDD.
+workload's power, measured from its tap pins taken as ideal sources. The block
+itself uses 5.82 mV of it on VDD and 6.00 mV on VSS, a quarter. The drop in the
+chip's own supply network down to the TopMetal2 landings adds to the block's
+drop. The chip must therefore budget its own network to its total limit less
+24 mV, at the tap currents of the 1.25 times column above.
 
 
 Scan and MBIST
@@ -300,7 +437,7 @@ The block has eight scan chains, stitched by location in the layout. Chains 0 to
 clocks, and no lock-up latch is needed at the block's boundary. Each chain starts
 at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. In the delivered
 block chains 0 to 6 hold 866 or 867 flops each and chain 7 holds 53, 6,118 flops
-in all (scan check on the routed netlist, run signoff-02).
+in all (scan check on the routed netlist, run signoff-03).
 
 Shift runs at 25 MHz (40 ns) on both clock pins with ``test_mode`` and
 ``scan_en`` high. ``scan_en`` opens every clock gate. The reset pins must be held
@@ -314,11 +451,19 @@ through ``rst_core_n`` starts one after the tag sweep. The test waits for the
 block to finish all outstanding work, which needs the AXI4 slave to answer and
 the core to take its load responses. It destroys the cache contents, dirty data
 included, and belongs in a test sequence or before the cache is used. The test
-can also be started from the MBIST_START command. With the block already quiet
-the test takes about 5,390 ``clk_core`` cycles from the start to
-``ex_req_ready`` (*uvira-lsu specification*, section MBIST). A measured duration
-is not yet recorded in a run. The test passes on all twelve macros in the gate
-simulation of the final netlist (run signoff-01).
+can also be started from the MBIST_START command. From a quiet block the test
+takes 5,137 ``clk_core`` cycles from the MBIST_START write to ``mbist_done``
+and 5,394 to ``ex_req_ready`` (testbench run ``+test=mbist_fault``, figures of
+run signoff-03), against about 5,390 in *uvira-lsu specification*, section
+MBIST.
+
+A faulty macro does not stop the test. ``mbist_done`` rises with ``mbist_fail``
+high, the failing macro's pass bit in STATUS is clear and the others are set,
+and the block then sweeps its tags and raises ``ex_req_ready`` as after a
+passing test. The test controller must therefore read ``mbist_fail``. The run
+``+test=mbist_fault`` plants bits stuck at 0 and at 1 in a data and a tag macro
+and sees this result, on the RTL and on both netlists. The test passes on all
+twelve macros in the gate simulation of the final netlist (run signoff-03).
 
 
 Core connection

@@ -553,7 +553,7 @@ clocks must reach their registers together. ``clk_cfg`` drives a far smaller
 tree, so after the tree is built its root is delayed by buffers until its mean
 insertion lies within 0.06 ns of that of ``clk_core`` (``flow/cts_post.tcl``).
 
-.. list-table:: Clock trees, slow corner, layout of run signoff-01
+.. list-table:: Clock trees, slow corner, layout of run signoff-03
    :header-rows: 1
    :widths: 40 30 30
 
@@ -564,20 +564,20 @@ insertion lies within 0.06 ns of that of ``clk_core`` (``flow/cts_post.tcl``).
      - 6,078
      - 6,078
    * - ``clk_core`` insertion, mean (min to max)
-     - 3.707 ns (3.524 to 3.746)
-     - 3.671 ns (3.468 to 3.895)
+     - 2.890 ns (2.719 to 2.930)
+     - 2.877 ns (2.696 to 3.106)
    * - ``clk_core`` skew
-     - 0.222 ns
-     - 0.427 ns
+     - 0.211 ns
+     - 0.410 ns
    * - ``clk_cfg`` sinks
      - 53
      - 53
    * - ``clk_cfg`` insertion, mean (min to max)
-     - 3.679 ns (3.675 to 3.681)
-     - 3.638 ns (3.629 to 3.645)
+     - 2.937 ns (2.936 to 2.940)
+     - 2.897 ns (2.895 to 2.899)
    * - ``clk_cfg`` skew
-     - 0.005 ns
-     - 0.016 ns
+     - 0.004 ns
+     - 0.004 ns
    * - mean ``clk_cfg`` minus mean ``clk_core``
      - -0.028 ns
      - -0.033 ns
@@ -745,7 +745,8 @@ macro w1 (pass bit 9), through its own models of the macros, and checks this
 result for each before a clean test and traffic.
 
 The test passes on all twelve macros in the gate simulation of the final netlist,
-in every run from three random starts and from all ones (run signoff-01).
+in every run from three random starts and from all ones (run signoff-03), and
+``+test=mbist_fault`` sees each planted fault there too.
 
 Scan
 ~~~~
@@ -760,7 +761,7 @@ high.
 
 On the routed layout the chains hold 6,118 flops: seven ``clk_core`` chains of
 866 or 867 flops and one ``clk_cfg`` chain of 53, and a pattern shifts clean
-through every chain (scan check on the routed netlist, run signoff-02).
+through every chain (scan check on the routed netlist, run signoff-03).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -888,9 +889,10 @@ VSS, where the chip lands its TopMetal2. The pin centres are those that the
 sign-off limits give as the power sources.
 
 The change of commit af45951 after the freeze raised the synthesized count to
-32,318 instances, and the outline was kept. On the routed layout of run
-signoff-01 the standard cells take 722,721 um2, which with the macros fills
-51.2% of the core, and the wire length is 4.33 m.
+32,318 instances, and the outline was kept. With the phase window between the
+clocks in the constraints (section Modes) synthesis gives 32,167. On the routed
+layout of run signoff-03 the standard cells take 718,850 um2, which with the
+macros fills 51.1% of the core, and the wire length is 4.40 m.
 
 All coordinates below are in um from the die's southwest corner on the outline
 at RTL freeze, where ``flow/floorplan.tcl`` places them.
@@ -1013,20 +1015,20 @@ the crossing carries the refill write data (128 bits), the write-back read data
      - 270 / (2 x 250 x 0.8)
      - 68%
    * - way 1 row, Metal2, guides and routed wires
-     - global and detailed route, run signoff-01
-     - 258 (62%), 194 (47%)
+     - global and detailed route, run signoff-03
+     - 266 (64%), 249 (60%)
    * - way 1 row, Metal4, guides and routed wires
      - same
-     - 300 (72%), 317 (76%)
+     - 320 (77%), 299 (72%)
    * - way 2 row, Metal2, guides and routed wires
      - same
-     - 138 (33%), 99 (24%)
+     - 158 (38%), 168 (40%)
    * - way 2 row, Metal4, guides and routed wires
      - same
-     - 184 (44%), 224 (54%)
+     - 208 (50%), 192 (46%)
    * - rows of ways 0 and 3
      - same
-     - at most 24 guides (6%)
+     - at most 12 wires (3%)
    * - overflow in the gap column
      - global route, before and after repair
      - none
@@ -1038,9 +1040,12 @@ by 1,556 tracks after repair (run real-09).
 
 Global routing keeps 0.2 of Metal2, 0.3 of Metal3 and 0.15 of Metal4 and Metal5
 in reserve (``flow/fastroute.tcl``), the least that left the detailed router
-clean. On the layout of run signoff-01 it leaves 8 tracks of overflow before
-repair and 12 after, none of them in the gap column, and the detailed router
-ends with no violation. The use figures are from ``make reports`` on that
+clean. On the layout of run signoff-03 the first global route leaves 67 tracks
+of overflow on 51 gcell edges and the end of the step 19 on 18, none of them in
+the gap column. They lie where the east-west wiring enters the channels of the
+east column, on its first strap column, whose stacked vias take 2 or 3 of about
+25 tracks, and every edge still has free tracks (run real-12). The detailed
+router ends with no violation. The use figures are from ``make reports`` on that
 layout.
 
 Central band and tag strips
@@ -1078,11 +1083,11 @@ Macros carry a placement halo of 10 um.
      - partial placement blockage over each strip
      - 45%
    * - measured densest bin
-     - ``make reports`` at global placement, layout of run signoff-01
-     - 43.2% (ways 0 and 1), 40.3% (ways 2 and 3)
+     - ``make reports`` at global placement, layout of run signoff-03
+     - 44.2% (ways 0 and 1), 44.2% (ways 2 and 3)
    * - measured mean over the strip
      - same
-     - 24.6% (ways 0 and 1), 25.0% (ways 2 and 3)
+     - 22.4% (ways 0 and 1), 25.6% (ways 2 and 3)
    * - rest of the band, placeable after halos
      - (2 x 327.84 + 40.00 + 40.32 - 4 x 10) x (448.22 - 20), the set-backs
        included
@@ -1214,7 +1219,7 @@ sign-off holds 24 / 1.25 = 19.2 mV (1.6%) at the workload's own power.
      - 19.2 mV
      -
 
-.. list-table:: Power and static drop, typical corner, run signoff-01
+.. list-table:: Power and static drop, typical corner, run signoff-03
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1222,19 +1227,25 @@ sign-off holds 24 / 1.25 = 19.2 mV (1.6%) at the workload's own power.
      - Measured
      - Limit
    * - power over the power virus window
-     - 47.3 mW
+     - 46.4 mW
      -
-   * - worst drop, VDD
-     - 4.45 mV (0.37%)
+   * - worst drop, VDD, at the workload's power
+     - 4.65 mV (0.39%)
      - 19.2 mV (1.6%)
-   * - worst drop, VSS
-     - 4.31 mV (0.36%)
+   * - worst drop, VSS, at the workload's power
+     - 4.80 mV (0.40%)
      - 19.2 mV (1.6%)
+   * - worst drop, VDD, at 1.25 times the power
+     - 5.82 mV
+     - 24 mV
+   * - worst drop, VSS, at 1.25 times the power
+     - 6.00 mV
+     - 24 mV
    * - worst drop at the west port registers, VDD
-     - 4.04 mV
+     - 4.65 mV
      - 19.2 mV
    * - worst drop at the west port registers, VSS
-     - 4.22 mV
+     - 4.76 mV
      - 19.2 mV
 
 The power is that of the final netlist with its parasitics over the power virus
@@ -1243,7 +1254,11 @@ is the sign-off's own static analysis with that activity and the ten tap pins as
 the only sources. It gives the worst point of each rail, so the parts of the
 budget are not measured one by one. The port registers are the 169 registers
 within two cells of the 180 ``ex_*`` and ``fe_*`` ports, and their drop is from
-``make reports`` on the same layout.
+``make reports`` on the same layout. The figures at 1.25 times are the
+sign-off's drop at every node times 1.25, since a static drop is linear in the
+current (``make reports``, report-ir-result). The worst point of both rails
+lies among these port registers, 60 um from the west edge and 630 to 680 um
+from the nearest tap.
 
 The grid is sized from a first estimate of the workload's power of 90 mW at the
 typical corner (*estimate*), over half of it in the macros (a 256x64 read takes
@@ -1266,8 +1281,8 @@ The expected hot spots are the far southwest, next to the keep-out, and the west
 port registers, which toggle every cycle. The straps are drawn at a uniform pitch,
 and the core's Metal5 straps stand only in the west region, so that the channels
 keep their Metal5 tracks for the select nets. The measured drop (section
-Sign-off) is under a fifth of the budget everywhere, so no strap was added for a
-hot spot.
+Sign-off) is a quarter of the budget at its worst point, so no strap was added
+for a hot spot.
 
 Timing budget
 -------------
@@ -1360,10 +1375,13 @@ its capture register.
 
 Timing repair after the clock tree aims 0.3 ns past the setup limit and 20% past
 the capacitance and slew limits (``flow/config.mk``), because the sign-off
-extracts at the slow corner with 1.12 times the nominal capacitance. On the
-routed layout of run signoff-01 the worst slack over the ``func``, ``mbist`` and
-``shift`` modes at the slow, typical and fast corners is +0.379 ns for setup and
-+0.019 ns for hold, over 62,439 timed endpoints. The sign-off reports the worst
+extracts at the slow corner with 1.12 times the nominal capacitance. Output
+registers that lie over 600 um from their port buffer get a buffer beside them
+after the tree (``flow/cts_post.tcl``), because the estimates before routing
+read about half the capacitance that extraction finds on such a wire (run
+real-13). On the routed layout of run signoff-03 the worst slack over the ``func``, ``mbist`` and
+``shift`` modes at the slow, typical and fast corners is +0.237 ns for setup and
++0.027 ns for hold, over 62,439 timed endpoints. The sign-off reports the worst
 path, not the slack of each stage or port path.
 
 
@@ -1428,7 +1446,8 @@ depth 6 on a netlist that does not match these records (6,431 registers at depth
 4), and its counts are not used here.
 
 The RTL at freeze synthesizes to 31,698 instances (section RTL freeze), and the
-delivered RTL of commit af45951 to 32,318 (run signoff-01), against a ceiling of
+delivered RTL of commit af45951 to 32,318 (run signoff-01), and to 32,167 with
+the phase window in the constraints (run signoff-03), against a ceiling of
 62,000.
 
 
@@ -1436,11 +1455,12 @@ Sign-off
 --------
 
 The whole sign-off command was run by ``make signoff`` from a clean checkout of
-commit a54dec4 (RTL of commit af45951, outline at freeze) in the ``func``,
+commit c88b047 (RTL of commit af45951, outline at freeze) in the ``func``,
 ``mbist`` and ``shift`` modes at the slow, typical and fast corners (run
-signoff-02). All 28 checks passed, and the design is signed off. The figures of
-the timing, clock, power, drop, scan and memory test checks are given in their
-own sections.
+signoff-03). All 30 checks passed, the lock and the rebuilt views among them,
+and the design is signed off. The release bars were applied to the same
+checkout (run release-01). The figures of the timing, clock, power, drop, scan
+and memory test checks are given in their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -1457,7 +1477,7 @@ own sections.
      - section IR budget
    * - gate simulation of the final netlist
      - pass
-     - memory test passes on all 12 macros
+     - memory test passes on all 12 macros, and fails on each planted fault
    * - design rules
      - pass
      - without the kit's extra rules, density not checked
@@ -1469,7 +1489,11 @@ own sections.
      - 99.4% of lines, 99.5% of branches
    * - mutants
      - pass
-     - 27 of 30 caught (90%), at least 85% required
+     - 28 of 30 caught (93%), at least 85% required; 19 of 20 in control
+       logic
+   * - rebuilt views
+     - pass
+     - LEF, three Liberty models, tap map and IR summary equal to the build
 
 The design-rule check runs without the kit's extra rules, which a release run of
 a design of over 10,000 cells leaves out as well. On this die two of their six
@@ -1485,10 +1509,15 @@ net of its own. The tag macros and the data macros of ways 1 and 2 face each
 other across 2.18 um, which is enough to keep them. The check leaves markers
 inside a black box out, and the block needs no change for them.
 
-Three mutants survive. One, a memory test failure bit stuck at 0, shows only
-with a faulty macro, which the testbench cannot make. The other two, a miss table
-line register without reset and a join flag stuck at 1, are judged equivalent by
-reading the RTL, not by a proof.
+Two mutants of the general draw and one of the control draw survive. Mutant
+18, a join flag stuck at 1, is proved equivalent to the RTL in two steps by the
+equivalence checker (run real-11). Mutant 8, a miss table line register
+without reset, differs only when a read beat arrives for an ID with no read
+outstanding, which the interface forbids, and no proof under that rule
+decided within its budget. It stays an unproved survivor. Mutant 101 of the
+control draw changes the guard count of the memory test's hand-over to the
+macros' test port, whose cycles at the wrappers the bench does not check
+(*uvira-lsu design review*, case R7).
 
 
 Model checking

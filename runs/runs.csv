@@ -17,3 +17,6 @@ real-09b,GDS (gap 200 and clk_cfg balanced),+0.35 (estimate; sign-off slack met)
 real-09c,GDS (tag pairs set back),+0.31 (estimate),0.00,met,6 tracks (8 after repair),0 (router),
 signoff-01,GDS and whole sign-off (placement: WNS +0.21 ns TNS 0 at the slow corner),+0.379,0.00,+0.019,8 tracks (12 after repair; none in the gap column),0 (router and deck without the extra rules),1666119
 signoff-02,GDS and whole sign-off from a clean checkout (SIGNOFF PASS),+0.379,0.00,+0.019,8 tracks (none in the gap column),0 (router and deck without the extra rules),1666119
+real-13a,GDS with the phase window (pw),+0.192,0.00,+0.059,22 tracks (21 at the end of the step),0 (router),
+real-13b,GDS with a capacitance margin of 30%,+0.261,0.00,+0.041,34 tracks (29 at the end of the step),0 (router),
+signoff-03,GDS and whole sign-off from a clean checkout with far output registers buffered (SIGNOFF PASS; placement: WNS +0.03 ns TNS 0 at the slow corner),+0.237,0.00,+0.027,67 tracks (19 at the end of the step; none in the gap column),0 (router and deck without the extra rules),1662247

@@ -5,7 +5,7 @@ data cache of a network controller's four-thread RV32 core, in IHP SG13G2 at
 133 MHz. It takes one load or store per cycle from the execute stage, returns
 load data, and on a miss switches the core to another ready thread while the
 line is fetched over a 64-bit AXI4 master. Registers and the memory test are
-reached over AXI4-Lite on a clock of half the core's rate. It holds 32,318
+reached over AXI4-Lite on a clock of half the core's rate. It holds 32,167
 synthesized instances and 12 SRAM macros on a die of 2,310.72 x 1,443.96 um.
 
 ![routed layout](doc/img/layout.png)
@@ -17,47 +17,60 @@ runs/.
 
 ## Status
 
-The design is signed off: `make signoff` from a clean checkout of commit
-a54dec4 gave SIGNOFF PASS, with all 28 checks passing in the `func`, `mbist`
-and `shift` modes at the slow, typical and fast corners, and the project's own
-floorplan, scan, reset and layout-report checks passing on the same layout
-(runs/signoff-02.rst). The RTL is frozen (commit 6e069de, outline in
-flow/outline.mk); one change since, for a failing test, keeps every parity
-invalidation (af45951). CI (`.ci/run`) passed 8 of 8 steps in 9 minutes on the
-same commit.
+Release 1.0 is commit c88b047. `make signoff` from a clean checkout of that
+commit gave SIGNOFF PASS, with all 30 checks passing in the `func`, `mbist` and
+`shift` modes at the slow, typical and fast corners, the lock and the rebuilt
+hand-off views among them, and the project's own floorplan, scan, reset,
+layout-report and view checks passing on the same layout (runs/signoff-03.rst).
+`make release` then applied the release bars to the same checkout
+(runs/release-01.rst). CI (`.ci/run`, empty HOME) passed 8 of 8 steps on that
+commit. The RTL is frozen (commit 6e069de, outline in flow/outline.mk); one
+change since, for a failing test, keeps every parity invalidation (af45951).
+The figures below are from run signoff-03 unless named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1000 per kcycle | 1000 | runs/signoff-02.rst |
-| hit latency | at most 4 cycles | 4 | same |
-| switch latency | at most 4 cycles | 3 | same |
-| instances | about 31,000 (62,000 ceiling) | 32,318 at SB_DEPTH 2 | same |
-| setup slack, all modes and corners | at least 0 | +0.379 ns | same |
-| hold slack, all modes and corners | at least 0 | +0.019 ns | same |
-| static IR drop, power virus | 1.6% of 1.2 V | 0.37% VDD, 0.36% VSS | same |
-| IR drop at the west port registers | at most 19.2 mV | 4.04 mV VDD, 4.22 mV VSS | same, make reports |
-| MBIST on all 12 macros, final netlist | passes | passes | same, sign-off gatesim |
-| DRC and LVS | clean | clean (kit's extra rules left out) | same |
-| coverage of lines and branches | 90% | 99.4% of lines, 99.5% of branches | same |
-| mutants caught | 85% | 90% (27 of 30) | same |
-| placed timing, slow corner | WNS no worse than -0.38 ns | +0.21 ns | runs/runs.csv, signoff-01 layout |
-| global route overflow | none | 8 tracks, none in the gap column | same |
-| power, power virus window | | 47.3 mW | same |
+| hit throughput | 1000 per kcycle | 1000 | signoff-03 |
+| hit latency | at most 4 cycles | 4 | signoff-03 |
+| switch latency | at most 4 cycles | 3 | signoff-03 |
+| instances | about 31,000 (62,000 ceiling) | 32,167 at SB_DEPTH 2 | signoff-03 |
+| die area | 3,336,500 to 3,336,700 um2 | 3,336,587 um2 | signoff-03 |
+| setup slack, all modes and corners | at least 0 | +0.237 ns | signoff-03 |
+| hold slack, all modes and corners | at least 0 | +0.027 ns | signoff-03 |
+| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.077 ns, setup +2.004 ns | signoff-03, make reports |
+| static IR drop at 1.25 times the power virus | 24 mV per rail | 5.82 mV VDD, 6.00 mV VSS | signoff-03, make reports |
+| static IR drop at the power virus's power | 1.6% of 1.2 V | 0.39% VDD, 0.40% VSS | signoff-03 |
+| IR drop at the west port registers | at most 19.2 mV | 4.65 mV VDD, 4.76 mV VSS | signoff-03, make reports |
+| MBIST on all 12 macros, final netlist | passes, fails on a faulty macro | passes; each planted fault fails it | signoff-03, gatesim |
+| MBIST duration from a quiet block | about 5,390 cycles | 5,394 cycles to ex_req_ready | signoff-03 |
+| DRC and LVS | clean | clean (kit's extra rules left out) | signoff-03 |
+| coverage of lines and branches | 90% | 99.4% of lines, 99.5% of branches | signoff-03 |
+| mutants caught | 85% | 93% (28 of 30), control 19 of 20 | signoff-03 |
+| Liberty views against flat timing | within 20 ps per interface | within 7.9 ps | signoff-03, make check-views |
+| placed timing, slow corner | WNS no worse than -0.38 ns | +0.03 ns | signoff-03, flow report after placement (runs/runs.csv) |
+| global route overflow | none | 19 tracks, none in the gap column | signoff-03, real-12 |
+| power, power virus window | | 46.4 mW at 0.668 accesses a cycle | signoff-03 |
 
 Skipped, unmet or not known, with the reason:
 
 - The design-rule check runs without the kit's extra rules, which a release
   run of this size leaves out as well; two of their six parts had not ended
-  after 90 minutes. Density is not checked, because no fill is drawn.
-- Global routing leaves 8 tracks of overflow at macro corners, outside the gap
-  column, which the detailed router routes without a violation (unmet).
-- The kit's wells deck marks NW.b1 inside eight of the twelve SRAM macros of
-  the merged GDS, which the drc check takes as black boxes. The same deck finds
-  nothing on a macro's own GDS, and the cause is not known (runs/real-08.rst).
-- Three mutants survive: one needs a faulty macro, which the testbench cannot
-  make, and two are judged equivalent by reading the RTL, not by a proof.
-- The lock check compares with the locked limits only where they stand beside
-  the checkout; it passed in the working copy, not in the clean clone.
+  after 90 minutes. Density is not checked, because no fill is drawn; the
+  chip checks it after its own fill.
+- Global routing leaves 19 tracks of overflow where the east-west wiring enters
+  the channels of the east column, on the first strap column, whose stacked
+  vias take 2 or 3 of about 25 tracks (unmet). Aligning the macro rows to the
+  gcells removed the overflow at the macro corners on an earlier netlist but
+  raised it on the current one and was reverted (runs/real-12.rst). Every
+  such edge still has free tracks, and the detailed router leaves no violation.
+- The kit's well deck finds no NW.b1 marker in the merged GDS. The 1,034 marks
+  inside eight macros lie only in the copy that the sign-off's drc check writes
+  with the macros as black boxes (runs/real-10.rst).
+- Three mutants survive. Mutant 18 is proved equivalent by the equivalence
+  checker in two steps; mutant 8 differs only under read beats that the
+  interface forbids and is not proved; mutant 101 changes the guard cycles at
+  the macro wrappers, which the bench does not check (runs/real-11.rst).
+- The power and the drop rest on the macros' typical-only power data.
 
 ## Build and test
 
@@ -66,9 +79,13 @@ and mutants checks, RTL lint, the flow through global placement with its checks,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, the floorplan and scan check, the scan shift through every chain and
 the four-state reset check. `make signoff` builds to GDS and runs the sign-off
-command `signoff`, which the project needs on the machine, then the project's
-own checks on the routed layout (`make reports`, `scan-sim`, `reset-x-routed`).
-`make views` writes the hand-off views. `make model` runs the Murphi models
-outside CI. The tools for synthesis, layout, simulation and equivalence, their
-versions and the step each runs are listed in tools/README.rst. `build/` is
-made on first use.
+command `signoff`, which the project needs on the machine: a first pass for
+parasitics, power and IR, the hand-off views (`make views`) and the tap map,
+then the whole run, and then the project's own checks on the routed layout
+(`make reports`, `scan-sim`, `reset-x-routed`, `check-views`). `make release`
+applies the release bars after it. The LEF, Liberty views, tap map and IR
+summary are committed in views/, and sign-off holds them to the build.
+`make mutant-equiv-*` repeats the equivalence runs on surviving mutants, and
+`make model` runs the Murphi models, both outside CI. The tools for synthesis,
+layout, simulation and equivalence, their versions and the step each runs are
+listed in tools/README.rst. `build/` is made on first use.
