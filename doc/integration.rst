@@ -60,6 +60,13 @@ unless the interface is listed with its cause in ``views/known_differences.txt``
 On the layout of run signoff-03 all 60 timed figures lie within 7.9 ps, and the
 list is empty.
 
+The abstract carries antenna values for the chip's router: ``ANTENNAGATEAREA``
+on the 219 inputs that reach a gate and ``ANTENNADIFFAREA`` on the 298 outputs
+and on the 38 inputs whose net holds an antenna diode, as the routed nets
+give them. ``make check-views`` compares each pin's values with the cells and
+macros that its net reaches in the routed DEF. The 36 inputs that the block
+does not read carry none.
+
 The tap map (``taps.csv``) and the IR summary (``ir_summary.txt``) are written
 by ``make report-ir-result`` from the drop and current files of the same
 sign-off pass, and are committed in ``views/`` with the LEF and Liberty views.

@@ -1458,8 +1458,8 @@ The whole sign-off command was run by ``make signoff`` from a clean checkout of
 commit c88b047 (RTL of commit af45951, outline at freeze) in the ``func``,
 ``mbist`` and ``shift`` modes at the slow, typical and fast corners (run
 signoff-03). All 30 checks passed, the lock and the rebuilt views among them,
-and the design is signed off. The release bars were applied to the same
-checkout (run release-01). The figures of the timing, clock, power, drop, scan
+and the design is signed off. The release bars, applied to the same checkout,
+passed as well (run release-01), and the design is released as 1.0. The figures of the timing, clock, power, drop, scan
 and memory test checks are given in their own sections.
 
 .. list-table::

@@ -17,15 +17,18 @@ runs/.
 
 ## Status
 
-Release 1.0 is commit c88b047. `make signoff` from a clean checkout of that
-commit gave SIGNOFF PASS, with all 30 checks passing in the `func`, `mbist` and
-`shift` modes at the slow, typical and fast corners, the lock and the rebuilt
-hand-off views among them, and the project's own floorplan, scan, reset,
-layout-report and view checks passing on the same layout (runs/signoff-03.rst).
-`make release` then applied the release bars to the same checkout
+Release 1.0 is the design of commit c88b047. `make signoff` from a clean
+checkout of that commit gave SIGNOFF PASS, with all 30 checks passing in the
+`func`, `mbist` and `shift` modes at the slow, typical and fast corners, the
+lock and the rebuilt hand-off views among them, and the project's own
+floorplan, scan, reset, layout-report and view checks passing on the same
+layout (runs/signoff-03.rst). `make release` then gave SIGNOFF PASS under the
+release bars in the same checkout, 31 checks with the record
 (runs/release-01.rst). CI (`.ci/run`, empty HOME) passed 8 of 8 steps on that
-commit. The RTL is frozen (commit 6e069de, outline in flow/outline.mk); one
-change since, for a failing test, keeps every parity invalidation (af45951).
+commit. The commits after it add only these run records and the documents that
+follow them. The repository keeps no tags, so none was set. The RTL is frozen
+(commit 6e069de, outline in flow/outline.mk); one change since, for a failing
+test, keeps every parity invalidation (af45951).
 The figures below are from run signoff-03 unless named.
 
 | target | specification | measured | run |
