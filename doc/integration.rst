@@ -37,7 +37,7 @@ committed in ``views/``, and sign-off checks that they equal the ones built.
    * - Liberty timing model (``uvira_lsu_slow.lib``, ``uvira_lsu_typ.lib``,
        ``uvira_lsu_fast.lib``)
      - port arcs and constraints of the routed block
-     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V)
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
    * - netlist (``uvira_lsu.v``)
      - routed Verilog netlist, macros as instances, with scan
      - one
