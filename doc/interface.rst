@@ -518,10 +518,16 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - S
      - 31:0 write-backs sent (AW accepted)
      - 0
+   * - 0x34
+     - WAY_DISABLE
+     - RW
+     - 3:0 way 3 to way 0 out of use when set. Release 1.1 only: in release 1.0
+       the address reads 0 and ignores writes
+     - 0
 
 Every reset value above is set by ``rst_core_n``, except CMD, whose port logic is
-reset by ``rst_cfg_n``. While the core domain is in reset, every register reads
-0.
+reset by ``rst_cfg_n``, and WAY_DISABLE, which is reset by ``rst_cfg_n`` alone.
+While the core domain is in reset, every register reads 0.
 
 Commands
 ~~~~~~~~
@@ -602,6 +608,35 @@ STATUS
        macros w0b0, w0b1, w1b0, w1b1, w2b0, w2b1, w3b0, w3b1, bits 8 to 11 the
        tag macros w0 to w3. Cleared at the start of a test
 
+
+WAY_DISABLE
+~~~~~~~~~~~
+
+WAY_DISABLE (release 1.1) holds one bit for each way, on ``clk_cfg``. A set bit
+takes the way out of lookups and victim choice, as the *uvira-lsu
+specification*, section Way disable, describes. Bits 31:4 of a write are
+ignored and read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write
+     - Result
+   * - ``s_axil_wstrb[0]`` high, bits 3:0 not all ones, core domain running,
+       no sweep and no memory test
+     - bits 3:0 are written, OKAY
+   * - ``s_axil_wstrb[0]`` low, otherwise as above
+     - no change, OKAY
+   * - bits 3:0 all ones with ``s_axil_wstrb[0]`` high
+     - no change, SLVERR
+   * - core domain in reset, or the sweep or a memory test running (STATUS bit
+       0 low), whatever the data and strobes
+     - no change, SLVERR
+
+The register changes at the ``clk_cfg`` edge that raises ``s_axil_bvalid``. The
+new value acts on lookups in S3 from the next ``clk_core`` edge on. A read of
+WAY_DISABLE returns the register, or 0 while the core domain is in reset.
 
 Handshakes
 ----------
@@ -830,6 +865,16 @@ correct.
        lost with it, and one already taken acts
    * - CMD write and ``rst_core_n``
      - a pending or taken command is cleared and never acts after the release
+   * - lookup against a WAY_DISABLE write (release 1.1)
+     - a lookup in S3 at the first ``clk_core`` edge after the ``clk_cfg`` edge
+       that raises the write's response, or later, uses the new value, and an
+       earlier one the old value. The outcome of each case of a way disabled in
+       use is given in *uvira-lsu specification*, section Way disable
+   * - WAY_DISABLE write and ``rst_cfg_n``
+     - the write is lost without a response and the register is 0
+   * - WAY_DISABLE write and ``rst_core_n``
+     - SLVERR while the core domain is in reset or sweeping. The register keeps
+       its value through the core reset
    * - parity error in one way
      - the way is invalidated and the error logged. The access goes on with
        the other ways' compare. A load returns ``ex_rsp_error`` if the way was

@@ -790,6 +790,154 @@ and the outcome of every collision are given in *uvira-lsu interface*, sections
 Latency and Collisions.
 
 
+Way disable (release 1.1)
+-------------------------
+
+Release 1.1 adds the WAY_DISABLE register, so that a part whose memory test
+fails in one data or tag macro can run as a three-way, 12 KB cache. Each bit
+takes one way out of use. The change is made as an ECO on the routed layout of
+release 1.0 (section Sign-off), and release 1.0 has no such register. The
+register's address, access and timing are given in *uvira-lsu interface*,
+section WAY_DISABLE.
+
+Normal use
+~~~~~~~~~~
+
+The register lives in the register domain on ``clk_cfg`` and is reset by
+``rst_cfg_n`` to 0, with all four ways in use. Firmware runs the memory test,
+reads mbist_pass in STATUS, writes WAY_DISABLE with the bit of the way that
+holds the failing macro, and only then lets the core send accesses. Data macros
+w\ *n*\ b0 and w\ *n*\ b1 (pass bits 2\ *n* and 2\ *n* + 1) and tag macro w\ *n*
+(pass bit 8 + *n*) belong to way *n*. A part with failing macros in two ways can
+run with two ways disabled. A part with failures in all four ways cannot be used.
+
+A disabled way is masked in S3. Its tag word is read and captured as before, but
+the lookup takes the way as neither matching, nor valid, nor eligible as a
+victim. The mask is loaded into the S3 registers that already qualify each way
+(the waiting parity repairs, the committed-store marks and the tag-write bypass
+select), so the tag compare, the thread pick and the restart PC select in S3
+gain no gate and keep their timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - lookup of a line whose tag matches in a disabled way
+     - no hit. The access is handled as a miss in the enabled ways: it joins a
+       fill of its line, waits, or allocates an enabled way and fetches the line.
+       The disabled way's word is neither invalidated nor written back
+   * - victim choice with ways disabled
+     - the lowest-numbered enabled, eligible way that holds no valid line, else
+       the pseudo-LRU choice among the enabled, eligible ways. A disabled way is
+       never a victim. When no enabled way is eligible, the miss waits as in
+       release 1.0
+   * - pseudo-LRU state with ways disabled
+     - updated by hits and allocations as before, which touch enabled ways only.
+       Bits that point at a disabled way are passed over by the victim choice:
+       with one way of a pair disabled, the other way of the pair stands for the
+       whole pair
+   * - tag parity error in a disabled way
+     - not reported. PARITY_COUNT and PARITY_LAST do not change, no invalidation
+       is recorded or written, and a load gets no ``ex_rsp_error`` from a bad
+       dirty word there
+   * - counters
+     - HITS counts hits in enabled ways. A lookup whose line is held only in a
+       disabled way counts as a miss, and its fill as a refill. READ_ERRORS,
+       WRITE_ERRORS, DROPPED_STORES, SWITCHES and WRITEBACKS keep their
+       meaning
+   * - memory test
+     - tests and reports all twelve macros whatever WAY_DISABLE holds, and leaves
+       the register as it is
+   * - tag writes to a disabled way
+     - only those of the sweep, of the memory test, and of work in flight when
+       the way was disabled (see below). No lookup starts a new one
+
+Changes while the cache is in use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write that disables a way acts on every lookup that reaches S3 at or after the
+first ``clk_core`` edge that follows the ``clk_cfg`` edge raising the write's
+response. A lookup in S3 before that edge uses the old value. Any access
+accepted after the response has been seen by the core uses the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - way disabled while it holds valid clean lines
+     - the lines stay in the macros but are never hit. The next access to each
+       of them misses and fetches it into an enabled way
+   * - way disabled while it holds dirty lines
+     - the dirty data is lost, as at a reset: it is never written back, and the
+       next access reads the line from memory. Firmware therefore disables ways
+       only when no line is dirty, as straight after the memory test, which
+       leaves every line invalid
+   * - way disabled while committed stores of a thread wait to drain into it
+     - the stores drain into the disabled way, without effect on memory. The
+       storing thread's loads see them until they drain, as after a parity
+       error on that way
+   * - way disabled while a fill into it is in flight
+     - the fill completes and installs its line in the disabled way, counted in
+       REFILLS. The waiting threads are made ready, their reissued accesses miss
+       and fetch the line again into an enabled way
+   * - way disabled while a victim slot or write-back of its old line is in
+       flight
+     - both complete as in release 1.0. The write-back sends the line's data to
+       memory
+   * - way disabled while a parity invalidation of it is recorded or in the
+       backlog
+     - the invalidation is written as in release 1.0. The error was counted
+       while the way was still enabled
+   * - bit cleared, enabling a way again
+     - the way's words are seen again from the next lookup. A line that the way
+       held when it was disabled, and that has since been fetched into another
+       way or changed in memory, would then be stale or hit in two ways, so
+       firmware clears a bit only while the way holds no valid line: after a
+       memory test, or after ``rst_core_n`` and its sweep
+   * - write that would disable all four ways
+     - SLVERR, and the register keeps its value
+   * - write during the tag sweep or a memory test, or while the core domain is
+       in reset
+     - SLVERR, and the register keeps its value. During a test this holds from
+       the start being taken until the sweep after it ends
+   * - write while the register domain is in reset
+     - no channel is ready. A write in progress is lost without a response and
+       the register is 0
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - WAY_DISABLE and the ways
+   * - ``rst_core_n`` alone
+     - the register keeps its value. The sweep after the release invalidates
+       every line of all four ways, and traffic resumes with the same ways
+       disabled. The register reads 0 while the core domain is in reset, as
+       every register does
+   * - ``rst_cfg_n`` alone
+     - the register is cleared at once, so every way is in use from the next
+       lookup while the core runs on. On a part with a disabled way the register
+       domain must therefore be reset only together with ``rst_core_n``, or
+       while the core sends no access, and firmware writes the register again
+       before traffic
+   * - both
+     - the register is 0 and every line is invalid after the sweep. Firmware
+       runs the memory test and writes the register before traffic
+
+A three-way part keeps one access per cycle on hits, the four-cycle hit latency
+and the three-cycle switch latency. It loses a quarter of the capacity, and
+lines of a set whose pair holds one disabled way are replaced more often than
+those of the full pair.
+
+
 Floorplan
 ---------
 
