@@ -12,7 +12,8 @@ space := $(subst ,, )
 comma := ,
 
 # sources, from design.json
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+DESIGN_JSON ?= design.json
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL_FILES := $(call design,d["files"])
 RESETS := $(call design,[r["port"] for r in [d["reset"]$(comma) *d.get("more_resets"$(comma) [])]])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
@@ -485,3 +486,30 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.1: the way-disable ECO on the routed database of release 1.0. Its RTL and bench
+# changes are patches, applied here to a copy of rtl/ and tb/, which eco/design.json names.
+ECO_NAME := way_disable
+ECO_DIR := build/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_DESIGN := eco/design.json
+.PHONY: eco-sources eco-bench eco-synth
+
+eco-sources: $(ECO_SOURCES)/applied.done
+
+$(ECO_SOURCES)/inputs.sum: FORCE
+	$(call sum-inputs,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*),)
+
+$(ECO_SOURCES)/applied.done: $(ECO_SOURCES)/inputs.sum
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+eco-bench: eco-sources
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_CONFIG) BENCH_DIR=$(ECO_DIR)/bench
+
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt
