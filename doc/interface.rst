@@ -526,8 +526,8 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
      - 0
 
 Every reset value above is set by ``rst_core_n``, except CMD, whose port logic is
-reset by ``rst_cfg_n``, and WAY_DISABLE, which is reset by ``rst_cfg_n`` alone.
-While the core domain is in reset, every register reads 0.
+reset by ``rst_cfg_n``, and WAY_DISABLE, which is cleared only by a reset of both
+domains. While the core domain is in reset, every register reads 0.
 
 Commands
 ~~~~~~~~
@@ -585,8 +585,8 @@ STATUS
      - Meaning
    * - 0
      - core_ready
-     - the core domain is out of reset, and neither the sweep nor a memory test
-       runs
+     - the core domain is out of reset, the sweep does not run and mbist_busy
+       is low
    * - 1
      - sweep_busy
      - the tag sweep runs
@@ -612,10 +612,11 @@ STATUS
 WAY_DISABLE
 ~~~~~~~~~~~
 
-WAY_DISABLE (release 1.1) holds one bit for each way, on ``clk_cfg``. A set bit
-takes the way out of lookups and victim choice, as the *uvira-lsu
-specification*, section Way disable, describes. Bits 31:4 of a write are
-ignored and read 0.
+WAY_DISABLE (release 1.1) holds one bit for each way. A set bit takes the way out
+of lookups and victim choice, as the *uvira-lsu specification*, section Way
+disable, describes. A read returns the mask in use, which is the OR of the
+register domain's copy and the core's copy, or 0 while the core domain is in
+reset. Bits 31:4 of a write are ignored and read 0.
 
 .. list-table::
    :header-rows: 1
@@ -623,20 +624,21 @@ ignored and read 0.
 
    * - Write
      - Result
-   * - ``s_axil_wstrb[0]`` high, bits 3:0 not all ones, core domain running,
-       no sweep and no memory test
-     - bits 3:0 are written, OKAY
-   * - ``s_axil_wstrb[0]`` low, otherwise as above
+   * - core domain running, STATUS bit 0 high, no access accepted since the
+       last sweep, ``s_axil_wstrb[0]`` high, bits 3:0 not all ones
+     - bits 3:0 are written to both copies, OKAY
+   * - as above but ``s_axil_wstrb[0]`` low, whatever the data
      - no change, OKAY
-   * - bits 3:0 all ones with ``s_axil_wstrb[0]`` high
+   * - as above, bits 3:0 all ones with ``s_axil_wstrb[0]`` high
      - no change, SLVERR
-   * - core domain in reset, or the sweep or a memory test running (STATUS bit
-       0 low), whatever the data and strobes
+   * - core domain in reset, STATUS bit 0 low (the sweep running, or a memory
+       test from its start being taken until the sweep after it ends), or an
+       access accepted since the last sweep, whatever the data and strobes
      - no change, SLVERR
 
-The register changes at the ``clk_cfg`` edge that raises ``s_axil_bvalid``. The
-new value acts on lookups in S3 from the next ``clk_core`` edge on. A read of
-WAY_DISABLE returns the register, or 0 while the core domain is in reset.
+The register domain's copy changes at the ``clk_cfg`` edge that raises
+``s_axil_bvalid``, and the core's copy at the next ``clk_core`` edge. The mask
+acts on lookups in S3 from that ``clk_core`` edge on.
 
 Handshakes
 ----------
@@ -865,16 +867,15 @@ correct.
        lost with it, and one already taken acts
    * - CMD write and ``rst_core_n``
      - a pending or taken command is cleared and never acts after the release
-   * - lookup against a WAY_DISABLE write (release 1.1)
-     - a lookup in S3 at the first ``clk_core`` edge after the ``clk_cfg`` edge
-       that raises the write's response, or later, uses the new value, and an
-       earlier one the old value. The outcome of each case of a way disabled in
-       use is given in *uvira-lsu specification*, section Way disable
+   * - WAY_DISABLE write and an access on the execute port (release 1.1)
+     - the write is taken only if no access has been accepted since the last
+       sweep, so every access is looked up with one mask. An access accepted at
+       the ``clk_core`` edge that raises the write's response uses the new mask
    * - WAY_DISABLE write and ``rst_cfg_n``
-     - the write is lost without a response and the register is 0
+     - the write is lost without a response. The core's copy keeps the mask
    * - WAY_DISABLE write and ``rst_core_n``
-     - SLVERR while the core domain is in reset or sweeping. The register keeps
-       its value through the core reset
+     - SLVERR while the core domain is in reset or sweeping. The register
+       domain's copy keeps the mask through the core reset
    * - parity error in one way
      - the way is invalidated and the error logged. The access goes on with
        the other ways' compare. A load returns ``ex_rsp_error`` if the way was

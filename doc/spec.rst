@@ -803,20 +803,37 @@ section WAY_DISABLE.
 Normal use
 ~~~~~~~~~~
 
-The register lives in the register domain on ``clk_cfg`` and is reset by
-``rst_cfg_n`` to 0, with all four ways in use. Firmware runs the memory test,
-reads mbist_pass in STATUS, writes WAY_DISABLE with the bit of the way that
-holds the failing macro, and only then lets the core send accesses. Data macros
-w\ *n*\ b0 and w\ *n*\ b1 (pass bits 2\ *n* and 2\ *n* + 1) and tag macro w\ *n*
-(pass bit 8 + *n*) belong to way *n*. A part with failing macros in two ways can
-run with two ways disabled. A part with failures in all four ways cannot be used.
+Data macros w\ *n*\ b0 and w\ *n*\ b1 (pass bits 2\ *n* and 2\ *n* + 1) and
+tag macro w\ *n* (pass bit 8 + *n*) belong to way *n*. After a reset of both
+domains, firmware on the register port runs the memory test, reads mbist_pass
+in STATUS, and writes WAY_DISABLE with the bit of each way that holds a failing
+macro. The core must send no access from the release of ``rst_core_n`` until the
+write has been answered, because the failing way is in use until then. The chip
+holds the core's execute stage for this, for example in its own reset. A part
+with failing macros in two ways can run with two ways disabled. A part with
+failures in all four ways cannot be used.
+
+The mask that the lookups use is the OR of two copies of the register. One is in
+the register domain on ``clk_cfg`` and is reset by ``rst_cfg_n``. The other is in
+the core domain and is reset by ``rst_core_n``. A write sets both, so a reset of
+either domain alone leaves the mask as it was, and only a reset of both clears
+it.
+
+A write is taken only while no line can be valid and nothing is in flight: from
+the end of a tag sweep (after ``rst_core_n`` or after a memory test) until the
+first access is accepted on the execute port. Any other write is answered
+SLVERR and has no effect. Ways are therefore never taken out of use, or given
+back, while they hold lines, and no fill, victim slot, write-back, committed
+store or parity repair can meet the change.
 
 A disabled way is masked in S3. Its tag word is read and captured as before, but
 the lookup takes the way as neither matching, nor valid, nor eligible as a
-victim. The mask is loaded into the S3 registers that already qualify each way
-(the waiting parity repairs, the committed-store marks and the tag-write bypass
-select), so the tag compare, the thread pick and the restart PC select in S3
-gain no gate and keep their timing.
+victim. The mask is loaded into three S3 registers that already qualify each
+way: the waiting parity repairs, the committed-store marks and the select of the
+tag-write bypass, which the mask forces off. The tag compare, the thread pick and
+the restart PC select in S3 gain no gate and keep their timing. The mask's own
+path starts at a ``clk_cfg`` or ``clk_core`` register and ends at a ``clk_core``
+register one ``clk_core`` period later, with no timing exception.
 
 .. list-table::
    :header-rows: 1
@@ -827,12 +844,17 @@ gain no gate and keep their timing.
    * - lookup of a line whose tag matches in a disabled way
      - no hit. The access is handled as a miss in the enabled ways: it joins a
        fill of its line, waits, or allocates an enabled way and fetches the line.
-       The disabled way's word is neither invalidated nor written back
+       The disabled way's word is neither invalidated nor written. Since the
+       way held no valid line when it was disabled, such a match can only come
+       from a faulty tag macro
+   * - tag held by the tag-write bypass for a disabled way
+     - ignored: the bypass select of a disabled way is held off, so the way
+       counts as invalid whatever is held or captured
    * - victim choice with ways disabled
      - the lowest-numbered enabled, eligible way that holds no valid line, else
        the pseudo-LRU choice among the enabled, eligible ways. A disabled way is
-       never a victim. When no enabled way is eligible, the miss waits as in
-       release 1.0
+       never a victim and is never filled. When no enabled way is eligible, the
+       miss waits as in release 1.0
    * - pseudo-LRU state with ways disabled
      - updated by hits and allocations as before, which touch enabled ways only.
        Bits that point at a disabled way are passed over by the victim choice:
@@ -840,27 +862,19 @@ gain no gate and keep their timing.
        whole pair
    * - tag parity error in a disabled way
      - not reported. PARITY_COUNT and PARITY_LAST do not change, no invalidation
-       is recorded or written, and a load gets no ``ex_rsp_error`` from a bad
-       dirty word there
+       is recorded or written, and a load gets no ``ex_rsp_error`` from that way
    * - counters
-     - HITS counts hits in enabled ways. A lookup whose line is held only in a
-       disabled way counts as a miss, and its fill as a refill. READ_ERRORS,
-       WRITE_ERRORS, DROPPED_STORES, SWITCHES and WRITEBACKS keep their
-       meaning
+     - HITS counts hits in enabled ways. A lookup that matches only in a
+       disabled way counts as a miss, and its fill as a refill. The other
+       counters keep their meaning
    * - memory test
      - tests and reports all twelve macros whatever WAY_DISABLE holds, and leaves
-       the register as it is
+       the mask as it is. The sweep after it writes all four tag macros
    * - tag writes to a disabled way
-     - only those of the sweep, of the memory test, and of work in flight when
-       the way was disabled (see below). No lookup starts a new one
+     - only those of the sweep and of the memory test. No lookup starts one
 
-Changes while the cache is in use
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A write that disables a way acts on every lookup that reaches S3 at or after the
-first ``clk_core`` edge that follows the ``clk_cfg`` edge raising the write's
-response. A lookup in S3 before that edge uses the old value. Any access
-accepted after the response has been seen by the core uses the new value.
+Writes
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -868,45 +882,26 @@ accepted after the response has been seen by the core uses the new value.
 
    * - Case
      - Outcome
-   * - way disabled while it holds valid clean lines
-     - the lines stay in the macros but are never hit. The next access to each
-       of them misses and fetches it into an enabled way
-   * - way disabled while it holds dirty lines
-     - the dirty data is lost, as at a reset: it is never written back, and the
-       next access reads the line from memory. Firmware therefore disables ways
-       only when no line is dirty, as straight after the memory test, which
-       leaves every line invalid
-   * - way disabled while committed stores of a thread wait to drain into it
-     - the stores drain into the disabled way, without effect on memory. The
-       storing thread's loads see them until they drain, as after a parity
-       error on that way
-   * - way disabled while a fill into it is in flight
-     - the fill completes and installs its line in the disabled way, counted in
-       REFILLS. The waiting threads are made ready, their reissued accesses miss
-       and fetch the line again into an enabled way
-   * - way disabled while a victim slot or write-back of its old line is in
-       flight
-     - both complete as in release 1.0. The write-back sends the line's data to
-       memory
-   * - way disabled while a parity invalidation of it is recorded or in the
-       backlog
-     - the invalidation is written as in release 1.0. The error was counted
-       while the way was still enabled
-   * - bit cleared, enabling a way again
-     - the way's words are seen again from the next lookup. A line that the way
-       held when it was disabled, and that has since been fetched into another
-       way or changed in memory, would then be stale or hit in two ways, so
-       firmware clears a bit only while the way holds no valid line: after a
-       memory test, or after ``rst_core_n`` and its sweep
+   * - write after a sweep, before any access is accepted
+     - taken. The mask changes at the ``clk_cfg`` edge that raises the response,
+       and every access accepted after that edge is looked up with it
+   * - write once an access has been accepted since the last sweep, whatever
+       the lines and the work in flight
+     - SLVERR, and the mask keeps its value. To change the ways later, firmware
+       holds the core, resets the core domain (``rst_core_n`` alone, which keeps
+       the mask and sweeps every line) or runs a memory test, and writes before
+       the core's first access
    * - write that would disable all four ways
-     - SLVERR, and the register keeps its value
-   * - write during the tag sweep or a memory test, or while the core domain is
-       in reset
-     - SLVERR, and the register keeps its value. During a test this holds from
-       the start being taken until the sweep after it ends
+     - SLVERR, and the mask keeps its value
+   * - write during the tag sweep, or from the start of a memory test being taken
+       until the sweep after it ends, or while the core domain is in reset
+     - SLVERR, and the mask keeps its value
    * - write while the register domain is in reset
-     - no channel is ready. A write in progress is lost without a response and
-       the register is 0
+     - no channel is ready. A write in progress is lost without a response
+   * - ``rst_cfg_n`` asserted in the ``clk_cfg`` cycle that raises a write's
+       response
+     - the core's copy takes the written value, or keeps the old one (order
+       free). The register domain's copy is 0 afterwards
 
 Resets
 ~~~~~~
@@ -918,19 +913,19 @@ Resets
    * - Reset
      - WAY_DISABLE and the ways
    * - ``rst_core_n`` alone
-     - the register keeps its value. The sweep after the release invalidates
-       every line of all four ways, and traffic resumes with the same ways
-       disabled. The register reads 0 while the core domain is in reset, as
-       every register does
+     - the core's copy is cleared and the register domain's copy keeps the
+       mask, so the same ways stay disabled. The sweep after the release
+       invalidates every line of all four ways, and a write is taken again until
+       the first access. WAY_DISABLE reads 0 while the core domain is in reset,
+       as every register does
    * - ``rst_cfg_n`` alone
-     - the register is cleared at once, so every way is in use from the next
-       lookup while the core runs on. On a part with a disabled way the register
-       domain must therefore be reset only together with ``rst_core_n``, or
-       while the core sends no access, and firmware writes the register again
-       before traffic
+     - the register domain's copy is cleared and the core's copy keeps the
+       mask, so lookups go on with the same ways disabled and WAY_DISABLE reads
+       the core's copy
    * - both
-     - the register is 0 and every line is invalid after the sweep. Firmware
-       runs the memory test and writes the register before traffic
+     - both copies are 0 and every line is invalid after the sweep. Firmware
+       runs the memory test and writes the register before the core's first
+       access
 
 A three-way part keeps one access per cycle on hits, the four-cycle hit latency
 and the three-cycle switch latency. It loses a quarter of the capacity, and
