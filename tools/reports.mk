@@ -29,16 +29,18 @@ define report-gap-column
 endef
 
 # gap column on a fresh global route of the clock tree stage
+GAP_FRESH_ODB ?= $(REPORT_RESULTS)/4_cts.odb
 define report-gap-column-fresh
 	$(call run-layout-report,flow/congestion.tcl,$(REPORTS_DIR)/gap-column-fresh,\
-		STAGE_ODB=$(REPORT_RESULTS)/4_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+		STAGE_ODB=$(GAP_FRESH_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REPORT_DIR=$(REPORTS_DIR)/gap-column-fresh,FLW-09)
 endef
 
 # insertion and skew after the tree, estimated, and on the final layout, extracted
+CLOCKS_CTS_RESULTS ?= $(REPORT_RESULTS)
 define report-clocks
 	$(call run-layout-report,flow/clock_report.tcl,$(REPORTS_DIR)/clocks-cts,\
-		LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/4_cts.odb STAGE_SDC=$(REPORT_RESULTS)/4_cts.sdc \
+		LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(CLOCKS_CTS_RESULTS)/4_cts.odb STAGE_SDC=$(CLOCKS_CTS_RESULTS)/4_cts.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR),^(parasitics|clock|between))
 	$(call run-layout-report,flow/clock_report.tcl,$(REPORTS_DIR)/clocks-final,\
 		LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/6_final.odb STAGE_SDC=$(REPORT_RESULTS)/6_final.sdc \
