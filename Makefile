@@ -73,7 +73,7 @@ define sum-inputs
 endef
 
 .PHONY: all synth floorplan global-place place cts route finish gds views model bench lint equiv early \
-	check-floorplan check-placed ci-flow signoff signoff-quick release ci lock FORCE
+	check-floorplan check-placed ci-flow signoff signoff-release signoff-eco signoff-quick release ci lock FORCE
 all: finish
 
 # synthesis
@@ -329,6 +329,7 @@ REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-i
 	report-picture
 IR_VOLTAGES ?= build/signoff/ir
 CROSSING_SPEF_DIR ?= build/signoff/parasitics
+STRIP_DEF ?= $(REPORT_RESULTS)/3_3_place_gp.def
 # bins of about five rows, the scale at which the placer spreads cells
 STRIP_BIN_UM ?= 20
 STRIP_LIMIT_PCT ?= 60
@@ -368,7 +369,7 @@ report-ir-estimate:
 
 report-strip-density:
 	mkdir -p $(REPORTS_DIR)/strip-density
-	python3 scripts/strip_density.py --def $(REPORT_RESULTS)/3_3_place_gp.def \
+	python3 scripts/strip_density.py --def $(STRIP_DEF) \
 		--lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --bin $(STRIP_BIN_UM) --halo 10 --limit $(STRIP_LIMIT_PCT) \
 		--png $(REPORTS_DIR)/strip-density/tag_strips.png | tee $(REPORTS_DIR)/strip-density/report.txt
 
@@ -446,7 +447,14 @@ final-def: $(FLOW_DIR)/gds.done
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-signoff: $(FLOW_DIR)/gds.done
+# both designs: release 1.0, then the way-disable ECO on its routed database
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-release: $(FLOW_DIR)/gds.done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(SIGNOFF_PRE_DIR) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -495,7 +503,10 @@ ECO_SOURCES := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_DESIGN := eco/design.json
-.PHONY: eco-sources eco-bench eco-synth
+ECO_VARIANT := $(ECO_NAME)
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LAYOUT_FILES := eco/$(ECO_NAME).tcl eco/$(ECO_NAME)_netlist.tcl
+.PHONY: eco-sources eco-bench eco-synth eco-layout
 
 eco-sources: $(ECO_SOURCES)/applied.done
 
@@ -513,3 +524,64 @@ eco-bench: eco-sources
 
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt
+
+include tools/eco.mk
+
+# the netlist patch, placement of its cells alone, and routing of the touched nets, saved after
+# each step as eco_1_netlist to eco_5_antenna and 6_1_fill in the variant's results
+eco-layout: $(ECO_DIR)/layout.done
+
+$(ECO_DIR)/layout.sum: $(FLOW_DIR)/gds.done FORCE
+	$(call sum-inputs,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_LAYOUT_FILES) \
+		tools/eco.mk tools/flow.mk flow/config.mk flow/fastroute.tcl,$(THREADS))
+
+$(ECO_DIR)/layout.done: $(ECO_DIR)/layout.sum
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	$(run-eco-layout)
+	touch $@
+
+# The ECO's sign-off and checks, as for release 1.0, with the ECO's configuration, layout,
+# views and folders. Its reports take the clock tree stage and the global placement of
+# release 1.0, which the ECO starts from, and a fresh global route of its own final layout.
+ECO_SIGNOFF_PRE := $(ECO_DIR)/signoff-pre
+ECO_SIGNOFF := $(ECO_DIR)/signoff
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_REPORT_TARGETS := report-gap-column-fresh report-strip-density report-port-ir report-ir-result report-clocks \
+	report-crossings report-picture
+ECO_VARS = SIGNOFF_CONFIG=$(ECO_CONFIG) DESIGN_JSON=$(ECO_DESIGN) FLOW_RESULTS=$(ECO_RESULTS) ORFS='$(ECO_ORFS)' \
+	VIEWS_DIR=$(ECO_VIEWS) VIEWS_LOGS=$(ECO_DIR)/views-logs SIGNOFF_PRE_DIR=$(ECO_SIGNOFF_PRE) SIGNOFF_DIR=$(ECO_SIGNOFF) \
+	VIEWS_CHECK_DIR=$(ECO_DIR)/views-check VIEWS_KNOWN_DIFFERENCES=views/$(ECO_NAME)/known_differences.txt \
+	REPORT_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports REPORT_TARGETS="$(ECO_REPORT_TARGETS)" \
+	GAP_FRESH_ODB=$(ECO_RESULTS)/6_final.odb CLOCKS_CTS_RESULTS=$(FLOW_RESULTS) STRIP_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
+	IR_VOLTAGES=$(ECO_SIGNOFF)/ir CROSSING_SPEF_DIR=$(ECO_SIGNOFF)/parasitics FINAL_DIR=$(ECO_DIR)/final \
+	ROUTED_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan RESET_X_DIR=$(ECO_DIR)/reset-x
+.PHONY: eco-views eco-reports eco-check-views
+
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+
+eco-reports: eco-layout
+	$(MAKE) --no-print-directory reports $(ECO_VARS)
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views $(ECO_VARS)
+
+signoff-eco: eco-sources
+	status=0; \
+	$(MAKE) --no-print-directory eco-synth || status=1; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(ECO_SIGNOFF_PRE) || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory report-ir-result $(ECO_VARS) IR_VOLTAGES=$(ECO_SIGNOFF_PRE)/ir || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory final-def $(ECO_VARS) || status=1; \
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory scan-sim $(ECO_VARS) NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-x-routed $(ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory reports $(ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-views $(ECO_VARS) || status=1; \
+	exit $$status
