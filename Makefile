@@ -474,13 +474,27 @@ release:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x
+CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv
 
-.PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci
+.PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff-ci
+
+# the ECO's configuration on the patched copy of the sources
+ECO_CI_CHECKS := lock,design,bench
+
+eco-signoff-ci: eco-sources
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CI_CHECKS) --out $(ECO_DIR)/signoff-ci
+
+# equivalence of the patched copy's synthesis, which the ECO's sign-off takes as files.synth, with its RTL
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory eco-equiv-run DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth \
+		PLACED_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_REAL=$(realpath build)/eco/equiv
+
+eco-equiv-run:
+	$(run-equivalence)
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
