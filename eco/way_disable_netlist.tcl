@@ -176,8 +176,10 @@ set registers(clk_core) {way_disable_core[0] way_disable_core[1] way_disable_cor
 foreach clock {clk_cfg clk_core} {
   foreach register $registers($clock) {
     set suffix [expr {$register in {ways_written cache_swept} ? {$_DFF_PP0_} : {$_DFFE_PP0P_}}]
-    set q($register) [new_net "u_csr.[string map {[ \\[ ] \\]} $register]"]
-    set flop($register) [cell "u_csr.$register$suffix" sg13g2_sdfrbpq_1 [list Q $q($register)]]
+    # names keep the database's escaped brackets, as the registers of the start design do
+    set escaped [string map {[ \\[ ] \\]} $register]
+    set q($register) [new_net "u_csr.$escaped"]
+    set flop($register) [cell "u_csr.$escaped$suffix" sg13g2_sdfrbpq_1 [list Q $q($register)]]
   }
 }
 
