@@ -638,7 +638,10 @@ reset. Bits 31:4 of a write are ignored and read 0.
 
 The register domain's copy changes at the ``clk_cfg`` edge that raises
 ``s_axil_bvalid``, and the core's copy at the next ``clk_core`` edge. The mask
-acts on lookups in S3 from that ``clk_core`` edge on.
+acts on lookups in S3 from that ``clk_core`` edge on. A write in the first two
+``clk_cfg`` cycles after ``rst_cfg_n`` is released is answered SLVERR, as CMD
+is, because STATUS bit 0 reaches the register domain through its
+synchronizer.
 
 Handshakes
 ----------
@@ -872,7 +875,9 @@ correct.
        sweep, so every access is looked up with one mask. An access accepted at
        the ``clk_core`` edge that raises the write's response uses the new mask
    * - WAY_DISABLE write and ``rst_cfg_n``
-     - the write is lost without a response. The core's copy keeps the mask
+     - the response is lost. The write acts if the core's copy took it before
+       the reset, and the register domain's copy takes the core's value after
+       the release. Firmware reads the register back
    * - WAY_DISABLE write and ``rst_core_n``
      - SLVERR while the core domain is in reset or sweeping. The register
        domain's copy keeps the mask through the core reset

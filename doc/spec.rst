@@ -815,9 +815,11 @@ failures in all four ways cannot be used.
 
 The mask that the lookups use is the OR of two copies of the register. One is in
 the register domain on ``clk_cfg`` and is reset by ``rst_cfg_n``. The other is in
-the core domain and is reset by ``rst_core_n``. A write sets both, so a reset of
-either domain alone leaves the mask as it was, and only a reset of both clears
-it.
+the core domain and is reset by ``rst_core_n``. A write sets both. After a reset
+of one domain alone, that domain's copy is taken back from the other: the
+register domain's in its first ``clk_cfg`` cycle after the release, the core's
+during the sweep after the release. Any sequence of resets of one domain at a
+time therefore leaves the mask as it was, and only a reset of both clears it.
 
 A write is taken only while no line can be valid and nothing is in flight: from
 the end of a tag sweep (after ``rst_core_n`` or after a memory test) until the
@@ -896,12 +898,18 @@ Writes
    * - write during the tag sweep, or from the start of a memory test being taken
        until the sweep after it ends, or while the core domain is in reset
      - SLVERR, and the mask keeps its value
+   * - write in the first two ``clk_cfg`` cycles after ``rst_cfg_n`` is released
+     - SLVERR, as for CMD, because the core domain is seen to be out of reset
+       only through the register domain's synchronizer
    * - write while the register domain is in reset
      - no channel is ready. A write in progress is lost without a response
-   * - ``rst_cfg_n`` asserted in the ``clk_cfg`` cycle that raises a write's
-       response
-     - the core's copy takes the written value, or keeps the old one (order
-       free). The register domain's copy is 0 afterwards
+   * - ``rst_cfg_n`` asserted after a write was taken but before its response
+       was accepted
+     - the response is lost. The write acts if the core's copy took it, which
+       it does at the first ``clk_core`` edge after the ``clk_cfg`` edge that
+       raised the response, and the register domain's copy takes the core's
+       value after the release. Firmware reads WAY_DISABLE back after such a
+       reset
 
 Resets
 ~~~~~~
@@ -915,13 +923,16 @@ Resets
    * - ``rst_core_n`` alone
      - the core's copy is cleared and the register domain's copy keeps the
        mask, so the same ways stay disabled. The sweep after the release
-       invalidates every line of all four ways, and a write is taken again until
-       the first access. WAY_DISABLE reads 0 while the core domain is in reset,
-       as every register does
+       invalidates every line of all four ways and gives the core's copy the
+       mask back. A write is taken again until the first access. WAY_DISABLE
+       reads 0 while the core domain is in reset, as every register does
    * - ``rst_cfg_n`` alone
      - the register domain's copy is cleared and the core's copy keeps the
-       mask, so lookups go on with the same ways disabled and WAY_DISABLE reads
-       the core's copy
+       mask, so lookups go on with the same ways disabled. The register
+       domain's copy takes the mask back in its first cycle after the release
+   * - ``rst_cfg_n`` during the sweep that follows ``rst_core_n``
+     - counts as a reset of both domains if it comes before the sweep has given
+       the core's copy the mask, and the mask may then be cleared
    * - both
      - both copies are 0 and every line is invalid after the sweep. Firmware
        runs the memory test and writes the register before the core's first

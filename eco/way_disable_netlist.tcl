@@ -160,11 +160,12 @@ set arready [tap [output_port_source s_axil_arready]]
 set aw_full [tap [output_net "u_csr.aw_full\$_DFFE_PP0P_"] 2]
 set w_full [tap [output_net "u_csr.w_full\$_DFFE_PP0P_"] 6]
 set core_active [tap [output_net "u_csr.u_core_sync.q\$_DFF_PP0_"] 2]
-set config_active [tap [output_net "u_csr.u_config_sync.q\$_DFF_PP0_"]]
+set config_active [tap [output_net "u_csr.u_config_sync.q\$_DFF_PP0_"] 2]
+set ports_on [tap [output_net "u_csr.ports_on\$_DFF_PP0_"] 4]
 set request_valid [tap [input_net ex_req_valid]]
 set request_ready [tap [output_port_source ex_req_ready]]
 # synthesis keeps sweep_busy inverted, since it is set at reset
-set sweep_idle [tap [output_net "u_refill.sweep_busy\$_DFFE_PP1P_"] 2]
+set sweep_idle [tap [output_net "u_refill.sweep_busy\$_DFFE_PP1P_"] 3]
 foreach bit {0 1 2} {
   set mbist_state($bit) [tap [output_net "u_mbist.state\[$bit\]\$_DFFE_PP0P_"]]
 }
@@ -214,23 +215,29 @@ set quiet [gate way_disable_quiet sg13g2_and4_1 [list A $core_active B $sweep_id
 set accept [gate way_disable_accept sg13g2_nor2b_1 [list A $lane_all B_N $quiet] Y]
 set ways_go [gate way_disable_ways_go sg13g2_and2_1 [list A $write_go B $write_ways]]
 set load_ways [gate way_disable_load sg13g2_and3_1 [list A $ways_go B $write_lane C $accept]]
+# the first cycle after a reset of the register domain takes the core's copy
 foreach bit {0 1 2 3} {
-  set next($bit) [gate way_disable_next_$bit sg13g2_mux2_1 [list S $load_ways A0 $q(way_disable_config\[$bit\]) A1 $bits($bit)]]
+  set written($bit) [gate way_disable_written_$bit sg13g2_mux2_1 [list S $load_ways A0 $q(way_disable_config\[$bit\]) A1 $bits($bit)]]
+  set next($bit) [gate way_disable_next_$bit sg13g2_mux2_1 [list S $ports_on A0 $q(way_disable_core\[$bit\]) A1 $written($bit)]]
 }
 set refused [gate way_disable_refused sg13g2_nor2b_1 [list A $accept B_N $ways_go] Y]
 lassign [take_d "u_csr.bresp_error\$_DFFE_PP0P_"] bresp_d bresp_old
 set bresp_next [gate way_disable_bresp sg13g2_or2_1 [list A $bresp_old B $refused]]
 $bresp_d connect $bresp_next
 
-# the core's copy, loaded at both core edges of the write's pulse, and the mask in use
+# the core's copy, loaded at both core edges of the write's pulse and joined with the other copy
+# during a sweep, and the mask in use
 set core_load [gate way_disable_core_load sg13g2_and2_1 [list A $q(ways_written) B $config_active]]
+set core_join [gate way_disable_core_join sg13g2_nor2b_1 [list A $sweep_idle B_N $config_active] Y]
 # A delay cell ahead of each copy keeps hold across the crossing's phase window, which the
 # short path from the register domain missed by 0.04 to 0.07 ns at the fast corner.
 foreach bit {0 1 2 3} {
-  set core_select [gate way_disable_core_select_$bit sg13g2_mux2_1 \
-    [list S $core_load A0 $q(way_disable_core\[$bit\]) A1 $q(way_disable_config\[$bit\])]]
-  set core_next($bit) [gate way_disable_core_next_$bit sg13g2_dlygate4sd1_1 [list A $core_select]]
   set mask($bit) [gate way_disable_mask_$bit sg13g2_or2_1 [list A $q(way_disable_config\[$bit\]) B $q(way_disable_core\[$bit\])]]
+  set core_joined [gate way_disable_core_joined_$bit sg13g2_mux2_1 \
+    [list S $core_join A0 $q(way_disable_core\[$bit\]) A1 $mask($bit)]]
+  set core_select [gate way_disable_core_select_$bit sg13g2_mux2_1 \
+    [list S $core_load A0 $core_joined A1 $q(way_disable_config\[$bit\])]]
+  set core_next($bit) [gate way_disable_core_next_$bit sg13g2_dlygate4sd1_1 [list A $core_select]]
 }
 
 # no access accepted since the last sweep
