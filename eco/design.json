@@ -59,16 +59,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=hits",
+      "+test=hits +way_disable",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=way_disable",
       "+test=flush",
       "+test=axi",
       "+test=parity",
       "+test=resets",
-      "+test=mbist_fault",
-      "+test=lru",
+      "+test=mbist_fault +way_disable",
+      "+test=lru +way_disable",
       "+test=directed",
       "+test=parity_pair"
     ]

@@ -206,3 +206,22 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 249
+
+# the specification's hit goals, measured again with one way disabled
+[[goal]]
+figure = "bench_hit_ops_per_kcycle_three_ways"
+min = 1000
+
+[[goal]]
+figure = "bench_max_hit_latency_cycles_three_ways"
+max = 4
+
+[[goal]]
+figure = "bench_max_switch_latency_cycles_three_ways"
+max = 4
+
+# a disabled way that can still be chosen as the victim must fail the bench
+[[fault]]
+patch = "eco/faults/way_mask_victim.patch"
+build = "make eco-sources"
+fails = "bench"
