@@ -215,10 +215,11 @@ set quiet [gate way_disable_quiet sg13g2_and4_1 [list A $core_active B $sweep_id
 set accept [gate way_disable_accept sg13g2_nor2b_1 [list A $lane_all B_N $quiet] Y]
 set ways_go [gate way_disable_ways_go sg13g2_and2_1 [list A $write_go B $write_ways]]
 set load_ways [gate way_disable_load sg13g2_and3_1 [list A $ways_go B $write_lane C $accept]]
-# the first cycle after a reset of the register domain takes the core's copy
+# the first cycle after a reset of the register domain takes the core's copy, and a write
+# comes before it, as in the RTL
 foreach bit {0 1 2 3} {
-  set written($bit) [gate way_disable_written_$bit sg13g2_mux2_1 [list S $load_ways A0 $q(way_disable_config\[$bit\]) A1 $bits($bit)]]
-  set next($bit) [gate way_disable_next_$bit sg13g2_mux2_1 [list S $ports_on A0 $q(way_disable_core\[$bit\]) A1 $written($bit)]]
+  set kept($bit) [gate way_disable_kept_$bit sg13g2_mux2_1 [list S $ports_on A0 $q(way_disable_core\[$bit\]) A1 $q(way_disable_config\[$bit\])]]
+  set next($bit) [gate way_disable_next_$bit sg13g2_mux2_1 [list S $load_ways A0 $kept($bit) A1 $bits($bit)]]
 }
 set refused [gate way_disable_refused sg13g2_nor2b_1 [list A $accept B_N $ways_go] Y]
 lassign [take_d "u_csr.bresp_error\$_DFFE_PP0P_"] bresp_d bresp_old
