@@ -11,13 +11,15 @@ FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach ma
 
 # One timing corner a session, each with the parasitics of its RC corner, from a copy of the final constraints
 # without their driving cells, which name the slow library and would enter every arc of the view.
+# VIEWS_ORFS names the flow variant whose results the views are written from.
+VIEWS_ORFS ?= $(ORFS)
 define write-abstracts
 	ln -sf 6_final.odb $(FLOW_RESULTS)/6_views.odb
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
 	for pair in slow:rcmax typ:rcnom fast:rcmin; do \
 		corner=$${pair%%:*}; \
 		ln -sf $(abspath $(VIEWS_DIR))/$(TOP)_$${pair##*:}.spef $(FLOW_RESULTS)/6_views.spef; \
-		$(ORFS) NUM_CORES=$(VIEWS_THREADS) CORNERS=$$corner ABSTRACT_SOURCE=6_views do-generate_abstract \
+		$(VIEWS_ORFS) NUM_CORES=$(VIEWS_THREADS) CORNERS=$$corner ABSTRACT_SOURCE=6_views do-generate_abstract \
 			> $(VIEWS_LOGS)/abstract_$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract_$$corner.log; exit 1; }; \
 		! grep -E '\[(WARNING|ERROR) STA-[0-9]+\]' $(VIEWS_LOGS)/abstract_$$corner.log || exit 1; \
 		cp $(FLOW_RESULTS)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib; \
