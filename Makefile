@@ -162,7 +162,10 @@ $(SIGNOFF_PRE_SPEFS):
 	@exit 1
 
 # taps.csv and ir_summary.txt are added to the folder by the tap map and the IR report, and are kept
-$(VIEWS_DIR)/views.done: $(FLOW_DIR)/gds.done $(SIGNOFF_PRE_SPEFS) $(VIEWS_SCRIPTS) tools/views.mk
+# the layout that the views are written from; the ECO's targets name their own
+VIEWS_LAYOUT_DONE ?= $(FLOW_DIR)/gds.done
+
+$(VIEWS_DIR)/views.done: $(VIEWS_LAYOUT_DONE) $(SIGNOFF_PRE_SPEFS) $(VIEWS_SCRIPTS) tools/views.mk
 	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	for pair in $(VIEWS_RC_CORNERS); do \
 		spef=$(SIGNOFF_PRE_DIR)/parasitics/$${pair##*:}.spef; \
@@ -440,7 +443,7 @@ signoff-quick:
 
 # the routed design with its blockages, for the floorplan check
 .PHONY: final-def
-final-def: $(FLOW_DIR)/gds.done
+final-def: $(VIEWS_LAYOUT_DONE)
 	$(write-final-def)
 
 # A first pass of sign-off gives the parasitics that the views are built from and the drop files
@@ -519,6 +522,7 @@ ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_DESIGN := eco/design.json
 ECO_VARIANT := $(ECO_NAME)
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+RELEASE_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 ECO_LAYOUT_FILES := eco/$(ECO_NAME).tcl eco/$(ECO_NAME)_netlist.tcl
 .PHONY: eco-sources eco-bench eco-synth eco-layout
 
@@ -546,14 +550,14 @@ include tools/eco.mk
 eco-layout: $(ECO_DIR)/layout.done
 
 $(ECO_DIR)/layout.sum: $(FLOW_DIR)/gds.done FORCE
-	$(call sum-inputs,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_LAYOUT_FILES) \
+	$(call sum-inputs,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(ECO_LAYOUT_FILES) \
 		tools/eco.mk tools/flow.mk flow/config.mk flow/fastroute.tcl,$(THREADS))
 
 $(ECO_DIR)/layout.done: $(ECO_DIR)/layout.sum
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
 	$(run-eco-layout)
 	touch $@
 
@@ -565,11 +569,11 @@ ECO_SIGNOFF := $(ECO_DIR)/signoff
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_REPORT_TARGETS := report-gap-column-fresh report-strip-density report-port-ir report-ir-result report-clocks \
 	report-crossings report-picture
-ECO_VARS = SIGNOFF_CONFIG=$(ECO_CONFIG) DESIGN_JSON=$(ECO_DESIGN) FLOW_RESULTS=$(ECO_RESULTS) ORFS='$(ECO_ORFS)' \
+ECO_VARS = SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_RESULTS=$(ECO_RESULTS) VIEWS_ORFS='$(ECO_ORFS)' VIEWS_LAYOUT_DONE=$(ECO_DIR)/layout.done \
 	VIEWS_DIR=$(ECO_VIEWS) VIEWS_LOGS=$(ECO_DIR)/views-logs SIGNOFF_PRE_DIR=$(ECO_SIGNOFF_PRE) SIGNOFF_DIR=$(ECO_SIGNOFF) \
 	VIEWS_CHECK_DIR=$(ECO_DIR)/views-check VIEWS_KNOWN_DIFFERENCES=views/$(ECO_NAME)/known_differences.txt \
 	REPORT_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports REPORT_TARGETS="$(ECO_REPORT_TARGETS)" \
-	GAP_FRESH_ODB=$(ECO_RESULTS)/6_final.odb CLOCKS_CTS_RESULTS=$(FLOW_RESULTS) STRIP_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
+	GAP_FRESH_ODB=$(ECO_RESULTS)/6_final.odb CLOCKS_CTS_RESULTS=$(RELEASE_RESULTS) STRIP_DEF=$(RELEASE_RESULTS)/3_3_place_gp.def \
 	IR_VOLTAGES=$(ECO_SIGNOFF)/ir CROSSING_SPEF_DIR=$(ECO_SIGNOFF)/parasitics FINAL_DIR=$(ECO_DIR)/final \
 	ROUTED_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan RESET_X_DIR=$(ECO_DIR)/reset-x
 .PHONY: eco-views eco-reports eco-check-views
