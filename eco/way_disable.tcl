@@ -204,4 +204,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $results/6_1_fill.odb
+# the constraints of release 1.0 hold unchanged, for the final report and the views
 file copy -force $results/eco_0_start.sdc $results/6_1_fill.sdc
+file copy -force $results/eco_0_start.sdc $results/6_final.sdc
