@@ -5,9 +5,11 @@ The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Each row gives a case that fails in the plan as
 reviewed, its severity, the fix now in *uvira-lsu specification*, and the run or
 check that covers it. Runs are testbench runs chosen by ``+test=NAME``. A second
-review of the changed architecture gave cases S1 to S6, and a reading of the
+review of the changed architecture gave cases S1 to S6, a reading of the
 signed-off layout of run signoff-02, as a chip team would read a hand-off, gave
-cases L1 to L6.
+cases L1 to L6, and a surviving mutant gave L7. The way-disable change of
+release 1.1 was reviewed from the requirements and its own specification alone,
+which gave cases W1 to W6, and its testbench found W7 to W9.
 
 
 First review
@@ -291,3 +293,108 @@ Review of the signed-off layout
        linear in the current, and reported with the tap currents.
      - ``make reports`` (report-ir-result) on the layout of run signoff-03:
        5.82 mV on VDD and 6.00 mV on VSS at 1.25 times 46.4 mW
+   * - L7
+     - The bench checked neither the guard cycles at the macro pins nor the
+       length of a memory test, so mutant 101, which lengthens the guard before
+       the BIST port is released by two cycles, survived.
+     - moderate
+     - The bench's macro models check that ``A_MEN`` and ``A_BIST_MEN`` are low
+       at the rising edges either side of each change of ``A_BIST_EN``, once
+       ``rst_core_n`` has been applied and released. The clean test of
+       ``+test=mbist_fault`` fails when ``mbist_done`` takes more than 5,137
+       cycles, because a longer guard still keeps the datasheet's rule.
+     - ``+test=mbist_fault``: mutant 101 is caught by the bound, and a copy of
+       the RTL without the guard by the models' check
+
+Way disable (release 1.1)
+-------------------------
+
+Runs named with ``+way_disable`` are those of the ECO's testbench, which runs on the
+patched copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - After a reset of both domains the core's first miss fills way 0 before
+       firmware can write the register, so a failing w0 macro returns bad data.
+       A reset of the register domain alone cleared the register while lines
+       were still valid in the disabled way, so a line held in two ways gave a
+       two-hot way select.
+     - serious
+     - The core must send no access from the release of ``rst_core_n`` until the
+       write has been answered, and the integration notes say how. The mask is
+       kept in both domains and only a reset of both clears it.
+     - ``+test=way_disable``, resets of each domain alone in mid-traffic with
+       an access in the first ready cycle. ``+test=mbist_fault +way_disable``,
+       the faulty-way run
+   * - W2
+     - A way is disabled while it holds a dirty victim whose write-back waits.
+       Another thread's load of that line now misses and reads memory before
+       the write-back, so the cache holds the old data.
+     - serious
+     - A write is taken only from the end of a sweep until the first access is
+       accepted, so no way changes while it holds a line or while work is in
+       flight.
+     - ``+test=way_disable``: writes refused with clean and dirty lines, a
+       committed store, and a fill and a write-back held at the port, and a
+       write swept across the first access after a sweep
+   * - W3
+     - The specification did not say whether the mask or a refill tag held by
+       the tag-write bypass wins in S3, so a store could hit a disabled way.
+     - moderate
+     - The bypass select of a disabled way is held off, and the specification
+       says so. With the rule of W2 no fill can be in flight anyway.
+     - ``+test=mbist_fault +way_disable`` with a faulty tag macro in the
+       disabled way. A copy whose disabled way can still hit fails this run
+   * - W4
+     - A write between a test being taken and the test running was OKAY under
+       one rule and SLVERR under the other.
+     - minor
+     - Both rules are keyed on mbist_busy, from the start being taken until the
+       sweep after the test ends, and STATUS bit 0 says so.
+     - ``+test=way_disable``, writes refused from the start of a test to the end
+       of its sweep
+   * - W5
+     - All ones written with ``s_axil_wstrb[0]`` low matched no row of the
+       register's table.
+     - minor
+     - The row reads "whatever the data": no change, OKAY.
+     - ``+test=way_disable``, register part
+   * - W6
+     - The mask's own path and the S3 qualifiers' endpoints had no stated
+       budget, and a phase window could have been taken as a second cycle.
+     - minor
+     - The mask's paths are ordinary one-cycle ``clk_core`` paths with no
+       exception, timed with the crossing's window.
+     - run way-disable-01, slack of the qualifier registers before and after
+   * - W7
+     - ``rst_cfg_n`` alone and, later, ``rst_core_n`` alone cleared both copies
+       one after the other, and firmware could not write again before the
+       core's first access.
+     - moderate
+     - Each copy is taken back from the other after a reset of its domain
+       alone.
+     - ``+test=way_disable``, ``rst_core_n`` then ``rst_cfg_n``
+   * - W8
+     - A write whose response is lost to ``rst_cfg_n`` still acts through the
+       core's copy, where the specification said the register is 0.
+     - minor
+     - The specification gives that outcome, and firmware reads the register
+       back after such a reset.
+     - ``+test=way_disable``, the response waiting at ``rst_cfg_n``
+   * - W9
+     - A write in the first two ``clk_cfg`` cycles after ``rst_cfg_n`` is
+       answered SLVERR, because STATUS bit 0 arrives through the synchronizer.
+       CMD behaves the same in release 1.0.
+     - minor
+     - None. The specification states it.
+     - not isolated by a test: the bench's write in that window is refused for
+       another reason as well
+

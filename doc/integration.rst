@@ -473,6 +473,69 @@ and sees this result, on the RTL and on both netlists. The test passes on all
 twelve macros in the gate simulation of the final netlist (run signoff-03).
 
 
+Release 1.1: way disable
+------------------------
+
+Release 1.1 is release 1.0 with the WAY_DISABLE register, added as an ECO on the
+routed layout. Ports, pins, outline, placement of every release 1.0 cell and the
+clock tree are those of release 1.0. A part whose memory test fails in one way's
+macros runs as a three-way, 12 KB cache with that way disabled.
+
+WAY_DISABLE is at address 0x34 of the AXI4-Lite port, bits 3:0 for ways 3 to 0.
+It is held in both clock domains, so a reset of either domain alone keeps it and
+only a reset of both clears it. A write is taken only between the end of a tag
+sweep and the first access that the execute port accepts after it, and is
+answered SLVERR at any other time and for all four ways at once. The register's
+full behaviour is given in *uvira-lsu specification*, section Way disable, and
+*uvira-lsu interface*, section WAY_DISABLE.
+
+Firmware procedure
+~~~~~~~~~~~~~~~~~~
+
+From a reset of both domains, with the core's execute stage held so that it
+sends no request on ``ex_req_*``:
+
+#. Release both resets, with ``mbist_en`` high or followed by an MBIST_START
+   write, and wait for ``mbist_done``.
+#. Read STATUS. With ``mbist_fail`` low, no way needs to be disabled.
+#. Otherwise take the failing ways from the clear bits of mbist_pass: data
+   macro bits 2\ *n* and 2\ *n* + 1 and tag macro bit 8 + *n* belong to way
+   *n*. With failures in all four ways the part cannot be used.
+#. Wait for STATUS bit 0 (core_ready), which rises when the sweep after the test
+   has ended, then write WAY_DISABLE with the failing ways and check for OKAY.
+#. Read WAY_DISABLE back, then release the core's execute stage.
+
+The chip must keep the core from sending requests until step 5, because the
+failing way is in use until the write is answered, and because the write is
+refused once an access has been accepted. A chip that cannot hold the core can
+reach the same state by asserting ``rst_core_n`` alone after step 3, which keeps
+the register and sweeps the tags, and writing before the core's first access.
+After either reset alone the mask needs no rewrite.
+
+What a three-way part loses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A three-way part keeps one access per cycle on hits, the four-cycle hit latency
+and the three-cycle switch latency, which the ECO's testbench measures with one
+way disabled (figures ``hit_ops_per_kcycle_three_ways``,
+``hit_latency_cycles_three_ways`` and ``switch_latency_cycles_three_ways``). It
+loses a quarter of the capacity and of each set's associativity, so the miss
+rate of a working set above 12 KB rises, and lines of the pair that holds the
+disabled way are replaced more often than those of the full pair. Timing, power
+and the drop are those of the 1.1 layout in every case, since the register
+changes no clock and no supply.
+
+Hand-off views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` writes the views of the ECO's layout to ``build/eco/views/`` with
+the same targets as for release 1.0 (``make eco-views``): GDS, LEF, Liberty at the
+three corners, netlist, SPEF at three RC corners, one SDC for each mode, the tap
+map and the IR summary. The LEF, the Liberty views, the tap map and the IR
+summary are committed in ``views/way_disable/``, and the ECO's sign-off holds
+them to the build. The LEF is equal to that of release 1.0, since the ECO
+changes no pin or obstruction. The constraints are those of release 1.0.
+
 Core connection
 ---------------
 

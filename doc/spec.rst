@@ -732,7 +732,9 @@ about a dozen cycles of hand-over and guard. The testbench run
 ``+test=mbist_fault`` measures its last, clean test from a quiet block: 5,137
 cycles from the MBIST_START write to ``mbist_done`` and 5,394 to
 ``ex_req_ready`` (figures ``mbist_done_cycles`` and ``mbist_ready_cycles`` of
-run signoff-03).
+run signoff-03). The run fails when ``mbist_done`` takes longer than 5,137
+cycles, and the bench's macro models check the guard cycles of step 3 at every
+change of ``A_BIST_EN``.
 
 A macro that returns a wrong bit in any compared word fails the test. The test
 still runs to its end, and ``mbist_done`` rises with ``mbist_fail`` high. The
