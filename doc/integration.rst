@@ -444,7 +444,9 @@ The block has eight scan chains, stitched by location in the layout. Chains 0 to
 clocks, and no lock-up latch is needed at the block's boundary. Each chain starts
 at ``scan_in[k]`` and ends at ``scan_out[k]`` on the north edge. In the delivered
 block chains 0 to 6 hold 866 or 867 flops each and chain 7 holds 53, 6,118 flops
-in all (scan check on the routed netlist, run signoff-03).
+in all (scan check on the routed netlist, run signoff-03). In release 1.1
+chain 1 holds 872 flops and chain 7 60, 6,130 in all, since the ECO's new
+registers end those chains.
 
 Shift runs at 25 MHz (40 ns) on both clock pins with ``test_mode`` and
 ``scan_en`` high. ``scan_en`` opens every clock gate. The reset pins must be held

@@ -764,6 +764,11 @@ high.
 On the routed layout the chains hold 6,118 flops: seven ``clk_core`` chains of
 866 or 867 flops and one ``clk_cfg`` chain of 53, and a pattern shifts clean
 through every chain (scan check on the routed netlist, run signoff-03).
+In release 1.1 the way-disable ECO stitches its seven ``clk_cfg`` registers at
+the end of chain 7 and its five ``clk_core`` registers at the end of chain 1,
+ahead of their output buffers. The chains then hold 6,130 flops, chain 1 872 and
+chain 7 60, and the scan check shifts clean through every chain of the ECO's
+netlist.
 
 Clock gating
 ~~~~~~~~~~~~
