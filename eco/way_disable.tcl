@@ -14,10 +14,13 @@ global_route -start_incremental
 source $::env(ECO_DIR)/way_disable_netlist.tcl
 write_db $results/eco_1_netlist.odb
 
-# first place of each new cell: the mean of the pins it joins, repeated so that chains of new
-# cells settle between their fixed ends
+# first place of each new cell: the mean of the drivers of its inputs and the loads of its
+# output, repeated so that chains of new cells settle between their fixed ends
 proc pin_location {iterm} {
   set inst [$iterm getInst]
+  if {[info exists ::place($inst)]} {
+    return $::place($inst)
+  }
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     return ""
   }
@@ -29,34 +32,32 @@ foreach inst $patch_cells {
 }
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $patch_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set locations {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [sink_count $net] > 12} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
+      set output [$iterm isOutputSignal]
       foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        if {[info exists place($other_inst)]} {
-          set location $place($other_inst)
-        } else {
-          set location [pin_location $other]
-        }
-        if {$location ne ""} {
-          set sum_x [expr {$sum_x + [lindex $location 0]}]
-          set sum_y [expr {$sum_y + [lindex $location 1]}]
-          incr count
+        if {[$other getInst] ne $inst && [$other isOutputSignal] != $output} {
+          lappend locations [pin_location $other]
         }
       }
       foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter]}]
-        set sum_y [expr {$sum_y + [$box yCenter]}]
+        if {([$bterm getIoType] eq "OUTPUT") == $output} {
+          set box [$bterm getBBox]
+          lappend locations [list [$box xCenter] [$box yCenter]]
+        }
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach location $locations {
+      if {$location ne ""} {
+        set sum_x [expr {$sum_x + [lindex $location 0]}]
+        set sum_y [expr {$sum_y + [lindex $location 1]}]
         incr count
       }
     }

@@ -241,10 +241,11 @@ foreach bit {0 1 2 3} {
   set core_next($bit) [gate way_disable_core_next_$bit sg13g2_dlygate4sd1_1 [list A $core_select]]
 }
 
-# no access accepted since the last sweep
-set access_taken [gate way_disable_access_taken sg13g2_and2_1 [list A $request_valid B $request_ready]]
-set swept_kept [gate way_disable_swept_kept sg13g2_nor2b_1 [list A $access_taken B_N $q(cache_swept)] Y]
-set swept_next [gate way_disable_swept_next sg13g2_nand2b_1 [list A_N $swept_kept B $sweep_idle] Y]
+# No access accepted since the last sweep. The request's valid arrives late by the port budget
+# and crosses from the west edge to lsu_csr, so these gates are of double drive.
+set access_taken [gate way_disable_access_taken sg13g2_and2_2 [list A $request_valid B $request_ready]]
+set swept_kept [gate way_disable_swept_kept sg13g2_nor2b_2 [list A $access_taken B_N $q(cache_swept)] Y]
+set swept_next [gate way_disable_swept_next sg13g2_nand2b_2 [list A_N $swept_kept B $sweep_idle] Y]
 
 # read of address 0x34 into the low four bits of the read data
 set ar_zeros [gate way_disable_ar_zeros sg13g2_nor3_1 [list A $araddr(7) B $araddr(6) C $araddr(3)] Y]
