@@ -35,7 +35,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--mutants", required=True, help="mutants.csv of the sign-off's mutants check")
-    parser.add_argument("--prefix", default="", help="folder in front of the patch's paths in the mutants' places")
     args = parser.parse_args()
 
     lines = patched_lines(args.patch)
@@ -49,11 +48,11 @@ def main():
             place = re.match(r"^(\S+?):(\d+):", row["change"])
             if not place:
                 sys.exit(f"patch_mutants: no place in mutant {row['number']}: {row['change']}")
+            # the mutants name the patched copy of a file by any path that ends in the patch's
             path = place.group(1)
-            if args.prefix and path.startswith(args.prefix):
-                path = path[len(args.prefix):]
-            if int(place.group(2)) in lines.get(path, set()):
-                on_patch.append(row)
+            for patched, numbers in lines.items():
+                if (path == patched or path.endswith("/" + patched)) and int(place.group(2)) in numbers:
+                    on_patch.append(row)
     if total == 0:
         sys.exit(f"patch_mutants: no mutants in {args.mutants}")
     for row in on_patch:

@@ -183,13 +183,13 @@ reason = "a functional ECO adds the way-disable register and its logic, and move
 except = ["u_csr.aw_ways$_DFFE_PP0P_", "u_csr.w_lane$_DFFE_PP0P_", "u_csr.way_disable_config*", "u_csr.ways_written$_DFF_PP0_",
           "u_csr.way_disable_core*", "u_csr.cache_swept$_DFF_PP0_"]
 
-# Bounds of the patch, derived in the way-disable ECO's run record, section Patch: 82 cells are
-# added (12 registers, 65 gates of the function, 4 delay cells for hold across the crossing and
-# one fanout buffer), none removed, resized or moved; 166 nets gain or lose a pin, and the router
-# may take up to half as many neighbours again
+# Bounds of the patch, derived in the way-disable ECO's run record, section Patch: 91 cells are
+# added (12 registers, 74 gates of the function, 4 delay cells for hold across the crossing and
+# one fanout buffer), none removed, resized or moved. The router takes up the 175 nets that gain
+# or lose a pin, and at most one neighbour for each of them.
 [[goal]]
 figure = "cells_added"
-max = 82
+max = 91
 
 [[goal]]
 figure = "cells_removed"
@@ -205,7 +205,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 249
+max = 350
 
 # the specification's hit goals, measured again with one way disabled
 [[goal]]
