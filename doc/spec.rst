@@ -1670,15 +1670,21 @@ net of its own. The tag macros and the data macros of ways 1 and 2 face each
 other across 2.18 um, which is enough to keep them. The check leaves markers
 inside a black box out, and the block needs no change for them.
 
-Two mutants of the general draw and one of the control draw survive. Mutant
-18, a join flag stuck at 1, is proved equivalent to the RTL in two steps by the
-equivalence checker (run real-11). Mutant 8, a miss table line register
-without reset, differs only when a read beat arrives for an ID with no read
-outstanding, which the interface forbids, and no proof under that rule
-decided within its budget. It stays an unproved survivor. Mutant 101 of the
-control draw changes the guard count of the memory test's hand-over to the
-macros' test port, whose cycles at the wrappers the bench does not check
-(*uvira-lsu design review*, case R7).
+Two mutants of the general draw survive. Mutant 18, a join flag stuck at 1, is
+proved equivalent to the RTL in two steps by the equivalence checker (run
+real-11). Mutant 8, a miss table line register without reset, differs only when
+a read beat arrives for an ID with no read outstanding, which the interface
+forbids, and no proof under that rule decided within its budget. It stays an
+unproved survivor. Mutant 101 of the control draw, which lengthens the guard
+of the memory test's hand-over to the macros' test port, survived run
+signoff-03 and is now caught by the bench's bound on the test's length
+(*uvira-lsu design review*, case L7), so all 20 control mutants are caught.
+
+Release 1.1 is signed off by its own configuration, which includes the same
+locked limits, holds the pins, pin order, outline, placement and clock tree of
+release 1.0's routed database with a frozen table, and bounds the patch. Its
+whole run passed all 32 checks on the ECO's layout (runs way-disable-01 and
+signoff-04), and run way-disable-01 gives its figures before and after the ECO.
 
 
 Model checking

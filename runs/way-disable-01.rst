@@ -126,6 +126,15 @@ registers          setup, slow, 1.0 to 1.1 (ns)  hold, fast, 1.0 to 1.1 (ns)
 Tests and mutants
 -----------------
 
+The release bench now catches mutant 101, which lengthens the guard before the
+memory test hands the macros back by two cycles: its macro models check the
+guard cycles around each change of ``A_BIST_EN``, which a longer guard still
+keeps, and the clean test of ``+test=mbist_fault`` fails when ``mbist_done``
+takes more than 5,137 cycles, which the mutant's 5,139 do. A copy of the RTL
+without the guard fails the models' check. Release 1.0's configuration then
+caught 28 of 30 mutants and all 20 of the control draw, and its gate simulations
+passed with the new checks (a function-group run in the working copy).
+
 The ECO's bench (``eco/design.json``, twelve runs) passes on the RTL, both
 netlists from four starts each, and reaches 99.4% of lines and 99.6% of branches. The hit goals hold with one
 way disabled: 1,000 accesses per 1,000 cycles, a hit latency of 4 and a switch
