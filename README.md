@@ -7,6 +7,8 @@ load data, and on a miss switches the core to another ready thread while the
 line is fetched over a 64-bit AXI4 master. Registers and the memory test are
 reached over AXI4-Lite on a clock of half the core's rate. It holds 32,167
 synthesized instances and 12 SRAM macros on a die of 2,310.72 x 1,443.96 um.
+Release 1.1 adds a way-disable register, made as an ECO on the routed layout,
+so that a part with a failing SRAM macro can run as a three-way, 12 KB cache.
 
 ![routed layout](doc/img/layout.png)
 
@@ -16,6 +18,8 @@ doc/integration.rst and the protocol models doc/models.rst. Run records are in
 runs/.
 
 ## Status
+
+### Release 1.0
 
 Release 1.0 is the design of commit c88b047. `make signoff` from a clean
 checkout of that commit gave SIGNOFF PASS, with all 30 checks passing in the
@@ -75,17 +79,83 @@ Skipped, unmet or not known, with the reason:
   the macro wrappers, which the bench does not check (runs/real-11.rst).
 - The power and the drop rest on the macros' typical-only power data.
 
+Since release 1.0 the bench catches mutant 101, through checks of the guard
+cycles at the macro models and a bound of 5,137 cycles on the clean memory
+test; mutants 8 and 18 still survive. Run signoff-04 signed off release 1.0's
+unchanged design again with this bench: SIGNOFF PASS, 30 checks, with 20 of 20
+control mutants caught (runs/signoff-04.rst).
+
+### Release 1.1
+
+Release 1.1 is release 1.0 with the WAY_DISABLE register at 0x34, made as an
+ECO on release 1.0's routed database (runs/way-disable-01.rst). Its RTL and
+bench changes are patches in eco/ that `make` applies to a copy, its netlist
+patch is a script of database edits in eco/, and it is signed off by its own
+configuration, signoff/uvira_lsu_way_disable.toml, with the same locked limits
+and a frozen table on release 1.0's database. Release 1.1 is the design of
+commit ec760ce. `make signoff` from a clean checkout of that commit, beside the
+locked limits, gave SIGNOFF PASS for both configurations, release 1.0's (30
+checks) and the ECO's (32 checks), and the project's own floorplan, scan, reset,
+layout-report and view checks passed on both layouts (runs/signoff-04.rst). CI
+(`.ci/run`, empty HOME) passed 10 of 10 steps on that commit in 11 minutes. The
+commits after it add only run records and documents. The figures below are from
+run signoff-04 unless named.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| hit throughput, four ways and three | 1000 per kcycle | 1000 and 1000 | signoff-04 |
+| hit latency, four ways and three | at most 4 cycles | 4 and 4 | signoff-04 |
+| switch latency, four ways and three | at most 4 cycles | 3 and 3 | signoff-04 |
+| instances | about 31,000 (62,000 ceiling) | 32,801 synthesized from the patched RTL | signoff-04 |
+| patch | cells added at most 91, none removed, resized or moved, at most 350 nets rerouted | 91 added, 0, 0, 0, 280 nets | signoff-04 |
+| frozen pins, pin order, outline, placement and clock tree | unchanged but for the 12 new registers' clock pins | unchanged | signoff-04 |
+| equivalence of the routed netlist | with the patched RTL and its synthesis | proved (equiv, rtl) | signoff-04 |
+| die area | 3,336,500 to 3,336,700 um2 | 3,336,587 um2 | signoff-04 |
+| setup slack, all modes and corners | at least 0 | +0.237 ns | signoff-04 |
+| hold slack, all modes and corners | at least 0 | +0.027 ns | signoff-04 |
+| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.076 ns, setup +1.991 ns | signoff-04, make reports |
+| static IR drop at 1.25 times the power virus on the patched netlist | 24 mV per rail | 5.83 mV VDD, 6.01 mV VSS | signoff-04, make reports |
+| static IR drop at the power virus's power | 1.6% of 1.2 V | 0.39% VDD, 0.40% VSS | signoff-04 |
+| IR drop at the west port registers | at most 19.2 mV | 4.66 mV VDD, 4.77 mV VSS | signoff-04, make reports |
+| MBIST on all 12 macros, final netlist | passes, fails on a faulty macro | passes; each planted fault fails it, and a part with the faulty way disabled runs traffic | signoff-04, gatesim |
+| MBIST duration from a quiet block | about 5,390 cycles | 5,394 cycles to ex_req_ready | signoff-04 |
+| DRC and LVS | clean | clean (kit's extra rules left out) | signoff-04 |
+| coverage of lines and branches | 90% | 99.4% of lines, 99.6% of branches | signoff-04 |
+| mutants caught | 85% | 93% (28 of 30), control 20 of 20; 1 of 51 on the patch's lines, caught | signoff-04, way-disable-01 |
+| fault that lets a disabled way be chosen as the victim | fails the bench | fails it | signoff-04 |
+| Liberty views against flat timing | within 20 ps per interface | within 6.7 ps | way-disable-01, make check-views |
+| power, power virus window | | 46.5 mW at 0.668 accesses a cycle | signoff-04 |
+
+Skipped, unmet or not known in release 1.1, with the reason:
+
+- As for release 1.0: DRC without the kit's extra rules, density unchecked,
+  the drop on typical-only power data. The global route overflow of release
+  1.0 stays, since the ECO changes no placement; its incremental route left 2
+  gcell edges over their adjusted capacity by 4 tracks, with free tracks.
+- A write of WAY_DISABLE in the first two clk_cfg cycles after rst_cfg_n is
+  released is answered SLVERR, as CMD is; no run isolates this case.
+- The release bench's mid-traffic core reset in `+test=resets` resets no
+  thread PC, so only parking loads run until it; the ECO's reset runs add real
+  traffic.
+- The ECO's layout reports take release 1.0's clock tree stage and global
+  placement, which the ECO starts from.
+
 ## Build and test
 
 The test command is `make ci` (run by `.ci/run`): sign-off's lock, design, bench, coverage
 and mutants checks, RTL lint, the flow through global placement with its checks,
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, the floorplan and scan check, the scan shift through every chain and
-the four-state reset check. `make signoff` builds to GDS and runs the sign-off
-command `signoff`, which the project needs on the machine: a first pass for
-parasitics, power and IR, the hand-off views (`make views`) and the tap map,
+the four-state reset check, and for the ECO the lock, design and bench checks of
+its configuration on the patched copy and the equivalence of the patched copy's
+synthesis with its RTL. `make signoff` builds release 1.0 to GDS and runs the
+sign-off command `signoff`, which the project needs on the machine: a first pass
+for parasitics, power and IR, the hand-off views (`make views`) and the tap map,
 then the whole run, and then the project's own checks on the routed layout
-(`make reports`, `scan-sim`, `reset-x-routed`, `check-views`). `make release`
+(`make reports`, `scan-sim`, `reset-x-routed`, `check-views`). It then does the
+same for release 1.1: the patched copy and its synthesis, the ECO on release
+1.0's routed database (`make eco-layout`), and the ECO's configuration, views
+(views/way_disable/) and checks. `make release`
 applies the release bars after it. The LEF, Liberty views, tap map and IR
 summary are committed in views/, and sign-off holds them to the build.
 `make mutant-equiv-*` repeats the equivalence runs on surviving mutants, and
