@@ -1445,6 +1445,334 @@ keep their Metal5 tracks for the select nets. The measured drop (section
 Sign-off) is a quarter of the budget at its worst point, so no strap was added
 for a hot spot.
 
+Compact derivative (release 1.2)
+--------------------------------
+
+Release 1.2 is the function of release 1.1 laid out afresh in a smaller outline.
+Its RTL is ``rtl/`` with the way-disable patch, its testbench and constraints are
+those of release 1.1, and it runs the same flow and scripts. It differs only in
+its outline and in the settings that the outline needs, which
+``flow/compact.mk`` sets over ``flow/config.mk``. The layouts of releases 1.0 and
+1.1 are not changed by it. The locked limits of the derivative are release 1.0's,
+with a die area of at most 2,890,000 um2 in place of release 1.0's outline.
+
+Outline
+~~~~~~~
+
+The outline is counted as for release 1.0 (section Outline), from the synthesized
+netlist of release 1.1, at 60% instead of 52%, and with W = 1.6 H.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Value
+   * - cells in the netlist
+     - 32,801 cells, 541,576 um2
+   * - cells after the scan swap (6,130 flops)
+     - 630,598 um2
+   * - clock tree and repair, 15%
+     - 94,590 um2
+   * - hold cells, 2,156 macro input pins
+     - 35,207 um2
+   * - macros
+     - 943,398 um2
+   * - total
+     - 1,703,793 um2
+   * - core at 60%
+     - 2,839,654 um2
+   * - that core rounded up to sites and rows (350 rows)
+     - die 2,153.28 x 1,345.68 um = 2,897,627 um2, over the limit
+   * - largest core of whole rows within the limit (349 rows)
+     - 2,126.88 x 1,319.22 um = 2,805,823 um2
+   * - die
+     - 2,147.04 x 1,341.90 um = 2,881,113 um2
+   * - planned utilization, with the allowances
+     - 60.7%
+   * - utilization of cells after the swap and macros
+     - 56.1%
+   * - area saved against release 1.0 (3,336,567 um2)
+     - 455,454 um2, 13.7%
+
+The core keeps release 1.0's margins of 21 sites and 3 rows.
+``flow/outline_compact.mk`` holds the outline, written by ``flow/outline.py``
+with the options given in its first line.
+
+Fuse keep-out
+~~~~~~~~~~~~~
+
+The fuse bank is the same part as in release 1.0, so the keep-out keeps its size
+of 346.61 x 288.79 um and is no longer 0.15 W x 0.2 H. On the new outline it takes
+16.1% of W and 21.5% of H. It is rounded to the site and row grid as before (x 0
+to 347.04, y 0 to 290.46) and carries the same placement and routing blockages.
+
+Columns, rows and the west region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is that of release 1.0: requests enter at the west edge, the
+macros stand in two columns of four rows with their pins facing the channels, and
+the AXI4 master leaves at the east edge. The 163.68 um of width that the outline
+loses come out of the west region. The macro columns are as wide as the macros,
+and the gap column cannot narrow, since release 1.0's way 1 row already takes 77%
+of its Metal4 tracks at 200 um (section Gap column). A single column of eight
+rows would leave 1,319.22 - 8 x 118.78 = 369 um for seven channels, 53 um each,
+too little for the capture registers and their hold cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Column
+     - x (um)
+     - Holds
+   * - west region
+     - 10.08 to 367.68 (357.60 um, 0.167 W)
+     - as in release 1.0
+   * - west column
+     - 367.68 to 1,152.16
+     - ``u_data_w*_b0``
+   * - gap column
+     - 1,152.16 to 1,352.16
+     - north-south routing on Metal2 and Metal4
+   * - east column
+     - 1,352.16 to 2,136.64
+     - ``u_data_w*_b1``
+
+The 1,319.22 - 4 x 118.78 = 844.10 um that the rows leave are shared 220:400:220
+as before and moved to the row grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Row, north to south
+     - y (um)
+   * - way 0 (R0, pins down)
+     - 1,209.60 to 1,328.38
+   * - channel A
+     - 988.18 to 1,209.60
+   * - way 1 (MX, pins up)
+     - 869.40 to 988.18
+   * - central band
+     - 470.32 to 869.40
+   * - way 2 (R0, pins down)
+     - 351.54 to 470.32
+   * - channel B
+     - 130.12 to 351.54
+   * - way 3 (MX, pins up)
+     - 11.34 to 130.12
+
+The tag pairs keep their set-back of 40 um from the gap column: ``u_tag_w0``
+over ``u_tag_w1`` at x 695.52 to 1,112.16, and ``u_tag_w2`` over ``u_tag_w3`` at
+x 1,392.48 to 1,809.12, with the upper macros at y 748.44 to 867.22 and the lower
+ones at y 472.50 to 591.28. A strip between a pair is 157.16 um high (206.30 in
+release 1.0).
+
+.. list-table:: Placeable area and cells by region, cells as placed in release 1.0 (routed layout, run signoff-04)
+   :header-rows: 1
+   :widths: 22 38 16 12 12
+
+   * - Region
+     - Placeable area
+     - um2
+     - Cells, um2
+     - Density
+   * - west region
+     - 357.60 x 1,319.22, less the keep-out inside the core (336.96 x 279.12) and a 10 um halo along the west column
+     - 364,500
+     - 256,200
+     - 70%
+   * - channel A
+     - 1,568.96 x (221.42 - 20)
+     - 316,000
+     - 150,400
+     - 48%
+   * - central band
+     - 1,568.96 x (399.08 - 20), less four tag macros
+     - 396,800
+     - 146,400
+     - 37%
+   * - channel B
+     - as channel A
+     - 316,000
+     - 158,200
+     - 50%
+   * - all but the gap column
+     -
+     - 1,393,300
+     - 718,800
+     - 51.6%
+
+The west region cannot keep release 1.0's 256,200 um2 under the placement
+density of 60%. At 60% it holds 218,700 um2, and global placement moves the rest,
+about 37,500 um2, east into the mouths of the channels and the band, which then
+reach about 54%. The logic that moves is what is least tied to the west ports,
+since the port registers are held near their pins by timing. The store buffers
+stay in the northern part of the west region, under the first north tap.
+
+Fuse corner and the west ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out now spans all but 20.64 um of the west region's width in its
+southern 290.46 um, and the 10 um macro halo leaves no row there. The west
+region's cells therefore all stand north of the keep-out, over 1,040 um of
+height, and the west ports above it. The response path from the capture
+registers of channel B (y 130.12 to 351.54, from x 367.68) to the lowest west
+ports runs about 400 um, against about 560 um in release 1.0, since the west
+column moved 163.68 um west. No cell beside the keep-out is on a west port path.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 40
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Place, pitch
+   * - west
+     - ``ex_req_*``, ``ex_rsp_*``, ``fe_*``
+     - 180
+     - y 300.46 to 1,330.56 on Metal3, above the keep-out and its halo, 5.7 um apart
+   * - east
+     - ``m_axi_r*`` in channel A, ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*`` in the central band, ``m_axi_w*`` in channel B
+     - 71, 104, 75
+     - the corridors less the halos: 201.42, 379.08 and 201.42 um on Metal3, 2.8, 3.6 and 2.7 um apart
+   * - north
+     - ``s_axil_*``, scan, test, MBIST, clocks, resets
+     - 123
+     - x 10.08 to 357.68 on Metal2, over the west region, 2.8 um apart
+
+Every pitch is at least four times the layer's track pitch (0.42 um on Metal3,
+0.48 um on Metal2). No signal pin lies over a macro or the keep-out.
+
+Gap column and channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gap column keeps 200 um, 416 tracks on each of Metal2 and Metal4. The
+derivative has the netlist and the crossing of release 1.1, whose way 1 row took
+266 Metal2 and 320 Metal4 guides at release 1.0's global route. Release 1.0 ran
+three TopMetal1 strap pairs across the gap column, and the derivative none.
+
+The channels open onto the west region, onto the gap column and onto the east
+edge, where the east-west wiring turns into them on Metal3 and Metal5. A channel
+of 221.42 um offers 527 tracks on each of them. A stacked via from TopMetal1 down
+to a Metal1 rail takes a Metal3 and a Metal5 track at every rail that it meets,
+one in nine of each over the strap's width. In release 1.0 the 19 tracks of
+overflow left by global routing lay on 18 gcell edges at x 1,526 to 1,548 um,
+at the east column's mouths onto the gap column, where the strap pair at x
+1,535.68 stood. There each 7.2 um gcell edge offered 22 or 23 tracks after the
+strap's vias and the router's reserves, against a demand of 23 or 24 (run
+signoff-04, ``make reports``). The derivative places no strap within 86.64 um of
+a macro column's edge (section Grid), so every mouth onto the gap column gets
+those 2 or 3 tracks back. The first north trunk is the exception: its tap at
+x 348.90 puts it over the mouths onto the west region, where its vias take 8
+columns of Metal2 and Metal4 and one Metal3 and Metal5 track in nine over 38 um.
+Global routing of the derivative must show no overflow, and its congestion map is
+read at each mouth.
+
+Taps and grid
+~~~~~~~~~~~~~
+
+The taps keep the rule of release 1.0 (section Power grid and taps). With
+s = (2,147.04 + 1,341.90)/5 = 697.79 um, the north taps stand at x 348.90,
+1,046.69 and 1,744.48, and the east taps 295.23 and 993.02 um below the
+northeast corner, at y 1,046.67 and 348.88. Each rail has a TopMetal1 pin at each
+tap, five in all. The power sources of sign-off are these pins.
+
+Release 1.0's grid gives 6.0 mV at 1.25 times the power virus (run signoff-04),
+a quarter of the 24 mV limit, because its trunks were sized for the first
+estimate of 90 mW and the workload takes 46.5 mW. The derivative sizes its grid
+from the measured power to half the limit, 12 mV at 1.25 times, and keeps the
+other 12 mV as the margin for the new placement, the typical-only macro power
+(an estimate) and the hot spots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Part
+     - Release 1.0
+     - Derivative
+   * - TopMetal1 trunks
+     - 28.43 um, 8 mV at 90 mW
+     - 17.03 um, 8 mV at 1.25 x 46.5 = 58.1 mW
+   * - TopMetal1 straps, west region
+     - 2.2 um pairs at 75.6 um
+     - the same
+   * - TopMetal1 straps, macro columns
+     - 2.2 um pairs at 75.6 um, also across the gap column
+     - 2.2 um pairs at 151.2 um, five a column centred on it, 86.64 um from its edges, none where a trunk stands
+   * - Metal5 straps
+     - 2.0 um at 60.48 um in the west region, the macro grid over the macros
+     - the same
+   * - strap pairs across the core
+     - 30
+     - 12 (4 in the west region, 4 in each column)
+
+A trunk of width w, fed at one end and drawn on evenly over its length L, drops
+I x R x L / (2w). With I = 58.1 mW / 1.2 V / 5 = 9.69 mA, R = 0.021 ohm/sq and
+L = H = 1,341.90 um, 8 mV needs w = 17.03 um. The drop of release 1.0 at 1.25
+times, 6.0 mV, holds 5.2 mV along its 28.43 um trunks by the same formula and
+0.8 mV in straps, vias and rails. The derivative doubles the strap pitch over the
+columns, which at most doubles that part, so the estimate is 8.0 + 1.6 = 9.6 mV,
+within the 12 mV target. The west port registers, the hot spot of release 1.0,
+keep the west region's straps of release 1.0 and stand 290 to 350 um west of the
+first trunk, against 315 to 375 um there. Their limit stays 19.2 mV.
+
+The freed tracks are those of the 18 strap pairs left out: in the channels, the
+gap column and the central band, 36 fewer stacked vias at each rail that they
+crossed.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps release 1.0's settings: leaves of at most 8 sinks, buffers at
+most 100 um apart and a skew bound of 0.25 ns, and ``clk_cfg`` balanced to
+``clk_core`` after the tree. The store buffer and miss table flops are the dense
+part. The west region's 2,490 flops of release 1.0 spread over 364,500 um2 at
+global placement's 60% density bound, one leaf buffer to about 1,170 um2, so the
+leaf buffers stand about 34 um apart and do not bunch. The miss table sits in the
+central band as before, and the band's density falls rather than rises (37%).
+Insertion delay is expected to be a little shorter than in release 1.0, since the
+die is 163.68 um narrower and 102.06 um lower. ``make reports`` gives insertion,
+skew and the leaf buffers' spread on the routed layout.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Setting
+     - Value
+     - Reason
+   * - outline
+     - ``flow/outline_compact.mk``
+     - section Outline above
+   * - ``FUSE_KEEPOUT``
+     - 346.61 288.79
+     - the same fuse bank, no longer a share of the outline
+   * - ``GRID_POWER_W``
+     - 0.058
+     - trunks from the measured power at 1.25 times
+   * - ``GRID_COLUMN_STRAP_PITCH``
+     - 151.2
+     - straps over the columns sized to the drop target
+   * - ``GRID_MOUTH_CLEARANCE``
+     - 40
+     - no strap within 40 um of a column edge, so the channel mouths keep their tracks
+
+Every other setting, the placement density of 60% among them, is release 1.0's.
+The derivative is signed off by ``signoff/uvira_lsu_compact.toml``, which
+includes its locked limits and adds release 1.1's hit goals with three ways. It
+has no frozen table, since the layout is new.
+
+
 Timing budget
 -------------
 
