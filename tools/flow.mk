@@ -19,7 +19,7 @@ endef
 
 # layout flow, stage by stage through the flow's own targets
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYPNR) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
