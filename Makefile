@@ -23,6 +23,10 @@ FLOW_SDC := constraints/flow.sdc
 MODE_SDCS := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
 SDC_PARTS := constraints/clocks.tcl constraints/ports.tcl
 LAYOUT_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl flow/*.py))
+# the layout's settings and outline, and the floorplan targets that its checks hold it to
+LAYOUT_CONFIG := flow/config.mk
+OUTLINE_ARGS :=
+FLOORPLAN_CHECK_ARGS :=
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 # the bench's models of the macros, as the sign-off configuration names them
 BENCH_MODELS := $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
@@ -97,7 +101,7 @@ $(FLOW_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 # the outline that the netlist would need is written beside the fixed one in flow/outline.mk, to compare
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum $(SYNTH_NETLIST)
 	python3 flow/outline.py --netlist $(SYNTH_NETLIST) --liberty $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) \
-		--lef $(MACRO_LEFS) --out $(FLOW_DIR)/outline
+		--lef $(MACRO_LEFS) --out $(FLOW_DIR)/outline $(OUTLINE_ARGS)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	touch $@
 
@@ -304,12 +308,15 @@ mutant-equiv-broken:
 		echo "check on the copy with switch_tid inverted: exit $$status"; [ $$status -eq 1 ]
 
 # sign-off on the placed DEF: constraints and taps in every mode
+EARLY_DIR := build/signoff-early
+
 early: $(PLACED_DIR)/checked.done
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 # floorplan and scan targets on the placed design and the flow's settings
 check-floorplan: $(PLACED_DIR)/checked.done
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --config flow/config.mk \
+		$(FLOORPLAN_CHECK_ARGS)
 
 # RTL checks
 lint:
@@ -602,4 +609,63 @@ signoff-eco: eco-sources
 	$(MAKE) --no-print-directory reset-x-routed $(ECO_VARS) || status=1; \
 	$(MAKE) --no-print-directory reports $(ECO_VARS) || status=1; \
 	$(MAKE) --no-print-directory check-views $(ECO_VARS) || status=1; \
+	exit $$status
+
+# Release 1.2: the compact derivative. Release 1.1's sources, the ECO's patched copy and its
+# synthesis, laid out afresh by the same flow in the outline of flow/outline_compact.mk, with
+# the settings of flow/compact.mk.
+COMPACT_NAME := compact
+COMPACT_DIR := build/$(COMPACT_NAME)
+COMPACT_FLOW := build/flow-$(COMPACT_NAME)
+COMPACT_CONFIG := signoff/$(TOP)_$(COMPACT_NAME).toml
+COMPACT_RESULTS := $(COMPACT_FLOW)/results/ihp-sg13g2/$(TOP)/base
+COMPACT_OUTLINE_ARGS := --utilization 0.60 --die-area-max 2890000 --fuse-um 346.61 288.79 --west-min 0.15
+COMPACT_CHECK_ARGS := --utilization-limit 0.607 --fuse-um 346.61 288.79 --die-area-max 2890000
+COMPACT_FLOW_VARS = DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt \
+	FLOW_DIR=$(COMPACT_FLOW) LAYOUT_CONFIG=flow/compact.mk OUTLINE_ARGS='$(COMPACT_OUTLINE_ARGS)' \
+	FLOORPLAN_CHECK_ARGS='$(COMPACT_CHECK_ARGS)' SIGNOFF_CONFIG=$(COMPACT_CONFIG) EARLY_DIR=$(COMPACT_DIR)/signoff-early
+COMPACT_VARS = $(COMPACT_FLOW_VARS) VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_LOGS=$(COMPACT_DIR)/views-logs \
+	SIGNOFF_PRE_DIR=$(COMPACT_DIR)/signoff-pre SIGNOFF_DIR=$(COMPACT_DIR)/signoff VIEWS_CHECK_DIR=$(COMPACT_DIR)/views-check \
+	VIEWS_KNOWN_DIFFERENCES=views/$(COMPACT_NAME)/known_differences.txt REPORTS_DIR=$(COMPACT_DIR)/reports \
+	IR_VOLTAGES=$(COMPACT_DIR)/signoff/ir CROSSING_SPEF_DIR=$(COMPACT_DIR)/signoff/parasitics \
+	SCAN_DIR=$(COMPACT_DIR)/scan RESET_X_DIR=$(COMPACT_DIR)/reset-x
+COMPACT_STAGES := floorplan global-place place cts route finish gds
+.PHONY: $(COMPACT_STAGES:%=compact-%) compact-ci-flow compact-early compact-check-floorplan compact-views \
+	compact-reports compact-check-views signoff-compact
+
+$(COMPACT_STAGES:%=compact-%): compact-%: eco-sources
+	$(MAKE) --no-print-directory $* $(COMPACT_FLOW_VARS)
+
+compact-ci-flow: eco-sources
+	$(MAKE) --no-print-directory ci-flow $(COMPACT_FLOW_VARS)
+
+compact-early: eco-sources
+	$(MAKE) --no-print-directory early $(COMPACT_FLOW_VARS)
+
+compact-check-floorplan: eco-sources
+	$(MAKE) --no-print-directory check-floorplan $(COMPACT_FLOW_VARS)
+
+compact-views: compact-gds
+	$(MAKE) --no-print-directory views $(COMPACT_VARS)
+
+compact-reports: compact-gds
+	$(MAKE) --no-print-directory reports $(COMPACT_VARS)
+
+compact-check-views: compact-views
+	$(MAKE) --no-print-directory check-views $(COMPACT_VARS)
+
+signoff-compact: eco-sources
+	status=0; \
+	$(MAKE) --no-print-directory compact-gds || status=1; \
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(COMPACT_DIR)/signoff-pre || status=1; \
+	$(MAKE) --no-print-directory views $(COMPACT_VARS) || status=1; \
+	$(MAKE) --no-print-directory report-ir-result $(COMPACT_VARS) IR_VOLTAGES=$(COMPACT_DIR)/signoff-pre/ir || status=1; \
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --record --out $(COMPACT_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory final-def $(COMPACT_VARS) || status=1; \
+	python3 scripts/check_floorplan.py --def $(COMPACT_FLOW)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--config flow/config.mk $(COMPACT_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim $(COMPACT_VARS) NETLIST=$(COMPACT_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-x-routed $(COMPACT_VARS) || status=1; \
+	$(MAKE) --no-print-directory reports $(COMPACT_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-views $(COMPACT_VARS) || status=1; \
 	exit $$status

@@ -15,7 +15,8 @@ ifeq ($(strip $(SDC_FILE)),)
 endif
 
 # the outline, fixed at RTL freeze
-include $(FLOW_DIR)/outline.mk
+OUTLINE_FILE ?= $(FLOW_DIR)/outline.mk
+include $(OUTLINE_FILE)
 
 # libraries
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)

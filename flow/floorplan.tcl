@@ -119,13 +119,19 @@ foreach way {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# fuse keep-out
+# fuse keep-out, 0.15 W x 0.2 H unless its size is given
 set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
-set fuse_urx [snap [expr {[$die xMin] + round(0.15 * $die_width)}] $core_llx $site_width up]
+set fuse_width [expr {round(0.15 * $die_width)}]
+set fuse_height [expr {round(0.2 * $die_height)}]
+if {[info exists ::env(FUSE_KEEPOUT)]} {
+  set fuse_width [ord::microns_to_dbu [lindex $::env(FUSE_KEEPOUT) 0]]
+  set fuse_height [ord::microns_to_dbu [lindex $::env(FUSE_KEEPOUT) 1]]
+}
+set fuse_urx [snap [expr {[$die xMin] + $fuse_width}] $core_llx $site_width up]
 # the keep-out ends a rail width and a spacing short of a row edge, so that the rail along that edge stays whole
 set rail_clearance [ord::microns_to_dbu 0.6]
-set fuse_ury [expr {[snap [expr {[$die yMin] + round(0.2 * $die_height) + $rail_clearance}] $core_lly $row_height up] - $rail_clearance}]
+set fuse_ury [expr {[snap [expr {[$die yMin] + $fuse_height + $rail_clearance}] $core_lly $row_height up] - $rail_clearance}]
 set fuse_llx [$die xMin]
 set fuse_lly [$die yMin]
 create_blockage -region [list [ord::dbu_to_microns $fuse_llx] [ord::dbu_to_microns $fuse_lly] \

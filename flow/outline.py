@@ -96,6 +96,11 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION)
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2, W = 1.6 H kept")
+    parser.add_argument("--fuse-um", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fuse keep-out in um, in place of its share of the outline")
+    parser.add_argument("--west-min", type=float, default=0.2, help="least west region, as a share of W")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -142,7 +147,7 @@ def main():
     repair_area = REPAIR_ALLOWANCE * scan_area
     hold_area = hold_pins * cells[HOLD_CELL]["area"]
     total_area = scan_area + repair_area + hold_area + macro_area
-    core_target = total_area / UTILIZATION
+    core_target = total_area / args.utilization
 
     margin_x = MARGIN_SITES * SITE_WIDTH
     margin_y = MARGIN_ROWS * ROW_HEIGHT
@@ -154,6 +159,13 @@ def main():
     die_height = core_height + 2 * margin_y
     core_width = snap_up(ASPECT * die_height - 2 * margin_x, SITE_WIDTH)
     die_width = core_width + 2 * margin_x
+
+    # at a die area bound, the largest outline of whole rows under it
+    while args.die_area_max and die_width * die_height > args.die_area_max:
+        core_height -= ROW_HEIGHT
+        die_height = core_height + 2 * margin_y
+        core_width = snap_up(ASPECT * die_height - 2 * margin_x, SITE_WIDTH)
+        die_width = core_width + 2 * margin_x
     core_area = core_width * core_height
     utilization = (scan_area + macro_area) / core_area
     planned = total_area / core_area
@@ -166,7 +178,13 @@ def main():
     band = spare * BAND / (2 * CHANNEL + BAND)
     west_region = core_width - 2 * data_width - GAP_COLUMN
 
+    if args.fuse_um:
+        fuse_row = ("fuse keep-out", "as given", f"{args.fuse_um[0]:.2f} x {args.fuse_um[1]:.2f} um")
+    else:
+        fuse_row = ("fuse keep-out", f"{FUSE_WIDTH} W x {FUSE_HEIGHT} H",
+                    f"{FUSE_WIDTH * die_width:.1f} x {FUSE_HEIGHT * die_height:.1f} um")
     rows = [
+        ("die area", "", f"{die_width * die_height:.0f} um2"),
         ("cells in netlist", f"{cell_count}", f"{cell_area:.0f} um2"),
         ("flops to scan twins", f"{flop_count}", f"+{scan_extra:.0f} um2"),
         ("cells after scan swap", "", f"{scan_area:.0f} um2"),
@@ -174,13 +192,13 @@ def main():
         ("hold cells", f"{hold_pins} macro input pins x {HOLD_CELL}", f"{hold_area:.0f} um2"),
         ("macros", f"{macro_count}", f"{macro_area:.0f} um2"),
         ("total", "", f"{total_area:.0f} um2"),
-        ("core at target", f"total / {UTILIZATION:.2f}", f"{core_target:.0f} um2"),
+        ("core at target", f"total / {args.utilization:.2f}", f"{core_target:.0f} um2"),
         ("core margin", f"{MARGIN_SITES} sites, {MARGIN_ROWS} rows", f"{margin_x:.2f} x {margin_y:.2f} um"),
         ("die", f"W = {ASPECT} H, core on sites and rows", f"{die_width:.2f} x {die_height:.2f} um"),
         ("core", "", f"{core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2"),
         ("utilization now", "cells after swap and macros", f"{utilization:.1%}"),
         ("utilization planned", "with allowances", f"{planned:.1%}"),
-        ("fuse keep-out", f"{FUSE_WIDTH} W x {FUSE_HEIGHT} H", f"{FUSE_WIDTH * die_width:.1f} x {FUSE_HEIGHT * die_height:.1f} um"),
+        fuse_row,
         ("macro stack", f"4 x {data_height} + 2 x {CHANNEL:.0f} + {BAND:.0f}", f"{stack:.1f} um of {core_height:.2f}"),
         ("channels A and B", "core height less 4 rows, 220:400:220", f"{channel:.1f} um"),
         ("central band", "", f"{band:.1f} um"),
@@ -200,8 +218,10 @@ def main():
     problems = []
     if stack > core_height:
         problems.append(f"macro stack {stack:.1f} um exceeds the core height {core_height:.2f} um")
-    if west_region < 0.2 * die_width:
-        problems.append(f"west region {west_region:.1f} um is below 0.2 W")
+    if west_region < args.west_min * die_width:
+        problems.append(f"west region {west_region:.1f} um is below {args.west_min} W")
+    if args.die_area_max and die_width * die_height > args.die_area_max:
+        problems.append(f"die area {die_width * die_height:.0f} um2 exceeds {args.die_area_max:.0f} um2")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -31,7 +31,11 @@ for {set k 0} {$k < 5} {incr k} {
 
 # trunk width for 8 mV along the full height, each tap feeding a fifth of 90 mW at 1.2 V through
 # TopMetal1 (0.021 ohm/sq) that is drawn evenly along its length
-set tap_current [expr {0.090 / 1.2 / 5}]
+set grid_power 0.090
+if {[info exists ::env(GRID_POWER_W)]} {
+  set grid_power $::env(GRID_POWER_W)
+}
+set tap_current [expr {$grid_power / 1.2 / 5}]
 set ::trunk_width [format %.2f [expr {$tap_current * 0.021 * $die_height / (2 * 0.008)}]]
 set trunk_spacing 4.0
 set pair_offset [expr {($::trunk_width + $trunk_spacing) / 2.0}]
@@ -56,7 +60,65 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::trunk_width -nets VSS -offs
   -pitch $die_width -number_of_straps 1 -extend_to_boundary
 
 # straps: rails are fed every 75.6 um along their length, metal5 links the straps and trunks
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 2.0 -starts_with POWER
+if {![info exists ::env(GRID_COLUMN_STRAP_PITCH)]} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 2.0 -starts_with POWER
+} else {
+  # Over the macro columns the straps stand at a wider pitch, centred on each column, and none
+  # stands in the gap column, so that the stacked vias leave the channel mouths their tracks.
+  set strap_pair 6.4
+  set column_pitch $::env(GRID_COLUMN_STRAP_PITCH)
+  set column_width 0
+  set column_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set column_width [expr {max($column_width, [[$inst getMaster] getWidth])}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getWidth] == $column_width} {
+      set edge [ord::dbu_to_microns [[$inst getBBox] xMin]]
+      if {$edge ni $column_edges} {
+        lappend column_edges $edge
+      }
+    }
+  }
+  set column_edges [lsort -real $column_edges]
+  set column_width [ord::dbu_to_microns $column_width]
+  set straps {}
+  for {set x [expr {$core_llx + 13.6}]} {$x + $strap_pair <= [lindex $column_edges 0]} {set x [expr {$x + 75.6}]} {
+    lappend straps $x
+  }
+  set mouth_clearance $::env(GRID_MOUTH_CLEARANCE)
+  set count [expr {int(($column_width - $strap_pair - 2 * $mouth_clearance) / $column_pitch) + 1}]
+  foreach edge $column_edges {
+    set first [expr {$edge + ($column_width - ($count - 1) * $column_pitch - $strap_pair) / 2.0}]
+    for {set k 0} {$k < $count} {incr k} {
+      lappend straps [expr {$first + $k * $column_pitch}]
+    }
+  }
+
+  # a strap that would meet a trunk is left out, since the trunk feeds those rails
+  set trunk_spans {}
+  foreach tap $::north_taps {
+    lappend trunk_spans [list [expr {$tap - $pair_offset - $::trunk_width / 2.0 - $trunk_spacing}] \
+      [expr {$tap + $pair_offset + $::trunk_width / 2.0 + $trunk_spacing}]]
+  }
+  lappend trunk_spans [list [expr {$core_urx - 2 * $::trunk_width - 2 * $trunk_spacing}] $core_urx]
+  foreach x $straps {
+    set clear 1
+    foreach span $trunk_spans {
+      if {$x + $strap_pair > [lindex $span 0] && $x < [lindex $span 1]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -nets VDD -offset [format %.2f [expr {$x - $core_llx}]] \
+        -pitch $die_width -number_of_straps 1
+      add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -nets VSS -offset [format %.2f [expr {$x + 4.2 - $core_llx}]] \
+        -pitch $die_width -number_of_straps 1
+    }
+  }
+}
 
 # metal5 straps run mid-row between the rails, so that the rail vias pass beside them
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 60.48 -offset 1.89 -spacing 1.78 -starts_with POWER

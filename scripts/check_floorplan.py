@@ -177,6 +177,10 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--move", nargs=3, metavar=("COMPONENT", "DX_UM", "DY_UM"),
                         help="shift one component before checking, to see a displaced macro caught")
+    parser.add_argument("--utilization-limit", type=float, default=UTILIZATION_LIMIT)
+    parser.add_argument("--fuse-um", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fuse keep-out in um, in place of its share of the outline")
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -221,13 +225,19 @@ def main():
                     for c in cells.values() if not FILL_PATTERN.match(c["master"]))
     macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros.values())
     utilization = (cell_area + macro_area) / um(um(core_area))
-    report.check(utilization <= UTILIZATION_LIMIT + UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.1%} of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), limit {UTILIZATION_LIMIT:.0%}")
+    report.check(utilization <= args.utilization_limit + UTILIZATION_TOLERANCE, "utilization",
+                 f"{utilization:.1%} of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), limit {args.utilization_limit:.1%}")
     ratio = die_width / die_height
     report.check(abs(ratio - 1.6) < 0.01, "outline", f"{um(die_width):.2f} x {um(die_height):.2f} um, W/H {ratio:.3f}")
+    if args.die_area_max:
+        die_area = um(die_width) * um(die_height)
+        report.check(die_area <= args.die_area_max, "die area", f"{die_area:.0f} um2, limit {args.die_area_max:.0f} um2")
 
     # fuse keep-out
-    fuse = (die_x1, die_y1, die_x1 + round(FUSE_WIDTH * die_width), die_y1 + round(FUSE_HEIGHT * die_height))
+    fuse_width, fuse_height = round(FUSE_WIDTH * die_width), round(FUSE_HEIGHT * die_height)
+    if args.fuse_um:
+        fuse_width, fuse_height = round(args.fuse_um[0] * dbu), round(args.fuse_um[1] * dbu)
+    fuse = (die_x1, die_y1, die_x1 + fuse_width, die_y1 + fuse_height)
     rows_inside = [row for row in design["rows"] if overlaps((row[0], row[1], row[0] + row[2] * row[3], row[1] + row_height), fuse)]
     report.check(not rows_inside, "fuse keep-out rows", f"{len(rows_inside)} rows reach into it")
     intruders = [n for n, box in boxes.items() if overlaps(box, fuse)]
