@@ -9,7 +9,9 @@ review of the changed architecture gave cases S1 to S6, a reading of the
 signed-off layout of run signoff-02, as a chip team would read a hand-off, gave
 cases L1 to L6, and a surviving mutant gave L7. The way-disable change of
 release 1.1 was reviewed from the requirements and its own specification alone,
-which gave cases W1 to W6, and its testbench found W7 to W9.
+which gave cases W1 to W6, and its testbench found W7 to W9. The compact
+derivative of release 1.2 was reviewed from the requirements and its own part of
+the specification alone, which gave cases C1 to C11.
 
 
 First review
@@ -398,3 +400,105 @@ patched copy of the sources.
      - not isolated by a test: the bench's write in that window is refused for
        another reason as well
 
+
+
+Compact derivative (release 1.2)
+--------------------------------
+
+The layout runs named below are recorded in runs/, and ``check_floorplan`` is the
+floorplan and scan check of ``make signoff`` and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A 17.03 um trunk under the first north tap at x 348.90 would run from
+       x 340.39 to 357.42 over the full height, 6.65 um into the fuse keep-out,
+       and the plan did not say where the west region's straps end.
+     - serious
+     - The plan gives the trunk pair's halves: VDD at x 329.84 to 346.90 ends at
+       the keep-out's edge, VSS at 350.90 to 367.96 runs beside it. Every grid
+       shape of the west region ends at the keep-out, whose TopMetal1 to Metal1
+       blockages the grid keeps to.
+     - ``check_floorplan``, fuse keep-out straps, on the placed and the routed
+       layout
+   * - C2
+     - The west region's area counted a 10.64 um strip beside the keep-out that
+       holds no row, and the keep-out's top edge of 290.46 um is off the row grid.
+     - minor
+     - The flow removes rows under 24 um, the region is counted from the row edge
+       at 291.06 (361,300 um2), and the plan says the keep-out ends 0.6 um short
+       of that row edge, as in release 1.0.
+     - ``check_floorplan``, fuse keep-out rows and cells
+   * - C3
+     - The response path from way 3's capture registers (about y 140) to the
+       lowest west port runs about 540 um around the keep-out, not 400 um.
+     - minor
+     - The plan gives 420 um for way 2 and 540 um for way 3, against 560 um in
+       release 1.0.
+     - setup in ``func`` at the slow corner, sign-off of the derivative
+   * - C4
+     - The cells of the region table summed to 711,200 um2, not the 718,800 um2
+       stated, since the gap column's 7,700 um2 were left out.
+     - minor
+     - The table has a gap column row, and the density is 51.7%.
+     - none needed
+   * - C5
+     - The table counted release 1.0's placed cells, 6% below the outline's
+       allowance, so the overflow of the west region into the mouths is
+       understated (about 55,000 um2 rather than 37,500).
+     - moderate
+     - The plan gives both figures and the mouths at 54 to 57%. The density map
+       at global placement decides.
+     - ``check_floorplan`` utilization and strip density, and the global route
+       overflow of the derivative
+   * - C6
+     - 350 rows reach only 60.4%, so 60% needs 351 rows (2,914,186 um2), and
+       release 1.0's die is 3,336,587 um2, not 3,336,567.
+     - minor
+     - Corrected: 60% cannot be reached within the limit, the saving is
+       455,474 um2 (13.65%).
+     - ``check_floorplan`` die area
+   * - C7
+     - A rail drop grows with the square of the distance between its feeds, so
+       doubling the column strap pitch can quadruple the 0.8 mV part, not double it.
+     - moderate
+     - The estimate is 8.0 + 3.2 = 11.2 mV, still within the 12 mV target, and is
+       checked by the flow's drop estimate at placement and by sign-off.
+     - sign-off's IR drop on the derivative, ``make reports`` (report-ir-result)
+   * - C8
+     - The trunk formula with L = H does not show the east taps' trunks, which
+       would drop 12.8 mV if they ran west over W.
+     - moderate
+     - The plan states that the east pair runs north and south along the east
+       edge over the full height, joining the two east taps, so L = H holds.
+     - sign-off's IR drop, tap map
+   * - C9
+     - GRID_POWER_W of 0.058 sizes the trunks for 58.0 mW, not the 58.125 mW of
+       1.25 x 46.5 mW, 8.02 mV rather than 8.
+     - minor
+     - Set to 0.058125, trunks of 17.06 um.
+     - none needed
+   * - C10
+     - The leaf buffer spacing of 34 um averaged the flops over the whole west
+       region, and the claim that the band's density falls was false (31% to 37%).
+     - moderate
+     - The plan gives the spacing within a dense patch of flops at the 60% bound
+       (about 29 um, as in release 1.0) and says that part of the store buffer
+       moves into the mouths with its leaf buffers. The band's rise is stated.
+     - clock skew and insertion of the derivative's tree (``make reports``,
+       report-clocks), sign-off's clock checks
+   * - C11
+     - GRID_MOUTH_CLEARANCE of 40 did not match the 86.64 um of the text, and the
+       36 freed vias in the channels were overstated.
+     - minor
+     - The setting is the least clearance that the script allows, the pairs stand
+       86.64 um from the column edges, and at most 32 freed vias fall in the
+       channels.
+     - ``check_floorplan`` grid layers; congestion at the mouths from global routing

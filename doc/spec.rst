@@ -1482,7 +1482,9 @@ netlist of release 1.1, at 60% instead of 52%, and with W = 1.6 H.
      - 1,703,793 um2
    * - core at 60%
      - 2,839,654 um2
-   * - that core rounded up to sites and rows (350 rows)
+   * - core of 351 rows, the least that reaches 60%
+     - die 2,159.52 x 1,349.46 um = 2,914,186 um2, over the limit
+   * - core of 350 rows (60.4%)
      - die 2,153.28 x 1,345.68 um = 2,897,627 um2, over the limit
    * - largest core of whole rows within the limit (349 rows)
      - 2,126.88 x 1,319.22 um = 2,805,823 um2
@@ -1492,10 +1494,11 @@ netlist of release 1.1, at 60% instead of 52%, and with W = 1.6 H.
      - 60.7%
    * - utilization of cells after the swap and macros
      - 56.1%
-   * - area saved against release 1.0 (3,336,567 um2)
-     - 455,454 um2, 13.7%
+   * - area saved against release 1.0 (3,336,587 um2)
+     - 455,474 um2, 13.65%
 
-The core keeps release 1.0's margins of 21 sites and 3 rows.
+No outline of whole rows within the limit reaches 60%, so the planned
+utilization is 60.7%. The core keeps release 1.0's margins of 21 sites and 3 rows.
 ``flow/outline_compact.mk`` holds the outline, written by ``flow/outline.py``
 with the options given in its first line.
 
@@ -1505,7 +1508,12 @@ Fuse keep-out
 The fuse bank is the same part as in release 1.0, so the keep-out keeps its size
 of 346.61 x 288.79 um and is no longer 0.15 W x 0.2 H. On the new outline it takes
 16.1% of W and 21.5% of H. It is rounded to the site and row grid as before (x 0
-to 347.04, y 0 to 290.46) and carries the same placement and routing blockages.
+to 347.04, y 0 to 290.46, ending 0.6 um short of the row edge at 291.06) and
+carries the same placement and routing blockages. The rows beside it, from x
+347.04 to the west column's halo at 357.68, are 10.64 um long, and the flow
+removes every row shorter than 24 um, so no cell stands south of y 291.06 in the
+west region. No grid shape enters the keep-out: the TopMetal1 and Metal5 straps
+of the west region end at its edge, as in release 1.0.
 
 Columns, rows and the west region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1579,10 +1587,11 @@ release 1.0).
      - Cells, um2
      - Density
    * - west region
-     - 357.60 x 1,319.22, less the keep-out inside the core (336.96 x 279.12) and a 10 um halo along the west column
-     - 364,500
+     - 347.60 x 1,039.50, from the west edge to the west column's halo and
+       from the keep-out's row edge to the core's top
+     - 361,300
      - 256,200
-     - 70%
+     - 71%
    * - channel A
      - 1,568.96 x (221.42 - 20)
      - 316,000
@@ -1598,16 +1607,26 @@ release 1.0).
      - 316,000
      - 158,200
      - 50%
-   * - all but the gap column
+   * - gap column
+     - rows at the channels' heights only, soft blockage
      -
-     - 1,393,300
+     - 7,700
+     -
+   * - all
+     -
+     - 1,390,100
      - 718,800
-     - 51.6%
+     - 51.7%
+
+The cells are those of release 1.0's routed layout, 718,800 um2. The outline
+allows 760,400 um2 (cells after the swap, tree and repair, hold cells), 6% more,
+and at that allowance every figure of the table rises by 6%. In release 1.0 the
+central band held 146,400 um2 in 473,900 um2 (30.9%), so its density rises to 37%.
 
 The west region cannot keep release 1.0's 256,200 um2 under the placement
-density of 60%. At 60% it holds 218,700 um2, and global placement moves the rest,
-about 37,500 um2, east into the mouths of the channels and the band, which then
-reach about 54%. The logic that moves is what is least tied to the west ports,
+density of 60%. At 60% it holds 216,800 um2, and global placement moves the rest,
+about 39,400 um2 (55,000 um2 at the outline's allowance), east into the mouths
+of the channels and the band, which then reach 54 to 57%. The logic that moves is what is least tied to the west ports,
 since the port registers are held near their pins by timing. The store buffers
 stay in the northern part of the west region, under the first north tap.
 
@@ -1615,12 +1634,14 @@ Fuse corner and the west ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The keep-out now spans all but 20.64 um of the west region's width in its
-southern 290.46 um, and the 10 um macro halo leaves no row there. The west
-region's cells therefore all stand north of the keep-out, over 1,040 um of
-height, and the west ports above it. The response path from the capture
-registers of channel B (y 130.12 to 351.54, from x 367.68) to the lowest west
-ports runs about 400 um, against about 560 um in release 1.0, since the west
-column moved 163.68 um west. No cell beside the keep-out is on a west port path.
+southern 290.46 um, and the 10 um macro halo and the removed slivers leave no
+row there. The west region's cells therefore all stand north of the keep-out,
+over 1,039.50 um of height, and the west ports above it. The capture registers of
+way 2 face down into channel B at about y 340, and those of way 3 face up at
+about y 140. Their response paths to the lowest west ports (y 300.46) run about
+420 um and, around the keep-out's corner, about 540 um. In release 1.0 the way 3
+path ran about 560 um, so the longest west port path is about as long as before.
+No cell beside the keep-out is on a west port path.
 
 Pins
 ~~~~
@@ -1655,7 +1676,10 @@ Gap column and channel mouths
 The gap column keeps 200 um, 416 tracks on each of Metal2 and Metal4. The
 derivative has the netlist and the crossing of release 1.1, whose way 1 row took
 266 Metal2 and 320 Metal4 guides at release 1.0's global route. Release 1.0 ran
-three TopMetal1 strap pairs across the gap column, and the derivative none.
+three TopMetal1 strap pairs across the gap column. The derivative runs one pair
+down its middle, which feeds the gap column's rows at the channels' heights. It
+has no rows beside the macro rows, where the crossing runs, so there the pair
+has no stacked via and takes no track.
 
 The channels open onto the west region, onto the gap column and onto the east
 edge, where the east-west wiring turns into them on Metal3 and Metal5. A channel
@@ -1666,8 +1690,8 @@ overflow left by global routing lay on 18 gcell edges at x 1,526 to 1,548 um,
 at the east column's mouths onto the gap column, where the strap pair at x
 1,535.68 stood. There each 7.2 um gcell edge offered 22 or 23 tracks after the
 strap's vias and the router's reserves, against a demand of 23 or 24 (run
-signoff-04, ``make reports``). The derivative places no strap within 86.64 um of
-a macro column's edge (section Grid), so every mouth onto the gap column gets
+signoff-04, ``make reports``). The derivative places no strap pair within 86.64 um of
+a macro column's edge (section Taps and grid), so every mouth onto the gap column gets
 those 2 or 3 tracks back. The first north trunk is the exception: its tap at
 x 348.90 puts it over the mouths onto the west region, where its vias take 8
 columns of Metal2 and Metal4 and one Metal3 and Metal5 track in nine over 38 um.
@@ -1699,33 +1723,41 @@ other 12 mV as the margin for the new placement, the typical-only macro power
      - Derivative
    * - TopMetal1 trunks
      - 28.43 um, 8 mV at 90 mW
-     - 17.03 um, 8 mV at 1.25 x 46.5 = 58.1 mW
+     - 17.06 um, 8 mV at 1.25 x 46.5 = 58.125 mW
    * - TopMetal1 straps, west region
      - 2.2 um pairs at 75.6 um
      - the same
    * - TopMetal1 straps, macro columns
      - 2.2 um pairs at 75.6 um, also across the gap column
-     - 2.2 um pairs at 151.2 um, five a column centred on it, 86.64 um from its edges, none where a trunk stands
+     - 2.2 um pairs at 151.2 um, five a column centred on it, 86.64 um from its edges, none where a trunk stands, and one pair down the middle of the gap column
    * - Metal5 straps
      - 2.0 um at 60.48 um in the west region, the macro grid over the macros
      - the same
    * - strap pairs across the core
      - 30
-     - 12 (4 in the west region, 4 in each column)
+     - 13 (4 in the west region, 4 in each column, 1 in the gap column)
 
-A trunk of width w, fed at one end and drawn on evenly over its length L, drops
-I x R x L / (2w). With I = 58.1 mW / 1.2 V / 5 = 9.69 mA, R = 0.021 ohm/sq and
-L = H = 1,341.90 um, 8 mV needs w = 17.03 um. The drop of release 1.0 at 1.25
-times, 6.0 mV, holds 5.2 mV along its 28.43 um trunks by the same formula and
-0.8 mV in straps, vias and rails. The derivative doubles the strap pitch over the
-columns, which at most doubles that part, so the estimate is 8.0 + 1.6 = 9.6 mV,
-within the 12 mV target. The west port registers, the hot spot of release 1.0,
+Every trunk runs north and south over the full height: one from each north tap,
+and one pair along the east edge that joins the two east taps. A trunk of width
+w, fed at one end and drawn on evenly over its length L, drops I x R x L / (2w).
+With I = 58.125 mW / 1.2 V / 5 = 9.69 mA, R = 0.021 ohm/sq and L = H = 1,341.90
+um, 8 mV needs w = 17.06 um. The first north trunk's VDD half (x 329.84 to
+346.90) lies over the keep-out's width and ends at its edge, as in release 1.0,
+and its VSS half (x 350.90 to 367.96) runs beside it to the south edge. The drop
+of release 1.0 at 1.25 times, 6.0 mV, holds 5.2 mV along its 28.43 um trunks by
+the same formula and 0.8 mV in straps, vias and rails. A rail drop grows with the
+square of the distance between its feeds, and the derivative doubles the strap
+pitch over the columns, so that part grows at most fourfold. The estimate is
+8.0 + 3.2 = 11.2 mV, within the 12 mV target, and the flow's own estimate of the
+drop at placement and sign-off's analysis decide it. The west port registers, the hot spot of release 1.0,
 keep the west region's straps of release 1.0 and stand 290 to 350 um west of the
 first trunk, against 315 to 375 um there. Their limit stays 19.2 mV.
 
-The freed tracks are those of the 18 strap pairs left out: in the channels, the
-gap column and the central band, 36 fewer stacked vias at each rail that they
-crossed.
+The freed tracks are those of the strap pairs left out. Release 1.0's west
+region was 163.68 um wider and held 2 or 3 more pairs, so at most 32 of the 34
+fewer stacked vias at each rail fall in the channels, the gap column and the
+central band. ``GRID_MOUTH_CLEARANCE`` is the least distance that the grid script
+allows between a strap and a column edge, and the pairs stand 86.64 um from them.
 
 Clock tree
 ~~~~~~~~~~
@@ -1733,10 +1765,14 @@ Clock tree
 The tree keeps release 1.0's settings: leaves of at most 8 sinks, buffers at
 most 100 um apart and a skew bound of 0.25 ns, and ``clk_cfg`` balanced to
 ``clk_core`` after the tree. The store buffer and miss table flops are the dense
-part. The west region's 2,490 flops of release 1.0 spread over 364,500 um2 at
-global placement's 60% density bound, one leaf buffer to about 1,170 um2, so the
-leaf buffers stand about 34 um apart and do not bunch. The miss table sits in the
-central band as before, and the band's density falls rather than rises (37%).
+part. Within a patch of scan flops alone, at the 60% density bound of global
+placement, eight flops of 63.5 um2 take 850 um2, so a leaf buffer serves a patch
+about 29 um across, as in release 1.0, whose bound was the same. What changes is
+the size of the dense patches, not their density: the west region's 2,490 flops
+of release 1.0 take 263,500 um2 at 60%, more than the region's 216,800 um2 at
+that density once its logic is counted, so part of the store buffer moves into
+the channel mouths with its leaf buffers. The miss table sits in the central
+band, whose density rises from 31% to 37%.
 Insertion delay is expected to be a little shorter than in release 1.0, since the
 die is 163.68 um narrower and 102.06 um lower. ``make reports`` gives insertion,
 skew and the leaf buffers' spread on the routed layout.
@@ -1757,15 +1793,18 @@ Settings
    * - ``FUSE_KEEPOUT``
      - 346.61 288.79
      - the same fuse bank, no longer a share of the outline
+   * - ``GAP_ROWS_AT_MACROS``
+     - 0
+     - no rows in the gap column beside the macro rows, where no strap vias are wanted
    * - ``GRID_POWER_W``
-     - 0.058
+     - 0.058125
      - trunks from the measured power at 1.25 times
    * - ``GRID_COLUMN_STRAP_PITCH``
      - 151.2
      - straps over the columns sized to the drop target
    * - ``GRID_MOUTH_CLEARANCE``
      - 40
-     - no strap within 40 um of a column edge, so the channel mouths keep their tracks
+     - the least distance from a strap to a column edge, so the channel mouths keep their tracks
 
 Every other setting, the placement density of 60% among them, is release 1.0's.
 The derivative is signed off by ``signoff/uvira_lsu_compact.toml``, which

@@ -7,9 +7,12 @@ include $(COMPACT_DIR)/config.mk
 # floorplan: the fuse bank is the same part as before, so its size is given and not a share of W and H
 export FUSE_KEEPOUT = 346.61 288.79
 
+# rows: none in the gap column beside the macro rows, where no strap would feed them
+export GAP_ROWS_AT_MACROS = 0
+
 # grid: trunks sized for 8 mV at 1.25 times the measured power of release 1.1 rather than the first
 # estimate, and straps over the macro columns at twice the pitch, clear of the gap column and the
 # channel mouths, so that their stacked vias leave the mouths their tracks
-export GRID_POWER_W = 0.058
+export GRID_POWER_W = 0.058125
 export GRID_COLUMN_STRAP_PITCH = 151.2
 export GRID_MOUTH_CLEARANCE = 40

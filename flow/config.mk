@@ -2,7 +2,7 @@ export DESIGN_NAME = uvira_lsu
 export DESIGN_NICKNAME = uvira_lsu
 export PLATFORM = ihp-sg13g2
 
-FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SETTINGS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
@@ -15,7 +15,7 @@ ifeq ($(strip $(SDC_FILE)),)
 endif
 
 # the outline, fixed at RTL freeze
-OUTLINE_FILE ?= $(FLOW_DIR)/outline.mk
+OUTLINE_FILE ?= $(SETTINGS_DIR)/outline.mk
 include $(OUTLINE_FILE)
 
 # libraries
@@ -28,27 +28,27 @@ export LOAD_ADDITIONAL_FILES = 0
 export CORNERS = slow fast
 
 # floorplan
-export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
-export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(SETTINGS_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(SETTINGS_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(SETTINGS_DIR)/fastroute.tcl
 export MACRO_PLACE_HALO = 10 10
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
+export POST_FLOORPLAN_TCL = $(SETTINGS_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(SETTINGS_DIR)/tapcell.tcl
+export PDN_TCL = $(SETTINGS_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SETTINGS_DIR)/pdn_post.tcl
 
 # placement: local density up to the tag strip's 60 %, leaving room for the tree, repair and hold cells
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(SETTINGS_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(SETTINGS_DIR)/detail_place_post.tcl
 
 # clock tree: the Liberty fanout limit of 8 binds the leaves too, and skew is bounded so that the
 # registers on port paths stay within 300 ps of the mean arrival
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL = $(SETTINGS_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # repair aims past the limits, since sign-off extracts at the slow corner with 1.12 times the

@@ -97,6 +97,12 @@ if {![info exists ::env(GRID_COLUMN_STRAP_PITCH)]} {
     }
   }
 
+  # one pair down the middle of the gap column feeds its rows in the channels; it has no rows
+  # beside the macro rows, so there it takes no track of the crossing
+  foreach west [lrange $column_edges 0 end-1] east [lrange $column_edges 1 end] {
+    lappend straps [expr {($west + $column_width + $east - $strap_pair) / 2.0}]
+  }
+
   # a strap that would meet a trunk is left out, since the trunk feeds those rails
   set trunk_spans {}
   foreach tap $::north_taps {
@@ -112,10 +118,8 @@ if {![info exists ::env(GRID_COLUMN_STRAP_PITCH)]} {
       }
     }
     if {$clear} {
-      add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -nets VDD -offset [format %.2f [expr {$x - $core_llx}]] \
-        -pitch $die_width -number_of_straps 1
-      add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -nets VSS -offset [format %.2f [expr {$x + 4.2 - $core_llx}]] \
-        -pitch $die_width -number_of_straps 1
+      add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -starts_with POWER \
+        -offset [format %.2f [expr {$x - $core_llx}]] -pitch $die_width -number_of_straps 1
     }
   }
 }

@@ -54,7 +54,8 @@ foreach net_name {VDD VSS} {
       }
       set kept {}
       foreach via $vias {
-        if {[$via yMin] < [$strap yMax] && [$via yMax] > [$strap yMin] && [$via xMin] >= $end && [$via xMax] <= [$strap xMax]} {
+        if {[$via yMin] < [$strap yMax] && [$via yMax] > [$strap yMin] && [$via xMin] >= $end && [$via xMax] <= [$strap xMax]
+            && ![over_macro $via $macro_boxes 0]} {
           odb::dbSBox_destroy $via
         } else {
           lappend kept $via

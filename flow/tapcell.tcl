@@ -24,3 +24,38 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site [$keepout xMax] $y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
+
+# In the derivative no strap crosses the gap column, so rows there between two macros would be
+# fed by none: they are removed, as are slivers of rows beside the keep-out, and the crossing
+# keeps those tracks.
+if {[info exists ::env(GAP_ROWS_AT_MACROS)] && !$::env(GAP_ROWS_AT_MACROS)} {
+  set halo [ord::microns_to_dbu $halo_x]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set least_width [ord::microns_to_dbu 24]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set west_macro 0
+    set east_macro 0
+    foreach macro $macro_boxes {
+      if {[$macro yMin] < [$box yMax] && [$macro yMax] > [$box yMin]} {
+        if {[$macro xMax] + $halo == [$box xMin]} {
+          set west_macro 1
+        }
+        if {[$macro xMin] - $halo == [$box xMax]} {
+          set east_macro 1
+        }
+      }
+    }
+    if {($west_macro && $east_macro) || [$box getDX] < $least_width} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  utl::info FLW 942 "rows between macros and slivers removed: $removed"
+}
