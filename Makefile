@@ -457,11 +457,18 @@ final-def: $(VIEWS_LAYOUT_DONE)
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-# both designs: release 1.0, then the way-disable ECO on its routed database
+# all three designs: release 1.0, the way-disable ECO on its routed database, and the compact derivative
+# The derivative needs only the patched copy's synthesis, so it runs beside the other two, with its
+# output in its own log.
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory eco-synth || exit 1; \
+	mkdir -p $(COMPACT_DIR); \
+	$(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$compact || status=1; \
+	echo "== signoff-compact ($(COMPACT_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(COMPACT_DIR)/signoff.log; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/gds.done
@@ -484,7 +491,8 @@ release:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv
+CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv \
+	compact-ci-flow compact-early compact-check-floorplan
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
