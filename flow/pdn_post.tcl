@@ -72,6 +72,50 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 941 "metal5 straps cut back to the west region: $trimmed"
 
+# where a macro's grid meets a trunk on a rail, the rail's via stack and the macro grid's via
+# land on one spot; the smaller is left out, since their cuts would collide
+set dropped 0
+foreach net_name {VDD VSS} {
+  set cuts [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      dict lappend cuts [[$via getBottomLayer] getName] $box
+    }
+  }
+  dict for {layer boxes} $cuts {
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    set count [llength $boxes]
+    for {set i 0} {$i < $count} {incr i} {
+      set first [lindex $boxes $i]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set second [lindex $boxes $j]
+        if {[$second yMin] >= [$first yMax]} {
+          break
+        }
+        if {[$second xMin] < [$first xMax] && [$second xMax] > [$first xMin]} {
+          set area_first [expr {double([$first getDX]) * [$first getDY]}]
+          set area_second [expr {double([$second getDX]) * [$second getDY]}]
+          lappend overlapped [expr {$area_first < $area_second ? $first : $second}]
+        }
+      }
+    }
+  }
+}
+if {[info exists overlapped]} {
+  foreach box [lsort -unique $overlapped] {
+    odb::dbSBox_destroy $box
+    incr dropped
+  }
+}
+utl::info FLW 943 "via arrays inside a larger one of the same net left out: $dropped"
+
 # block pins where the chip lands its TopMetal2
 set pin_layer [$tech findLayer TopMetal1]
 set pin_length [ord::microns_to_dbu $::trunk_width]

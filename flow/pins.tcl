@@ -86,8 +86,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# west edge: execute and fetch, north of the fuse bank
-spread [ports {ex_req_* ex_rsp_* fe_*}] west $fuse_top [$core yMax] $horizontal_layer
+# west edge: execute and fetch, north of the fuse bank, the first group lowest
+set west_groups {ex_req_* ex_rsp_* fe_*}
+if {[info exists ::env(WEST_PORT_ORDER)]} {
+  set west_groups $::env(WEST_PORT_ORDER)
+}
+spread [ports $west_groups] west $fuse_top [$core yMax] $horizontal_layer
 
 # east edge: one corridor each for read data, addresses and responses, write data
 set corridors [lreverse [free_spans [$core yMin] [$core yMax] $east_rows]]
