@@ -472,9 +472,29 @@ signoff-release: $(FLOW_DIR)/gds.done
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
-# the release bars on the layout and views that make signoff left
+# the release bars on the layouts and views that make signoff left, a target for each configuration;
+# every one runs, and the last line counts them
+RELEASE_TARGETS := release-base release-eco
+.PHONY: $(RELEASE_TARGETS)
+
 release:
+	@passed=0; failed=0; \
+	for target in $(RELEASE_TARGETS); do \
+		echo "== $$target"; \
+		if $(MAKE) --no-print-directory $$target; then \
+			passed=$$((passed + 1)); echo "== $$target passed"; \
+		else \
+			failed=$$((failed + 1)); echo "== $$target FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release-base:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff-release
+
+release-eco:
+	signoff run $(ECO_CONFIG) -j $(THREADS) --release --out $(ECO_DIR)/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv
