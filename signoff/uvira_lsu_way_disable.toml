@@ -143,7 +143,7 @@ names = ["s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[
          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
          "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "CMD, bits 4 to 0 of byte 0, is the only register that a write changes"
+reason = "a write changes only CMD, bits 4 to 0 of byte 0, and WAY_DISABLE, bits 3 to 0 of byte 0, so no higher data bit and no other byte strobe is read"
 
 # hand-off views of release 1.1
 [[rebuilt]]
