@@ -36,11 +36,11 @@ proc overflow_table {text} {
   return $table
 }
 
-# global route: the flow's own guides and reports, or a fresh route of the stage
+# global route: the guides and reports of a route that has run, or a fresh route of the stage
 if {[info exists ::env(GUIDE_FILE)]} {
   set guide_file $::env(GUIDE_FILE)
   set congestion_file $::env(CONGESTION_REPORT)
-  set table [overflow_table [read_file $::env(ROUTE_LOG)]]
+  set route_log [read_file $::env(ROUTE_LOG)]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   source [file join [file dirname [info script]] fastroute.tcl]
@@ -48,12 +48,22 @@ if {[info exists ::env(GUIDE_FILE)]} {
   set congestion_file $report_dir/congestion.rpt
   tee -variable route_log [list global_route -allow_congestion -verbose \
     -congestion_report_file $congestion_file -guide_file $guide_file]
-  set table [overflow_table $route_log]
 }
+set table [overflow_table $route_log]
 foreach input [list $guide_file $congestion_file] {
   if {![file readable $input]} {
     utl::error FLW 953 "cannot read $input"
   }
+}
+
+# A route of a layout whose nets all have wires routes nothing and reads no demand, so its
+# guides and overflow say nothing of the gap column. Such a report fails.
+set route_nets [lindex [regexp -all -inline {Routed nets: (\d+)} $route_log] end]
+if {$route_nets ne ""} {
+  utl::info FLW 947 "global route table over $route_nets routed nets"
+}
+if {[lindex [dict get $table Total] 1] == 0} {
+  utl::error FLW 946 "the global route reads no demand, so the gap column is not measured"
 }
 
 # gap column between the bank 0 and bank 1 data macros, and the middle of each macro row
@@ -132,11 +142,13 @@ foreach layer_name $layers {
 
 # guides crossing each row middle inside the gap
 set crossings [dict create]
+set layer_guides 0
 set guides [open $guide_file]
 while {[gets $guides line] >= 0} {
   if {[llength $line] != 5 || [lindex $line 4] ni $layers} {
     continue
   }
+  incr layer_guides
   lassign $line x1 y1 x2 y2 layer
   set middle [expr {($x1 + $x2) / 2}]
   if {$middle <= $gap_west || $middle >= $gap_east} {
@@ -149,6 +161,9 @@ while {[gets $guides line] >= 0} {
   }
 }
 close $guides
+if {$layer_guides == 0} {
+  utl::error FLW 945 "no guides on [join $layers { or }] in $guide_file"
+}
 
 # routed wires crossing each row middle inside the gap, where the stage has them
 set wires [dict create]
