@@ -178,8 +178,9 @@ foreach net $touched_nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 write_db $results/eco_3_grt.odb
+write_guides $results/eco_3_grt.guide
 puts "ECO: [llength $touched_nets] nets rerouted"
 
 estimate_parasitics -global_routing
