@@ -20,12 +20,16 @@ define run-layout-report
 		[ $$status -eq 0 ] || { tail -3 $(2)/report.log; echo "$(1) failed (exit $$status)"; exit 1; }
 endef
 
-# gap column on the flow's own global route, with the routed wires of the final layout
+# gap column on a global route that has run, the flow's own unless named, with the routed wires
+# of the final layout
+GAP_GUIDE_FILE ?= $(REPORT_RESULTS)/route.guide
+GAP_CONGESTION_REPORT ?= $(REPORT_REPORTS)/congestion_post_recover_power.rpt
+GAP_ROUTE_LOG ?= $(REPORT_LOGS)/5_1_grt.log
 define report-gap-column
 	$(call run-layout-report,flow/congestion.tcl,$(REPORTS_DIR)/gap-column,\
-		STAGE_ODB=$(REPORT_RESULTS)/6_final.odb GUIDE_FILE=$(REPORT_RESULTS)/route.guide \
-		CONGESTION_REPORT=$(REPORT_REPORTS)/congestion_post_recover_power.rpt \
-		ROUTE_LOG=$(REPORT_LOGS)/5_1_grt.log REPORT_DIR=$(REPORTS_DIR)/gap-column,FLW-09)
+		STAGE_ODB=$(REPORT_RESULTS)/6_final.odb GUIDE_FILE=$(GAP_GUIDE_FILE) \
+		CONGESTION_REPORT=$(GAP_CONGESTION_REPORT) \
+		ROUTE_LOG=$(GAP_ROUTE_LOG) REPORT_DIR=$(REPORTS_DIR)/gap-column,FLW-09)
 endef
 
 # gap column on a fresh global route of the clock tree stage
