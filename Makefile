@@ -583,17 +583,19 @@ $(ECO_DIR)/layout.done: $(ECO_DIR)/layout.sum
 
 # The ECO's sign-off and checks, as for release 1.0, with the ECO's configuration, layout,
 # views and folders. Its reports take the clock tree stage and the global placement of
-# release 1.0, which the ECO starts from, and a fresh global route of its own final layout.
+# release 1.0, which the ECO starts from, and the guides and congestion report of its own
+# incremental global route.
 ECO_SIGNOFF_PRE := $(ECO_DIR)/signoff-pre
 ECO_SIGNOFF := $(ECO_DIR)/signoff
 ECO_VIEWS := $(ECO_DIR)/views
-ECO_REPORT_TARGETS := report-gap-column-fresh report-strip-density report-port-ir report-ir-result report-clocks \
+ECO_REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-ir-result report-clocks \
 	report-crossings report-picture
 ECO_VARS = SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_RESULTS=$(ECO_RESULTS) VIEWS_ORFS='$(ECO_ORFS)' VIEWS_LAYOUT_DONE=$(ECO_DIR)/layout.done \
 	VIEWS_DIR=$(ECO_VIEWS) VIEWS_LOGS=$(ECO_DIR)/views-logs SIGNOFF_PRE_DIR=$(ECO_SIGNOFF_PRE) SIGNOFF_DIR=$(ECO_SIGNOFF) \
 	VIEWS_CHECK_DIR=$(ECO_DIR)/views-check VIEWS_KNOWN_DIFFERENCES=views/$(ECO_NAME)/known_differences.txt \
 	REPORT_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports REPORT_TARGETS="$(ECO_REPORT_TARGETS)" \
-	GAP_FRESH_ODB=$(ECO_RESULTS)/6_final.odb CLOCKS_CTS_RESULTS=$(RELEASE_RESULTS) STRIP_DEF=$(RELEASE_RESULTS)/3_3_place_gp.def \
+	GAP_GUIDE_FILE=$(ECO_RESULTS)/eco_3_grt.guide GAP_CONGESTION_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)/eco_congestion.rpt \
+	GAP_ROUTE_LOG=$(ECO_DIR)/layout.log CLOCKS_CTS_RESULTS=$(RELEASE_RESULTS) STRIP_DEF=$(RELEASE_RESULTS)/3_3_place_gp.def \
 	IR_VOLTAGES=$(ECO_SIGNOFF)/ir CROSSING_SPEF_DIR=$(ECO_SIGNOFF)/parasitics FINAL_DIR=$(ECO_DIR)/final \
 	ROUTED_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan RESET_X_DIR=$(ECO_DIR)/reset-x
 .PHONY: eco-views eco-reports eco-check-views
