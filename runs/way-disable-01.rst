@@ -196,6 +196,9 @@ Not checked or open
   until that reset only parking loads run. The ECO's reset runs append real
   traffic, and the release run is left as it is.
 - The ECO's ``make reports`` takes the clock tree stage and the global placement
-  of release 1.0, which the ECO starts from. Its gap-column report routes the
-  final layout afresh, where every net already has wires, so its global route
-  table reads no demand, and the overflow above is the ECO session's own.
+  of release 1.0, which the ECO starts from.
+- The gap-column report of this run routed the final layout afresh, where every
+  net already has wires, so its global route table read no demand and it passed
+  without measuring the gap column. The overflow above is the ECO session's own.
+  The report now reads the ECO's incremental global route and fails on a route
+  without demand (run way-disable-02).

@@ -138,7 +138,10 @@ Skipped, unmet or not known in release 1.1, with the reason:
   thread PC, so only parking loads run until it; the ECO's reset runs add real
   traffic.
 - The ECO's layout reports take release 1.0's clock tree stage and global
-  placement, which the ECO starts from.
+  placement, which the ECO starts from. Its gap-column report reads the ECO's
+  incremental global route, whose table counts the demand of the 175 rerouted
+  nets alone. Until run way-disable-02 it read a fresh route of the finished
+  layout, which measured no demand, and still passed (runs/way-disable-02.rst).
 
 ## Build and test
 
