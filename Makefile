@@ -488,7 +488,7 @@ signoff-release: $(FLOW_DIR)/gds.done
 
 # the release bars on the layouts and views that make signoff left, a target for each configuration;
 # every one runs, and the last line counts them
-RELEASE_TARGETS := release-base release-eco
+RELEASE_TARGETS := release-base release-eco release-compact
 .PHONY: $(RELEASE_TARGETS)
 
 release:
@@ -509,6 +509,9 @@ release-base:
 
 release-eco:
 	signoff run $(ECO_CONFIG) -j $(THREADS) --release --out $(ECO_DIR)/signoff-release
+
+release-compact:
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --release --out $(COMPACT_DIR)/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv \
