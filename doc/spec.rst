@@ -1655,7 +1655,7 @@ Pins
      - Pins
      - Place, pitch
    * - west
-     - ``ex_req_*``, ``ex_rsp_*``, ``fe_*``
+     - ``fe_*``, ``ex_rsp_*``, ``ex_req_*``, from the south
      - 180
      - y 300.46 to 1,330.56 on Metal3, above the keep-out and its halo, 5.7 um apart
    * - east
@@ -1668,7 +1668,11 @@ Pins
      - x 10.08 to 357.68 on Metal2, over the west region, 2.8 um apart
 
 Every pitch is at least four times the layer's track pitch (0.42 um on Metal3,
-0.48 um on Metal2). No signal pin lies over a macro or the keep-out.
+0.48 um on Metal2). No signal pin lies over a macro or the keep-out. The west
+edge puts the fetch and response ports lowest and the request ports above
+them, the reverse of release 1.0's order. The request address fans out to every
+macro, and at the foot of the west edge its wires crowded channel B's mouth
+beside the keep-out (runs compact-01 and compact-03).
 
 Gap column and channel mouths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1796,6 +1800,9 @@ Settings
    * - ``GAP_ROWS_AT_MACROS``
      - 0
      - no rows in the gap column beside the macro rows, where no strap vias are wanted
+   * - ``WEST_PORT_ORDER``
+     - ``fe_* ex_rsp_* ex_req_*``
+     - the request ports away from channel B's mouth beside the keep-out
    * - ``GRID_POWER_W``
      - 0.058125
      - trunks from the measured power at 1.25 times
