@@ -1685,6 +1685,8 @@ locked limits, holds the pins, pin order, outline, placement and clock tree of
 release 1.0's routed database with a frozen table, and bounds the patch. Its
 whole run passed all 32 checks on the ECO's layout (runs way-disable-01 and
 signoff-04), and run way-disable-01 gives its figures before and after the ECO.
+The release bars passed for both configurations on the same layouts (run
+release-02), and the design is released as 1.1.
 
 
 Model checking

@@ -23,3 +23,4 @@ signoff-03,GDS and whole sign-off from a clean checkout with far output register
 way-disable-01,"ECO on the routed database of release 1.0 (91 cells, 280 nets rerouted) and whole sign-off of its own configuration in the working copy (SIGNOFF PASS, 32 checks)",+0.237,0.00,+0.027,17 tracks in the incremental route of 175 nets (2 edges over by 4 at the end),0 (router and deck without the extra rules),1664022
 signoff-04,"make signoff from a clean checkout of ec760ce: release 1.0 (SIGNOFF PASS, 30 checks) and the way-disable ECO (SIGNOFF PASS, 32 checks), own checks passing on both layouts",+0.237,0.00,+0.027,"1.0: 67 tracks (19 at the end); 1.1: 17 tracks in the incremental route of 175 nets (2 edges over by 4 at the end)",0 (router and deck without the extra rules),1664022
 way-disable-02,"ECO layout again with its incremental global route kept for the gap-column report (final DEF and databases byte-identical, make reports 7 passed)",,,,"17 tracks in the incremental route of 175 nets (2 edges over by 4 at the end, none in the gap column)",,
+release-02,"make release on commit 6f77f68 with the build of signoff-04: release 1.0 (SIGNOFF PASS, 31 checks) and the way-disable ECO (SIGNOFF PASS, 33 checks) under the release bars",+0.237,0.00,+0.027,,0 (deck without the extra rules),

@@ -97,9 +97,14 @@ commit ec760ce. `make signoff` from a clean checkout of that commit, beside the
 locked limits, gave SIGNOFF PASS for both configurations, release 1.0's (30
 checks) and the ECO's (32 checks), and the project's own floorplan, scan, reset,
 layout-report and view checks passed on both layouts (runs/signoff-04.rst). CI
-(`.ci/run`, empty HOME) passed 10 of 10 steps on that commit in 11 minutes. The
-commits after it add only run records and documents. The figures below are from
-run signoff-04 unless named.
+(`.ci/run`, empty HOME) passed 10 of 10 steps on that commit in 11 minutes.
+`make release` then gave SIGNOFF PASS under the release bars for both
+configurations, in a clean checkout of commit 6f77f68 on the build of
+signoff-04: release 1.0's with 31 checks and the ECO's with 33, the record
+among them (runs/release-02.rst). The commits after ec760ce add run records and
+documents, the release bars for the ECO's configuration and the ECO's own route
+in its gap-column report, and change no design input. The figures below are
+from run signoff-04 unless named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -159,7 +164,7 @@ then the whole run, and then the project's own checks on the routed layout
 same for release 1.1: the patched copy and its synthesis, the ECO on release
 1.0's routed database (`make eco-layout`), and the ECO's configuration, views
 (views/way_disable/) and checks. `make release`
-applies the release bars after it. The LEF, Liberty views, tap map and IR
+applies the release bars after it to each configuration in turn. The LEF, Liberty views, tap map and IR
 summary are committed in views/, and sign-off holds them to the build.
 `make mutant-equiv-*` repeats the equivalence runs on surviving mutants, and
 `make model` runs the Murphi models, both outside CI. The tools for synthesis,
