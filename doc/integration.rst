@@ -5,7 +5,9 @@ uvira-lsu integration notes
 SRAM macros inside, for the data side of the four-thread protocol core. These
 notes give what the chip needs to place, connect, time, power and test it. Port
 meanings and timing are given in *uvira-lsu interface*, and the design in
-*uvira-lsu specification*.
+*uvira-lsu specification*. Release 1.2 is the same function in an outline of
+2,147.04 x 1,341.90 um; section Release 1.2: compact derivative gives what
+differs for it.
 
 
 Hand-off views
@@ -537,6 +539,182 @@ map and the IR summary. The LEF, the Liberty views, the tap map and the IR
 summary are committed in ``views/way_disable/``, and the ECO's sign-off holds
 them to the build. The LEF is equal to that of release 1.0, since the ECO
 changes no pin or obstruction. The constraints are those of release 1.0.
+
+Release 1.2: compact derivative
+-------------------------------
+
+Release 1.2 is the function of release 1.1, the WAY_DISABLE register included,
+laid out afresh in a smaller outline (*uvira-lsu specification*, section Compact
+derivative (release 1.2)). Its ports, their meaning and timing, its registers,
+its modes and its constraints are those of release 1.1, and every section above
+holds for it except the outline, the pin and tap places, the grid and the
+figures measured on its layout, which this section gives. The figures are from
+the layout of run compact-03 as signed off in run signoff-05.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 2,147.04 x 1,341.90 um (2,881,113 um2, W = 1.6 H), against
+2,310.72 x 1,443.96 um for releases 1.0 and 1.1: 455,474 um2 or 13.65% less.
+The fuse bank keep-out is the same part as before, 346.61 x 288.79 um, and
+lies at x 0 to 347.04 and y 0 to 290.46 um, rounded up to the site and row
+grid. It follows the rules of section Fuse bank keep-out. Signals use Metal2
+to Metal5 and the grid Metal1, Metal5 and TopMetal1, as in release 1.0, and the
+LEF obstructs Metal1 to TopMetal1 over the whole block except the keep-out.
+
+.. list-table:: Pin centres of the layout of run compact-03 (um from the southwest corner)
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Interface
+     - Place
+   * - west
+     - fetch (``fe_flush``, ``fe_restart_*``), lowest
+     - Metal3, y 303.24 to 514.92
+   * - west
+     - load response (``ex_rsp_*``)
+     - Metal3, y 520.80 to 726.60
+   * - west
+     - execute request (``ex_req_*``), highest
+     - Metal3, y 732.48 to 1,327.62
+   * - east
+     - AXI4 master read data and response (``m_axi_r*``), channel A
+     - Metal3, y 999.60 to 1,198.26
+   * - east
+     - read and write addresses, write response (``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``), central band
+     - Metal3, y 482.16 to 857.64
+   * - east
+     - write data (``m_axi_w*``), channel B
+     - Metal3, y 141.54 to 340.20
+   * - north
+     - AXI4-Lite, clocks, resets, test, MBIST and scan
+     - Metal2, x 11.52 to 356.16 at the edge
+
+The west edge's order differs from release 1.0's: the request ports, whose
+address fans out to every macro, stand at the top, away from the channel's
+mouth beside the keep-out, and the fetch ports lowest. The north pins keep
+release 1.0's order. The south edge has no pins.
+
+Power taps of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps keep release 1.0's rule: five a rail, evenly spaced along the north
+and east edges taken as one path from the northwest corner, here 697.79 um
+apart. Each tap is a pair of TopMetal1 pins, 17.06 um square, with VDD 21.06 um
+west of VSS, at the end of a TopMetal1 trunk of the same width. The north pins
+end at the north edge, and the east pins' east sides stand 18.61 um inside the
+east edge. The chip's TopMetal2 lands on each of the ten pins with TopVia2 over
+the full pin area. The currents are those of sign-off's static analysis at the
+power of the workload window, 47.8 mW (``views/compact/taps.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 338.360, 1,333.370
+     - 7.81
+     - 359.420, 1,333.370
+     - 9.71
+   * - 2
+     - north
+     - 1,036.150, 1,333.370
+     - 12.00
+     - 1,057.210, 1,333.370
+     - 10.18
+   * - 3
+     - north
+     - 1,733.940, 1,333.370
+     - 5.95
+     - 1,755.000, 1,333.370
+     - 6.21
+   * - 4
+     - east
+     - 2,098.840, 1,046.680
+     - 4.28
+     - 2,119.900, 1,046.680
+     - 4.18
+   * - 5
+     - east
+     - 2,098.840, 348.890
+     - 9.81
+     - 2,119.900, 348.890
+     - 9.57
+
+The grid is leaner than release 1.0's, sized to half the drop limit (*uvira-lsu
+specification*, section Taps and grid). Its static drop, measured as in section
+Power and IR drop, is 8.45 mV on VDD and 7.87 mV on VSS at the workload's power,
+and 10.56 mV and 9.84 mV at 1.25 times, against the block's share of 24 mV. The
+worst point of both rails is a clock buffer at (1,380.9, 529.6) um, 11.5 um west
+of the way 3 tag macro in the central band, 29 um east of the gap column and
+about 750 um from the nearest tap,
+where 5.8 mV of the VDD drop lies along its Metal1 rail. The chip's own network
+must be budgeted to its total limit less these figures.
+
+Clocks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock rules of section Clocks hold, the 0.1 ns phase window included. The
+tree is deeper than release 1.0's, so the insertion delays from the pins are
+longer. On the routed layout of run signoff-05, with the flow's SPEF at the slow
+corner (``make reports``, report-clocks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - ``clk_core``
+     - 6,083
+     - 3.266
+     - 3.459
+     - 3.679
+     - 0.413
+   * - ``clk_cfg``
+     - 60
+     - 3.519
+     - 3.533
+     - 3.545
+     - 0.026
+
+The crossing paths keep, with the window, at least +0.092 ns of hold (fast
+corner, ``clk_core`` to ``clk_cfg``) and +1.438 ns of setup (slow corner,
+``clk_core`` to ``clk_cfg``) in ``func`` and ``mbist`` on the sign-off's
+parasitics (report-crossings, run signoff-05). Sign-off's clock arrival at the
+slow corner is 3.421 ns for ``clk_core`` and 3.437 ns for ``clk_cfg``, against
+2.888 ns and 2.789 ns in release 1.1, and the chip's tree must allow for it.
+
+Hand-off views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` (``make signoff-compact`` on its own) writes the derivative's
+views to ``build/compact/views/`` with the same targets as for release 1.0: GDS,
+LEF, Liberty at the three corners, netlist, SPEF at three RC corners, one SDC
+for each mode, the tap map and the IR summary. The LEF, the Liberty views, the
+tap map and the IR summary are committed in ``views/compact/``, and the
+derivative's sign-off holds them to the build. The constraints are those of
+release 1.0. ``make check-views`` finds every interface figure of the Liberty
+views within 8.8 ps of sign-off's flat timing at the three corners (run
+signoff-05), and ``views/compact/known_differences.txt`` lists none.
+
+The scan chains are stitched by place, so their lengths differ from release
+1.1's: chains 0 to 6 hold 867 flops each but chain 3, which holds 868, and
+chain 7 holds 60, 6,130 in all (scan check on the routed netlist, run
+signoff-05). Shift, the memory test and the resets are as in release 1.0.
+
 
 Core connection
 ---------------

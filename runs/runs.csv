@@ -24,3 +24,10 @@ way-disable-01,"ECO on the routed database of release 1.0 (91 cells, 280 nets re
 signoff-04,"make signoff from a clean checkout of ec760ce: release 1.0 (SIGNOFF PASS, 30 checks) and the way-disable ECO (SIGNOFF PASS, 32 checks), own checks passing on both layouts",+0.237,0.00,+0.027,"1.0: 67 tracks (19 at the end); 1.1: 17 tracks in the incremental route of 175 nets (2 edges over by 4 at the end)",0 (router and deck without the extra rules),1664022
 way-disable-02,"ECO layout again with its incremental global route kept for the gap-column report (final DEF and databases byte-identical, make reports 7 passed)",,,,"17 tracks in the incremental route of 175 nets (2 edges over by 4 at the end, none in the gap column)",,
 release-02,"make release on commit 6f77f68 with the build of signoff-04: release 1.0 (SIGNOFF PASS, 31 checks) and the way-disable ECO (SIGNOFF PASS, 33 checks) under the release bars",+0.237,0.00,+0.027,,0 (deck without the extra rules),
+compact-01,"detailed route of the derivative, rows 220:400:220 (32 router violations on grid vias)",-0.36 (global route),-4.25 (global route),,761 tracks on 378 edges,32 (router),
+compact-02,"detailed route, rows 210:360:270",-0.64 (global route),,,"1,430 tracks on 1,162 edges (816 in the gap column after repair)",0 (router),
+compact-03,"GDS with the request ports at the top of the west edge, rows 220:400:220; sign-off's layout groups passed (11 of 11)",+0.090,0.00,+0.057,540 tracks on 248 edges,0 (router),1667634
+compact-04,"global route, rows 220:380:240",-1.42 (global route),,,"2,552 tracks on 2,054 edges",not routed,
+compact-05,"global route failed (GRT-0116) with the capture registers held to their channels by placement regions",,,,"32,896 tracks",not routed,
+compact-06,"global route, twice: a partial placement blockage beside the keep-out, then with a placement density of 0.55",,-3.85 (second run; global route),,"1,525 tracks on 1,203 edges; 4,144 tracks on 3,107 edges",not routed,
+signoff-05,"make signoff from a clean checkout of 717b493: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and the compact derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.090 (derivative; 1.0 and 1.1 +0.237),0.00,+0.057 (derivative; 1.0 and 1.1 +0.027),"derivative: 540 tracks on 248 edges, 2 in the gap column; 1.0: 19",0 (router and deck without the extra rules),1667634 (derivative)
