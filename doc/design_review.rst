@@ -427,7 +427,7 @@ floorplan and scan check of ``make signoff`` and CI.
        shape of the west region ends at the keep-out, whose TopMetal1 to Metal1
        blockages the grid keeps to.
      - ``check_floorplan``, fuse keep-out straps, on the placed and the routed
-       layout
+       layout; passed in runs compact-03 and signoff-05
    * - C2
      - The west region's area counted a 10.64 um strip beside the keep-out that
        holds no row, and the keep-out's top edge of 290.46 um is off the row grid.
@@ -435,14 +435,16 @@ floorplan and scan check of ``make signoff`` and CI.
      - The flow removes rows under 24 um, the region is counted from the row edge
        at 291.06 (361,300 um2), and the plan says the keep-out ends 0.6 um short
        of that row edge, as in release 1.0.
-     - ``check_floorplan``, fuse keep-out rows and cells
+     - ``check_floorplan``, fuse keep-out rows and cells; passed in run
+       signoff-05
    * - C3
      - The response path from way 3's capture registers (about y 140) to the
        lowest west port runs about 540 um around the keep-out, not 400 um.
      - minor
      - The plan gives 420 um for way 2 and 540 um for way 3, against 560 um in
        release 1.0.
-     - setup in ``func`` at the slow corner, sign-off of the derivative
+     - setup in ``func`` at the slow corner, sign-off of the derivative; +0.090
+       ns in run signoff-05
    * - C4
      - The cells of the region table summed to 711,200 um2, not the 718,800 um2
        stated, since the gap column's 7,700 um2 were left out.
@@ -456,29 +458,31 @@ floorplan and scan check of ``make signoff`` and CI.
      - moderate
      - The plan gives both figures and the mouths at 54 to 57%. The density map
        at global placement decides.
-     - ``check_floorplan`` utilization and strip density, and the global route
-       overflow of the derivative
+     - ``check_floorplan`` utilization and strip density, passed in run
+       signoff-05; the global route overflow of the derivative, unmet there (540
+       tracks, ``signoff/pending``)
    * - C6
      - 350 rows reach only 60.4%, so 60% needs 351 rows (2,914,186 um2), and
        release 1.0's die is 3,336,587 um2, not 3,336,567.
      - minor
      - Corrected: 60% cannot be reached within the limit, the saving is
        455,474 um2 (13.65%).
-     - ``check_floorplan`` die area
+     - ``check_floorplan`` die area; passed in run signoff-05 (2,881,113 um2)
    * - C7
      - A rail drop grows with the square of the distance between its feeds, so
        doubling the column strap pitch can quadruple the 0.8 mV part, not double it.
      - moderate
      - The estimate is 8.0 + 3.2 = 11.2 mV, still within the 12 mV target, and is
        checked by the flow's drop estimate at placement and by sign-off.
-     - sign-off's IR drop on the derivative, ``make reports`` (report-ir-result)
+     - sign-off's IR drop on the derivative, ``make reports`` (report-ir-result);
+       10.56 mV at 1.25 times in run signoff-05
    * - C8
      - The trunk formula with L = H does not show the east taps' trunks, which
        would drop 12.8 mV if they ran west over W.
      - moderate
      - The plan states that the east pair runs north and south along the east
        edge over the full height, joining the two east taps, so L = H holds.
-     - sign-off's IR drop, tap map
+     - sign-off's IR drop, tap map; passed in run signoff-05
    * - C9
      - GRID_POWER_W of 0.058 sizes the trunks for 58.0 mW, not the 58.125 mW of
        1.25 x 46.5 mW, 8.02 mV rather than 8.
@@ -493,7 +497,8 @@ floorplan and scan check of ``make signoff`` and CI.
        (about 29 um, as in release 1.0) and says that part of the store buffer
        moves into the mouths with its leaf buffers. The band's rise is stated.
      - clock skew and insertion of the derivative's tree (``make reports``,
-       report-clocks), sign-off's clock checks
+       report-clocks), sign-off's clock checks; passed in run signoff-05, with
+       insertion about 0.55 ns longer than release 1.0's
    * - C11
      - GRID_MOUTH_CLEARANCE of 40 did not match the 86.64 um of the text, and the
        36 freed vias in the channels were overstated.
@@ -501,4 +506,6 @@ floorplan and scan check of ``make signoff`` and CI.
      - The setting is the least clearance that the script allows, the pairs stand
        86.64 um from the column edges, and at most 32 freed vias fall in the
        channels.
-     - ``check_floorplan`` grid layers; congestion at the mouths from global routing
+     - ``check_floorplan`` grid layers, passed in run signoff-05; congestion at
+       the mouths from global routing, overflowed at channel B's mouth onto the
+       west region (run compact-03)

@@ -1818,6 +1818,52 @@ The derivative is signed off by ``signoff/uvira_lsu_compact.toml``, which
 includes its locked limits and adds release 1.1's hit goals with three ways. It
 has no frozen table, since the layout is new.
 
+Results against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of run compact-03, signed off from a clean checkout in run
+signoff-05, measured against what this section derives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Plan
+     - Measured
+   * - die area
+     - 2,881,113 um2, W/H 1.600
+     - the same
+   * - utilization, cells and macros over the core
+     - 60.7% at most
+     - 59.4%
+   * - fuse keep-out
+     - no cells, rows, routing, straps or pins
+     - none (floorplan check)
+   * - global-route overflow
+     - none, none in the gap column
+     - 540 tracks on 248 gcell edges, 2 in the gap column (unmet)
+   * - drop at 1.25 times the power virus
+     - 11.2 mV estimated, 12 mV target, 24 mV limit
+     - 10.56 mV VDD, 9.84 mV VSS
+   * - drop at the west port registers
+     - 19.2 mV at most
+     - 7.74 mV VDD, 7.14 mV VSS
+   * - clock insertion
+     - a little shorter than release 1.0's
+     - about 0.55 ns longer (sign-off's ``clk_core`` arrival 3.421 ns against 2.888 ns)
+   * - setup and hold, every mode and corner
+     - at least 0
+     - +0.090 ns and +0.057 ns
+
+The overflow lies where the plan foresaw the tightest budgets: at channel B's
+61 um mouth beside the keep-out, at the first north trunk, and along the east
+edge across the rows of ways 1 and 2. Three changes aimed at it each raised it
+(runs compact-02, -04 and -06); the overflow stays open as a listed miss, and the
+detailed router leaves no violation. The deeper clock tree comes from the miss
+table's gated branch beside the gap column, to which the tree builder pads every
+other branch (run signoff-05).
+
 
 Timing budget
 -------------

@@ -9,8 +9,12 @@ reached over AXI4-Lite on a clock of half the core's rate. It holds 32,167
 synthesized instances and 12 SRAM macros on a die of 2,310.72 x 1,443.96 um.
 Release 1.1 adds a way-disable register, made as an ECO on the routed layout,
 so that a part with a failing SRAM macro can run as a three-way, 12 KB cache.
+Release 1.2 is the function of release 1.1 laid out afresh as a compact
+derivative of 2,147.04 x 1,341.90 um, 13.65% less area.
 
-![routed layout](doc/img/layout.png)
+![routed layout of release 1.0](doc/img/layout.png)
+
+![routed layout of release 1.2](doc/img/layout_compact.png)
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
 the review table doc/design_review.rst, the integration notes
@@ -148,6 +152,90 @@ Skipped, unmet or not known in release 1.1, with the reason:
   nets alone. Until run way-disable-02 it read a fresh route of the finished
   layout, which measured no demand, and still passed (runs/way-disable-02.rst).
 
+### Release 1.2
+
+Release 1.2 is the compact derivative: the function of release 1.1, the
+WAY_DISABLE register included, laid out afresh in an outline of 2,147.04 x
+1,341.90 um at 60% planned utilization, as the specification's section Compact
+derivative (release 1.2) derives it. It is built from release 1.1's sources
+(`rtl/` with the ECO's patch, applied to a copy), bench and constraints, by the
+same flow and scripts, with the settings of `flow/compact.mk` and the outline of
+`flow/outline_compact.mk`, and signed off by its own configuration,
+signoff/uvira_lsu_compact.toml, which includes its locked limits and adds
+release 1.1's three-way hit goals. Releases 1.0 and 1.1 are unchanged: in the
+same run their final DEFs have the SHA-256 sums of before.
+
+Release 1.2 is the design of commit 717b493. `make signoff` from a clean
+checkout of that commit, beside the locked limits, gave SIGNOFF PASS for all
+three configurations: release 1.0's (30 checks), the ECO's (32) and the
+derivative's (31), in 41 minutes (runs/signoff-05.rst). The project's own
+floorplan, scan, reset, layout-report and view checks passed on the layouts of
+releases 1.0 and 1.1. On the derivative's layout all passed but one: the
+gap-column report fails on 2 tracks of global-route overflow (below), so the
+run ended with exit status 2. Release 1.2 is therefore not signed off in
+global-route overflow. The commits after 717b493 add run records and documents
+and change no design input. The figures below are from run signoff-05 unless
+named.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| die area, W = 1.6 H | at most 2,890,000 um2 | 2,881,113 um2, W/H 1.600 | signoff-05 |
+| area saved against release 1.1 | about 13% | 455,474 um2, 13.65% | signoff-05 |
+| utilization | 60% planned | 59.4% | signoff-05 |
+| instances | about 31,000 (62,000 ceiling) | 32,801 synthesized from the patched RTL | signoff-05 |
+| setup slack, `func`, `mbist` and `shift`, slow, typical and fast | at least 0 | +0.090 ns | signoff-05 |
+| hold slack, all modes and corners | at least 0 | +0.057 ns | signoff-05 |
+| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.092 ns, setup +1.438 ns | signoff-05, make reports |
+| global-route overflow | none | 540 tracks on 248 gcell edges, 2 of them in the gap column (unmet) | compact-03, signoff-05 |
+| static IR drop at 1.25 times the power virus, derivative's netlist | 24 mV per rail | 10.56 mV VDD, 9.84 mV VSS | signoff-05, make reports |
+| IR drop at the west port registers | at most 19.2 mV | 7.74 mV VDD, 7.14 mV VSS | signoff-05, make reports |
+| memory test on all 12 macros, gate simulation of the final netlist | passes; each planted fault fails it; the faulty-way run passes | passes; each planted fault fails it; the faulty-way run passes | signoff-05, gatesim |
+| scan shift through every chain, four-state reset | pass | pass: 8 chains, 6,130 flops; no control output unknown | signoff-05, scan-sim, reset-x-routed |
+| DRC and LVS | clean | clean (kit's extra rules left out) | signoff-05 |
+| hit throughput, four ways and three | 1000 per kcycle | 1000 and 1000 | signoff-05 |
+| hit latency, four ways and three | at most 4 cycles | 4 and 4 | signoff-05 |
+| switch latency, four ways and three | at most 4 cycles | 3 and 3 | signoff-05 |
+| Liberty views against flat timing | within 20 ps per interface | within 8.8 ps | signoff-05, make check-views |
+| coverage of lines and branches | 90% | 99.4% of lines, 99.6% of branches | signoff-05 |
+| mutants caught | 85% | 93% (28 of 30), control 20 of 20 | signoff-05 |
+| fault that lets a disabled way be chosen as the victim | fails the bench | fails it | signoff-05 |
+| power, power virus window | | 47.8 mW (release 1.1: 46.5 mW) | signoff-05 |
+
+Against release 1.1 the derivative has 1.8 times the drop at 1.25 times (its
+grid is sized to half the limit, where release 1.0's was sized to a first
+estimate of 90 mW), 0.15 ns less setup slack, about 0.55 ns more clock
+insertion and 1.3 mW more power, 1.56 mW of it in the deeper clock tree. The
+table of both, with utilization, overflow, clock and wire figures, is in
+runs/signoff-05.rst. The integration notes give the derivative's outline, pin
+and tap map, clocks and views (section Release 1.2: compact derivative); its
+LEF, Liberty views, tap map and IR summary are committed in views/compact/.
+
+Skipped, unmet or not known in release 1.2, with the reason:
+
+- Global routing ends with 540 tracks of overflow on 248 gcell edges (unmet,
+  listed in signoff/pending). Most lies at channel B's mouth onto the west
+  region, 61 um high beside the fuse keep-out, and on the east edge across the
+  rows of ways 1 and 2, in the 10.4 um between the macros and the die edge. Two
+  tracks lie in the gap column, at the east column's mouth in channel B, so the
+  project's gap-column report fails on this layout. Three changes aimed at the
+  overflow each raised it (runs compact-02, -04 and -06); compact-03's layout is
+  kept. The detailed router leaves no violation, and sign-off's routing, DRC and
+  LVS groups pass.
+- The clock insertion is about 0.55 ns longer than release 1.1's, where the
+  specification expected it a little shorter: every branch is about five tree
+  levels deeper, padded to the miss table's gated tree beside the gap column.
+  Why the tree builder gives that branch a deeper path in the smaller die was
+  not analyzed further (runs/signoff-05.rst).
+- The drop's worst point is a clock buffer in the central band just east of the
+  gap column, where 5.8 of its 10.6 mV lie along its Metal1 rail, between the
+  gap column's strap pair and the east column's first; it has 13.4 mV of margin.
+- As for releases 1.0 and 1.1: DRC without the kit's extra rules, density
+  unchecked, the power and the drop on the macros' typical-only power data,
+  mutants 8 and 18 surviving, and the WAY_DISABLE write in the first two clk_cfg
+  cycles after rst_cfg_n not isolated by any run.
+- The release bars (`make release`) on this build: run release-03, in progress
+  when this was written.
+
 ## Build and test
 
 The test command is `make ci` (run by `.ci/run`): sign-off's lock, design, bench, coverage
@@ -156,16 +244,23 @@ equivalence of the placed netlist with the RTL, `signoff run --early` on the
 placed DEF, the floorplan and scan check, the scan shift through every chain and
 the four-state reset check, and for the ECO the lock, design and bench checks of
 its configuration on the patched copy and the equivalence of the patched copy's
-synthesis with its RTL. `make signoff` builds release 1.0 to GDS and runs the
+synthesis with its RTL, and for the derivative its flow through global
+placement with its checks, `signoff run --early` on its placed DEF and its
+floorplan and scan check (13 steps). `make signoff` builds release 1.0 to GDS and runs the
 sign-off command `signoff`, which the project needs on the machine: a first pass
 for parasitics, power and IR, the hand-off views (`make views`) and the tap map,
 then the whole run, and then the project's own checks on the routed layout
 (`make reports`, `scan-sim`, `reset-x-routed`, `check-views`). It then does the
 same for release 1.1: the patched copy and its synthesis, the ECO on release
 1.0's routed database (`make eco-layout`), and the ECO's configuration, views
-(views/way_disable/) and checks. `make release`
-applies the release bars after it to each configuration in turn. The LEF, Liberty views, tap map and IR
-summary are committed in views/, and sign-off holds them to the build.
+(views/way_disable/) and checks. Beside those two, once the patched copy is
+synthesized, it builds the derivative (`make signoff-compact`, output in
+build/compact/signoff.log): its layout from that synthesis with
+`flow/compact.mk`, its first pass, views (build/compact/views/, committed in
+views/compact/), whole sign-off and own checks. `make release` applies the
+release bars after it to each of the three configurations in turn. The LEF,
+Liberty views, tap map and IR summary are committed in views/, and sign-off
+holds them to the build.
 `make mutant-equiv-*` repeats the equivalence runs on surviving mutants, and
 `make model` runs the Murphi models, both outside CI. The tools for synthesis,
 layout, simulation and equivalence, their versions and the step each runs are
