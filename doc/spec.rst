@@ -1859,8 +1859,11 @@ signoff-05, measured against what this section derives:
 The overflow lies where the plan foresaw the tightest budgets: at channel B's
 61 um mouth beside the keep-out, at the first north trunk, and along the east
 edge across the rows of ways 1 and 2. Three changes aimed at it each raised it
-(runs compact-02, -04 and -06); the overflow stays open as a listed miss, and the
-detailed router leaves no violation. The deeper clock tree comes from the miss
+(runs compact-02, -04 and -06), and a fourth moved it (compact-07); the overflow
+stays open as a listed miss, and the detailed router leaves no violation. All
+capture registers, those of ways 0 and 1 included, stand in channel B beside the
+logic that they drive, so the read data of ways 0 and 1 crosses the band and
+both macro rows. The deeper clock tree comes from the miss
 table's gated branch beside the gap column, to which the tree builder pads every
 other branch (run signoff-05).
 

@@ -218,8 +218,10 @@ Skipped, unmet or not known in release 1.2, with the reason:
   rows of ways 1 and 2, in the 10.4 um between the macros and the die edge. Two
   tracks lie in the gap column, at the east column's mouth in channel B, so the
   project's gap-column report fails on this layout. Three changes aimed at the
-  overflow each raised it (runs compact-02, -04 and -06); compact-03's layout is
-  kept. The detailed router leaves no violation, and sign-off's routing, DRC and
+  overflow each raised it (runs compact-02, -04 and -06), and a fourth, which
+  moved the response ports to the top of the west edge, moved the overflow
+  without removing it (compact-07): the capture registers of ways 0 and 1 stay
+  in channel B beside the logic that they drive. compact-03's layout is kept. The detailed router leaves no violation, and sign-off's routing, DRC and
   LVS groups pass.
 - The clock insertion is about 0.55 ns longer than release 1.1's, where the
   specification expected it a little shorter: every branch is about five tree
