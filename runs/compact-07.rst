@@ -1,5 +1,5 @@
 compact-07: response ports at the top of the west edge
-=====================================================
+======================================================
 
 After run signoff-05 the capture registers of the derivative's layout were
 located by group on the placed database of compact-03. All eight groups of 64,
