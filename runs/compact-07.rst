@@ -51,9 +51,9 @@ with 8 threads as the release runs.
 
 The response registers followed their pins, but the capture registers did not
 move. Each capture register drives three gates besides its scan successor, all
-in channel B's east part (x 1,494 to 1,869 um, y 200 to 290 um), beside the
-write data pins, so global placement keeps one long net from the macro pin
-rather than three from the register. Which logic those three gates belong to
+in channel B's east part, 140 to 290 um east of the gap column (x 1,494 to
+1,637 um, y 200 to 290 um, for the three registers traced), so global placement
+keeps one long net from the macro pin rather than three from the register. Which logic those three gates belong to
 was not traced. The run was stopped in detailed routing and not kept; the
 derivative's layout stays that of compact-03.
 
