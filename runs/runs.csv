@@ -32,3 +32,4 @@ compact-05,"global route failed (GRT-0116) with the capture registers held to th
 compact-06,"global route, twice: a partial placement blockage beside the keep-out, then with a placement density of 0.55",,-3.85 (second run; global route),,"1,525 tracks on 1,203 edges; 4,144 tracks on 3,107 edges",not routed,
 signoff-05,"make signoff from a clean checkout of 717b493: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and the compact derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.090 (derivative; 1.0 and 1.1 +0.237),0.00,+0.057 (derivative; 1.0 and 1.1 +0.027),"derivative: 540 tracks on 248 edges, 2 in the gap column; 1.0: 19",0 (router and deck without the extra rules),1667634 (derivative)
 compact-07,"global route with the response ports at the top of the west edge (fe_* ex_req_* ex_rsp_*); capture registers stayed in channel B; not kept",+0.399 (after repair at global route; flow margins),0.00,,"610 tracks on 336 edges (first route); 492 on 183 in the end-of-step report, 1 in the gap column",not routed,
+release-03,"make release on the build of signoff-05 (clean clone of 717b493): release 1.0 (SIGNOFF PASS, 31 checks), the way-disable ECO (SIGNOFF PASS, 33) and the compact derivative (SIGNOFF PASS, 32) under the release bars",+0.090 (derivative; 1.0 and 1.1 +0.237),0.00,+0.057 (derivative; 1.0 and 1.1 +0.027),,0 (deck without the extra rules),

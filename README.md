@@ -173,7 +173,11 @@ floorplan, scan, reset, layout-report and view checks passed on the layouts of
 releases 1.0 and 1.1. On the derivative's layout all passed but one: the
 gap-column report fails on 2 tracks of global-route overflow (below), so the
 run ended with exit status 2. Release 1.2 is therefore not signed off in
-global-route overflow. The commits after 717b493 add run records and documents
+global-route overflow. `make release` then gave SIGNOFF PASS under the release
+bars for all three configurations on the same build: release 1.0's with 31
+checks, the ECO's with 33 and the derivative's with 32, the record among them
+(runs/release-03.rst). CI (`.ci/run`, empty HOME) passed 13 of 13 steps in a
+clean clone of commit aa9d9ed in about 6 minutes. The commits after 717b493 add run records and documents
 and change no design input. The figures below are from run signoff-05 unless
 named.
 
@@ -235,8 +239,6 @@ Skipped, unmet or not known in release 1.2, with the reason:
   unchecked, the power and the drop on the macros' typical-only power data,
   mutants 8 and 18 surviving, and the WAY_DISABLE write in the first two clk_cfg
   cycles after rst_cfg_n not isolated by any run.
-- The release bars (`make release`) on this build: run release-03, in progress
-  when this was written.
 
 ## Build and test
 
