@@ -86,3 +86,29 @@ define report-crossings
 	done; \
 	exit $$status
 endef
+
+# traces of a layout's read-data path, register groups, narrow passages, overflow and clock tree:
+# each script runs on the stage that it reads, and its lines go to its own log
+TRACE_DIR ?= $(REPORTS_DIR)/trace
+define report-trace
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)
+	status=0; \
+	STAGE_ODB=$(REPORT_RESULTS)/3_3_place_gp.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+		scripts/trace_read_data.tcl > $(TRACE_DIR)/read_data.log 2>&1 || status=1; \
+	STAGE_ODB=$(REPORT_RESULTS)/3_3_place_gp.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+		scripts/trace_groups.tcl > $(TRACE_DIR)/groups.log 2>&1 || status=1; \
+	STAGE_ODB=$(REPORT_RESULTS)/5_1_grt.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+		scripts/trace_crossings.tcl > $(TRACE_DIR)/crossings.log 2>&1 || status=1; \
+	STAGE_ODB=$(REPORT_RESULTS)/5_1_grt.odb CONGESTION_REPORT=$(REPORT_REPORTS)/congestion.rpt \
+		$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) scripts/trace_overflow.tcl > $(TRACE_DIR)/overflow.log 2>&1 || status=1; \
+	LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/6_final.odb STAGE_SDC=$(REPORT_RESULTS)/6_final.sdc \
+		STAGE_SPEF=$(REPORT_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) scripts/trace_clock_tree.tcl > $(TRACE_DIR)/clock_tree.log 2>&1 || status=1; \
+	for name in read_data groups crossings overflow clock_tree; do \
+		grep -E '^(read-data|groups|crossing|overflow|clock-tree):' $(TRACE_DIR)/$$name.log > $(TRACE_DIR)/$$name.txt \
+			|| { echo "trace $$name: no lines"; status=1; }; \
+		! grep -E '^(Error|\[ERROR)' $(TRACE_DIR)/$$name.log || status=1; \
+	done; \
+	wc -l $(TRACE_DIR)/*.txt; exit $$status
+endef
