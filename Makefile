@@ -371,6 +371,11 @@ report-gap-column-fresh:
 report-clocks:
 	$(report-clocks)
 
+# traces of the layout, outside the reports' count: make trace, or make compact-trace
+.PHONY: trace
+trace:
+	$(report-trace)
+
 report-crossings:
 	$(report-crossings)
 
@@ -664,7 +669,7 @@ COMPACT_VARS = $(COMPACT_FLOW_VARS) VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_LOGS=$(
 	SCAN_DIR=$(COMPACT_DIR)/scan RESET_X_DIR=$(COMPACT_DIR)/reset-x
 COMPACT_STAGES := floorplan global-place place cts route finish gds
 .PHONY: $(COMPACT_STAGES:%=compact-%) compact-ci-flow compact-early compact-check-floorplan compact-views \
-	compact-reports compact-check-views signoff-compact
+	compact-reports compact-trace compact-check-views signoff-compact
 
 $(COMPACT_STAGES:%=compact-%): compact-%: eco-sources
 	$(MAKE) --no-print-directory $* $(COMPACT_FLOW_VARS)
@@ -683,6 +688,9 @@ compact-views: compact-gds
 
 compact-reports: compact-gds
 	$(MAKE) --no-print-directory reports $(COMPACT_VARS)
+
+compact-trace: compact-gds
+	$(MAKE) --no-print-directory trace $(COMPACT_VARS)
 
 compact-check-views: compact-views
 	$(MAKE) --no-print-directory check-views $(COMPACT_VARS)
