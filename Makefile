@@ -371,6 +371,17 @@ report-gap-column-fresh:
 report-clocks:
 	$(report-clocks)
 
+# clock buffer chains over wires of 100 to 600 um, the basis of the derivative's buffer distance; the
+# wire is the platform's clock wire estimate (set_wire_rc -clock in its setRC.tcl)
+CLOCK_WIRE_R_OHM_UM := 2.486
+CLOCK_WIRE_C_FF_UM := 0.1448
+.PHONY: clock-buffer-distance
+clock-buffer-distance:
+	python3 scripts/clock_buffer_distance.py --lib typ=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--lib slow=$(STD_SLOW_LIB) --cell sg13g2_buf_4 --cell sg13g2_buf_8 --cell sg13g2_buf_16 \
+		$(foreach length,100 200 300 400 500 600,--length $(length)) \
+		--r-ohm-um $(CLOCK_WIRE_R_OHM_UM) --c-ff-um $(CLOCK_WIRE_C_FF_UM) --out runs/clock_buffer_distance.txt
+
 # traces of the layout, outside the reports' count: make trace, or make compact-trace
 .PHONY: trace
 trace:

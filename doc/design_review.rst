@@ -509,3 +509,129 @@ floorplan and scan check of ``make signoff`` and CI.
      - ``check_floorplan`` grid layers, passed in run signoff-05; congestion at
        the mouths from global routing, overflowed at channel B's mouth onto the
        west region (run compact-03)
+
+
+Release 1.3: the derivative's layout revised
+--------------------------------------------
+
+The specification's section Release 1.3 was given, with the requirements and
+nothing else, to a reviewer with no part in the plan, who worked the track
+budgets at each mouth and along the east edge, the read-data path's timing at
+the slow corner, the tree's insertion and skew against the derate, and the
+drop at the moved cells, each with own calculations in OpenSTA on small
+netlists and by hand. The findings and what the plan did with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C12
+     - Channel B's mouth gives about 187 tracks after the halo and the router's
+       reserves against 395 nets (211%); the LRU array's 208 nets alone fill it,
+       and the plan does not act on the array, so its expected overflow was not
+       derived.
+     - serious
+     - The LRU array was held by a region three ways, none of which routed
+       (run compact-12). The overflow stays a listed miss in
+       ``signoff/pending`` with this cause, and the expected figure is that of
+       the release's own global route.
+     - runs compact-12 and compact-15; report-gap-column in run signoff-06
+   * - C13
+     - The east strip gives about 35 tracks against 41 and 38 nets; its excess is
+       the read data of ways 0 and 1, which a plan without read-data guidance
+       keeps there.
+     - serious
+     - Release 1.3 sets the read-data guidance (``READ_DATA_AT_PINS = fence``), so
+       that read data leaves the strip.
+     - ``make trace`` on release 1.3's layout (crossings beside the rows of ways
+       1 and 2), run compact-15
+   * - C14
+     - The gap column's 75% counted raw tracks; after the router's reserves the
+       column gives 686 tracks, and the crossing with the read data cut by
+       pairs takes 91% and 94%.
+     - moderate
+     - Corrected in the plan; the column keeps 200 um, since at 180 um the same
+       crossing would overfill its 619 tracks.
+     - report-gap-column (usage by layer beside each row), run signoff-06
+   * - C15
+     - Channel A's and the band's mouths are not budgeted, and the clock
+       branches to the west region now cross one of them.
+     - minor
+     - ``trace_overflow.tcl`` reports the overflow of every region, those
+       mouths included, and the release's figures are recorded.
+     - ``make trace`` on release 1.3's layout, run compact-15
+   * - C16
+     - Holding the capture register at its pin gains about 0.16 ns of setup on
+       the macro read path against release 1.2's mean distance, and the band
+       crossing after it costs 0.4 to 1.1 ns in a stage with over 3.5 ns of
+       slack.
+     - none (holds)
+     - None needed; compact-14 showed the loss without it, -0.217 ns on way 1's
+       bank 1 read path.
+     - setup at the slow corner, runs compact-14 and signoff-06
+   * - C17
+     - The 224 crossing nets leave out the select nets (way hits, bank and half
+       select, victim way, memory-test enables), and a pair-wise OR in the
+       write-back select would cross 128 nets instead of 192.
+     - moderate
+     - The select nets are few and drive the pair-side gates through repair's
+       buffers; their timing is sign-off's. The write-back structure is
+       synthesis's, which release 1.3 does not change (the issue's means are
+       placement guidance); the 192 nets stand.
+     - setup at the slow corner, run signoff-06
+   * - C18
+     - At release 1.2's mean 321 um, a macro output carries about 58 fF against
+       its 64 fF limit, and the farther half is over it; the platform's copy of
+       the macro Liberty gives that limit in the wrong unit.
+     - moderate
+     - With the read data at the pins the macro outputs drive about 24 um. The
+       limit of the macro pins is sign-off's electrical check, on its own
+       Liberty views.
+     - electrical in run signoff-06
+   * - C19
+     - A 0.15 ns bound plus 0.07 ns of routing meets 0.30 ns only if skew is read
+       without the derate and at the corner the builder balances.
+     - moderate
+     - The target is the skew of ``make reports``: the spread of the register
+       clock arrivals at the slow corner with the routed parasitics, without a
+       derate, as release 1.2's 0.41 ns was read. Sign-off's own clock figures
+       are recorded beside it.
+     - report-clocks, run signoff-06
+   * - C20
+     - The argument that 400 um leaves half the slew to the leaves is not how
+       slew adds up; a buf_16 driving four 400 um branches reaches 0.159 ns at
+       the slow corner.
+     - moderate
+     - Corrected: the plan gives the branch point slews, 0.121 ns at the typical
+       corner where the 0.150 ns limit applies, and sign-off checks every clock
+       pin.
+     - clocks in run signoff-06
+   * - C21
+     - About 2.0 ns of insertion is the optimistic end of 1.9 to 2.7 ns, and the
+       2.5 ns target holds only at about 15 levels or fewer.
+     - minor
+     - The expected figure stays about 2.0 ns with 13 to 18 levels; the release
+       run measures it.
+     - report-clocks, run signoff-06
+   * - C22
+     - With 1.5 ns less insertion, input paths lose and output paths gain that
+       much if port delays count from the ideal clock at the port, and the miss
+       table's gate moved away from its enable logic lengthens the enable path.
+     - moderate
+     - Port budgets count from the mean clock arrival at the registers
+       (constraints, and sign-off's rule), so they follow the tree; the enable
+       paths are sign-off's gating checks.
+     - setup and gating slack, port skew, run signoff-06
+   * - C23
+     - A group of clock buffers at the gap column's south end, fed by its one
+       TopMetal1 pair, could take about 7 mV from the pair alone, against 1.44
+       mV of margin left by release 1.2.
+     - moderate
+     - Sign-off's static analysis at 1.25 times names the worst point; the
+       grid is not changed unless it breaks 12 mV.
+     - ir and report-ir-result, run signoff-06

@@ -1868,6 +1868,401 @@ table's gated branch beside the gap column, to which the tree builder pads every
 other branch (run signoff-05).
 
 
+Release 1.3: the derivative's layout revised at its causes
+----------------------------------------------------------
+
+Release 1.3 has release 1.2's function, RTL, testbench, constraints, synthesis and
+locked limits; only the layout changes. Its settings are ``flow/compact.mk``
+over ``flow/config.mk`` as before, with the new settings of this section. The
+causes of release 1.2's misses were traced on its databases before any change
+(run trace-01, ``make trace``, scripts ``scripts/trace_*.tcl``), with release 1.0's
+databases traced alike for comparison.
+
+Trace: the read-data path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 512 data capture registers (``u_pipe.g_data_capture[m].capture``,
+64 a macro) drives three gates, one for each function of its data, and nothing
+else but its scan successor:
+
+- the way select and align: the way's bank and half select and the AND-OR over
+  the ways, ending at ``u_pipe.s4_word`` and from there at ``ex_rsp_data``;
+- the write-back select: the four-way select of the dirty line, ending at
+  ``u_refill.buffer_high`` and ``u_refill.m_axi_wdata``, and from there at
+  ``m_axi_wdata``;
+- the memory-test compare of its macro, ending at ``u_mbist.mismatch_data``.
+
+.. list-table:: Capture registers and their first loads at global placement (run trace-01)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0
+     - Release 1.2
+   * - capture registers, ways 0 and 1 (median y)
+     - channel A 188 of 256, band 67 (1,269 and 1,093 um)
+     - channel B 213 of 256, band 30, channel A 11 (322 and 318 um)
+   * - capture registers, ways 2 and 3
+     - channel B 255 of 256
+     - channel B 256
+   * - macro pin to capture register, ways 0 and 1, mean
+     - 80 and 63 um
+     - 321 and 214 um
+   * - first loads of ways 0 and 1, all three functions
+     - band and channel A, some in channel B
+     - channel B, all 740
+   * - ``s4_word`` (load select's end)
+     - band, median (1,742, 733) um
+     - channel B, median (1,361, 262) um
+   * - write-back registers
+     - channel B
+     - channel B
+   * - ``mismatch_data`` (memory test's end)
+     - band 14, channel A 3, channel B 15
+     - channel B 32
+
+Global placement moved the capture registers of ways 0 and 1 because all three
+functions' logic went to channel B: the write-back registers stand beside the
+``m_axi_w*`` pins there, and in release 1.2 the load select's end and the
+memory-test compare followed. A capture register has one net from its macro pin
+and one to its three loads; with the three loads in channel B its place along
+that path changes its wire length little, and channel A was taken by the store
+buffer (550 of its 552 flops, channel A at 53.6% against 40.0% in release 1.0).
+The 256 read-data nets of ways 0 and 1 then cross the band: in the gap column,
+in the east strip and through the west region and channel B's mouth.
+
+The netlist lets the selection stand by pairs of ways. Of the gates that the
+capture registers reach, those reached from ways 0 and 1 only, from ways 2 and 3
+only, and from both are counted, and so the nets that must cross the band
+whatever the placement (run trace-01, release 1.2's netlist):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - Function
+     - Ways 0 and 1 only
+     - Ways 2 and 3 only
+     - Both
+     - Nets from ways 0 and 1 into gates of both
+   * - load select
+     - 174
+     - 160
+     - 32
+     - 32, the final OR of each bit
+   * - write-back
+     - 142
+     - 128
+     - 192
+     - 192 (a22oi, nand3 and nand4 cells)
+   * - memory test
+     - 366
+     - 352
+     - 0
+     - 0
+
+No flat four-way cell takes a capture register's output: the selection is a
+tree that can be cut between the pairs, and 224 nets cross at least, against
+the 256 that cross now. No synthesis setting is needed; the means are placement
+guidance: the capture registers held beside their macro pins through global
+placement, and the logic reached from one pair only kept on that pair's side.
+The cut saves 32 crossing nets and takes the read data of ways 0 and 1 out of
+the east strip and channel B's mouth.
+
+Trace: channel B's mouth and the east strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets with a route guide in each passage at release 1.2's global route (run
+trace-01), named by the registers, ports and macros that they come from and go
+to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Passage
+     - Nets
+     - What they belong to
+   * - channel B's mouth onto the west region, x 347.7 to 367.7 um, y 290.5 to
+       351.5 um
+     - 395
+     - the LRU array (``u_lru.g_group``, 1,792 flops, split between the west
+       region and channel B) with its read and update from stage 2 and 3
+       (``s2_addr``, ``s3_lru``, ``s3_pending``, ``touch_*``, ``mark_*``):
+       208 of the 310 nets of the 25 largest kinds; the response registers
+       ``ex_rsp_data`` in channel B to their pins (32); store forwarding
+       ``s3_forward_data`` to ``s4_forward_data`` (24); the read data of way 0 and
+       way 1, bank 0 to its capture registers (28); the request address to the
+       macros of ways 2 and 3 (6); the clock (12)
+   * - east strip beside way 1's row
+     - 41
+     - the read data of ways 0 and 1, bank 1 to their capture registers (28),
+       the CSR error address (4), the AXI read response to the refill (4)
+   * - east strip beside way 2's row
+     - 38
+     - the read data of ways 0 and 1, bank 1 (13), the miss table's victim tag
+       to ``writeback_line`` (10), the AXI addresses to their pins (3)
+
+The overflow lay in the same places: 236 tracks at channel B's mouth and 287
+along the east edge, of 529 in the congestion report.
+
+Trace: the west region's fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of release 1.2 put release 1.0's 256,200 um2 of the west region's
+cells into it, 71% against the placement density of 60%. Global placement did
+not: the west region held 192,720 um2 of cells over 368,838 um2 of rows,
+52.3% (run trace-01). What it left out is what crosses the mouths: the store
+buffer went to channel A, the response queue ``u_pipe.queue`` (280 flops) and
+``ex_rsp_data`` to channel B, and 419 of the LRU's flops to the band and
+channel B.
+
+Trace: the clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``clk_core`` on the final layouts, slow corner with their parasitics (run trace-01)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - Release 1.2
+   * - port
+     - (427.7, 1,443.6) um, north edge over the west region
+     - (294.2, 1,341.5) um, north edge over the west region
+   * - levels at the sinks, least to most
+     - 28 to 36
+     - 34 to 41
+   * - buffers and inverters
+     - 1,787
+     - 2,069
+   * - of them single-load links of chains
+     - 226
+     - 478
+   * - deepest gated branches
+     - capture registers, levels 30 to 36
+     - miss table gate at level 28, its registers at 37 to 40; capture gate of
+       macro 2 at level 25, its registers at 36 to 41
+   * - miss table gate to the middle of its registers
+     - 19 um
+     - 647 um (registers over 224 x 522 um)
+   * - capture gate of macro 2 to the middle of its registers
+     - (gate of macro 0) 200 um
+     - 519 um (registers over 934 x 718 um)
+
+Two causes make the tree deep. First, the buffer distance of 100 um: the chain
+delay per millimetre at the slow corner is 1.12 ns at 100 um against 0.47 ns at
+400 um (table below), and from a root at the northwest corner the far registers
+lie about 3,170 um away, which at 100 um is 30 stages and about 3.4 ns.
+Second, the builder brings every sink to the latest arrival. Global placement
+puts a clock gate beside the logic of its enable and not beside its registers,
+so the gated trees of the miss table and the capture registers reach back up to
+650 um; they end latest, and the builder pads the other branches to them, with
+478 single-load buffers.
+
+Plan: read-data placement by way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each capture register stands beside the output pin of its macro, in the
+  channel that the macro's pins face, in the first free row beyond the halo and
+  as close to the pin's x as the row allows; it is held there through global
+  placement and released for legalizing, the tree and repair
+  (``flow/read_data_place.tcl``, ``READ_DATA_AT_PINS``). 64 flops of 16.8 um take
+  1,075 um against a macro width of 784 um, so two to three rows.
+- The logic reached from one pair of ways only, with the memory-test compare
+  registers and the capture clock gates of that pair, is a group in a region of
+  strips along the four pin edges of that pair's macros, sized at the placement
+  density (``READ_DATA_AT_PINS = fence``): 24,500 um2 in four rows.
+- The logic reached from both pairs, 224 cells, stays free.
+
+Expected: the read data of ways 0 and 1 leaves the east strip and channel B's
+mouth (41 and 28 nets of release 1.2), and 224 nets cross the band in the gap
+column instead of 256.
+
+Judged at global route and sign-off (section Runs of release 1.3 below), the
+capture registers alone at their pins drew their loads apart (run compact-09);
+with the pair's logic in its strips the read data stood by way and channel B's
+mouth lost its overflow, but global placement moved the LRU array east across
+the band (compact-10). Without the guidance the capture registers of ways 0 and
+1 stood up to 1 mm from their macros, and sign-off found the read path from way
+1's bank 1 macro to its capture register 0.217 ns short at the slow corner
+(compact-14). Release 1.3 therefore sets ``READ_DATA_AT_PINS = fence``
+(compact-15), and the overflow that the LRU array causes stays a listed miss.
+
+Plan: pins
+~~~~~~~~~~
+
+``clk_core`` and ``clk_cfg`` move to the north edge over the middle of the gap
+column, 10 um apart at x 1,252 um (``CLOCK_PINS = gap``), so that the root
+stands at the middle of the die's width and the trunk runs down the gap
+column, which holds no cells. Every other pin keeps release 1.2's place, and no
+pin lies over a macro or the keep-out. The integration notes give the clock
+pins' new places.
+
+Plan: west region and gap column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west region measured 52.3% in release 1.2, under its 60% bound, so it needs
+no wider outline; the plan counts what global placement put there and no longer
+release 1.0's cells. The columns keep their places. The gap column is recounted
+from release 1.2's global route: 584 and 591 nets cross beside the rows of ways 1
+and 2, of which 184 and 172 are the read data of ways 0 and 1; with the read
+data cut by pairs those become the 224 selected nets, 624 and 643 in all. The
+column's 416 Metal2 and 416 Metal4 tracks give 686 after the router's reserves
+(0.2 on Metal2, 0.15 on Metal4), so 91% and 94%. At 180 um the reserves leave
+619 tracks, which the same crossing would overfill; the gap column keeps 200 um.
+
+Plan: the clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Chain of three equal buffers, middle stage, wire of 2.486 ohm/um and 0.1448 fF/um (the platform's clock wire), generated by ``scripts/clock_buffer_distance.py``
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - Cell
+     - Distance
+     - Corner
+     - Slew at the next input
+     - Stage delay
+     - Delay per mm
+   * - sg13g2_buf_8
+     - 100 um
+     - typical / slow
+     - 0.025 / 0.039 ns
+     - 0.072 / 0.112 ns
+     - 0.73 / 1.12 ns
+   * - sg13g2_buf_8
+     - 200 um
+     - typical / slow
+     - 0.037 / 0.052 ns
+     - 0.088 / 0.133 ns
+     - 0.44 / 0.67 ns
+   * - sg13g2_buf_8
+     - 400 um
+     - typical / slow
+     - 0.079 / 0.096 ns
+     - 0.132 / 0.187 ns
+     - 0.33 / 0.47 ns
+   * - sg13g2_buf_8
+     - 600 um
+     - typical / slow
+     - 0.145 / 0.164 ns
+     - 0.192 / 0.255 ns
+     - 0.32 / 0.43 ns
+   * - sg13g2_buf_16
+     - 400 um
+     - typical / slow
+     - 0.079 / 0.088 ns
+     - 0.129 / 0.172 ns
+     - 0.32 / 0.43 ns
+
+- Root and trunk: the clock ports over the middle of the gap column (section
+  Plan: pins). The farthest registers, at the west region's southwest and the
+  east column's southeast, lie about 2,300 um and 2,200 um away, against 3,170 um
+  from release 1.2's root.
+- Buffer distance: 400 um. The delay per millimetre at the slow corner is
+  within 10% of its floor there (0.47 ns against 0.43 ns at 600 um), and the
+  slew at the next buffer, 0.079 ns at the typical corner, keeps room under the
+  0.150 ns clock pin limit for the branch points, where one buffer drives two
+  to four such wires: a sg13g2_buf_16 driving four 400 um branches reaches
+  0.121 ns at the typical corner and 0.159 ns at the slow corner, where no limit
+  applies (*uvira-lsu design review*, case C20). At 600 um a single wire already takes 0.145 ns. The limit is checked
+  on every clock pin by sign-off.
+- Clock gates: each at the middle of the registers that it clocks, moved there
+  after global placement (``CLOCK_GATES_AT_SINKS``), so that no gated tree
+  reaches back across the die.
+- Skew bound: 0.15 ns in the builder, which expects routing to add about 0.07 ns,
+  within the 0.30 ns target at the registers.
+
+Expected: about 2,300 um of trunk at 0.47 ns/mm is 1.1 ns, and the leaf and
+branch levels under it, with the gate, about 0.8 ns: a maximum ``clk_core``
+insertion of about 2.0 ns at the slow corner, routed (target 2.5 ns), at 13 to
+17 levels (34 to 41), with about 1,250 buffers and inverters (2,069). Clock
+power falls with the buffers and the pads: about 8.5 mW over the power-virus
+window (11.34 mW, target 9.5 mW). ``clk_cfg`` is delayed to ``clk_core``'s mean
+insertion as before, now about 2.0 ns, with fewer delay buffers.
+
+Expected figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Expected, release 1.3
+   * - ``clk_core`` insertion, maximum, slow, routed
+     - 3.68 ns
+     - about 2.0 ns
+   * - skew at the registers (``make reports``)
+     - 0.41 ns
+     - 0.30 ns at most
+   * - clock tree levels
+     - 34 to 41
+     - 13 to 18
+   * - clock power
+     - 11.34 mW
+     - about 8.5 mW
+   * - total power
+     - 47.8 mW
+     - about 45 mW
+   * - setup slack, every mode and corner
+     - +0.090 ns
+     - +0.090 ns or more
+   * - drop at 1.25 times the power virus
+     - 10.56 mV
+     - within 12 mV
+   * - global-route overflow
+     - 540 tracks
+     - about 600 tracks (not none: the LRU array is not guided)
+
+Runs of release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Each change was judged at global route before any detailed routing; the run
+records give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Change, and the traced cause that it was aimed at
+     - Result
+   * - compact-08
+     - the clock plan: ports over the gap column, gates at their registers,
+       buffers 400 um apart (tree depth and padding)
+     - tree latency 1.65 to 1.90 ns after the builder (3.13 to 3.38 in release
+       1.2), 13 to 16 levels; overflow 490 tracks; kept
+   * - compact-09
+     - capture registers held beside their macro pins (read data crossing the
+       band)
+     - overflow 4,155 tracks: the loads stayed apart and the crossing moved to
+       the gap column's mouth into channel B; not kept alone
+   * - compact-10
+     - and the pair's logic in strips along its pin edges (what compact-09 left)
+     - read data by way, channel B's mouth clear; overflow 701 tracks, the LRU
+       array moved east across the band
+   * - compact-11
+     - a 30.4 um east strip, a 130 um mouth for channel B, both (track budgets of
+       the two passages)
+     - overflow 1,336, 5,371 and 5,038 tracks; not kept
+   * - compact-12
+     - the LRU array held by a region, three ways (the array's spread)
+     - global route or detailed placement failed; not kept
+   * - compact-13
+     - skew bound 0.15 ns and 0.10 ns (routed skew 0.323 ns at a bound of 0.25)
+     - 0.15 ns kept: skew 0.130 ns after the builder
+   * - compact-14
+     - compact-08 and -13 routed and signed off, without read-data guidance
+     - setup -0.217 ns from way 1's bank 1 macro to its capture register, 2
+       pins over their capacitance limit; overflow 520 tracks
+   * - compact-15
+     - compact-14 with the read-data guidance of compact-10
+     - the layout of release 1.3 (section Results of release 1.3)
+
+
 Timing budget
 -------------
 

@@ -41,3 +41,55 @@ lassign [dict get $arrivals clk_core] core_earliest core_mean core_latest
 lassign [dict get $arrivals clk_cfg] cfg_earliest cfg_mean cfg_latest
 puts [format "between clocks: mean clk_cfg minus mean clk_core %.3f ns, spread from %.3f to %.3f ns" \
   [expr {$cfg_mean - $core_mean}] [expr {$cfg_earliest - $core_latest}] [expr {$cfg_latest - $core_earliest}]]
+
+# levels of buffers, inverters and clock gates from each clock port to its registers and macros,
+# and the count of buffers and inverters in the tree
+set block [ord::get_db_block]
+foreach clock_name {clk_core clk_cfg} {
+  set port [$block findBTerm $clock_name]
+  if {$port eq "NULL"} {
+    utl::error FLW 973 "no port $clock_name"
+  }
+  set todo [list [list [$port getNet] 0]]
+  set levels {}
+  set buffers 0
+  set gates 0
+  set seen [dict create]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo item]
+    lassign $item net level
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set out NULL
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set out [$other getNet]
+        }
+      }
+      if {[string match {sg13g2_*lgcp*} $master]} {
+        incr gates
+      } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+        incr buffers
+      } else {
+        lappend levels $level
+        continue
+      }
+      if {$out ne "NULL"} {
+        lappend todo [list $out [expr {$level + 1}]]
+      }
+    }
+  }
+  if {$levels eq {}} {
+    utl::error FLW 974 "clock $clock_name reaches no sink through its tree"
+  }
+  puts [format "clock %-8s tree levels least %d most %d, %d buffers and inverters, %d clock gates" \
+    $clock_name [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] $buffers $gates]
+}

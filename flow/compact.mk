@@ -21,3 +21,20 @@ export WEST_PORT_ORDER = fe_* ex_rsp_* ex_req_*
 export GRID_POWER_W = 0.058125
 export GRID_COLUMN_STRAP_PITCH = 151.2
 export GRID_MOUTH_CLEARANCE = 40
+
+# Release 1.3: the clock tree planned for the outline (specification, section Release 1.3)
+# the clock ports over the middle of the gap column, so that the root stands at the middle of the
+# die's width and the trunk runs down the gap column
+export CLOCK_PINS = gap
+# each clock gate at the middle of its registers after global placement
+export CLOCK_GATES_AT_SINKS = 1
+# buffers 400 um apart: at that distance the slow corner's stage delay is 0.47 ns/mm against
+# 1.12 ns/mm at 100 um, and the slew at the next buffer 0.079 ns at the typical corner, about half
+# of the 0.150 ns clock pin limit (scripts/clock_buffer_distance.py); the skew bound of 0.15 ns leaves
+# the 0.07 ns that the builder expects routing to add within the 0.30 ns target at the registers
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.15
+
+# read data by way: each capture register beside its macro's output pin through global placement,
+# and the logic that only its pair of ways reaches in strips along that pair's pin edges
+# (specification, section Release 1.3, Plan: read-data placement by way)
+export READ_DATA_AT_PINS = fence

@@ -69,24 +69,33 @@ proc facing {master direction} {
   return MX
 }
 
-# rows north to south, the spare height shared 220:400:220
-set channel_share 220
-set band_share 400
+# rows north to south, the spare height shared among channel A, the central band and channel B,
+# 220:400:220 unless the layout's settings give the shares
+set shares {220 400 220}
+if {[info exists ::env(CHANNEL_SHARES)]} {
+  set shares $::env(CHANNEL_SHARES)
+}
+lassign $shares channel_a_share band_share channel_b_share
 set spare [expr {$core_ury - $core_lly - 4 * $data_height}]
-set channel [expr {$spare * $channel_share / (2 * $channel_share + $band_share)}]
+set channel_a [expr {$spare * $channel_a_share / ($channel_a_share + $band_share + $channel_b_share)}]
+set channel_b [expr {$spare * $channel_b_share / ($channel_a_share + $band_share + $channel_b_share)}]
 
 set way_y(0) [snap [expr {$core_ury - $data_height}] $core_lly $row_height down]
-set way_y(1) [snap [expr {$way_y(0) - $channel - $data_height}] $core_lly $row_height down]
+set way_y(1) [snap [expr {$way_y(0) - $channel_a - $data_height}] $core_lly $row_height down]
 set way_y(3) $core_lly
-set way_y(2) [snap [expr {$core_lly + $data_height + $channel}] $core_lly $row_height up]
+set way_y(2) [snap [expr {$core_lly + $data_height + $channel_b}] $core_lly $row_height up]
 set way_pins(0) down
 set way_pins(1) up
 set way_pins(2) down
 set way_pins(3) up
 
-# columns, east flush with the core edge
+# columns, east flush with the core edge unless the layout's settings leave a strip beside it
 set gap_column [ord::microns_to_dbu 200]
-set bank_x(1) [snap [expr {$core_urx - $data_width}] $core_llx $site_width down]
+set east_strip 0
+if {[info exists ::env(EAST_STRIP)]} {
+  set east_strip [ord::microns_to_dbu $::env(EAST_STRIP)]
+}
+set bank_x(1) [snap [expr {$core_urx - $east_strip - $data_width}] $core_llx $site_width down]
 set bank_x(0) [snap [expr {$bank_x(1) - $gap_column - $data_width}] $core_llx $site_width down]
 
 foreach way {0 1 2 3} {

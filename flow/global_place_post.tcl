@@ -10,4 +10,59 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# the capture registers held beside their macro pins are released for legalizing and repair
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK" \
+      && [string match {*g_data_capture*capture*} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+if {$released > 0} {
+  utl::info FLW 928 "read-data: $released capture registers released after global placement"
+}
+
+# each clock gate at the middle of the registers that it clocks, where the layout's settings ask
+# for it: global placement sees no clock net and puts a gate beside the logic of its enable,
+# so that its gated tree must reach back across the die
+if {[info exists ::env(CLOCK_GATES_AT_SINKS)] && $::env(CLOCK_GATES_AT_SINKS)} {
+  set moved 0
+  set total_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match {sg13g2_*lgcp*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [$inst findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {$xs eq {}} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$inst getBBox]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set total_distance [expr {$total_distance + abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+  }
+  if {$moved > 0} {
+    utl::info FLW 931 [format "%d clock gates moved to the middle of their registers, %.0f um on average" \
+      $moved [ord::dbu_to_microns [expr {$total_distance / $moved}]]]
+  }
+}
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

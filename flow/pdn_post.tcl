@@ -171,4 +171,13 @@ foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }
 
+# read-data placement by way, where the layout's settings ask for it
+if {[info exists ::env(READ_DATA_AT_PINS)] && $::env(READ_DATA_AT_PINS) ne "" && $::env(READ_DATA_AT_PINS) ne "0"} {
+  source [file join [file dirname [info script]] read_data_place.tcl]
+}
+
+if {[info exists ::env(LRU_FENCE)] && $::env(LRU_FENCE) ne ""} {
+  source [file join [file dirname [info script]] lru_fence.tcl]
+}
+
 write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -107,9 +107,23 @@ foreach group $east_groups corridor $corridors {
 }
 
 # north edge: registers, test and clocks over the west region
-set west_region [lindex [free_spans [$core xMin] [$core xMax] $north_columns] 0]
-spread [ports {s_axil_* clk_cfg rst_cfg_n clk_core rst_core_n test_mode mbist_* scan_*}] north \
-  {*}$west_region $vertical_layer
+set north_spans [free_spans [$core xMin] [$core xMax] $north_columns]
+set west_region [lindex $north_spans 0]
+if {[info exists ::env(CLOCK_PINS)] && $::env(CLOCK_PINS) eq "gap"} {
+  # the clock ports over the middle of the gap column, so that the tree's root stands at the
+  # middle of the die's width and its trunk runs down the gap column
+  spread [ports {s_axil_* rst_cfg_n rst_core_n test_mode mbist_* scan_*}] north {*}$west_region $vertical_layer
+  if {[llength $north_spans] < 2} {
+    utl::error FLW 915 "no free span on the north edge over the gap column"
+  }
+  lassign [lindex $north_spans 1] gap_low gap_high
+  set middle [expr {($gap_low + $gap_high) / 2}]
+  set half [ord::microns_to_dbu 5]
+  spread [ports {clk_cfg clk_core}] north [expr {$middle - $half}] [expr {$middle + $half}] $vertical_layer
+} else {
+  spread [ports {s_axil_* clk_cfg rst_cfg_n clk_core rst_core_n test_mode mbist_* scan_*}] north \
+    {*}$west_region $vertical_layer
+}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
