@@ -669,7 +669,7 @@ COMPACT_FLOW := build/flow-$(COMPACT_NAME)
 COMPACT_CONFIG := signoff/$(TOP)_$(COMPACT_NAME).toml
 COMPACT_RESULTS := $(COMPACT_FLOW)/results/ihp-sg13g2/$(TOP)/base
 COMPACT_OUTLINE_ARGS := --utilization 0.60 --die-area-max 2890000 --fuse-um 346.61 288.79 --west-min 0.15
-COMPACT_CHECK_ARGS := --utilization-limit 0.607 --fuse-um 346.61 288.79 --die-area-max 2890000
+COMPACT_CHECK_ARGS := --utilization-limit 0.607 --fuse-um 346.61 288.79 --die-area-max 2890000 --gap-column-pins clk_core clk_cfg
 COMPACT_FLOW_VARS = DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt \
 	FLOW_DIR=$(COMPACT_FLOW) LAYOUT_CONFIG=flow/compact.mk OUTLINE_ARGS='$(COMPACT_OUTLINE_ARGS)' \
 	FLOORPLAN_CHECK_ARGS='$(COMPACT_CHECK_ARGS)' SIGNOFF_CONFIG=$(COMPACT_CONFIG) EARLY_DIR=$(COMPACT_DIR)/signoff-early

@@ -2259,8 +2259,18 @@ records give the figures.
      - setup -0.217 ns from way 1's bank 1 macro to its capture register, 2
        pins over their capacitance limit; overflow 520 tracks
    * - compact-15
-     - compact-14 with the read-data guidance of compact-10
-     - the layout of release 1.3 (section Results of release 1.3)
+     - compact-14 with the read-data guidance of compact-10 (the read path miss)
+     - setup +0.354 ns; 3 drivers 1 to 18 fF over their 300 fF limit at
+       sign-off's extraction
+   * - compact-16
+     - an ECO after detailed routing: drivers over their capacitance limit at
+       sign-off's scaled extraction resized or buffered (compact-15's misses)
+     - 3 buffers resized, every sign-off group but the views passes; skew at the
+       registers 0.443 ns, its late end an LRU gate that the builder moved 638 um
+       from its registers; the layout of release 1.3
+   * - compact-17
+     - clock gates locked through the tree (compact-16's late end)
+     - skew 0.316 ns, but setup -0.355 ns on the LRU array's read; not kept
 
 
 Timing budget

@@ -38,3 +38,8 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400 -max_ske
 # and the logic that only its pair of ways reaches in strips along that pair's pin edges
 # (specification, section Release 1.3, Plan: read-data placement by way)
 export READ_DATA_AT_PINS = fence
+
+# ECO on the routed database: drivers over their capacitance limit at sign-off's slow-corner extraction
+# are resized or get a buffer, and their nets are routed again (run compact-15: three buffers at 301 to
+# 318 fF against 300 fF)
+export POST_DETAIL_ROUTE_TCL = $(COMPACT_DIR)/route_eco.tcl

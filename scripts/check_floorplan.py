@@ -181,6 +181,8 @@ def main():
     parser.add_argument("--fuse-um", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="fuse keep-out in um, in place of its share of the outline")
     parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
+    parser.add_argument("--gap-column-pins", nargs="+", default=[], metavar="PORT",
+                        help="ports that may stand on the north edge over the gap column, not over a macro")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -364,7 +366,7 @@ def main():
                 problems.append("over a macro")
             if side == "east" and any(a < box[3] and box[1] < b for a, b in macro_spans_y):
                 problems.append("beside a macro")
-            if side == "north" and box[2] > west_limit:
+            if side == "north" and box[2] > west_limit and name not in args.gap_column_pins:
                 problems.append("east of the west region")
             if side == "west" and box[1] < fuse[3]:
                 problems.append("beside the fuse bank")

@@ -1,0 +1,136 @@
+# ECO on the routed database, after detailed routing: nets whose extracted load is over the drivers'
+# capacitance limit at sign-off's slow corner get a buffer for their far loads, and the touched nets
+# are routed again. Sign-off reads the kit's extraction rules with 1.12 times their capacitance at the
+# slow corner, where the flow's repair saw only its estimates before routing (run compact-15: three
+# drivers at 301 to 318 fF against 300 fF). The extracted capacitance is scaled by that factor and a
+# margin, so that the check here flags what sign-off would.
+set block [ord::get_db_block]
+set factor 1.12
+set margin 0.03
+set scale [expr {$factor / (1.0 - $margin)}]
+
+# the routed nets' extraction, with every capacitance scaled to sign-off's slow corner and the margin
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) route_eco.spef]
+set scaled [file join $::env(RESULTS_DIR) route_eco_scaled.spef]
+write_spef $spef
+set in [open $spef]
+set out [open $scaled w]
+set section ""
+while {[gets $in line] >= 0} {
+  if {[string match {\**} $line]} {
+    set section [lindex [split $line] 0]
+    if {$section eq "*D_NET" && [llength $line] == 3} {
+      set line "[lrange $line 0 1] [expr {[lindex $line 2] * $scale}]"
+    }
+  } elseif {$section eq "*CAP" && [llength $line] >= 3} {
+    set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $scale}]"
+  }
+  puts $out $line
+}
+close $in
+close $out
+read_spef $scaled
+# drivers over their limits at the scaled load, from the check's own report
+set report [file join $::env(REPORTS_DIR) route_eco_capacitance.rpt]
+report_check_types -max_capacitance -violators > $report
+set drivers {}
+set file [open $report]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    # the clock tree is the builder's, and its own limits are sign-off's clock checks
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK" && ![string match clknet* [[$iterm getNet] getName]]} {
+      lappend drivers $pin
+    }
+  }
+}
+close $file
+set drivers [lsort -unique $drivers]
+utl::info FLW 951 [format "route ECO: %d drivers over their capacitance limit at %.3f times the extracted load" [llength $drivers] $scale]
+
+if {[llength $drivers] > 0} {
+  global_route -start_incremental
+  # every cell but the new buffers keeps its place
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set touched {}
+  set added 0
+  set resized 0
+  foreach pin_name $drivers {
+    set driver [$block findITerm $pin_name]
+    if {$driver eq "NULL"} {
+      utl::error FLW 952 "route ECO: no pin $pin_name"
+    }
+    set net [$driver getNet]
+    set inst [$driver getInst]
+    # a one-strength buffer becomes a two-strength one, whose limit is 600 fF
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+      replace_cell [$inst getName] sg13g2_buf_2
+      # wider now: the legalizer moves it, while every other cell stays
+      $inst setPlacementStatus PLACED
+      lappend touched $net
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend touched [$iterm getNet]
+        }
+      }
+      incr resized
+      utl::info FLW 956 "route ECO: [$inst getName] resized to sg13g2_buf_2"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found lx ly
+      lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm $lx $ly]
+    }
+    if {[llength $loads] == 0} {
+      utl::error FLW 953 "route ECO: $pin_name drives no load"
+    }
+    # the farther half of the loads (a lone load itself) behind one buffer halfway to their middle,
+    # which splits the wire between the two drivers
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach entry $far {
+      lassign $entry distance iterm lx ly
+      lappend pins [$iterm getName /]
+      incr sx $lx
+      incr sy $ly
+    }
+    set x [ord::dbu_to_microns [expr {($dx + $sx / [llength $far]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $sy / [llength $far]) / 2}]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name route_eco -net_name route_eco_net]
+    lappend touched $net [[$buffer findITerm X] getNet]
+    incr added
+    utl::info FLW 954 [format "route ECO: %s, %d of %d loads behind %s at (%.1f, %.1f) um" \
+      $pin_name [llength $far] [llength $loads] [$buffer getName] $x $y]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  utl::info FLW 955 "route ECO: $resized buffers resized and $added added, and their nets routed again"
+}
+# the extraction was for the check only; the final stage extracts afresh
+file delete $spef $scaled
