@@ -420,6 +420,17 @@ report-picture:
 	test -s $(REPORTS_DIR)/picture/layout.png
 	echo "picture: $(REPORTS_DIR)/picture/layout.png"
 
+# the clock tree's wires and cells over the macros, outside the reports' count
+.PHONY: clock-picture
+clock-picture:
+	mkdir -p $(REPORTS_DIR)/clock-picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(STD_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+	STAGE_DEF=$(REPORT_RESULTS)/6_final.def PICTURE_WIDTH=800 PICTURE=$(REPORTS_DIR)/clock-picture/clock.png \
+	openroad -no_init -exit -threads $(REPORT_THREADS) scripts/clock_picture.tcl > $(REPORTS_DIR)/clock-picture/report.log 2>&1 \
+		|| { tail -5 $(REPORTS_DIR)/clock-picture/report.log; exit 1; }
+	test -s $(REPORTS_DIR)/clock-picture/clock.png
+	grep '^clock picture:' $(REPORTS_DIR)/clock-picture/report.log
+
 # scan and reset checks in the simulator; a missing netlist fails, and no check starts a layout
 SCAN_DIR := build/scan
 RESET_X_DIR := build/reset-x
@@ -680,7 +691,7 @@ COMPACT_VARS = $(COMPACT_FLOW_VARS) VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_LOGS=$(
 	SCAN_DIR=$(COMPACT_DIR)/scan RESET_X_DIR=$(COMPACT_DIR)/reset-x
 COMPACT_STAGES := floorplan global-place place cts route finish gds
 .PHONY: $(COMPACT_STAGES:%=compact-%) compact-ci-flow compact-early compact-check-floorplan compact-views \
-	compact-reports compact-trace compact-check-views signoff-compact
+	compact-reports compact-trace compact-clock-picture compact-check-views signoff-compact
 
 $(COMPACT_STAGES:%=compact-%): compact-%: eco-sources
 	$(MAKE) --no-print-directory $* $(COMPACT_FLOW_VARS)
@@ -702,6 +713,9 @@ compact-reports: compact-gds
 
 compact-trace: compact-gds
 	$(MAKE) --no-print-directory trace $(COMPACT_VARS)
+
+compact-clock-picture: compact-gds
+	$(MAKE) --no-print-directory clock-picture $(COMPACT_VARS)
 
 compact-check-views: compact-views
 	$(MAKE) --no-print-directory check-views $(COMPACT_VARS)
