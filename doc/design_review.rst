@@ -540,7 +540,8 @@ netlists and by hand. The findings and what the plan did with them:
        (run compact-12). The overflow stays a listed miss in
        ``signoff/pending`` with this cause, and the expected figure is that of
        the release's own global route.
-     - runs compact-12 and compact-15; report-gap-column in run signoff-06
+     - runs compact-12 and compact-15; report-gap-column in run signoff-06,
+       failed (220 tracks in the gap column; channel B's mouth clear), listed
    * - C13
      - The east strip gives about 35 tracks against 41 and 38 nets; its excess is
        the read data of ways 0 and 1, which a plan without read-data guidance
@@ -548,8 +549,9 @@ netlists and by hand. The findings and what the plan did with them:
      - serious
      - Release 1.3 sets the read-data guidance (``READ_DATA_AT_PINS = fence``), so
        that read data leaves the strip.
-     - ``make trace`` on release 1.3's layout (crossings beside the rows of ways
-       1 and 2), run compact-15
+     - ``make trace`` on release 1.3's layout, run signoff-06: the read data
+       left the strip, but 50 and 44 nets of the LRU array's read and update
+       took it, and the east edge keeps 270 tracks of overflow (listed)
    * - C14
      - The gap column's 75% counted raw tracks; after the router's reserves the
        column gives 686 tracks, and the crossing with the read data cut by
@@ -557,14 +559,17 @@ netlists and by hand. The findings and what the plan did with them:
      - moderate
      - Corrected in the plan; the column keeps 200 um, since at 180 um the same
        crossing would overfill its 619 tracks.
-     - report-gap-column (usage by layer beside each row), run signoff-06
+     - report-gap-column, run signoff-06: 92% of Metal2 and 104% of Metal4
+       guides beside way 1's row, over the plan's count, with the LRU array's
+       crossing (listed)
    * - C15
      - Channel A's and the band's mouths are not budgeted, and the clock
        branches to the west region now cross one of them.
      - minor
      - ``trace_overflow.tcl`` reports the overflow of every region, those
        mouths included, and the release's figures are recorded.
-     - ``make trace`` on release 1.3's layout, run compact-15
+     - ``make trace`` on release 1.3's layout, run signoff-06: channel A 80
+       and the band 55 tracks of overflow
    * - C16
      - Holding the capture register at its pin gains about 0.16 ns of setup on
        the macro read path against release 1.2's mean distance, and the band
@@ -573,7 +578,7 @@ netlists and by hand. The findings and what the plan did with them:
      - none (holds)
      - None needed; compact-14 showed the loss without it, -0.217 ns on way 1's
        bank 1 read path.
-     - setup at the slow corner, runs compact-14 and signoff-06
+     - setup at the slow corner, runs compact-14 and signoff-06 (+0.355 ns)
    * - C17
      - The 224 crossing nets leave out the select nets (way hits, bank and half
        select, victim way, memory-test enables), and a pair-wise OR in the
@@ -583,7 +588,7 @@ netlists and by hand. The findings and what the plan did with them:
        buffers; their timing is sign-off's. The write-back structure is
        synthesis's, which release 1.3 does not change (the issue's means are
        placement guidance); the 192 nets stand.
-     - setup at the slow corner, run signoff-06
+     - setup at the slow corner, run signoff-06 (+0.355 ns)
    * - C18
      - At release 1.2's mean 321 um, a macro output carries about 58 fF against
        its 64 fF limit, and the farther half is over it; the platform's copy of
@@ -592,7 +597,7 @@ netlists and by hand. The findings and what the plan did with them:
      - With the read data at the pins the macro outputs drive about 24 um. The
        limit of the macro pins is sign-off's electrical check, on its own
        Liberty views.
-     - electrical in run signoff-06
+     - electrical in run signoff-06, passed 28 of 28 after the route ECO
    * - C19
      - A 0.15 ns bound plus 0.07 ns of routing meets 0.30 ns only if skew is read
        without the derate and at the corner the builder balances.
@@ -601,7 +606,7 @@ netlists and by hand. The findings and what the plan did with them:
        clock arrivals at the slow corner with the routed parasitics, without a
        derate, as release 1.2's 0.41 ns was read. Sign-off's own clock figures
        are recorded beside it.
-     - report-clocks, run signoff-06
+     - report-clocks, run signoff-06: 0.443 ns, unmet (listed)
    * - C20
      - The argument that 400 um leaves half the slew to the leaves is not how
        slew adds up; a buf_16 driving four 400 um branches reaches 0.159 ns at
@@ -610,14 +615,14 @@ netlists and by hand. The findings and what the plan did with them:
      - Corrected: the plan gives the branch point slews, 0.121 ns at the typical
        corner where the 0.150 ns limit applies, and sign-off checks every clock
        pin.
-     - clocks in run signoff-06
+     - clocks in run signoff-06, passed
    * - C21
      - About 2.0 ns of insertion is the optimistic end of 1.9 to 2.7 ns, and the
        2.5 ns target holds only at about 15 levels or fewer.
      - minor
      - The expected figure stays about 2.0 ns with 13 to 18 levels; the release
        run measures it.
-     - report-clocks, run signoff-06
+     - report-clocks, run signoff-06: 2.069 ns at 13 to 16 levels
    * - C22
      - With 1.5 ns less insertion, input paths lose and output paths gain that
        much if port delays count from the ideal clock at the port, and the miss
@@ -626,7 +631,8 @@ netlists and by hand. The findings and what the plan did with them:
      - Port budgets count from the mean clock arrival at the registers
        (constraints, and sign-off's rule), so they follow the tree; the enable
        paths are sign-off's gating checks.
-     - setup and gating slack, port skew, run signoff-06
+     - setup and gating slack and the clocks group, run signoff-06, passed
+       (sign-off's port skew 0.345 ns)
    * - C23
      - A group of clock buffers at the gap column's south end, fed by its one
        TopMetal1 pair, could take about 7 mV from the pair alone, against 1.44
@@ -634,4 +640,5 @@ netlists and by hand. The findings and what the plan did with them:
      - moderate
      - Sign-off's static analysis at 1.25 times names the worst point; the
        grid is not changed unless it breaks 12 mV.
-     - ir and report-ir-result, run signoff-06
+     - ir and report-ir-result, run signoff-06: 11.49 mV, worst at the
+       keep-out's corner, not in the gap column

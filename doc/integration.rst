@@ -7,7 +7,9 @@ notes give what the chip needs to place, connect, time, power and test it. Port
 meanings and timing are given in *uvira-lsu interface*, and the design in
 *uvira-lsu specification*. Release 1.2 is the same function in an outline of
 2,147.04 x 1,341.90 um; section Release 1.2: compact derivative gives what
-differs for it.
+differs for it. Release 1.3 is release 1.2 in the same outline with its layout
+revised; section Release 1.3: the derivative's layout revised gives what differs
+from release 1.2, the clock ports' places above all.
 
 
 Hand-off views
@@ -714,6 +716,150 @@ The scan chains are stitched by place, so their lengths differ from release
 1.1's: chains 0 to 6 hold 867 flops each but chain 3, which holds 868, and
 chain 7 holds 60, 6,130 in all (scan check on the routed netlist, run
 signoff-05). Shift, the memory test and the resets are as in release 1.0.
+
+
+Release 1.3: the derivative's layout revised
+--------------------------------------------
+
+Release 1.3 is release 1.2's function, ports, registers, modes and constraints
+in the same outline, laid out again at the causes of release 1.2's misses
+(*uvira-lsu specification*, section Release 1.3: the derivative's layout revised
+at its causes). Section Release 1.2: compact derivative holds for it except the
+places of the two clock ports, the tap currents, the clocks' figures and the
+views, which this section gives. The figures are from run signoff-06.
+
+Pins of release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps release 1.2's edge, layer and order but the two clock ports,
+which stand on the north edge over the middle of the gap column, on Metal2:
+
+.. list-table:: Pin centres that differ from release 1.2 (um from the southwest corner)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Centre
+     - Note
+   * - ``clk_cfg``
+     - 1,249.44, 1,341.54
+     - over the gap column (x 1,152.16 to 1,352.16), no macro beneath
+   * - ``clk_core``
+     - 1,254.72, 1,341.54
+     - beside ``clk_cfg``, 5.28 um apart
+   * - the other north pins
+     - x 11.52 to 356.16
+     - AXI4-Lite, resets, test, MBIST and scan, 121 pins 2.87 um apart, as before
+       but without the clocks
+
+The chip's clock tree must reach the block's clock ports at the middle of its
+north edge; the 0.1 ns phase window of section Clocks applies there.
+
+Power taps of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps and grid are release 1.2's. The currents of sign-off's static analysis
+at the power of the workload window, 44.98 mW (``views/compact/taps.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 338.360, 1,333.370
+     - 12.42
+     - 359.420, 1,333.370
+     - 14.70
+   * - 2
+     - north
+     - 1,036.150, 1,333.370
+     - 13.34
+     - 1,057.210, 1,333.370
+     - 11.15
+   * - 3
+     - north
+     - 1,733.940, 1,333.370
+     - 3.37
+     - 1,755.000, 1,333.370
+     - 3.54
+   * - 4
+     - east
+     - 2,098.840, 1,046.680
+     - 2.07
+     - 2,119.900, 1,046.680
+     - 2.02
+   * - 5
+     - east
+     - 2,098.840, 348.890
+     - 6.29
+     - 2,119.900, 348.890
+     - 6.08
+
+The static drop is 9.19 mV on VDD and 8.36 mV on VSS at the workload's power,
+11.49 mV and 10.45 mV at 1.25 times, against the block's share of 24 mV. The
+worst VDD point lies at (347.5, 272.2) um, beside the fuse keep-out's corner at
+channel B's mouth, about 1,060 um from the nearest tap; the worst VSS point is a
+clock buffer at (715.4, 320.9) um in channel B.
+
+Clocks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock rules of section Clocks hold. The tree is rooted over the gap column,
+with buffers 400 um apart, and is shallower than release 1.2's. On the routed
+layout of run signoff-06, with the flow's SPEF at the slow corner (``make
+reports``, report-clocks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - ``clk_core``
+     - 6,083
+     - 1.626
+     - 1.743
+     - 2.069
+     - 0.443
+   * - ``clk_cfg``
+     - 60
+     - 1.809
+     - 1.811
+     - 1.812
+     - 0.004
+
+The crossing paths keep, with the window, at least +0.067 ns of hold (fast
+corner, ``clk_core`` to ``clk_cfg``) and +2.666 ns of setup (slow corner,
+``clk_cfg`` to ``clk_core``) in ``func`` and ``mbist`` on the sign-off's
+parasitics (report-crossings, run signoff-06). Sign-off's clock arrival at the
+slow corner is 1.761 ns for ``clk_core`` and 1.778 ns for ``clk_cfg``, against
+3.421 ns and 3.437 ns in release 1.2, and the chip's tree must allow for it.
+The spread of ``clk_core`` at the registers is over the specification's
+0.30 ns target: 99% of the registers lie within 0.27 ns, and the late end is
+two LRU gated groups (*uvira-lsu specification*, section Release 1.3).
+
+Hand-off views of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets and files are release 1.2's: ``make signoff`` (``make
+signoff-compact``) writes the views to ``build/compact/views/``, and the LEF, the
+Liberty views, the tap map and the IR summary are committed in
+``views/compact/``, renewed for release 1.3; release 1.2's stay in its commit.
+``make check-views`` finds every interface figure of the Liberty views within
+10.9 ps of sign-off's flat timing at the three corners (run signoff-06). The
+scan chains hold 867 flops each in chains 0 to 6 but chain 3, which holds 868,
+and 60 in chain 7, 6,130 in all, as in release 1.2.
 
 
 Core connection

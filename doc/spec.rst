@@ -2272,6 +2272,71 @@ records give the figures.
      - clock gates locked through the tree (compact-16's late end)
      - skew 0.316 ns, but setup -0.355 ns on the LRU array's read; not kept
 
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of run compact-16, signed off from a clean checkout in run
+signoff-06, against the figures that this section expected:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.2
+     - Expected
+     - Release 1.3
+   * - ``clk_core`` insertion, maximum, slow, routed
+     - 3.68 ns
+     - about 2.0 ns
+     - 2.069 ns
+   * - skew at the registers (``make reports``)
+     - 0.41 ns
+     - 0.30 ns at most
+     - 0.443 ns (unmet)
+   * - clock tree levels
+     - 34 to 41
+     - 13 to 18
+     - 13 to 16
+   * - buffers and inverters in the tree
+     - 2,069
+     - about 1,250
+     - 1,580
+   * - clock power
+     - 11.34 mW
+     - about 8.5 mW
+     - 8.88 mW
+   * - total power
+     - 47.8 mW
+     - about 45 mW
+     - 44.98 mW
+   * - setup slack, every mode and corner
+     - +0.090 ns
+     - +0.090 ns or more
+     - +0.355 ns
+   * - drop at 1.25 times the power virus
+     - 10.56 mV
+     - within 12 mV
+     - 11.49 mV
+   * - global-route overflow
+     - 540 tracks
+     - about 600 tracks
+     - 590 tracks (unmet)
+   * - nets beside the rows of ways 1 and 2 in the gap column
+     - 584 and 591
+     - 624 and 643
+     - 764 and 670
+   * - capture registers of ways 0 and 1 in channel A
+     - 11 of 256
+     - 256
+     - 256
+
+The clock plan met its insertion, levels and power, and the read data stands
+by way. The skew at the registers missed: the tree builder moved an LRU gate
+away from its registers, and the LRU array's gated groups stand on both sides
+of a macro row. The gap column carries more than the plan counted, since the
+LRU array, unguided, spread across the band and both channels (run signoff-06).
+
 
 Timing budget
 -------------

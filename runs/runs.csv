@@ -33,3 +33,15 @@ compact-06,"global route, twice: a partial placement blockage beside the keep-ou
 signoff-05,"make signoff from a clean checkout of 717b493: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and the compact derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.090 (derivative; 1.0 and 1.1 +0.237),0.00,+0.057 (derivative; 1.0 and 1.1 +0.027),"derivative: 540 tracks on 248 edges, 2 in the gap column; 1.0: 19",0 (router and deck without the extra rules),1667634 (derivative)
 compact-07,"global route with the response ports at the top of the west edge (fe_* ex_req_* ex_rsp_*); capture registers stayed in channel B; not kept",+0.399 (after repair at global route; flow margins),0.00,,"610 tracks on 336 edges (first route); 492 on 183 in the end-of-step report, 1 in the gap column",not routed,
 release-03,"make release on the build of signoff-05 (clean clone of 717b493): release 1.0 (SIGNOFF PASS, 31 checks), the way-disable ECO (SIGNOFF PASS, 33) and the compact derivative (SIGNOFF PASS, 32) under the release bars",+0.090 (derivative; 1.0 and 1.1 +0.237),0.00,+0.057 (derivative; 1.0 and 1.1 +0.027),,0 (deck without the extra rules),
+trace-01,"make trace on the layouts of releases 1.2 and 1.0: read-data path by function, register groups and fill, nets through the narrow passages, overflow by region, clock tree levels and gated branches",,,,"release 1.2: 529 tracks in the congestion report (channel B's mouth 236, east edge 287)",,
+compact-08,"global route with the clock plan: clock ports over the gap column, gates at their registers, buffers 400 um apart; kept",+0.74 (after the tree; flow margins),,+0.10,"490 tracks on 265 edges; congestion report 446",not routed,
+compact-09,"global route with the capture registers held beside their macro pins; not kept alone",+0.98 (after the tree; flow margins),,+0.10,"4,155 tracks on 3,089 edges",not routed,
+compact-10,"global route with the read-data guidance (capture registers at their pins, pair logic in strips); read data by way, LRU array moved east",+0.61 (after the tree; flow margins),,+0.10,"701 tracks on 531 edges; channel B's mouth clear",not routed,
+compact-11,"global route with a 30.4 um east strip, a 130 um channel B mouth, and both; not kept",,,,"1,336; 5,371; 5,038 tracks",not routed,
+compact-12,"the LRU array held by a region three ways; global route or detailed placement failed; not kept",,,,"56,870 tracks (west region); DPL-0036 twice",not routed,
+compact-13,"global route with skew bounds 0.15 and 0.10 ns; 0.15 kept",+0.43 (after the tree; flow margins),,+0.10,"520 and 543 tracks",not routed,
+compact-14,"the clock plan routed and signed off without read-data guidance; setup miss on way 1's bank 1 read path",-0.217,,+0.075,"520 tracks; congestion report 185, 3 in the gap column",0,1657491
+compact-15,"compact-14 with the read-data guidance, routed and signed off; 3 drivers over their capacitance limit",+0.354,,+0.020,"590 tracks on 420 edges; 220 in the gap column",0,1668873
+compact-16,"compact-15 with the ECO after detailed routing (3 buffers resized); every sign-off group but the views passes; the layout of release 1.3",+0.355,,+0.020,"590 tracks on 420 edges; 220 in the gap column",0,1668879
+compact-17,"clock gates locked through the tree: skew 0.316 ns, setup miss on the LRU read; not kept",-0.355,,,"646 tracks on 476 edges",0,
+signoff-06,"make signoff from a clean checkout of 9a95258: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.3 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.355 (derivative; 1.0 and 1.1 +0.237),0.00,+0.020 (derivative; 1.0 and 1.1 +0.027),"derivative: 590 tracks on 420 edges, 220 in the gap column",0 (router and deck without the extra rules),1668879 (derivative)

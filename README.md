@@ -10,7 +10,9 @@ synthesized instances and 12 SRAM macros on a die of 2,310.72 x 1,443.96 um.
 Release 1.1 adds a way-disable register, made as an ECO on the routed layout,
 so that a part with a failing SRAM macro can run as a three-way, 12 KB cache.
 Release 1.2 is the function of release 1.1 laid out afresh as a compact
-derivative of 2,147.04 x 1,341.90 um, 13.65% less area.
+derivative of 2,147.04 x 1,341.90 um, 13.65% less area. Release 1.3 revises that
+derivative's layout at the causes of its misses: a clock tree planned for the
+outline and the read data placed by way.
 
 ![routed layout of release 1.0](doc/img/layout.png)
 
@@ -239,6 +241,98 @@ Skipped, unmet or not known in release 1.2, with the reason:
   unchecked, the power and the drop on the macros' typical-only power data,
   mutants 8 and 18 surviving, and the WAY_DISABLE write in the first two clk_cfg
   cycles after rst_cfg_n not isolated by any run.
+
+### Release 1.3
+
+Release 1.3 is release 1.2's function, RTL, bench, constraints, synthesis and
+locked limits in the same outline, with its layout revised at the causes of
+release 1.2's misses, as the specification's section Release 1.3: the
+derivative's layout revised at its causes traces and plans them (runs
+trace-01 and compact-08 to -17). The clock ports stand over the middle of the
+gap column, each clock gate is moved to the middle of its registers after
+global placement, the tree's buffers stand 400 um apart with a 0.15 ns skew
+bound, each data capture register is held beside its macro's output pin with
+the logic that only its pair of ways reaches in strips along that pair's pin
+edges, and an ECO on the routed database resizes the drivers over their
+capacitance limit at sign-off's extraction (`flow/compact.mk`,
+`flow/read_data_place.tcl`, `flow/route_eco.tcl`). Release 1.2 stays buildable
+from commit 717b493, and releases 1.0 and 1.1 are unchanged: their
+`6_final.def` files keep the SHA-256 sums 7ff0687d… and 35648c4d….
+
+Release 1.3 is the design of commit 9a95258. `make signoff` from a clean
+checkout of that commit, beside the locked limits, gave SIGNOFF PASS for all
+three configurations: release 1.0's (30 checks), the ECO's (32 checks) and the
+derivative's (31), in 48 minutes (runs/signoff-06.rst). The project's own
+checks passed on releases 1.0 and 1.1, and on the derivative all but the
+gap-column report, which fails on 220 tracks of global-route overflow in the
+gap column; the run ended with exit status 2. Release 1.3 is therefore not
+signed off in global-route overflow nor in clock skew (below). The commits
+after 9a95258 add run records, documents and the clock picture's target, and
+change no design input. The figures are from run signoff-06 unless named.
+
+| target | bound | release 1.2 | release 1.3 | run |
+|---|---|---|---|---|
+| die area, W = 1.6 H | at most 2,890,000 um2 | 2,881,113 um2 | 2,881,113 um2 | signoff-06 |
+| global-route overflow | none, gap-column report passes | 540 tracks on 248 edges, 2 in the gap column | 590 tracks on 420 edges at the end of global route; congestion report 495 tracks, 220 in the gap column (unmet) | compact-15, signoff-06 |
+| `clk_core` insertion, maximum, slow, routed | at most 2.5 ns | 3.68 ns | 2.069 ns | signoff-06, make reports |
+| clock skew at the registers (`make reports`) | at most 0.30 ns | 0.41 ns | 0.443 ns (unmet) | signoff-06, make reports |
+| clock tree levels, buffers and inverters (`make reports`) | | 34 to 41, 2,069 | 13 to 16, 1,580 | signoff-06, make reports |
+| clock power, power-virus window | at most 9.5 mW | 11.34 mW | 8.88 mW | signoff-06 |
+| setup slack, every mode and corner | at least +0.090 ns | +0.090 ns | +0.355 ns | signoff-06 |
+| hold slack, every mode and corner | at least 0 | +0.057 ns | +0.020 ns | signoff-06 |
+| crossing paths with the 0.1 ns clock phase window | at least 0 | hold +0.092, setup +1.438 ns | hold +0.067, setup +2.666 ns | signoff-06, make reports |
+| static IR drop at 1.25 times the power virus | 12 mV target, 24 mV limit | 10.56 / 9.84 mV | 11.49 mV VDD, 10.45 mV VSS | signoff-06, make reports |
+| IR drop at the west port registers | at most 19.2 mV | 7.74 / 7.14 mV | 8.58 mV VDD, 7.92 mV VSS | signoff-06, make reports |
+| memory test on all 12 macros, gate simulation of the final netlist | passes; each planted fault fails it; the faulty-way run passes | passes | passes; each planted fault fails it; the faulty-way run passes | signoff-06, gatesim |
+| scan shift through every chain, four-state reset, DRC, LVS | pass, clean | pass, clean | pass: 8 chains, 6,130 flops, no control output unknown; DRC and LVS clean (kit's extra rules left out) | signoff-06 |
+| hit throughput and latency, four ways and three | release 1.1's goals | 1000 per kcycle, 4 cycles | 1000 and 1000 per kcycle, 4 and 4 cycles | signoff-06 |
+| Liberty views against flat timing | within 20 ps per interface | within 8.8 ps | within 10.9 ps | signoff-06, make check-views |
+| total power, power-virus window | | 47.8 mW | 44.98 mW | signoff-06 |
+| utilization, wire length | | 59.4%, 4.34 m | 59.5%, 4.70 m | signoff-06 |
+
+The trace, the before-and-after table with the west region's fill and the
+overflow by place, and the attempts are in runs/signoff-06.rst, runs/trace-01.rst
+and runs/compact-08.rst to compact-17.rst. The integration notes give the new
+clock pin places, taps, clocks and views (section Release 1.3: the derivative's
+layout revised); the views in views/compact/ are release 1.3's.
+
+![routed layout of release 1.3](doc/img/layout_compact13.png)
+
+![clock tree of release 1.3: clock wires and tree cells](doc/img/clock_compact13.png)
+
+Both pictures are of run signoff-06's layout: the first written by `make
+reports` (report-picture), the second by `make compact-clock-picture`
+(scripts/clock_picture.tcl), with the clock ports at the top of the gap column.
+
+Skipped, unmet or not known in release 1.3, with the reason:
+
+- Global-route overflow (unmet, signoff/pending): 590 tracks at the end of
+  global route and 495 in the congestion report, 220 of them in the gap
+  column, so the gap-column report fails. The read data now crosses the band
+  only as selected data, but the LRU array (1,792 flops), which no setting
+  guides, spreads across the band and both channels, and its read and update
+  from stages 2 and 3 take the gap column and the east strip. Attempts aimed at
+  traced causes: read data held at the pins (compact-09), with its pair logic in
+  strips (compact-10), a wider east strip and channel B mouth (compact-11),
+  and the LRU array held by a region three ways (compact-12); none removed the
+  overflow. The detailed router ends clean, and sign-off's routing, DRC and
+  LVS groups pass.
+- Clock skew at the registers (unmet, signoff/pending): 0.443 ns against 0.30
+  ns. 99% of the registers lie within 0.27 ns; the late end is two LRU gated
+  groups whose registers stand on both sides of a macro row, and one of whose
+  gates the tree builder moved 638 um away. Locking the gates (compact-17)
+  brought the skew to 0.316 ns but broke setup on the LRU array's read, so it
+  is not kept. Two attempts were made; the cause is the LRU array's placement,
+  as for the overflow.
+- Port skew in sign-off's figures is 0.345 ns (release 1.2: 0.106 ns); the
+  clocks group, whose bound for registers on port paths is 500 ps with macros,
+  passes.
+- The write-back select is built by synthesis with 192 nets from ways 0 and 1
+  into logic of both pairs, where 128 would do; release 1.3 keeps release 1.2's
+  synthesis (*uvira-lsu design review*, case C17).
+- As for release 1.2: DRC without the kit's extra rules, density unchecked,
+  the power and drop on the macros' typical-only power data, mutants 8 and 18
+  surviving.
 
 ## Build and test
 
