@@ -268,7 +268,9 @@ gap-column report, which fails on 220 tracks of global-route overflow in the
 gap column; the run ended with exit status 2. Release 1.3 is therefore not
 signed off in global-route overflow nor in clock skew (below). The commits
 after 9a95258 add run records, documents and the clock picture's target, and
-change no design input. The figures are from run signoff-06 unless named.
+change no design input. CI (`.ci/run`, empty HOME) passed 13 of 13 steps in a
+clean clone of commit a8aa0a8 in about 9 minutes. The figures are from run
+signoff-06 unless named.
 
 | target | bound | release 1.2 | release 1.3 | run |
 |---|---|---|---|---|
