@@ -87,7 +87,8 @@ define report-crossings
 	exit $$status
 endef
 
-# traces of a layout's read-data path, register groups, narrow passages, overflow and clock tree:
+# traces of a layout's read-data path, register groups, narrow passages, overflow, clock tree and
+# register arrays (at synthesis, global placement and global route):
 # each script runs on the stage that it reads, and its lines go to its own log
 TRACE_DIR ?= $(REPORTS_DIR)/trace
 define report-trace
@@ -105,8 +106,14 @@ define report-trace
 	LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/6_final.odb STAGE_SDC=$(REPORT_RESULTS)/6_final.sdc \
 		STAGE_SPEF=$(REPORT_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) scripts/trace_clock_tree.tcl > $(TRACE_DIR)/clock_tree.log 2>&1 || status=1; \
-	for name in read_data groups crossings overflow clock_tree; do \
-		grep -E '^(read-data|groups|crossing|overflow|clock-tree):' $(TRACE_DIR)/$$name.log > $(TRACE_DIR)/$$name.txt \
+	STAGE_ODB=$(REPORT_RESULTS)/3_3_place_gp.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+		scripts/trace_arrays.tcl > $(TRACE_DIR)/arrays_place.log 2>&1 || status=1; \
+	STAGE_ODB=$(REPORT_RESULTS)/5_1_grt.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+		scripts/trace_arrays.tcl > $(TRACE_DIR)/arrays_route.log 2>&1 || status=1; \
+	STAGE_ODB=$(REPORT_RESULTS)/1_synth.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+		scripts/trace_arrays.tcl > $(TRACE_DIR)/arrays_synth.log 2>&1 || status=1; \
+	for name in read_data groups crossings overflow clock_tree arrays_place arrays_route arrays_synth; do \
+		grep -E '^(read-data|groups|crossing|overflow|clock-tree|arrays):' $(TRACE_DIR)/$$name.log > $(TRACE_DIR)/$$name.txt \
 			|| { echo "trace $$name: no lines"; status=1; }; \
 		! grep -E '^(Error|\[ERROR)' $(TRACE_DIR)/$$name.log || status=1; \
 	done; \
