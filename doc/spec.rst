@@ -2321,7 +2321,7 @@ signoff-06, against the figures that this section expected:
    * - global-route overflow
      - 540 tracks
      - about 600 tracks
-     - 590 tracks (unmet)
+     - 588 tracks (unmet; GRT-0096)
    * - nets beside the rows of ways 1 and 2 in the gap column
      - 584 and 591
      - 624 and 643
@@ -2336,6 +2336,449 @@ by way. The skew at the registers missed: the tree builder moved an LRU gate
 away from its registers, and the LRU array's gated groups stand on both sides
 of a macro row. The gap column carries more than the plan counted, since the
 LRU array, unguided, spread across the band and both channels (run signoff-06).
+
+
+Release 1.4: the derivative's register arrays placed by plan
+------------------------------------------------------------
+
+Release 1.4 has release 1.3's function, RTL, testbench, constraints, synthesis
+and locked limits; only placement guidance and the AXI pins change. Its
+settings are ``flow/compact.mk`` over ``flow/config.mk``, with the new settings
+of this section. The register arrays were traced on release 1.3's databases
+before any change (run trace-02, ``make trace``, script
+``scripts/trace_arrays.tcl``), with release 1.0's databases traced alike.
+
+Trace: the arrays' cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/array_cones.tcl`` finds each array's cells: its registers and clock gates
+by name; its write logic, the cells whose every load is the array or its write
+logic, split into *update* (fed by the array's own registers: each set's
+next-state logic) and *decode* (not so fed: the set decoders); its *read*
+logic, the cells that its registers reach forward whose registers and ports in
+the fan-in are at least half the array's, or at most eight others (the read
+multiplexer, up to the read's capture registers); and *select*, the cells
+whose every load is the read logic (the decoded read address). Further
+registers that stand with an array are its *queue*: the LRU array's dirty-bit
+queue and clear registers, the miss table's AXI read address registers, the
+response queue's output register, the write-back buffer's write address.
+
+.. list-table:: Cells and area of release 1.3, after synthesis and after repair (global route), run trace-02
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Array
+     - Kind
+     - Cells, synthesis / repaired
+     - um2, synthesis
+     - um2, repaired
+   * - LRU array
+     - registers
+     - 1,792 / 1,792
+     - 87,788
+     - 113,801 (scan flops)
+   * -
+     - clock gates
+     - 32 / 32
+     - 987
+     - 987
+   * -
+     - queue
+     - 512 / 561
+     - 7,760
+     - 9,248
+   * -
+     - update
+     - 5,295 / 5,513
+     - 44,716
+     - 46,333
+   * -
+     - decode
+     - 2,795 / 3,219
+     - 20,791
+     - 23,253
+   * -
+     - read
+     - 1,339 / 1,892
+     - 14,040
+     - 21,490
+   * -
+     - select
+     - 431 / 580
+     - 3,485
+     - 4,592
+   * -
+     - all
+     - 12,196 / 13,589
+     - 179,568
+     - 219,704
+   * - store buffer
+     - all (544 registers, 8 gates)
+     - 2,178 / 2,426
+     - 42,880
+     - 53,532
+   * - miss table
+     - all (204 registers, 4 gates, 36 address registers)
+     - 2,107 / 2,396
+     - 29,651
+     - 35,856
+   * - response queue
+     - all (290 registers, 36 output)
+     - 1,606 / 1,691
+     - 27,192
+     - 32,519
+   * - write-back buffer
+     - all (128 registers, 35 address)
+     - 965 / 1,382
+     - 15,353
+     - 20,960
+
+The LRU array is 29% of the derivative's logic after repair, and half of it is
+its registers. Its boundary is narrow: 148 nets, of which 72 come into it (the read set from
+``s2_addr``, touch and mark from the pipeline, clears from the refill and the
+memory test) and 76 leave it (the dirty-bit writes to the four tag macros, the
+read into ``s3_lru`` and ``s3_pending``).
+
+Trace: where the arrays stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Area of each array's cells by part of the floorplan after repair, and the
+nets of its cells that take each narrow passage, release 1.0 (its own,
+larger outline) and release 1.3 (run trace-02). Parts: the band west of,
+between (``band-middle``: the set-backs) and east of the tag pairs and the tag
+strips between each pair's macros; each channel's halves west and east of the
+gap column; the west region by height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Array
+     - Release 1.0
+     - Release 1.3
+   * - LRU array
+     - west region's south 60,055, channel B west 92,300, west region at the
+       band 32,474, band west 19,102 um2; channel B's mouth 316 nets
+     - band east 65,560, channel B east 64,119, channel A east 49,402, channel B
+       west 21,657, tag strip east 12,316 um2; gap column 231 and 227 nets
+       beside ways 1 and 2, east strip 22 and 36
+   * - store buffer
+     - band west 27,499, west region 25,468 um2
+     - west region 53,116 um2; channel B's mouth 29 nets
+   * - miss table
+     - channel A 33,022 um2; gap column 112 nets beside way 1
+     - channel A west 24,812, band west 9,506 um2; gap column 34 nets beside
+       way 1, east strip 14
+   * - response queue
+     - west region's north 26,151 um2, beside its pins of that release
+     - west region's south 18,561, channel B west 13,414 um2; channel B's mouth
+       160 nets
+   * - write-back buffer
+     - channel B east 14,074 um2; gap column 174 and 170 nets
+     - channel A 9,638, channel B 5,639, the set-backs 3,500 um2; gap column
+       296 and 277 nets
+
+In release 1.3 the LRU array stood in three parts of the die separated by the
+macro rows of ways 1 and 2, so its read multiplexer and set decoders, whose
+nets reach every set, crossed those rows: 458 nets in the gap column and 58
+along the east edge. The response queue stood on both sides of channel B's
+mouth and the write-back buffer in both channels.
+
+A split of the LRU array costs more than it saves. ``scripts/probe_lru_split.tcl``
+gives each cell the parts whose registers it serves; on release 1.3's netlist
+(run trace-02), the whole array has 185 nets to the rest of the design (its
+queue counted with the rest), while a split into two halves of sixteen groups
+has 760 and 818 nets that reach each half from elsewhere, and a split into a
+band part and one part in each channel 577 and 590 nets into the two channel
+parts, since the set decoders' and the read select's nets reach every set. The array therefore stands in one piece, in one part of the
+die that no macro row divides.
+
+Plan: the LRU array
+~~~~~~~~~~~~~~~~~~~
+
+- Place: the central band. The array is read with ``s2_addr`` and written from
+  stage 3, both at the band's height in the west region and the band's west
+  part, and its queue writes the four tag macros in the band. No part of its
+  boundary then crosses a macro row. The band west of the west tag pair holds
+  stage 3 and the tag side (61,500 um2 of other logic in release 1.3), so the
+  array takes the band east of the west pair: the band east of the east pair
+  to the east edge, the east pair's strip (whose tag capture registers stay
+  at their pins, below), the gap column with its set-backs at the band's height, and as much of the west
+  pair's strip as its area needs, in that order (``flow/arrays_place.tcl``,
+  ``ARRAY_PLACE = lru``).
+- Shape and area: 205,020 um2 of cells after the scan swap at 0.72 take a region
+  of 284,750 um2. Repair adds about 7% (release 1.3: 205,020 um2 after the swap,
+  219,704 um2 after repair, run trace-02), so the region stands at about 0.77
+  after repair, 23 points below full rows, which detailed placement legalizes
+  once the region is gone. A lower density does not fit: at 0.60 the
+  array needs 342,000 um2, more than the band east of the west tag pair.
+- What stays with it: its registers, clock gates, update logic, set decoders,
+  read multiplexer with its select, and its dirty-bit queue: 12,167 cells
+  after the scan swap (12,196 at synthesis).
+- Held by a region through global placement only, then released
+  (``flow/global_place_post.tcl``), as every array's region is, so that
+  legalizing, the tree's buffers and repair place their cells beside it, and no region outlasts the placer (the
+  cause of release 1.3's failed region attempts, run compact-12). The gap
+  column's soft blockage gives way to it at the band's height; beside the macro
+  rows the column stays free.
+- Nets through the passages: its 148 boundary nets run along the band to the
+  west region and the tags; none needs the gap column beside a macro row or
+  the east strip.
+- Room for the cells around it: the band west of the west tag pair, the west
+  region and the channels keep their rows. Of the band's
+  other logic, 12,600 um2 stood where the array now stands.
+
+Plan: the other arrays
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Array
+     - Place and hold
+     - Area and what stays with it
+     - Passages
+   * - miss table
+     - channel A, from 150 um east of the west column's edge (x 517.68 um)
+       eastward, over release 1.3's place (x 458 to 825 um); the channel's
+       west end stays open to the west region
+     - all kinds and the AXI read address registers (``m_axi_araddr``,
+       ``m_axi_arid``, ``m_axi_arvalid``, ``ar_turn``), 32,795 um2 at 0.60 in
+       54,659 um2; without the address registers, the read towards the AXI
+       port crossed channel A with about 300 nets (run compact-23)
+     - the read address leaves along channel A to its pins (below); 15 nets
+       cross beside way 1's row
+   * - store buffer
+     - west region at the band's height, 40 um from the west edge for the port
+       registers
+     - all kinds, 50,406 um2 at 0.60 in 84,879 um2
+     - its drain to channel B's macros, 2 nets at the mouth (135 when it was
+       free and global placement moved a quarter of it into channel B, run
+       compact-20)
+   * - response queue
+     - channel B's west end between the read-data strips, beside the mouth
+     - all kinds and the output register, 31,393 um2 at 0.60 in 52,323 um2
+     - the load's data (``s4_word``) come from channel B; the forwarded store
+       data (``s4_forward_data``, in the west region beside the mouth), the
+       response and its handshake cross the mouth
+   * - write-back buffer
+     - channel B beside the gap column, where the north pair's write-back data
+       come down the gap column and meet the south pair's
+     - its registers, select and write address less the cells that the
+       read-data strips hold, 12,508 um2 at 0.60 in 20,848 um2
+     - the north pair's data: 192 nets at least (the mixed select gates, design
+       review case C17) in the gap column beside ways 1 and 2
+   * - tag capture registers (not an array; their placement rule added in run
+       compact-19)
+     - each beside its tag macro's output pin through global placement, as
+       the data capture registers
+     - release 1.3's 128 registers (``u_pipe.g_tag_capture``)
+     - keeps the tag strips' logic at the tags once the LRU array takes the
+       east pair's middle rows (run compact-18: 60 nets of tag data crossed the
+       gap column)
+
+Plan: pins
+~~~~~~~~~~
+
+The AXI pins move by channel (``EAST_PORTS_BY_CHANNEL``): the read address
+(``m_axi_ar*``) with the read data beside channel A, the write address and
+response (``m_axi_aw*``, ``m_axi_b*``) with the write data beside channel B,
+and none beside the band, which the LRU array now fills to the east edge. In
+release 1.3 the address registers stood in the channels and their wires ran
+along the east strip past the macro rows (14 and 5 nets beside way 1's row;
+29 beside way 2's in run compact-19). Every other pin keeps its place; the
+integration notes give the new pin map.
+
+Plan: clock gates
+~~~~~~~~~~~~~~~~~
+
+Each clock gate is moved to the middle of its registers after global placement
+(``CLOCK_GATES_AT_SINKS``, as in release 1.3) and is not locked, so legalizing
+and the tree may move it. With the LRU array in one piece, each of its 32 gates
+has its 56 registers within a box of 237 um half-perimeter (median; 404 um at
+most), and the gate stands 7 um from their middle (median; 21 um at most)
+after repair at global route (run compact-24), where one gate of release 1.3
+stood 638 um from its registers' middle. The read of
+the array is timed from ``s2_addr`` and from the array's registers to
+``s3_lru``; a gate moved by the tree shifts only its own registers' launch,
+and on the routed layout of run compact-24 the read keeps +0.865 ns of setup at
+the slow corner to ``s3_lru`` and +0.616 ns to ``s3_pending`` (the flow's
+timing; release 1.3: +1.173 and +0.834 ns).
+
+Passages and fill
+~~~~~~~~~~~~~~~~~
+
+Track budgets after the router's reserves (0.2 on Metal2, 0.3 on Metal3, 0.15
+on Metal4 and Metal5; tracks 0.48 um apart across and 0.42 um along the rows):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Passage
+     - Tracks
+     - Release 1.3 (nets)
+     - Planned layout (nets, run compact-24)
+   * - gap column beside way 1's row, 200 um
+     - 687 (Metal2 333, Metal4 354)
+     - 764
+     - 695
+   * - gap column beside way 2's row
+     - 687
+     - 670
+     - 506
+   * - east strip beside way 1's row, 10.4 um
+     - 35
+     - 50
+     - 38
+   * - east strip beside way 2's row
+     - 35
+     - 44
+     - 35
+   * - channel B's mouth, 61 um of height
+     - about 220 on Metal3 and Metal5, less the west region's Metal5 straps
+     - 329
+     - 270
+
+The west region holds 48.0% of its rows after repair (run compact-24; 54.1%
+in release 1.3): the store buffer, the ports' logic and stage 1 to 3, with the
+response queue now in channel B. The LRU array's part of the band stands at
+89% of its rows east of the east tag pair and 90% in the set-backs after
+repair, the array as a whole at 75% of its region (213,339 um2); channel A's
+west half, with the miss table, at 60.9%; the east halves of both channels,
+which release 1.3 filled with the LRU array, at 24% and 28%.
+
+How the overflow is counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage routes every net once and then reroutes incrementally
+after each repair. Three figures are given, each from one source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Figure
+     - Source and bounds
+     - Release 1.3
+     - Release 1.4
+   * - overflow of the global route
+     - the total of GRT-0096 in ``5_1_grt.log``, after the full route; the
+       trace splits its report (``congestion.rpt``) by the part of the die that
+       each gcell's centre lies in, which gives 149 tracks in the gap column
+       for release 1.3
+     - 588 tracks
+     - 175 tracks
+   * - overflow before detailed routing
+     - ``congestion_post_recover_power.rpt``, after the last repair's
+       incremental route, which detailed routing starts from
+     - 495 tracks on 381 edges
+     - 154 tracks on 117 edges
+   * - gap column
+     - the gap-column report (``make reports``): the gcells of that report that
+       overlap x 1,152.16 to 1,352.16 um, over the die's height
+     - 220 tracks
+     - 6 tracks
+
+Earlier records of release 1.3 quoted 590 tracks on 420 edges, the router's
+own line (GRT-9038) for its last pass, before the final report of the same
+route.
+
+Expected figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written from run compact-24 c (``make signoff-compact`` in the working tree)
+before the release run (run signoff-07):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Expected, release 1.4
+   * - global-route overflow (GRT-0096 total)
+     - 588 tracks
+     - 175 tracks (not none: channel A's west half 120 tracks, the east strip
+       33, the gap column beside way 1's row 695 nets on 687 tracks)
+   * - gap-column report
+     - fails, 220 tracks
+     - fails, 6 tracks
+   * - skew at the registers (``make reports``)
+     - 0.443 ns
+     - 0.21 ns
+   * - ``clk_core`` insertion, maximum
+     - 2.069 ns
+     - about 1.7 ns
+   * - setup slack, every mode and corner
+     - +0.355 ns
+     - +0.090 ns or more, after the route ECO's setup step (compact-24 c
+       without it: -0.001 ns at sign-off, ``s3_addr`` to ``s4_word``)
+   * - hold slack, every mode and corner
+     - +0.020 ns
+     - about +0.02 ns (compact-24 c: +0.022 ns, fast corner)
+   * - drop at 1.25 times the power virus, VDD / VSS
+     - 11.49 / 10.45 mV
+     - about 11.5 / 10.2 mV (compact-24 c, worst at the fuse keep-out's corner)
+   * - clock power, total power
+     - 8.88, 44.98 mW
+     - about 8.5, 44.9 mW
+   * - sign-off's clock and port skew
+     - 0.521, 0.345 ns
+     - about 0.22, 0.12 ns
+
+Runs of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+This release is the fifth attempt at the overflow aimed at a traced cause,
+after runs compact-09 to -12, and the third at the skew, after runs compact-13
+and -17. Each change was judged at global route; the run records give the
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Change, and the traced cause that it was aimed at
+     - Result
+   * - compact-18
+     - the LRU array in one piece in the band (its three parts divided by
+       macro rows, run trace-02)
+     - the array left the gap column; overflow 3,100 tracks: the tag capture
+       registers and the miss table displaced, the write-back data along
+       channel B
+   * - compact-19
+     - the tag capture registers at their pins, the write-back buffer beside
+       the gap column (compact-18's causes); the band filled from the east or
+       from the west
+     - 1,258 and 3,789 tracks; from the east kept
+   * - compact-20
+     - AXI pins by channel, the LRU queue with its array (the address wires
+       along the east edge), the miss table held six ways (its move into
+       channel B)
+     - 581 tracks with the table 150 um east of channel A's west end; skew
+       0.202 ns; kept
+   * - compact-21
+     - placement density 0.55 and 0.50 (channel A's west half at 61%)
+     - 1,450 and 1,095 tracks; not kept
+   * - compact-22
+     - the store buffer held in the west region (its 135 nets through channel
+       B's mouth)
+     - 429 tracks; kept
+   * - compact-23
+     - the response queue beside channel B's mouth (its 125 nets through the
+       mouth)
+     - 350 tracks; the mouth clear; kept
+   * - compact-24
+     - the miss table with the AXI read address registers (300 nets across
+       channel A); the regions at the halo's edge
+     - 175 tracks, gap column 6; skew 0.212 ns; the layout of release 1.4
+   * - compact-25
+     - the tag repair registers held in the band (70 tag inputs driven from
+       channel A)
+     - 555 tracks against 113; not kept
 
 
 Timing budget

@@ -40,6 +40,20 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 400 -max_ske
 export READ_DATA_AT_PINS = fence
 
 # ECO on the routed database: drivers over their capacitance limit at sign-off's slow-corner extraction
-# are resized or get a buffer, and their nets are routed again (run compact-15: three buffers at 301 to
-# 318 fF against 300 fF)
+# are resized or get a buffer (run compact-15: three buffers at 301 to 318 fF against 300 fF), cells on
+# paths under 0.12 ns of setup at that extraction are resized (run compact-24), and their nets are
+# routed again
 export POST_DETAIL_ROUTE_TCL = $(COMPACT_DIR)/route_eco.tcl
+
+# Release 1.4: register arrays held by regions through global placement (arrays_place.tcl); the
+# LRU array in one piece in the band at 0.72 of its area before repair, the rest at 0.60
+export ARRAY_PLACE = lru miss-table store-buffer rsp-queue wb-buffer tag-capture
+export LRU_DENSITY = 0.72
+export ARRAY_DENSITY = 0.60
+export ARRAY_WEST_MARGIN = 40
+export MISS_TABLE_OFFSET = 150
+
+# pins: the AXI read address with the read data beside channel A, and the write address and
+# response with the write data beside channel B, so that no AXI wire runs along the east edge past
+# a macro row (runs compact-19 and -20)
+export EAST_PORTS_BY_CHANNEL = 1

@@ -10,17 +10,32 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# the capture registers held beside their macro pins are released for legalizing and repair
+# the data and tag capture registers held beside their macro pins are released for legalizing and repair
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK" \
-      && [string match {*g_data_capture*capture*} [$inst getName]]} {
+      && ([string match {*g_data_capture*capture*} [$inst getName]] || [string match {*g_tag_capture*capture*} [$inst getName]])} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
 if {$released > 0} {
-  utl::info FLW 928 "read-data: $released capture registers released after global placement"
+  utl::info FLW 928 "read-data: $released capture registers (data and tag) released after global placement"
+}
+
+# the register arrays' regions hold them through global placement only: they are released, so
+# that legalizing, the tree and repair place new cells beside them
+set released 0
+foreach group [$block getGroups] {
+  if {[string match {array_*} [$group getName]]} {
+    set region [$group getRegion]
+    incr released [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+  }
+}
+if {$released > 0} {
+  utl::info FLW 993 "arrays: $released cells released from their regions after global placement"
 }
 
 # each clock gate at the middle of the registers that it clocks, where the layout's settings ask

@@ -176,8 +176,9 @@ if {[info exists ::env(READ_DATA_AT_PINS)] && $::env(READ_DATA_AT_PINS) ne "" &&
   source [file join [file dirname [info script]] read_data_place.tcl]
 }
 
-if {[info exists ::env(LRU_FENCE)] && $::env(LRU_FENCE) ne ""} {
-  source [file join [file dirname [info script]] lru_fence.tcl]
+# register arrays placed by plan, where the layout's settings ask for it
+if {[info exists ::env(ARRAY_PLACE)] && $::env(ARRAY_PLACE) ne ""} {
+  source [file join [file dirname [info script]] arrays_place.tcl]
 }
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -102,8 +102,18 @@ set east_groups [list \
   [ports {m_axi_r*}] \
   [ports {m_axi_ar* m_axi_aw* m_axi_b*}] \
   [ports {m_axi_w*}]]
+# EAST_PORTS_BY_CHANNEL: the read address with the read data beside channel A, and the write address
+# and response with the write data beside channel B, so that no AXI pin stands beside the band
+if {[info exists ::env(EAST_PORTS_BY_CHANNEL)] && $::env(EAST_PORTS_BY_CHANNEL)} {
+  set east_groups [list \
+    [ports {m_axi_r* m_axi_ar*}] \
+    {} \
+    [ports {m_axi_w* m_axi_aw* m_axi_b*}]]
+}
 foreach group $east_groups corridor $corridors {
-  spread $group east {*}$corridor $horizontal_layer
+  if {[llength $group] > 0} {
+    spread $group east {*}$corridor $horizontal_layer
+  }
 }
 
 # north edge: registers, test and clocks over the west region

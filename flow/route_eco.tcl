@@ -1,6 +1,6 @@
 # ECO on the routed database, after detailed routing: nets whose extracted load is over the drivers'
-# capacitance limit at sign-off's slow corner get a buffer for their far loads, and the touched nets
-# are routed again. Sign-off reads the kit's extraction rules with 1.12 times their capacitance at the
+# capacitance limit at sign-off's slow corner get a buffer for their far loads, cells on paths under
+# the setup margin are resized, and the touched nets are routed again. Sign-off reads the kit's extraction rules with 1.12 times their capacitance at the
 # slow corner, where the flow's repair saw only its estimates before routing (run compact-15: three
 # drivers at 301 to 318 fF against 300 fF). The extracted capacitance is scaled by that factor and a
 # margin, so that the check here flags what sign-off would.
@@ -50,17 +50,45 @@ close $file
 set drivers [lsort -unique $drivers]
 utl::info FLW 951 [format "route ECO: %d drivers over their capacitance limit at %.3f times the extracted load" [llength $drivers] $scale]
 
-if {[llength $drivers] > 0} {
+# setup at the same extraction: the routed layout of run compact-24 met setup in the flow's own
+# timing (+0.49 ns) and missed it by 0.8 ps at sign-off, on long wires behind weak drivers; cells
+# are resized for a margin of 0.12 ns, the target's 0.090 ns and 30 ps for what this timing and
+# sign-off's still differ by (2 ps on that path)
+set setup_margin 0.12
+set setup_worst [sta::worst_slack -max]
+utl::info FLW 975 [format "route ECO: worst setup slack %.3f ns at %.3f times the extracted load" $setup_worst $scale]
+
+if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
   global_route -start_incremental
-  # every cell but the new buffers keeps its place
+  set touched {}
+  set sized {}
+  if {$setup_worst < $setup_margin} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      lappend sized $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+    utl::info FLW 976 [format "route ECO: %d cells resized for setup, worst slack now %.3f ns" [llength $sized] [sta::worst_slack -max]]
+  }
+  # every cell but the new buffers and the resized cells keeps its place
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $sized} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  set touched {}
   set added 0
   set resized 0
   foreach pin_name $drivers {
@@ -70,8 +98,9 @@ if {[llength $drivers] > 0} {
     }
     set net [$driver getNet]
     set inst [$driver getInst]
-    # a one-strength buffer becomes a two-strength one, whose limit is 600 fF
-    if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+    # a one-strength buffer becomes a two-strength one, whose limit is 600 fF; a port buffer, which
+    # is dont_touch, keeps its cell and gets a buffer for its far loads as any other driver
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_1" && ![$inst isDoNotTouch]} {
       replace_cell [$inst getName] sg13g2_buf_2
       # wider now: the legalizer moves it, while every other cell stays
       $inst setPlacementStatus PLACED
@@ -130,7 +159,7 @@ if {[llength $drivers] > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-  utl::info FLW 955 "route ECO: $resized buffers resized and $added added, and their nets routed again"
+  utl::info FLW 955 "route ECO: $resized buffers resized and $added added, [llength $sized] cells resized for setup, and their nets routed again"
 }
 # the extraction was for the check only; the final stage extracts afresh
 file delete $spef $scaled

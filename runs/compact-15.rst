@@ -31,7 +31,7 @@ signoff-compact`` in the working tree, 8 threads.
      - 11.49, 10.45 mV
    * - overflow at the end of global route
      - 520 tracks
-     - 590 tracks on 420 edges
+     - 588 tracks (GRT-0096; the router's last pass, GRT-9038, 590 on 420 edges)
    * - congestion report; in the gap column
      - 185 on 106 edges; 3
      - 495 on 381 edges; 220 (vertical 196)

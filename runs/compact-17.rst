@@ -23,7 +23,7 @@ the working tree, stopped once the failing groups were known.
      - 1,580
      - 1,308
    * - overflow at the end of global route
-     - 590 tracks
+     - 588 tracks (GRT-0096)
      - 646 tracks on 476 edges
    * - route ECO
      - 3 buffers resized

@@ -41,7 +41,7 @@ compact-11,"global route with a 30.4 um east strip, a 130 um channel B mouth, an
 compact-12,"the LRU array held by a region three ways; global route or detailed placement failed; not kept",,,,"56,870 tracks (west region); DPL-0036 twice",not routed,
 compact-13,"global route with skew bounds 0.15 and 0.10 ns; 0.15 kept",+0.43 (after the tree; flow margins),,+0.10,"520 and 543 tracks",not routed,
 compact-14,"the clock plan routed and signed off without read-data guidance; setup miss on way 1's bank 1 read path",-0.217,,+0.075,"520 tracks; congestion report 185, 3 in the gap column",0,1657491
-compact-15,"compact-14 with the read-data guidance, routed and signed off; 3 drivers over their capacitance limit",+0.354,,+0.020,"590 tracks on 420 edges; 220 in the gap column",0,1668873
-compact-16,"compact-15 with the ECO after detailed routing (3 buffers resized); every sign-off group but the views passes; the layout of release 1.3",+0.355,,+0.020,"590 tracks on 420 edges; 220 in the gap column",0,1668879
+compact-15,"compact-14 with the read-data guidance, routed and signed off; 3 drivers over their capacitance limit",+0.354,,+0.020,"588 tracks (GRT-0096); 495 after the last incremental route, 220 in the gap column",0,1668873
+compact-16,"compact-15 with the ECO after detailed routing (3 buffers resized); every sign-off group but the views passes; the layout of release 1.3",+0.355,,+0.020,"588 tracks (GRT-0096); 495 after the last incremental route, 220 in the gap column",0,1668879
 compact-17,"clock gates locked through the tree: skew 0.316 ns, setup miss on the LRU read; not kept",-0.355,,,"646 tracks on 476 edges",0,
-signoff-06,"make signoff from a clean checkout of 9a95258: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.3 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.355 (derivative; 1.0 and 1.1 +0.237),0.00,+0.020 (derivative; 1.0 and 1.1 +0.027),"derivative: 590 tracks on 420 edges, 220 in the gap column",0 (router and deck without the extra rules),1668879 (derivative)
+signoff-06,"make signoff from a clean checkout of 9a95258: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.3 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.355 (derivative; 1.0 and 1.1 +0.237),0.00,+0.020 (derivative; 1.0 and 1.1 +0.027),"derivative: 588 tracks (GRT-0096), 495 after the last incremental route, 220 in the gap column",0 (router and deck without the extra rules),1668879 (derivative)

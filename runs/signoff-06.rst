@@ -57,8 +57,9 @@ setup slack, worst mode and corner      +0.090 ns               +0.355 ns
 hold slack, worst mode and corner       +0.057 ns               +0.020 ns (func, fast)
 IR drop at 1.25 times, VDD / VSS        10.56 / 9.84 mV         11.49 / 10.45 mV
 IR drop at the west port registers      7.74 / 7.14 mV          8.58 / 7.92 mV
-global-route overflow, end of the step  540 tracks on 248       590 tracks on 420
-                                        edges                   edges
+global-route overflow, end of the step  540 tracks on 248       588 tracks (GRT-0096;
+                                        edges                   590 on 420 edges in
+                                                                GRT-9038)
 congestion report by place              529: channel B's        588: east edge 270,
                                         mouth 236, east edge    gap column 149,
                                         287, channel B 3,       channel A 80, band 55,

@@ -181,6 +181,8 @@ def main():
     parser.add_argument("--fuse-um", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="fuse keep-out in um, in place of its share of the outline")
     parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
+    parser.add_argument("--gap-column-beside-rows", action="store_true",
+                        help="count the gap column's cells beside the macro rows only, where its wires pass the rows")
     parser.add_argument("--gap-column-pins", nargs="+", default=[], metavar="PORT",
                         help="ports that may stand on the north edge over the gap column, not over a macro")
     args = parser.parse_args()
@@ -324,11 +326,17 @@ def main():
     gap = (max(b[2] for b in west), die_y1, min(b[0] for b in east), die_y2)
     gap_width = um(gap[2] - gap[0])
     in_gap = [n for n in macros if overlaps(boxes[n], gap)]
-    gap_cells = sum(overlap_area(boxes[n], gap) for n, c in cells.items() if n in boxes and not FILL_PATTERN.match(c["master"]))
-    gap_density = gap_cells / ((gap[2] - gap[0]) * (core_y2 - core_y1))
+    # the derivative's LRU array stands in the column at the band's height, so there only the
+    # stretches beside the macro rows are held free
+    spans = [(west[w][1], west[w][3]) for w in range(4)] if args.gap_column_beside_rows else [(core_y1, core_y2)]
+    gap_cells = 0
+    for y1, y2 in spans:
+        span = (gap[0], y1, gap[2], y2)
+        gap_cells += sum(overlap_area(boxes[n], span) for n, c in cells.items() if n in boxes and not FILL_PATTERN.match(c["master"]))
+    gap_density = gap_cells / ((gap[2] - gap[0]) * sum(y2 - y1 for y1, y2 in spans))
     report.check(gap_width >= GAP_COLUMN_MIN and not in_gap and gap_density <= GAP_DENSITY_LIMIT, "gap column",
                  f"{gap_width:.2f} um wide (min {GAP_COLUMN_MIN:.0f}), macros in it {in_gap}, "
-                 f"cells {gap_density:.1%} of it (limit {GAP_DENSITY_LIMIT:.0%})")
+                 f"cells {gap_density:.1%} of it{' beside the macro rows' if args.gap_column_beside_rows else ''} (limit {GAP_DENSITY_LIMIT:.0%})")
 
     band = (gap[0], east[2][3], gap[2], east[1][1])
     west_tags = [boxes[tags[0]], boxes[tags[1]]]

@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--bin", type=float, default=10.0, help="bin size in um")
     parser.add_argument("--limit", type=float, default=60.0, help="highest bin density in percent")
     parser.add_argument("--halo", type=float, default=0.0, help="keep-out in um along the macro faces, left out of the bins")
+    parser.add_argument("--strips", nargs="+", metavar="NAME",
+                        help="strips held to the limit, by name (w0/w1, w2/w3); the others are reported only")
     parser.add_argument("--png")
     args = parser.parse_args()
 
@@ -164,14 +166,20 @@ def main():
               f"{over} of {len(values)} bins over {limit:.0%}")
         for row in reversed(range(len(grid))):
             print(f"  {box[1] / dbu + row * step_y:8.1f}  " + " ".join(f"{value * 100:3.0f}" for value in grid[row]))
-        if peak > limit:
+        held = args.strips is None or name in args.strips
+        if peak > limit and held:
             faults += 1
+        if not held:
+            print(f"strip {name}: reported only, not held to the limit")
         maps.append((name, box, upper, lower, grid))
 
     if args.png:
         draw(args.png, maps, limit, dbu)
         print(f"map: {args.png}")
-    print(f"tag strips: {faults} of {len(maps)} over {limit:.0%}")
+    held = len(maps) if args.strips is None else sum(m[0] in args.strips for m in maps)
+    if held == 0:
+        sys.exit(f"error: no strip named {' '.join(args.strips)}")
+    print(f"tag strips: {faults} of {held} held to the limit over {limit:.0%}")
     return 1 if faults else 0
 
 

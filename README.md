@@ -275,7 +275,7 @@ signoff-06 unless named.
 | target | bound | release 1.2 | release 1.3 | run |
 |---|---|---|---|---|
 | die area, W = 1.6 H | at most 2,890,000 um2 | 2,881,113 um2 | 2,881,113 um2 | signoff-06 |
-| global-route overflow | none, gap-column report passes | 540 tracks on 248 edges, 2 in the gap column | 590 tracks on 420 edges at the end of global route; congestion report 495 tracks, 220 in the gap column (unmet) | compact-15, signoff-06 |
+| global-route overflow | none, gap-column report passes | 540 tracks on 248 edges, 2 in the gap column | 588 tracks (GRT-0096 of the full global route); 495 after the last repair's incremental route, 220 of them in the gap column (unmet) | compact-15, signoff-06 |
 | `clk_core` insertion, maximum, slow, routed | at most 2.5 ns | 3.68 ns | 2.069 ns | signoff-06, make reports |
 | clock skew at the registers (`make reports`) | at most 0.30 ns | 0.41 ns | 0.443 ns (unmet) | signoff-06, make reports |
 | clock tree levels, buffers and inverters (`make reports`) | | 34 to 41, 2,069 | 13 to 16, 1,580 | signoff-06, make reports |
@@ -308,9 +308,9 @@ reports` (report-picture), the second by `make compact-clock-picture`
 
 Skipped, unmet or not known in release 1.3, with the reason:
 
-- Global-route overflow (unmet, signoff/pending): 590 tracks at the end of
-  global route and 495 in the congestion report, 220 of them in the gap
-  column, so the gap-column report fails. The read data now crosses the band
+- Global-route overflow (unmet): 588 tracks in the full global route and 495
+  after the last repair's incremental route, 220 of them in the gap column,
+  so the gap-column report fails. The read data now crosses the band
   only as selected data, but the LRU array (1,792 flops), which no setting
   guides, spreads across the band and both channels, and its read and update
   from stages 2 and 3 take the gap column and the east strip. Attempts aimed at
