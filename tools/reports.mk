@@ -106,8 +106,11 @@ define report-trace
 	LIB_FILES="$(REPORT_SLOW_LIBS)" STAGE_ODB=$(REPORT_RESULTS)/6_final.odb STAGE_SDC=$(REPORT_RESULTS)/6_final.sdc \
 		STAGE_SPEF=$(REPORT_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) scripts/trace_clock_tree.tcl > $(TRACE_DIR)/clock_tree.log 2>&1 || status=1; \
-	STAGE_ODB=$(REPORT_RESULTS)/3_3_place_gp.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
+	ARRAY_CELLS_OUT=$(TRACE_DIR)/array_cells.txt STAGE_ODB=$(REPORT_RESULTS)/3_3_place_gp.odb \
+		$(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
 		scripts/trace_arrays.tcl > $(TRACE_DIR)/arrays_place.log 2>&1 || status=1; \
+	python3 scripts/array_picture.py --def $(REPORT_RESULTS)/3_3_place_gp.def --lef $(MACRO_LEFS) \
+		--cells $(TRACE_DIR)/array_cells.txt --out $(TRACE_DIR)/arrays.png || status=1; \
 	STAGE_ODB=$(REPORT_RESULTS)/5_1_grt.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
 		scripts/trace_arrays.tcl > $(TRACE_DIR)/arrays_route.log 2>&1 || status=1; \
 	STAGE_ODB=$(REPORT_RESULTS)/1_synth.odb $(LAYPNR) -exit -no_init -threads $(REPORT_THREADS) \
