@@ -11,7 +11,9 @@ cases L1 to L6, and a surviving mutant gave L7. The way-disable change of
 release 1.1 was reviewed from the requirements and its own specification alone,
 which gave cases W1 to W6, and its testbench found W7 to W9. The compact
 derivative of release 1.2 was reviewed from the requirements and its own part of
-the specification alone, which gave cases C1 to C11.
+the specification alone, which gave cases C1 to C11; its layout revisions of
+releases 1.3 and 1.4 were reviewed likewise from their own sections, which
+gave cases C12 to C23 and C24 to C35.
 
 
 First review
@@ -642,3 +644,146 @@ netlists and by hand. The findings and what the plan did with them:
        grid is not changed unless it breaks 12 mV.
      - ir and report-ir-result, run signoff-06: 11.49 mV, worst at the
        keep-out's corner, not in the gap column
+
+
+Release 1.4: the register arrays placed by plan
+-----------------------------------------------
+
+The specification's section Release 1.4 was given, with the requirements and
+nothing else, to a reviewer with no part in the plan, who worked the track
+budgets at each passage, the LRU array's read and the store-forwarding path at
+the slow corner, legalization of each held area, skew and hold at the moved
+groups and IR drop where the arrays now sit, by hand from the section's
+figures. The findings and what the plan did with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C24
+     - Channel B's mouth gives about 225 tracks after the reserves, but 270 nets
+       take it, and the expected overflow does not name the mouth.
+     - serious
+     - The crossing trace counts every net with a route guide in the mouth's
+       20 um window, the west region's north-south wires beside it included,
+       so a count over the mouth's horizontal tracks is no overflow by itself.
+       The global route's own overflow there is the figure: 1 track on
+       compact-24, against 266 on compact-22.
+     - ``make trace`` on the release layout, run signoff-07: 1 track of overflow at channel B's mouth, 270 nets in its window
+   * - C25
+     - The gap column beside way 1's row carries 695 nets on 687 tracks and
+       the east strip 38 and 35 nets on 33 whole tracks; the plan accounts for
+       only 410 to 514 of the gap column's nets.
+     - serious
+     - The nets are listed by source in run compact-24's record and the
+       crossing trace: the write-back buffer's 298, the refill's read data to
+       the macros of ways 2 and 3, the load select to ``s4_word``, the memory
+       test and stage-1 address to the macros and tags. The overflow left (the
+       gap column 6 tracks, the east strip 33) stays a listed miss.
+     - report-gap-column and ``make trace``, run signoff-07: 6 tracks in the gap column (fails), 33 along the east edge; 695 and 506 nets beside ways 1 and 2
+       (listed in ``signoff/pending``)
+   * - C26
+     - Channel A's west part has no budget although it carries the largest
+       part of the expected overflow, 120 tracks, and the miss table's region
+       leaves the read-data strips little height.
+     - moderate
+     - Channel A is 201 um between halos, 480 tracks a horizontal layer; its
+       west half holds the miss table at 0.60 and the logic that global
+       placement packs beside the west region, 61% of its rows after repair.
+       The read-data strips are regions of their own, held through the flow,
+       which the miss table's region overlaps only through global placement.
+       The overflow stays a listed miss, with this cause.
+     - ``make trace``, run signoff-07: 120 tracks in channel A (listed)
+   * - C27
+     - The LRU array at 90% of its rows in the gap column at the band's height
+       stands on the route of every net that crosses both macro rows, and the
+       plan budgets no track there.
+     - serious
+     - Measured, not budgeted: the global route's overflow in the gap column
+       at the band's height is part of the gap-column report's count, and the
+       trace splits the band's and the column's overflow.
+     - report-gap-column and ``make trace``, run signoff-07: the gap column 6 tracks in the report, the band 7 by gcell centre
+   * - C28
+     - No strap runs in the gap column, so the array's rows there are fed by
+       Metal1 rails alone, and some rail segments between the tag macros may
+       reach no supply.
+     - moderate
+     - The grid is release 1.3's; the gap column at the band's height had
+       rows in release 1.3 too, under the soft blockage. Sign-off's grid group
+       checks every cell's connection to both supplies, and its static drop
+       names the worst point.
+     - grid and ir, run signoff-07: grid passed; 11.49 mV on VDD at 1.25 times, worst in channel B's west end, not in the gap column
+   * - C29
+     - The LRU array's parts stand at 89% and 90% of their rows after repair,
+       little room for the tree's and the hold repair's buffers, and the
+       displaced 12,600 um2 and the other regions' state after placement are
+       not given.
+     - moderate
+     - Every array's region is removed after global placement, not only the
+       LRU array's (``flow/global_place_post.tcl``), so no region stops
+       legalizing; the band's other logic went to the band's west part, the
+       tag strips and channel A. Detailed placement legalized every run.
+     - placement, routing and drc, run signoff-07: passed; the array's part of the band at 89% and 90% of its rows after repair
+   * - C30
+     - The expected setup slack of +0.090 ns names no path, the LRU read has no
+       figure, and sign-off's extraction and derate can take more than the
+       flow sees.
+     - moderate
+     - Found so: the first sign-off of the layout missed setup by 0.8 ps on
+       ``s3_addr`` to ``s4_word`` (long wires behind weak drivers). The route
+       ECO now also resizes the cells on paths under 0.12 ns at sign-off's
+       scaled extraction (``flow/route_eco.tcl``, 8 cells). The LRU read
+       (``s2_addr`` to ``s3_lru``) keeps +0.865 ns and ``s3_pending`` +0.616 ns
+       in the flow's timing.
+     - slack, run signoff-07: +0.189 ns at the slow corner
+   * - C31
+     - The forwarded store data are said to come from channel B, while the
+       store buffer stands in the west region; the forwarding and the load
+       response paths have no figure.
+     - moderate
+     - Corrected: ``s4_forward_data`` stands in the west region beside the
+       mouth, and the forwarded data cross the mouth with the response. Slack
+       at the slow corner in the flow's timing: forwarding into ``s3`` +1.055
+       ns, response queue from ``ex_rsp_ready`` +1.153 ns, ``ex_rsp_data``
+       +0.966 ns.
+     - slack and clocks (port registers), run signoff-07: passed; sign-off's port skew 0.118 ns
+   * - C32
+     - Hold at the moved groups, the scan chains' order and the clock gates'
+       enables are not covered.
+     - moderate
+     - The scan chains are stitched by place after global placement
+       (``flow/scan_stitch.tcl``), so they follow the arrays; hold is repaired
+       in the flow and checked by sign-off at every corner and mode, shift
+       included.
+     - slack (hold) and the scan shift simulation, run signoff-07: +0.022 ns at the fast corner; 8 chains, 6,130 flops shifted
+   * - C33
+     - 128 tag capture registers "added" contradicts an unchanged RTL and
+       synthesis.
+     - moderate
+     - Corrected: the registers are release 1.3's (``u_pipe.g_tag_capture``);
+       only their placement is new. The netlist is release 1.3's synthesis.
+     - equiv and structure, run signoff-07: passed
+   * - C34
+     - The expected figures accept a failing overflow and gap-column report
+       and give no IR, hold, DRC or port-skew figure.
+     - serious
+     - The plan's attempts are recorded (runs compact-18 to -25); the overflow
+       and the gap-column report stay listed misses with their figures and
+       causes. IR, hold, DRC and port skew are measured in the release run.
+     - run signoff-07 (listed)
+   * - C35
+     - Several figures are stated more than one way: 148 and 185 boundary nets,
+       0.77 and 75%, 12,167 and 12,196 cells, 175 against its parts, 638 um
+       without its unit.
+     - minor
+     - Corrected in the section: 148 nets in and out of the whole array, 185
+       with the queue counted outside (the split probe); 75% is measured
+       after repair; 12,196 cells at synthesis, 12,167 after the scan swap;
+       the overflow by part sums to 175; 638 um is a gate's distance from its
+       registers' middle.
+     - specification, section Release 1.4

@@ -9,7 +9,10 @@ meanings and timing are given in *uvira-lsu interface*, and the design in
 2,147.04 x 1,341.90 um; section Release 1.2: compact derivative gives what
 differs for it. Release 1.3 is release 1.2 in the same outline with its layout
 revised; section Release 1.3: the derivative's layout revised gives what differs
-from release 1.2, the clock ports' places above all.
+from release 1.2, the clock ports' places above all. Release 1.4 places the
+derivative's register arrays by plan; section Release 1.4: the derivative's
+register arrays placed gives what differs from release 1.3, the AXI pins'
+places above all.
 
 
 Hand-off views
@@ -860,6 +863,162 @@ Liberty views, the tap map and the IR summary are committed in
 10.9 ps of sign-off's flat timing at the three corners (run signoff-06). The
 scan chains hold 867 flops each in chains 0 to 6 but chain 3, which holds 868,
 and 60 in chain 7, 6,130 in all, as in release 1.2.
+
+
+Release 1.4: the derivative's register arrays placed
+----------------------------------------------------
+
+Release 1.4 is release 1.3's function, ports, registers, modes and constraints
+in the same outline, with the register arrays placed by plan (*uvira-lsu
+specification*, section Release 1.4: the derivative's register arrays placed
+by plan). Section Release 1.3: the derivative's layout revised holds for it
+except the places of the AXI pins, the tap currents, the clocks' figures and
+the views, which this section gives. The figures are from run signoff-07.
+
+Pins of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The AXI4 master's pins stay on the east edge on Metal3, in the same order
+within each channel, but by channel: the read address and read channels
+beside channel A, the write address, write and response channels beside
+channel B, and none beside the central band. Every other pin keeps release
+1.3's place.
+
+.. list-table:: East edge of release 1.4 (pin centres, um from the southwest corner, x 2,147.04)
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Ports, south to north
+     - Pins
+     - y
+     - Release 1.3
+   * - ``m_axi_wdata``, ``m_axi_wlast``, ``m_axi_wready``, ``m_axi_wstrb``,
+       ``m_axi_wvalid``
+     - 75
+     - 140.70 to 255.36
+     - 142 to 340, alone beside channel B
+   * - ``m_axi_aw*``
+     - 49
+     - 257.04 to 331.38
+     - 661 to 836, beside the band
+   * - ``m_axi_b*``
+     - 6
+     - 333.06 to 340.62
+     - 839 to 858, beside the band
+   * - ``m_axi_r*``
+     - 71
+     - 999.18 to 1,116.36
+     - 1,000 to 1,198, alone beside channel A
+   * - ``m_axi_ar*``
+     - 49
+     - 1,118.04 to 1,198.68
+     - 482 to 657, beside the band
+
+The pitch is 1.55 to 1.68 um. The chip's AXI4 interconnect connects to the
+block's east edge beside its channels A and B, and its wiring must not assume
+the address channels at the middle of the edge.
+
+Power taps of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps and grid are release 1.3's. The currents of sign-off's static analysis
+at the power of the workload window, 44.86 mW (``views/compact/taps.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 338.360, 1,333.370
+     - 10.99
+     - 359.420, 1,333.370
+     - 13.24
+   * - 2
+     - north
+     - 1,036.150, 1,333.370
+     - 13.38
+     - 1,057.210, 1,333.370
+     - 11.16
+   * - 3
+     - north
+     - 1,733.940, 1,333.370
+     - 3.74
+     - 1,755.000, 1,333.370
+     - 3.93
+   * - 4
+     - east
+     - 2,098.840, 1,046.680
+     - 2.21
+     - 2,119.900, 1,046.680
+     - 2.17
+   * - 5
+     - east
+     - 2,098.840, 348.890
+     - 7.07
+     - 2,119.900, 348.890
+     - 6.89
+
+The static drop is 9.19 mV on VDD and 8.15 mV on VSS at the workload's power,
+11.49 mV and 10.19 mV at 1.25 times, against the block's share of 24 mV. The
+worst VDD point lies in channel B's west end at (371.9, 181.8) um, beside the
+response queue, 1,152 um from the nearest tap; the worst VSS point is a clock
+buffer at (660.2, 495.5) um in the band.
+
+Clocks of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock rules of section Clocks hold, and the tree is built as in release
+1.3. On the routed layout of run signoff-07, with the flow's SPEF at the slow
+corner (``make reports``, report-clocks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+   * - ``clk_core``
+     - 6,083
+     - 1.450
+     - 1.570
+     - 1.663
+     - 0.212
+   * - ``clk_cfg``
+     - 60
+     - 1.528
+     - 1.531
+     - 1.535
+     - 0.007
+
+The crossing paths keep, with the window, at least +0.114 ns of hold (fast
+corner, ``clk_core`` to ``clk_cfg``) and +1.929 ns of setup (slow corner,
+``clk_cfg`` to ``clk_core``) in ``func`` and ``mbist`` on the sign-off's
+parasitics (report-crossings, run signoff-07). Sign-off's clock arrival at the
+slow corner is 1.585 ns for ``clk_core`` and 1.514 ns for ``clk_cfg``, against
+1.761 ns and 1.778 ns in release 1.3, and the chip's tree must allow for it.
+The spread of ``clk_core`` at the registers, 0.212 ns, meets the
+specification's 0.30 ns target.
+
+Hand-off views of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets and files are release 1.3's, and the LEF, the Liberty views, the tap
+map and the IR summary in ``views/compact/`` are renewed for release 1.4;
+release 1.3's stay in its commit. ``make check-views`` finds every interface
+figure of the Liberty views within 12.8 ps of sign-off's flat timing at the
+three corners (run signoff-07). The scan chains hold 6,130 flops
+in 8 chains, as in release 1.3, stitched by place after global placement.
 
 
 Core connection

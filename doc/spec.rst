@@ -2780,6 +2780,67 @@ figures.
        channel A)
      - 555 tracks against 113; not kept
 
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of run compact-24 d, signed off from a clean checkout in run
+signoff-07, against the figures that this section expected:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.3
+     - Expected
+     - Release 1.4
+   * - global-route overflow (GRT-0096 total)
+     - 588 tracks
+     - 175 tracks
+     - 175 tracks (unmet)
+   * - gap-column report
+     - 220 tracks
+     - 6 tracks
+     - 6 tracks (fails)
+   * - skew at the registers (``make reports``)
+     - 0.443 ns
+     - 0.21 ns
+     - 0.212 ns
+   * - ``clk_core`` insertion, maximum
+     - 2.069 ns
+     - about 1.7 ns
+     - 1.663 ns
+   * - setup slack, every mode and corner
+     - +0.355 ns
+     - +0.090 ns or more
+     - +0.189 ns
+   * - hold slack, every mode and corner
+     - +0.020 ns
+     - about +0.02 ns
+     - +0.022 ns
+   * - drop at 1.25 times, VDD / VSS
+     - 11.49 / 10.45 mV
+     - about 11.5 / 10.2 mV
+     - 11.49 / 10.19 mV
+   * - clock power, total power
+     - 8.88, 44.98 mW
+     - about 8.5, 44.9 mW
+     - 8.48, 44.86 mW
+   * - sign-off's clock and port skew
+     - 0.521, 0.345 ns
+     - about 0.22, 0.12 ns
+     - 0.220, 0.118 ns
+   * - west region's fill after repair
+     - 54.1% (at global placement)
+     - not planned
+     - 48.0%
+
+The LRU array stands in one piece and no longer crosses the macro rows, so its
+gated groups no longer straddle a row and the skew at the registers is met. The
+overflow fell to 175 tracks but is not gone: channel A's west half (120 tracks)
+and the east strip (33) keep theirs, and the gap column beside way 1's row,
+with the write-back buffer's 298 nets, carries 695 nets on 687 tracks.
+
 
 Timing budget
 -------------

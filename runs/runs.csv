@@ -45,3 +45,12 @@ compact-15,"compact-14 with the read-data guidance, routed and signed off; 3 dri
 compact-16,"compact-15 with the ECO after detailed routing (3 buffers resized); every sign-off group but the views passes; the layout of release 1.3",+0.355,,+0.020,"588 tracks (GRT-0096); 495 after the last incremental route, 220 in the gap column",0,1668879
 compact-17,"clock gates locked through the tree: skew 0.316 ns, setup miss on the LRU read; not kept",-0.355,,,"646 tracks on 476 edges",0,
 signoff-06,"make signoff from a clean checkout of 9a95258: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.3 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.355 (derivative; 1.0 and 1.1 +0.237),0.00,+0.020 (derivative; 1.0 and 1.1 +0.027),"derivative: 588 tracks (GRT-0096), 495 after the last incremental route, 220 in the gap column",0 (router and deck without the extra rules),1668879 (derivative)
+compact-18,"the LRU array in one piece in the band, the response queue and write-back buffer held; global route",,,,"3,100 tracks",not routed,
+compact-19,"tag capture registers at their pins, write-back buffer beside the gap column; band filled from the east (a) or the west (b); global route",,,,"a 1,258 tracks; b 3,789 tracks",not routed,
+compact-20,"AXI pins by channel, LRU queue with its array, miss table held six ways; e kept and routed",+0.41 (flow),,,"e 581 tracks; d 2,540, f 645, g 1,746, h 2,272, l 6,210",0 (e),
+compact-21,"placement density 0.55 and 0.50 on compact-20 e; not kept",,,,"1,450 and 1,095 tracks",not routed,
+compact-22,"store buffer held in the west region",,,,"429 tracks",not routed,
+compact-23,"response queue beside channel B's mouth",,,,"350 tracks",not routed,
+compact-24,"miss table with the AXI read address registers (a, 113 tracks), regions at the halo's edge (c), route ECO for setup (d, the layout of release 1.4); c signed off in the working tree: setup -0.001 ns, d +0.189 ns",+0.189 (sign-off),,+0.022,"175 tracks (GRT-0096), 154 before detailed routing, 6 in the gap column",0,
+compact-25,"tag repair registers held in the band; not kept",,,,"555 tracks",not routed,
+signoff-07,"make signoff from a clean checkout of ce1ae51: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.4 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.189 (derivative; 1.0 and 1.1 +0.237),0.00,+0.022 (derivative; 1.0 and 1.1 +0.027),"derivative: 175 tracks (GRT-0096), 154 before detailed routing, 6 in the gap column",0 (router and deck without the extra rules),722750 (derivative)

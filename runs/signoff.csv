@@ -41,19 +41,19 @@ uvira_lsu_compact,bench_workload_operations_per_cycle,0.3317
 uvira_lsu_compact,bench_workload_refills_per_access,0.1253
 uvira_lsu_compact,bench_workload_start_ns,61550
 uvira_lsu_compact,bench_workload_writebacks_per_access,0.1247
-uvira_lsu_compact,cell_area_um2,725481
+uvira_lsu_compact,cell_area_um2,722750
 uvira_lsu_compact,core_area_um2,2.80582e+06
 uvira_lsu_compact,die_area_um2,2.88111e+06
 uvira_lsu_compact,excepted_endpoints,12288
 uvira_lsu_compact,exceptions,10
-uvira_lsu_compact,hold_slack_ns,0.020196
+uvira_lsu_compact,hold_slack_ns,0.021697
 uvira_lsu_compact,max_delays_ns,62.554
 uvira_lsu_compact,period_ns,7.518
-uvira_lsu_compact,power_mw,44.9846
-uvira_lsu_compact,setup_slack_ns,0.354571
+uvira_lsu_compact,power_mw,44.8581
+uvira_lsu_compact,setup_slack_ns,0.188649
 uvira_lsu_compact,synth_cells,32801
 uvira_lsu_compact,timed_endpoints,62547
-uvira_lsu_compact,wire_length_um,4.69532e+06
+uvira_lsu_compact,wire_length_um,4.59849e+06
 uvira_lsu_way_disable,bench_hit_latency_cycles,4
 uvira_lsu_way_disable,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_way_disable,bench_hit_ops_per_kcycle,1000

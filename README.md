@@ -12,7 +12,8 @@ so that a part with a failing SRAM macro can run as a three-way, 12 KB cache.
 Release 1.2 is the function of release 1.1 laid out afresh as a compact
 derivative of 2,147.04 x 1,341.90 um, 13.65% less area. Release 1.3 revises that
 derivative's layout at the causes of its misses: a clock tree planned for the
-outline and the read data placed by way.
+outline and the read data placed by way. Release 1.4 places the derivative's
+register arrays by plan, the LRU array in one piece in the central band.
 
 ![routed layout of release 1.0](doc/img/layout.png)
 
@@ -319,7 +320,7 @@ Skipped, unmet or not known in release 1.3, with the reason:
   and the LRU array held by a region three ways (compact-12); none removed the
   overflow. The detailed router ends clean, and sign-off's routing, DRC and
   LVS groups pass.
-- Clock skew at the registers (unmet, signoff/pending): 0.443 ns against 0.30
+- Clock skew at the registers (unmet in release 1.3, met in release 1.4): 0.443 ns against 0.30
   ns. 99% of the registers lie within 0.27 ns; the late end is two LRU gated
   groups whose registers stand on both sides of a macro row, and one of whose
   gates the tree builder moved 638 um away. Locking the gates (compact-17)
@@ -334,6 +335,96 @@ Skipped, unmet or not known in release 1.3, with the reason:
   synthesis (*uvira-lsu design review*, case C17).
 - As for release 1.2: DRC without the kit's extra rules, density unchecked,
   the power and drop on the macros' typical-only power data, mutants 8 and 18
+  surviving.
+
+### Release 1.4
+
+Release 1.4 is release 1.3's function, RTL, bench, constraints, synthesis and
+locked limits in the same outline, with the derivative's register arrays placed
+by plan, as the specification's section Release 1.4: the derivative's register
+arrays placed by plan traces and plans them (runs trace-02 and compact-18 to
+-25). The LRU array stands in one piece in the band east of the west tag pair,
+the miss table with the AXI read address registers in channel A, the store
+buffer in the west region, the response queue beside channel B's mouth and the
+write-back buffer beside the gap column, each held by a region through global
+placement and released after it; the tag capture registers are held at their
+pins, the AXI pins stand by channel, and the route ECO also resizes the cells on
+paths under 0.12 ns of setup at sign-off's scaled extraction
+(`flow/arrays_place.tcl`, `flow/compact.mk`, `flow/route_eco.tcl`). Releases
+1.2 and 1.3 stay buildable from commits 717b493 and 9a95258, and releases 1.0
+and 1.1 are unchanged: their `6_final.def` files keep the SHA-256 sums
+7ff0687d… and 35648c4d….
+
+Release 1.4 is the design of commit ce1ae51. `make signoff` from a clean
+checkout of that commit, beside the locked limits, gave SIGNOFF PASS for all
+three configurations: release 1.0's (30 checks), the ECO's (32 checks) and the
+derivative's (31), in 46 minutes (runs/signoff-07.rst). The project's own
+checks passed on releases 1.0 and 1.1, and on the derivative all but the
+gap-column report, which fails on 6 tracks of global-route overflow in the gap
+column; the run ended with exit status 2. Release 1.4 is therefore not signed
+off in global-route overflow (below). The commits after ce1ae51 add run records
+and documents and change no design input. CI (`.ci/run`, empty HOME) passed 13
+of 13 steps in a clean clone of commit ce1ae51 in about 7 minutes. The figures
+are from run signoff-07 unless named.
+
+| target | bound | release 1.3 | release 1.4 | run |
+|---|---|---|---|---|
+| die area, W = 1.6 H | at most 2,890,000 um2 (locked), same outline | 2,881,113 um2 | 2,881,113 um2 | signoff-07 |
+| global-route overflow | none, and the gap-column report passes | 588 tracks; 495 before detailed routing, 220 in the gap column | 175 tracks; 154 before detailed routing, 6 in the gap column (unmet) | signoff-07, make reports, make trace |
+| clock skew at the registers (`make reports`) | at most 0.30 ns | 0.443 ns | 0.212 ns | signoff-07, make reports |
+| `clk_core` insertion, maximum, slow, routed | at most 2.5 ns | 2.069 ns | 1.663 ns | signoff-07, make reports |
+| clock power, power-virus window | at most 9.5 mW | 8.88 mW | 8.48 mW | signoff-07 |
+| setup slack, every mode and corner | at least +0.090 ns | +0.355 ns | +0.189 ns (func and mbist, slow corner) | signoff-07 |
+| hold slack, every mode and corner | at least 0 | +0.020 ns | +0.022 ns (fast corner) | signoff-07 |
+| crossing paths with the 0.1 ns clock phase window | at least 0 | hold +0.067, setup +2.666 ns | hold +0.114, setup +1.929 ns | signoff-07, make reports |
+| static IR drop at 1.25 times the power virus | 12 mV target, 24 mV limit | 11.49 mV VDD, 10.45 mV VSS | 11.49 mV VDD, 10.19 mV VSS | signoff-07, make reports |
+| IR drop at the west port registers | at most 19.2 mV | 8.58 mV VDD, 7.92 mV VSS | 9.00 mV VDD, 7.63 mV VSS | signoff-07, make reports |
+| memory test on all 12 macros, gate simulation of the final netlist | passes; each planted fault fails it; the faulty-way run passes | passes | passes; each planted fault fails it; the faulty-way run passes | signoff-07, gatesim |
+| scan shift through every chain, four-state reset, DRC, LVS | pass, clean | pass, clean | pass: 8 chains, 6,130 flops, no control output unknown; DRC and LVS clean (kit's extra rules left out) | signoff-07 |
+| hit throughput and latency, four ways and three | release 1.1's goals | 1000 and 1000 per kcycle, 4 and 4 cycles | 1000 and 1000 per kcycle, 4 and 4 cycles | signoff-07 |
+| Liberty views against flat timing | within 20 ps per interface | within 10.9 ps | within 12.8 ps | signoff-07, make check-views |
+| total power, power-virus window | | 44.98 mW | 44.86 mW | signoff-07 |
+| clock tree levels, buffers and inverters (`make reports`) | | 13 to 16, 1,580 | 11 to 14, 1,472 | signoff-07, make reports |
+| utilization, wire length | | 59.5%, 4.70 m | 59.4%, 4.60 m | signoff-07 |
+
+The before-and-after table with the west region's fill, each array's place and
+the overflow by passage is in runs/signoff-07.rst; the trace, the attempts and
+the plan are in runs/trace-02.rst, runs/compact-18.rst to compact-25.rst and
+the specification. The integration notes give the new AXI pin map, taps,
+clocks and views (section Release 1.4: the derivative's register arrays
+placed); the views in views/compact/ are release 1.4's.
+
+![routed layout of release 1.4](doc/img/layout_compact14.png)
+
+![register arrays of release 1.4 at global placement](doc/img/arrays_compact14.png)
+
+![clock tree of release 1.4: clock wires and tree cells](doc/img/clock_compact14.png)
+
+The first picture is written by `make reports` (report-picture), the second by
+`make compact-trace` (scripts/array_picture.py: LRU array red, store buffer
+green, miss table blue, response queue yellow, write-back buffer violet), the
+third by `make compact-clock-picture`, all of run signoff-07's layout.
+
+Skipped, unmet or not known in release 1.4, with the reason:
+
+- Global-route overflow (unmet, signoff/pending): 175 tracks in the full global
+  route, 154 before detailed routing, 6 of them in the gap column, so the
+  gap-column report fails. Channel A's west half keeps 120 tracks, where the
+  miss table and the logic that global placement packs beside the west region
+  stand at 61% of their rows; the east strip keeps 33, the refill's read data
+  to the macros of ways 2 and 3 and the tag data of ways 2 and 3; the gap
+  column beside way 1's row carries 695 nets on 687 tracks, 298 of them the
+  write-back buffer's. This release is the fifth attempt at the overflow; the
+  detailed router ends clean, and sign-off's routing, DRC and LVS groups pass.
+- The floorplan check counts the gap column's cells beside the macro rows only
+  for the derivative, and the tag strips' density check holds only the west
+  pair's strip to its 60% limit, since the plan places the LRU array in the
+  gap column at the band's height and in the east pair's strip (60.7% in one
+  bin at global placement).
+- The write-back select is still built by synthesis with 192 nets from ways 0
+  and 1 into logic of both pairs (*uvira-lsu design review*, case C17).
+- As for release 1.3: DRC without the kit's extra rules, density unchecked, the
+  power and drop on the macros' typical-only power data, mutants 8 and 18
   surviving.
 
 ## Build and test
