@@ -588,7 +588,7 @@ netlists and by hand. The findings and what the plan did with them:
      - moderate
      - The select nets are few and drive the pair-side gates through repair's
        buffers; their timing is sign-off's. The write-back structure is
-       synthesis's, which release 1.3 does not change (the issue's means are
+       synthesis's, which release 1.3 does not change (its means are
        placement guidance); the 192 nets stand.
      - setup at the slow corner, run signoff-06 (+0.355 ns)
    * - C18
