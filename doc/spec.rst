@@ -2342,7 +2342,8 @@ Release 1.4: the derivative's register arrays placed by plan
 ------------------------------------------------------------
 
 Release 1.4 has release 1.3's function, RTL, testbench, constraints, synthesis
-and locked limits; only placement guidance and the AXI pins change. Its
+and locked limits; only placement guidance, the AXI pins and the route ECO
+change. Its
 settings are ``flow/compact.mk`` over ``flow/config.mk``, with the new settings
 of this section. The register arrays were traced on release 1.3's databases
 before any change (run trace-02, ``make trace``, script
@@ -2599,12 +2600,14 @@ and the tree may move it. With the LRU array in one piece, each of its 32 gates
 has its 56 registers within a box of 237 um half-perimeter (median; 404 um at
 most), and the gate stands 7 um from their middle (median; 21 um at most)
 after repair at global route (run compact-24), where one gate of release 1.3
-stood 638 um from its registers' middle. The read of
-the array is timed from ``s2_addr`` and from the array's registers to
-``s3_lru``; a gate moved by the tree shifts only its own registers' launch,
-and on the routed layout of run compact-24 the read keeps +0.865 ns of setup at
-the slow corner to ``s3_lru`` and +0.616 ns to ``s3_pending`` (the flow's
-timing; release 1.3: +1.173 and +0.834 ns).
+stood 638 um from its registers' middle. The read of the array is timed from
+``s2_addr`` and from the array's registers to ``s3_lru``; a gate that the tree
+moves shifts its registers' clock, for the read that they launch and for the
+writes that they capture. On the routed layout of run compact-24 the read keeps
++0.865 ns of setup at the slow corner to ``s3_lru`` and +0.616 ns to
+``s3_pending`` (the flow's timing; release 1.3: +1.173 and +0.834 ns), and
+sign-off's hold is +0.022 ns at the fast corner over every path (run
+signoff-07).
 
 Passages and fill
 ~~~~~~~~~~~~~~~~~
