@@ -2782,6 +2782,10 @@ figures.
      - the tag repair registers held in the band (70 tag inputs driven from
        channel A)
      - 555 tracks against 113; not kept
+   * - compact-26
+     - the refill's open lines held with the miss table (channel A's west
+       half, 120 tracks)
+     - 436 tracks against 175; not kept
 
 Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -54,3 +54,4 @@ compact-23,"response queue beside channel B's mouth",,,,"350 tracks",not routed,
 compact-24,"miss table with the AXI read address registers (a, 113 tracks), regions at the halo's edge (c), route ECO for setup (d, the layout of release 1.4); c signed off in the working tree: setup -0.001 ns, d +0.189 ns",+0.189 (sign-off),,+0.022,"175 tracks (GRT-0096), 154 before detailed routing, 6 in the gap column",0,
 compact-25,"tag repair registers held in the band; not kept",,,,"555 tracks",not routed,
 signoff-07,"make signoff from a clean checkout of ce1ae51: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.4 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.189 (derivative; 1.0 and 1.1 +0.237),0.00,+0.022 (derivative; 1.0 and 1.1 +0.027),"derivative: 175 tracks (GRT-0096), 154 before detailed routing, 6 in the gap column",0 (router and deck without the extra rules),722750 (derivative)
+compact-26,"the refill's open lines held with the miss table, on release 1.4's layout; not kept",,,,"436 tracks",not routed,

@@ -414,8 +414,8 @@ Skipped, unmet or not known in release 1.4, with the reason:
   stand at 61% of their rows; the east strip keeps 33, the refill's read data
   to the macros of ways 2 and 3 and the tag data of ways 2 and 3; the gap
   column beside way 1's row carries 695 nets on 687 tracks, 298 of them the
-  write-back buffer's. This release is the fifth attempt at the overflow; the
-  detailed router ends clean, and sign-off's routing, DRC and LVS groups pass.
+  write-back buffer's. This release is the fifth attempt at the overflow (runs compact-18 to -26);
+  the detailed router ends clean, and sign-off's routing, DRC and LVS groups pass.
 - The floorplan check counts the gap column's cells beside the macro rows only
   for the derivative, and the tag strips' density check holds only the west
   pair's strip to its 60% limit, since the plan places the LRU array in the
