@@ -7,17 +7,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]
 
+# Port budgets of the 133 MHz grade, unless the mode's constraints set a grade's own before this file.
+if {![info exists execute_budget]} { set execute_budget 3.4 }
+if {![info exists fetch_budget]} { set fetch_budget 3.9 }
+if {![info exists memory_budget]} { set memory_budget 3.0 }
+if {![info exists register_budget]} { set register_budget 6.0 }
+
 # execute request and load response
 set execute_in [get_ports {ex_req_valid ex_req_tid* ex_req_pc* ex_req_addr* ex_req_wdata* ex_req_op* ex_req_size* ex_req_signed ex_rsp_ready}]
 set execute_out [get_ports {ex_req_ready ex_rsp_valid ex_rsp_tid* ex_rsp_data* ex_rsp_error}]
-set_input_delay {*}$core -max 3.4 $execute_in
+set_input_delay {*}$core -max $execute_budget $execute_in
 set_input_delay {*}$core -min 0.0 $execute_in
-set_output_delay {*}$core -max 3.4 $execute_out
+set_output_delay {*}$core -max $execute_budget $execute_out
 set_output_delay {*}$core -min 0.0 $execute_out
 
 # fetch
 set fetch_out [get_ports {fe_flush_valid fe_flush_tid* fe_restart_valid fe_restart_tid* fe_restart_pc*}]
-set_output_delay {*}$core -max 3.9 $fetch_out
+set_output_delay {*}$core -max $fetch_budget $fetch_out
 set_output_delay {*}$core -min 0.0 $fetch_out
 
 # axi4 master
@@ -26,9 +32,9 @@ set memory_in [get_ports {m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rdata* m_a
 set memory_out [get_ports {m_axi_arvalid m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready
     m_axi_awvalid m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awsize* m_axi_awburst*
     m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_bready}]
-set_input_delay {*}$core -max 3.0 $memory_in
+set_input_delay {*}$core -max $memory_budget $memory_in
 set_input_delay {*}$core -min 0.0 $memory_in
-set_output_delay {*}$core -max 3.0 $memory_out
+set_output_delay {*}$core -max $memory_budget $memory_out
 set_output_delay {*}$core -min 0.0 $memory_out
 
 # axi4-lite slave on clk_cfg
@@ -36,9 +42,9 @@ set register_in [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_w
     s_axil_arvalid s_axil_araddr* s_axil_rready}]
 set register_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid
     s_axil_rdata* s_axil_rresp*}]
-set_input_delay {*}$cfg -max 6.0 $register_in
+set_input_delay {*}$cfg -max $register_budget $register_in
 set_input_delay {*}$cfg -min 0.0 $register_in
-set_output_delay {*}$cfg -max 6.0 $register_out
+set_output_delay {*}$cfg -max $register_budget $register_out
 set_output_delay {*}$cfg -min 0.0 $register_out
 
 # scan chains, seven on clk_core and chain 7 on clk_cfg

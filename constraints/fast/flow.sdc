@@ -1,0 +1,18 @@
+# Release 1.5, the 150 MHz grade: clk_core at 6.666 ns and clk_cfg divided by two from it. Every port
+# budget is the 133 MHz grade's times 6.666 / 7.518, rounded up to 10 ps, so that each neighbour keeps its
+# share of the cycle; the test and status ports take the AXI master's, the fastest functional budget.
+set core_period 6.666
+set cfg_period 13.332
+set execute_budget 3.02
+set fetch_budget 3.46
+set memory_budget 2.66
+set register_budget 5.32
+source constraints/clocks.tcl
+
+# scan_en stays free in the layout flow, so that hold is repaired on the shift paths as well as
+# on the functional ones. test_mode is held at 0: its input budget would otherwise be timed through
+# the reset bypass into the recovery checks of every flop, a path that no mode has.
+set_case_analysis 0 [get_ports test_mode]
+
+set test_delay 2.66
+source constraints/ports.tcl
