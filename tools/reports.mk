@@ -122,3 +122,28 @@ define report-trace
 	done; \
 	wc -l $(TRACE_DIR)/*.txt; exit $$status
 endef
+
+# failing endpoints of a routed layout against a grade's constraints, each mode at each corner in a
+# session of its own, on sign-off's parasitics, sorted by path class
+REPORT_TYP_CORNER_LIBS = $(REPORT_TYP_LIBS)
+define report-trace-grade
+	rm -rf $(GRADE_TRACE_DIR)
+	mkdir -p $(GRADE_TRACE_DIR)
+	pids=; for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		case $$corner in slow*) libs="$(REPORT_SLOW_LIBS)";; typ*) libs="$(REPORT_TYP_CORNER_LIBS)";; *) libs="$(REPORT_FAST_LIBS)";; esac; \
+		for mode in func mbist shift; do \
+			LIB_FILES="$$libs" STAGE_ODB=$(GRADE_TRACE_ODB) STAGE_SPEF=$(GRADE_TRACE_SPEF_DIR)/$$corner.spef \
+			MODE_SDC=$(GRADE_TRACE_SDC_DIR)/$$mode.sdc MODE_NAME=$$mode CORNER_NAME=$${corner%%_*} \
+			TRACE_OUT=$(GRADE_TRACE_DIR)/$${mode}_$${corner%%_*} \
+			$(LAYPNR) -exit -no_init -threads 1 scripts/trace_grade.tcl > $(GRADE_TRACE_DIR)/$${mode}_$${corner%%_*}.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { echo "trace-grade: a timing session failed (see $(GRADE_TRACE_DIR)/*.log)"; exit 1; }
+	! grep -E '^(Error|\[ERROR)|\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(GRADE_TRACE_DIR)/*.log
+	grep -h '^trace-grade:' $(GRADE_TRACE_DIR)/*.log
+	python3 scripts/trace_grade.py --worst $(GRADE_TRACE_DIR)/worst_paths.txt \
+		$(foreach mode,func mbist shift,$(foreach corner,slow typ fast,$(foreach check,setup hold,\
+		$(mode)_$(corner)_$(check)=$(GRADE_TRACE_DIR)/$(mode)_$(corner)_$(check).rpt))) | tee $(GRADE_TRACE_DIR)/classes.txt
+endef

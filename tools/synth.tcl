@@ -31,7 +31,8 @@ if {[info exists ::env(DESIGN_PARAMETERS)]} {
     }
 }
 read_rtl -top $top -ignore_assertions {*}$parameters {*}$::env(DESIGN_FILES)
-read_sdc -read_dir /opt/signoff $::env(DESIGN_SDC)
+# the constraints of every grade source their clock and port parts from constraints/
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(DESIGN_SDC)
 
 synthesize -stages $out_dir/stages
 

@@ -32,7 +32,7 @@ define write-mode-sdcs
 	for mode in $(MODES); do \
 		SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" VIEWS_ODB=$(VIEWS_ODB) \
 		SLOW_SPEF=$(VIEWS_DIR)/$(TOP)_rcmax.spef TYP_SPEF=$(VIEWS_DIR)/$(TOP)_rcnom.spef FAST_SPEF=$(VIEWS_DIR)/$(TOP)_rcmin.spef \
-		MODE_SDC=constraints/$$mode.sdc VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+		MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
 		$(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) scripts/write_mode_sdc.tcl > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
 		! grep -E '\[(WARNING|ERROR) STA-[0-9]+\]' $(VIEWS_LOGS)/sdc_$$mode.log || exit 1; \
