@@ -20,7 +20,8 @@ BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_RUNS := $(call design,[p.replace(" "$(comma) "$(comma)") for p in d["bench"]["plusargs"]])
 FLOW_SDC := constraints/flow.sdc
-MODE_SDCS := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+MODE_SDC_DIR := constraints
+MODE_SDCS := $(MODE_SDC_DIR)/func.sdc $(MODE_SDC_DIR)/mbist.sdc $(MODE_SDC_DIR)/shift.sdc
 SDC_PARTS := constraints/clocks.tcl constraints/ports.tcl
 LAYOUT_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl flow/*.py))
 # the layout's settings and outline, and the floorplan targets that its checks hold it to
@@ -204,7 +205,7 @@ check-views-lef: $(VIEWS_DIR)/views.done
 check-views-sdc: $(VIEWS_DIR)/views.done
 	mkdir -p $(VIEWS_CHECK_DIR)
 	for mode in $(MODES); do for original in 1 0; do \
-		sdc=$$([ $$original = 1 ] && echo constraints/$$mode.sdc || echo $(VIEWS_DIR)/$(TOP)_$$mode.sdc); \
+		sdc=$$([ $$original = 1 ] && echo $(MODE_SDC_DIR)/$$mode.sdc || echo $(VIEWS_DIR)/$(TOP)_$$mode.sdc); \
 		LIBS="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) SPEF=$(VIEWS_DIR)/$(TOP)_rcmax.spef ORIGINAL=$$original \
 		MODE_SDC=$$sdc OUT=$(VIEWS_CHECK_DIR)/sdc_$${mode}_$$original.tsv \
 		sta -no_splash -no_init -threads 1 -exit scripts/check_mode_sdc.tcl > $(VIEWS_CHECK_DIR)/sdc_$${mode}_$$original.log 2>&1 & \
@@ -218,7 +219,7 @@ check-views-timing: $(VIEWS_DIR)/views.done $(VIEWS_KNOWN_DIFFERENCES)
 		corner=$${pair%%:*}; name=$${pair##*:}; libs="$(SLOW_LIBS)"; \
 		[ $$corner = typ ] && libs="$(TYP_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 		LIBS="$$libs" SIGNOFF_ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/$$name.spef \
-		MODE_SDC=constraints/func.sdc OUT=$(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
+		MODE_SDC=$(MODE_SDC_DIR)/func.sdc OUT=$(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
 		openroad -no_splash -no_init -threads 1 -exit scripts/flat_interfaces.tcl > $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
@@ -740,3 +741,77 @@ signoff-compact: eco-sources
 	$(MAKE) --no-print-directory reports $(COMPACT_VARS) || status=1; \
 	$(MAKE) --no-print-directory check-views $(COMPACT_VARS) || status=1; \
 	exit $$status
+
+# Release 1.5: the 150 MHz grade of release 1.1. Release 1.1's patched sources, with any patch of
+# fast/ applied to a copy, synthesized against the grade's constraints and laid out afresh in
+# release 1.1's outline, pins and taps, with the settings of flow/fast.mk.
+FAST_NAME := fast
+FAST_DIR := build/$(FAST_NAME)
+FAST_SOURCES := $(FAST_DIR)/src
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+FAST_DESIGN := fast/design.json
+FAST_CONFIG := signoff/$(TOP)_$(FAST_NAME).toml
+FAST_FLOW := build/flow-$(FAST_NAME)
+FAST_RESULTS := $(FAST_FLOW)/results/ihp-sg13g2/$(TOP)/base
+FAST_SDC_DIR := constraints/fast
+FAST_CHECK_ARGS :=
+FAST_FLOW_VARS = DESIGN_JSON=$(FAST_DESIGN) SYNTH_DIR=$(FAST_DIR)/synth SYNTH_RECORD=$(FAST_DIR)/synth/cells.txt \
+	FLOW_SDC=$(FAST_SDC_DIR)/flow.sdc MODE_SDC_DIR=$(FAST_SDC_DIR) SDC_PARTS='$(SDC_PARTS) constraints/shift.sdc' \
+	FLOW_DIR=$(FAST_FLOW) LAYOUT_CONFIG=flow/fast.mk FLOORPLAN_CHECK_ARGS='$(FAST_CHECK_ARGS)' \
+	SIGNOFF_CONFIG=$(FAST_CONFIG) EARLY_DIR=$(FAST_DIR)/signoff-early
+FAST_VARS = $(FAST_FLOW_VARS) VIEWS_DIR=$(FAST_DIR)/views VIEWS_LOGS=$(FAST_DIR)/views-logs \
+	SIGNOFF_PRE_DIR=$(FAST_DIR)/signoff-pre SIGNOFF_DIR=$(FAST_DIR)/signoff VIEWS_CHECK_DIR=$(FAST_DIR)/views-check \
+	VIEWS_KNOWN_DIFFERENCES=views/$(FAST_NAME)/known_differences.txt REPORTS_DIR=$(FAST_DIR)/reports \
+	IR_VOLTAGES=$(FAST_DIR)/signoff/ir CROSSING_SPEF_DIR=$(FAST_DIR)/signoff/parasitics \
+	SCAN_DIR=$(FAST_DIR)/scan RESET_X_DIR=$(FAST_DIR)/reset-x
+FAST_STAGES := floorplan global-place place cts route finish gds
+.PHONY: fast-sources fast-synth fast-bench $(FAST_STAGES:%=fast-%) fast-ci-flow fast-early fast-check-floorplan \
+	fast-views fast-reports fast-trace fast-check-views fast-check-pins signoff-fast
+
+fast-sources: $(FAST_SOURCES)/applied.done
+
+$(FAST_SOURCES)/inputs.sum: $(ECO_SOURCES)/applied.done FORCE
+	$(call sum-inputs,$(FAST_PATCHES) $(wildcard $(ECO_SOURCES)/rtl/*.sv) $(wildcard $(ECO_SOURCES)/tb/*.sv) \
+		$(wildcard $(ECO_SOURCES)/tb/*/*),)
+
+$(FAST_SOURCES)/applied.done: $(FAST_SOURCES)/inputs.sum
+	rm -rf $(FAST_SOURCES)/rtl $(FAST_SOURCES)/tb
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(FAST_SOURCES)/
+	for patch in $(FAST_PATCHES); do patch -p1 -s -d $(FAST_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+fast-bench: fast-sources
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(FAST_DESIGN) SIGNOFF_CONFIG=$(FAST_CONFIG) BENCH_DIR=$(FAST_DIR)/bench
+
+fast-synth: fast-sources
+	$(MAKE) --no-print-directory synth $(FAST_FLOW_VARS)
+
+$(FAST_STAGES:%=fast-%): fast-%: fast-sources
+	$(MAKE) --no-print-directory $* $(FAST_FLOW_VARS)
+
+fast-ci-flow: fast-sources
+	$(MAKE) --no-print-directory ci-flow $(FAST_FLOW_VARS)
+
+fast-early: fast-sources
+	$(MAKE) --no-print-directory early $(FAST_FLOW_VARS)
+
+fast-check-floorplan: fast-sources
+	$(MAKE) --no-print-directory check-floorplan $(FAST_FLOW_VARS)
+
+fast-views: fast-gds
+	$(MAKE) --no-print-directory views $(FAST_VARS)
+
+fast-reports: fast-gds
+	$(MAKE) --no-print-directory reports $(FAST_VARS)
+
+fast-check-views: fast-views
+	$(MAKE) --no-print-directory check-views $(FAST_VARS)
+
+# release 1.1's routed layout against the grade's constraints, before any change for the grade
+GRADE_TRACE_ODB ?= $(ECO_RESULTS)/6_final.odb
+GRADE_TRACE_SPEF_DIR ?= $(ECO_SIGNOFF)/parasitics
+GRADE_TRACE_SDC_DIR ?= $(FAST_SDC_DIR)
+GRADE_TRACE_DIR ?= $(FAST_DIR)/trace-release11
+.PHONY: trace-fast
+trace-fast:
+	$(report-trace-grade)
