@@ -76,8 +76,8 @@ def write_png(path, width, height, pixels):
                            + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def draw(path, maps, limit, dbu):
-    # strips side by side, each between a band of its two tag macros, and a colour scale below
+def draw(path, maps, dbu):
+    # strips side by side, each between a band of its two tag macros, and its colour scale below
     macro_band = 10 * PIXELS_PER_UM
     sizes = [(round((box[2] - box[0]) / dbu * PIXELS_PER_UM), round((box[3] - box[1]) / dbu * PIXELS_PER_UM))
              for _, box, *_ in maps]
@@ -92,7 +92,8 @@ def draw(path, maps, limit, dbu):
             pixels[start:start + 3 * (min(width, x2) - max(0, x1))] = bytes(rgb) * (min(width, x2) - max(0, x1))
 
     left = MARGIN
-    for (_, box, _, _, grid), (w, h) in zip(maps, sizes):
+    scale_top = height - MARGIN - scale_height
+    for (_, box, _, _, grid, limit), (w, h) in zip(maps, sizes):
         top = MARGIN + macro_band
         fill(left, MARGIN, left + w, top, MACRO_GREY)
         fill(left, top + h, left + w, top + h + macro_band, MACRO_GREY)
@@ -108,18 +109,16 @@ def draw(path, maps, limit, dbu):
                 fill(x1, y1, x1 + 1, y2, GRID_GREY)
         fill(left, top + h - 1, left + w, top + h, GRID_GREY)
         fill(left + w - 1, top, left + w, top + h, GRID_GREY)
-        left += w + MARGIN
 
-    # scale from 0 to 100 %, black ticks every 20 % and a white tick at the limit
-    scale_top = height - MARGIN - scale_height
-    scale_width = width - 2 * MARGIN
-    for x in range(scale_width):
-        fill(MARGIN + x, scale_top, MARGIN + x + 1, height - MARGIN, colour(x / scale_width, limit))
-    for percent in range(0, 101, 20):
-        x = MARGIN + min(scale_width - 1, round(percent / 100 * scale_width))
-        fill(x, scale_top - 4, x + 1, scale_top, (0, 0, 0))
-    x = MARGIN + round(limit * scale_width)
-    fill(x - 1, scale_top - 4, x + 2, height - MARGIN, (255, 255, 255))
+        # scale from 0 to 100 %, black ticks every 20 % and a white tick at the strip's limit
+        for x in range(w):
+            fill(left + x, scale_top, left + x + 1, height - MARGIN, colour(x / w, limit))
+        for percent in range(0, 101, 20):
+            x = left + min(w - 1, round(percent / 100 * w))
+            fill(x, scale_top - 4, x + 1, scale_top, (0, 0, 0))
+        x = left + round(limit * w)
+        fill(x - 1, scale_top - 4, x + 2, height - MARGIN, (255, 255, 255))
+        left += w + MARGIN
     write_png(path, width, height, pixels)
 
 
@@ -132,6 +131,8 @@ def main():
     parser.add_argument("--halo", type=float, default=0.0, help="keep-out in um along the macro faces, left out of the bins")
     parser.add_argument("--strips", nargs="+", metavar="NAME",
                         help="strips held to the limit, by name (w0/w1, w2/w3); the others are reported only")
+    parser.add_argument("--strip-limit", nargs="+", default=[], metavar="NAME=PCT",
+                        help="a strip held to its own limit in percent, in place of --limit")
     parser.add_argument("--png")
     args = parser.parse_args()
 
@@ -139,6 +140,13 @@ def main():
     design = read_def(args.def_file)
     dbu = design["dbu"]
     limit = args.limit / 100
+    own_limits = {}
+    for entry in args.strip_limit:
+        name, _, percent = entry.partition("=")
+        try:
+            own_limits[name] = float(percent) / 100
+        except ValueError:
+            sys.exit(f"error: --strip-limit {entry} is not NAME=PCT")
     missing = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
     if missing:
         sys.exit(f"error: no LEF for {', '.join(missing[:5])}")
@@ -147,9 +155,16 @@ def main():
     if not cells:
         sys.exit("error: no placed standard cells in the DEF")
 
+    found = strips(design, masters, dbu, round(args.halo * dbu))
+    unknown = sorted((set(args.strips or []) | set(own_limits)) - {strip[0] for strip in found})
+    if unknown:
+        sys.exit(f"error: no strip named {' '.join(unknown)}")
+    held_names = [strip[0] for strip in found if args.strips is None or strip[0] in args.strips or strip[0] in own_limits]
+
     maps = []
     faults = 0
-    for name, box, upper, lower in strips(design, masters, dbu, round(args.halo * dbu)):
+    for name, box, upper, lower in found:
+        strip_limit = own_limits.get(name, limit)
         inside = [cell for cell in cells if overlap_area(cell, box) > 0]
         grid, step_x, step_y = bin_densities(box, inside, args.bin, dbu)
         values = [value for line in grid for value in line]
@@ -157,29 +172,29 @@ def main():
         mean = sum(values) / len(values)
         peak_row = next(r for r, line in enumerate(grid) if peak in line)
         peak_column = grid[peak_row].index(peak)
-        over = sum(value > limit for value in values)
+        over = sum(value > strip_limit for value in values)
         total = sum(overlap_area(cell, box) for cell in inside) / ((box[2] - box[0]) * (box[3] - box[1]))
         print(f"strip {name}: x {box[0] / dbu:.2f} to {box[2] / dbu:.2f}, y {box[1] / dbu:.2f} to {box[3] / dbu:.2f} um, "
               f"{len(inside)} cells, {len(grid[0])} x {len(grid)} bins of {step_x:.2f} x {step_y:.2f} um")
         print(f"strip {name}: bin density max {peak:.1%} (bin at x {box[0] / dbu + peak_column * step_x:.1f}, "
               f"y {box[1] / dbu + peak_row * step_y:.1f} um), mean {mean:.1%}, whole strip {total:.1%}, "
-              f"{over} of {len(values)} bins over {limit:.0%}")
+              f"{over} of {len(values)} bins over {strip_limit:.0%}")
         for row in reversed(range(len(grid))):
             print(f"  {box[1] / dbu + row * step_y:8.1f}  " + " ".join(f"{value * 100:3.0f}" for value in grid[row]))
-        held = args.strips is None or name in args.strips
-        if peak > limit and held:
-            faults += 1
-        if not held:
+        if name not in held_names:
             print(f"strip {name}: reported only, not held to the limit")
-        maps.append((name, box, upper, lower, grid))
+        elif peak > strip_limit:
+            faults += 1
+        maps.append((name, box, upper, lower, grid, strip_limit))
 
     if args.png:
-        draw(args.png, maps, limit, dbu)
+        draw(args.png, maps, dbu)
         print(f"map: {args.png}")
-    held = len(maps) if args.strips is None else sum(m[0] in args.strips for m in maps)
-    if held == 0:
-        sys.exit(f"error: no strip named {' '.join(args.strips)}")
-    print(f"tag strips: {faults} of {held} held to the limit over {limit:.0%}")
+    if own_limits:
+        bounds = ", ".join(f"{name} {own_limits.get(name, limit):.0%}" for name in held_names)
+        print(f"tag strips: {faults} of {len(held_names)} held to their limits ({bounds})")
+    else:
+        print(f"tag strips: {faults} of {len(held_names)} held to the limit over {limit:.0%}")
     return 1 if faults else 0
 
 
