@@ -345,6 +345,8 @@ STRIP_BIN_UM ?= 20
 STRIP_LIMIT_PCT ?= 60
 # the strips held to the limit, all when empty
 STRIP_NAMES ?=
+# strips held to their own limits, as NAME=PCT
+STRIP_LIMITS ?=
 PORT_IR_LIMIT_MV ?= 19.2
 # per rail at 1.25 times the workload's power, from the tap pins
 IR_LIMIT_MV ?= 24
@@ -399,7 +401,7 @@ report-strip-density:
 	mkdir -p $(REPORTS_DIR)/strip-density
 	python3 scripts/strip_density.py --def $(STRIP_DEF) \
 		--lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --bin $(STRIP_BIN_UM) --halo 10 --limit $(STRIP_LIMIT_PCT) \
-		$(if $(STRIP_NAMES),--strips $(STRIP_NAMES)) \
+		$(if $(STRIP_NAMES),--strips $(STRIP_NAMES)) $(if $(STRIP_LIMITS),--strip-limit $(STRIP_LIMITS)) \
 		--png $(REPORTS_DIR)/strip-density/tag_strips.png | tee $(REPORTS_DIR)/strip-density/report.txt
 
 report-port-ir:
@@ -689,11 +691,15 @@ COMPACT_CHECK_ARGS := --utilization-limit 0.607 --fuse-um 346.61 288.79 --die-ar
 COMPACT_FLOW_VARS = DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt \
 	FLOW_DIR=$(COMPACT_FLOW) LAYOUT_CONFIG=flow/compact.mk OUTLINE_ARGS='$(COMPACT_OUTLINE_ARGS)' \
 	FLOORPLAN_CHECK_ARGS='$(COMPACT_CHECK_ARGS)' SIGNOFF_CONFIG=$(COMPACT_CONFIG) EARLY_DIR=$(COMPACT_DIR)/signoff-early
+# the east tag pair's strip lies wholly inside release 1.4's LRU region, which global placement
+# fills to LRU_DENSITY (0.72 in flow/compact.mk), so that strip is held to the region's 72%; no
+# density is set for the strip alone
+COMPACT_STRIP_LIMITS := w2/w3=72
 COMPACT_VARS = $(COMPACT_FLOW_VARS) VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_LOGS=$(COMPACT_DIR)/views-logs \
 	SIGNOFF_PRE_DIR=$(COMPACT_DIR)/signoff-pre SIGNOFF_DIR=$(COMPACT_DIR)/signoff VIEWS_CHECK_DIR=$(COMPACT_DIR)/views-check \
 	VIEWS_KNOWN_DIFFERENCES=views/$(COMPACT_NAME)/known_differences.txt REPORTS_DIR=$(COMPACT_DIR)/reports \
 	IR_VOLTAGES=$(COMPACT_DIR)/signoff/ir CROSSING_SPEF_DIR=$(COMPACT_DIR)/signoff/parasitics STRIP_NAMES=w0/w1 \
-	SCAN_DIR=$(COMPACT_DIR)/scan RESET_X_DIR=$(COMPACT_DIR)/reset-x
+	STRIP_LIMITS=$(COMPACT_STRIP_LIMITS) SCAN_DIR=$(COMPACT_DIR)/scan RESET_X_DIR=$(COMPACT_DIR)/reset-x
 COMPACT_STAGES := floorplan global-place place cts route finish gds
 .PHONY: $(COMPACT_STAGES:%=compact-%) compact-ci-flow compact-early compact-check-floorplan compact-views \
 	compact-reports compact-trace compact-clock-picture compact-check-views signoff-compact

@@ -2652,6 +2652,12 @@ repair, the array as a whole at 75% of its region (213,339 um2); channel A's
 west half, with the miss table, at 60.9%; the east halves of both channels,
 which release 1.3 filled with the LRU array, at 24% and 28%.
 
+The tag strips' density check holds the west pair's strip to 60% and the east
+pair's strip, which lies wholly inside the LRU array's region, to that
+region's density at global placement, 72% (``LRU_DENSITY``), because no
+density is set for the strip alone. The east strip's densest bin is 60.7% at
+global placement (run strip-01).
+
 How the overflow is counted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
