@@ -55,3 +55,4 @@ compact-24,"miss table with the AXI read address registers (a, 113 tracks), regi
 compact-25,"tag repair registers held in the band; not kept",,,,"555 tracks",not routed,
 signoff-07,"make signoff from a clean checkout of ce1ae51: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.4 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.189 (derivative; 1.0 and 1.1 +0.237),0.00,+0.022 (derivative; 1.0 and 1.1 +0.027),"derivative: 175 tracks (GRT-0096), 154 before detailed routing, 6 in the gap column",0 (router and deck without the extra rules),722750 (derivative)
 compact-26,"the refill's open lines held with the miss table, on release 1.4's layout; not kept",,,,"436 tracks",not routed,
+strip-01,"tag strips' density check on release 1.4's globally placed DEF (build of signoff-07): west strip 58.9% against 60%, east strip 60.7% against the LRU region's 72%; a copy with 8 cells moved into the east strip fails at 76.6%",,,,,,
