@@ -818,6 +818,8 @@ GRADE_TRACE_ODB ?= $(ECO_RESULTS)/6_final.odb
 GRADE_TRACE_SPEF_DIR ?= $(ECO_SIGNOFF)/parasitics
 GRADE_TRACE_SDC_DIR ?= $(FAST_SDC_DIR)
 GRADE_TRACE_DIR ?= $(FAST_DIR)/trace-release11
+# endpoints under this slack are sorted too, so that a class that passes shows its margin
+GRADE_TRACE_SLACK_MAX ?= 0.5
 .PHONY: trace-fast
 trace-fast:
 	$(report-trace-grade)

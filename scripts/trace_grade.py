@@ -9,6 +9,7 @@ CLASSES = [
     ("port", "port paths at the new budgets"),
     ("clock-gate", "clock-gate enables"),
     ("macro-read", "a data or tag macro's read into its capture register"),
+    ("macro-input", "address, enables and write data into a macro"),
     ("mbist", "the memory test's compare and control"),
     ("miss-table", "miss-table match"),
     ("forwarding", "store-to-load forwarding"),
@@ -24,8 +25,8 @@ def parse(path):
     for block in re.split(r"\n(?=Startpoint: )", text):
         if not block.startswith("Startpoint: "):
             continue
-        start = re.search(r"Startpoint: (\S+)\s*\n\s*\((.*?)\)", block)
-        end = re.search(r"Endpoint: (\S+)\s*\n\s*\((.*?)\)", block)
+        start = re.search(r"Startpoint: (\S+)\s*\n?\s*\((.*?)\)", block)
+        end = re.search(r"Endpoint: (\S+)\s*\n?\s*\((.*?)\)", block)
         slack = re.search(r"(-?\d+\.\d+)\s+slack \((VIOLATED|MET)\)", block)
         if not (start and end and slack):
             raise SystemExit(f"{path}: a path that can't be read:\n{block[:400]}")
@@ -103,6 +104,8 @@ def classify(path, info):
         return "clock-gate"
     if MACRO.search(start):
         return "macro-read"
+    if MACRO.search(end):
+        return "macro-input"
     if "u_mbist." in names:
         return "mbist"
     if "u_miss_table." in names:
@@ -122,7 +125,7 @@ def main():
     parser.add_argument("--worst", default=None, help="file for the worst path of each class")
     args = parser.parse_args()
     worst_out = open(args.worst, "w") if args.worst else None
-    print("trace-grade: label\tclass\tendpoints\tworst_ns\tcells\tcell_ns\twire_ns\tlaunch_clock_ns\tcapture_clock_ns\tstart\tend")
+    print("trace-grade: label\tclass\tfailing\treported\tworst_ns\tcells\tcell_ns\twire_ns\tlaunch_clock_ns\tcapture_clock_ns\tstart\tend")
     for item in args.reports:
         label, report = item.split("=", 1)
         groups = {}
@@ -131,18 +134,19 @@ def main():
             count += 1
             info = summarize(path)
             name = classify(path, info)
-            group = groups.setdefault(name, {"count": 0, "worst": None})
+            group = groups.setdefault(name, {"count": 0, "failing": 0, "worst": None})
             group["count"] += 1
+            group["failing"] += path["slack"] < 0
             if group["worst"] is None or path["slack"] < group["worst"][0]["slack"]:
                 group["worst"] = (path, info)
         if count == 0:
-            print(f"trace-grade: {label}\tnone\t0")
+            print(f"trace-grade: {label}\tnone\t0\t0")
         for name, _ in CLASSES:
             if name not in groups:
                 continue
             path, info = groups[name]["worst"]
             fmt = lambda value: "-" if value is None else f"{value:.3f}"
-            print(f"trace-grade: {label}\t{name}\t{groups[name]['count']}\t{path['slack']:.3f}\t{info['cells']}\t"
+            print(f"trace-grade: {label}\t{name}\t{groups[name]['failing']}\t{groups[name]['count']}\t{path['slack']:.3f}\t{info['cells']}\t"
                   f"{info['cell_delay']:.3f}\t{info['wire_delay']:.3f}\t{fmt(info['launch_arrival'])}\t"
                   f"{fmt(info['capture_arrival'])}\t{path['start']}\t{path['end']}")
             if worst_out:

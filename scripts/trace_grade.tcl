@@ -1,5 +1,5 @@
-# every failing endpoint of a routed layout against a mode's constraints at one corner, with sign-off's
-# parasitics, one path an endpoint
+# the endpoints of a routed layout under a slack bound against a mode's constraints at one corner,
+# with sign-off's parasitics, one path an endpoint
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -10,10 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
+set bound $::env(TRACE_SLACK_MAX)
 foreach {delay name} {max setup min hold} {
   set ends [sta::find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
   puts "trace-grade: $::env(MODE_NAME) $::env(CORNER_NAME) $name failing [llength $ends]"
-  report_checks -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 \
+  report_checks -path_delay $delay -slack_max $bound -group_path_count 1000000 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {input_pin fanout cap slew} -digits 4 > $::env(TRACE_OUT)_$name.rpt
 }
 report_worst_slack -max -digits 4

@@ -6,12 +6,12 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 # release 1.5: release 1.1's function at 150 MHz, laid out afresh in release 1.1's outline, pins and taps
 [vars]
-layout = "build/flow-fast/results/ihp-sg13g2/uvira_lsu/base/6_final.def"
+results = "build/flow-fast/results/ihp-sg13g2/uvira_lsu/base"
 
 [files]
 synth = "build/fast/synth/uvira_lsu.v"
-def = "$layout"
-gds = "build/flow-fast/results/ihp-sg13g2/uvira_lsu/base/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -133,7 +133,7 @@ define report-trace-grade
 		case $$corner in slow*) libs="$(REPORT_SLOW_LIBS)";; typ*) libs="$(REPORT_TYP_CORNER_LIBS)";; *) libs="$(REPORT_FAST_LIBS)";; esac; \
 		for mode in func mbist shift; do \
 			LIB_FILES="$$libs" STAGE_ODB=$(GRADE_TRACE_ODB) STAGE_SPEF=$(GRADE_TRACE_SPEF_DIR)/$$corner.spef \
-			MODE_SDC=$(GRADE_TRACE_SDC_DIR)/$$mode.sdc MODE_NAME=$$mode CORNER_NAME=$${corner%%_*} \
+			MODE_SDC=$(GRADE_TRACE_SDC_DIR)/$$mode.sdc MODE_NAME=$$mode CORNER_NAME=$${corner%%_*} TRACE_SLACK_MAX=$(GRADE_TRACE_SLACK_MAX) \
 			TRACE_OUT=$(GRADE_TRACE_DIR)/$${mode}_$${corner%%_*} \
 			$(LAYPNR) -exit -no_init -threads 1 scripts/trace_grade.tcl > $(GRADE_TRACE_DIR)/$${mode}_$${corner%%_*}.log 2>&1 & \
 			pids="$$pids $$!"; \
