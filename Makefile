@@ -490,18 +490,22 @@ final-def: $(VIEWS_LAYOUT_DONE)
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-# all three designs: release 1.0, the way-disable ECO on its routed database, and the compact derivative
-# The derivative needs only the patched copy's synthesis, so it runs beside the other two, with its
-# output in its own log.
+# all four designs: release 1.0, the way-disable ECO on its routed database, the compact derivative
+# and the 150 MHz grade. The derivative and the grade need only the patched copy, so they run one
+# after the other beside the first two, each with its output in its own log.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-synth || exit 1; \
 	mkdir -p $(COMPACT_DIR); \
-	$(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1 & compact=$$!; \
+	mkdir -p $(FAST_DIR); \
+	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1; compact=$$?; \
+	  $(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1; fast=$$?; \
+	  exit $$((compact | fast)); } & beside=$$!; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$compact || status=1; \
+	wait $$beside || status=1; \
 	echo "== signoff-compact ($(COMPACT_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(COMPACT_DIR)/signoff.log; \
+	echo "== signoff-fast ($(FAST_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(FAST_DIR)/signoff.log; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/gds.done
@@ -521,7 +525,7 @@ signoff-release: $(FLOW_DIR)/gds.done
 
 # the release bars on the layouts and views that make signoff left, a target for each configuration;
 # every one runs, and the last line counts them
-RELEASE_TARGETS := release-base release-eco release-compact
+RELEASE_TARGETS := release-base release-eco release-compact release-fast
 .PHONY: $(RELEASE_TARGETS)
 
 release:
@@ -546,9 +550,12 @@ release-eco:
 release-compact:
 	signoff run $(COMPACT_CONFIG) -j $(THREADS) --release --out $(COMPACT_DIR)/signoff-release
 
+release-fast:
+	signoff run $(FAST_CONFIG) -j $(THREADS) --release --out $(FAST_DIR)/signoff-release
+
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv \
-	compact-ci-flow compact-early compact-check-floorplan
+	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-early fast-check-floorplan
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -812,6 +819,34 @@ fast-reports: fast-gds
 
 fast-check-views: fast-views
 	$(MAKE) --no-print-directory check-views $(FAST_VARS)
+
+fast-trace: fast-gds
+	$(MAKE) --no-print-directory trace $(FAST_VARS)
+
+# the grade's abstract against release 1.1's: outline, every signal pin's layer and shape, and the
+# supply pins under the taps
+fast-check-pins: fast-views
+	python3 scripts/compare_lef_pins.py --reference views/way_disable/$(TOP).lef --grade $(FAST_DIR)/views/$(TOP).lef \
+		--taps views/way_disable/taps.csv
+
+# the grade's sign-off and own checks, as for the derivative, and its pins against release 1.1's
+signoff-fast: fast-sources
+	status=0; \
+	$(MAKE) --no-print-directory fast-synth || status=1; \
+	$(MAKE) --no-print-directory fast-gds || status=1; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(FAST_DIR)/signoff-pre || status=1; \
+	$(MAKE) --no-print-directory views $(FAST_VARS) || status=1; \
+	$(MAKE) --no-print-directory report-ir-result $(FAST_VARS) IR_VOLTAGES=$(FAST_DIR)/signoff-pre/ir || status=1; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) --record --out $(FAST_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory final-def $(FAST_VARS) || status=1; \
+	python3 scripts/check_floorplan.py --def $(FAST_FLOW)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--config flow/config.mk $(FAST_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory fast-check-pins || status=1; \
+	$(MAKE) --no-print-directory scan-sim $(FAST_VARS) NETLIST=$(FAST_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-x-routed $(FAST_VARS) || status=1; \
+	$(MAKE) --no-print-directory reports $(FAST_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-views $(FAST_VARS) || status=1; \
+	exit $$status
 
 # release 1.1's routed layout against the grade's constraints, before any change for the grade
 GRADE_TRACE_ODB ?= $(ECO_RESULTS)/6_final.odb
