@@ -16,6 +16,10 @@ nothing back (run fast-07 moves it to the global-route stage)::
     figures: period_ns=6.666 setup_slack_ns=0.1761 hold_slack_ns=0.038764
 
 Hold at sign-off rose from +0.025 ns (fast-05) to +0.039 ns for 529 hold
-buffers after the tree; setup stayed met (+0.176 ns). The overflow was again 1
-track (GRT-0096), 3 on the edges before detailed routing and none in the gap
-column, in the east strip beside way 1. The margin is kept.
+buffers after the tree; setup stayed met (+0.176 ns). The overflow was 3
+tracks in the full global route (GRT-0096: one each at the gap column's two
+edges beside way 1's row and at the first strap column east of it in channel
+A) and 1 before detailed routing, in the east strip beside way 1, with none in
+the gap column. The margin is kept. Run from the committed settings, ``make
+signoff-fast`` gives this layout again (the same ``6_final.def`` sum,
+c6367a92...).
