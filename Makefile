@@ -855,6 +855,17 @@ GRADE_TRACE_SDC_DIR ?= $(FAST_SDC_DIR)
 GRADE_TRACE_DIR ?= $(FAST_DIR)/trace-release11
 # endpoints under this slack are sorted too, so that a class that passes shows its margin
 GRADE_TRACE_SLACK_MAX ?= 0.5
-.PHONY: trace-fast
+.PHONY: trace-fast trace-grades
 trace-fast:
 	$(report-trace-grade)
+
+# path classes of release 1.1 and of the grade, each at both grades' constraints, for the release record
+trace-grades:
+	status=0; \
+	$(MAKE) --no-print-directory trace-fast GRADE_TRACE_SDC_DIR=constraints GRADE_TRACE_DIR=$(FAST_DIR)/trace-release11-133 || status=1; \
+	$(MAKE) --no-print-directory trace-fast GRADE_TRACE_DIR=$(FAST_DIR)/trace-release11-150 || status=1; \
+	$(MAKE) --no-print-directory trace-fast GRADE_TRACE_ODB=$(FAST_RESULTS)/6_final.odb GRADE_TRACE_SPEF_DIR=$(FAST_DIR)/signoff/parasitics \
+		GRADE_TRACE_SDC_DIR=constraints GRADE_TRACE_DIR=$(FAST_DIR)/trace-grade-133 || status=1; \
+	$(MAKE) --no-print-directory trace-fast GRADE_TRACE_ODB=$(FAST_RESULTS)/6_final.odb GRADE_TRACE_SPEF_DIR=$(FAST_DIR)/signoff/parasitics \
+		GRADE_TRACE_DIR=$(FAST_DIR)/trace-grade-150 || status=1; \
+	exit $$status

@@ -2855,6 +2855,251 @@ and the east strip (33) keep theirs, and the gap column beside way 1's row,
 with the write-back buffer's 298 nets, carries 695 nets on 687 tracks.
 
 
+Release 1.5: the 150 MHz grade
+------------------------------
+
+Release 1.5 is release 1.1's function, the WAY_DISABLE register included, closed
+at 150 MHz on ``clk_core`` in release 1.1's die, pin places and taps, so that the
+chip can take either grade's abstract without moving a wire. Its RTL, bench and
+synthesis script are release 1.1's, without a patch for the grade. It has its own
+constraints (``constraints/fast/``), synthesis against them, a layout afresh with
+the settings of ``flow/fast.mk`` over ``flow/config.mk``, and its own sign-off
+configuration, ``signoff/uvira_lsu_fast.toml``, which includes the grade's locked
+limits.
+
+.. list-table:: Clocks and budgets of the two grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 133 MHz grade
+     - 150 MHz grade
+   * - ``clk_core``, ``func`` and ``mbist``
+     - 7.518 ns
+     - 6.666 ns
+   * - ``clk_cfg``
+     - 15.036 ns
+     - 13.332 ns
+   * - scan shift
+     - 40 ns
+     - 40 ns
+   * - ``ex_*`` input and output delay
+     - 3.4 ns
+     - 3.02 ns
+   * - ``fe_*`` output delay
+     - 3.9 ns
+     - 3.46 ns
+   * - ``m_axi_*``
+     - 3.0 ns
+     - 2.66 ns
+   * - ``s_axil_*``, against ``clk_cfg``
+     - 6.0 ns
+     - 5.32 ns
+   * - test and status ports (``scan_*``, ``test_mode``, ``mbist_done``, ``mbist_fail``)
+     - 3.0 ns
+     - 2.66 ns
+
+Each port budget is the 133 MHz one scaled by the ratio of the two clocks, so
+that each neighbour keeps its share of the cycle. The ratio is 133 / 150; the
+periods as written, 6.666 and 7.518 ns, give 2.66001 and 5.32001 ns for the AXI
+budgets, and the figures of the table are those of the exact ratio. The test
+and status ports, whose budgets the implementation sets, take the AXI master's
+2.66 ns in ``func`` and ``mbist``. Scan shift keeps the 133 MHz grade's
+constraints, with 10 ns on the test ports. The cycle counts of section Pipeline stand:
+no stage is added, and no multicycle or false path is added.
+
+Trace at 150 MHz
+~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout, timed against the grade's constraints with its
+sign-off parasitics (run trace-03, ``make trace-fast``), fails setup at the slow
+corner only, on 79 endpoints. No hold check, port path or crossing fails.
+
+.. list-table:: Release 1.1 at 6.666 ns, slow corner, run trace-03
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Class
+     - Failing
+     - Worst
+     - Cause
+   * - macro read into its capture register
+     - 42
+     - -0.617 ns
+     - a buffer on a 355 fF wire (0.766 ns), the wire (0.267 ns) and the setup at
+       a 1.22 ns slew (0.597 ns)
+   * - clock-gate enables of the LRU groups
+     - 5
+     - -0.591 ns
+     - the gates' clock 0.93 ns before their enables' launch clock
+   * - address and enables into a macro
+     - 11
+     - -0.322 ns
+     - 29 cells against a capture clock 0.54 ns before the launch clock
+   * - LRU read (``s2_addr`` to ``s3_lru``)
+     - 3
+     - -0.218 ns
+     - 17 cells, 0.28 ns of clock skew
+   * - miss-table entry to the AXI read address
+     - 18
+     - -0.192 ns
+     - 21 cells, 0.38 ns of clock skew
+   * - tag compare, ready-thread pick and restart-PC select
+     - 0
+     - +0.208 ns
+     -
+   * - memory-test compare
+     - 0
+     - +0.281 ns
+     -
+   * - port paths
+     - 0
+     - +0.217 ns
+     -
+
+The tree's insertion (about 2.9 ns at the slow corner) does not enter the port
+paths, because the port budgets count from the mean clock arrival at the
+registers, which the constraints take at each corner after the tree. What a
+port path spends is its register's arrival against the mean, with its derate,
+its clock-to-output or setup and its wire. The insertion does reach the chip:
+the chip's tree must deliver its edge that much earlier, and each grade's
+insertion at each corner stands in the integration notes and in the Liberty
+views. The grade's tree differs from release 1.1's, so its insertion does too;
+it is not padded to release 1.1's, which would add about a nanosecond of root
+delay and its derate to every path.
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+With the figures of section Timing budget (0.25 ns uncertainty, 5% late derate,
+a flop's clock-to-output 0.45 ns and setup 0.35 ns) and the macro's slow read
+of 5.151 ns at its least load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Budget
+     - Left for logic, wire and skew (underated)
+   * - S1, request register to macro inputs
+     - (6.666 - 0.25 - 0.85) / 1.05 - 0.45
+     - 4.85 ns
+   * - S2, macro output to capture register
+     - (6.666 - 0.25 - 0.33) / 1.05 - 5.208, the read at a 0.1 ns clock slew and
+       7.5 fF, the scan flop's setup 0.33 ns
+     - 0.59 ns
+   * - S3, tag compare, pick and restart-PC select
+     - (6.666 - 0.25 - 0.35) / 1.05 - 0.45
+     - 5.33 ns
+   * - S4, load word to response register
+     - as S3
+     - 5.33 ns
+   * - clock-gate enable
+     - (6.666 - 0.25 - 0.47) / 1.05 - 0.45, the gating check's setup 0.47 ns
+     - 5.21 ns, less the gate's arrival before its launch registers
+   * - ``ex_*`` in / out
+     - 3.396 ns inside
+     - 2.90 / 2.78 ns
+   * - ``fe_*`` out
+     - 2.956 ns inside
+     - 2.37 ns
+   * - ``m_axi_*`` in / out
+     - 3.756 ns inside
+     - 3.24 / 3.13 ns
+   * - ``s_axil_*`` in / out
+     - 7.762 ns of 13.332 ns inside
+     - 7.06 / 6.94 ns
+
+S2 leaves 0.59 ns, against the 1.63 ns that release 1.1 spends after the macro.
+It closes only with the capture register at the pin, on a wire of 25 um at the
+macro's own output slew. The distance from the macros to the way select and the
+response does not go away: it moves into S3, S4 and the memory test's compare,
+which a full cycle carries, and the logic that only one pair of ways reaches
+stands along that pair's pin edges, so that only selected data travels far.
+
+Means
+~~~~~
+
+The grade keeps release 1.1's RTL and cycle counts, and closes by layout
+alone. No clock schedule is used: every register, gate and macro takes the
+tree's balanced arrival, and no arrival offset is intended, so hold at the
+fast corner keeps the margins of release 1.1's kind.
+
+- **Read data at the pins.** Each of the 512 data and 128 tag capture
+  registers is held beside its macro's output pin through global placement
+  (``READ_DATA_AT_PINS``, ``ARRAY_PLACE = tag-capture``), and the logic that
+  only one pair of ways reaches stands in strips along that pair's pin edges.
+  This closes S2 and takes the read data's long wires out of the channels.
+- **Clock tree.** Buffers 400 um apart with a skew bound of 0.15 ns, as
+  planned for the derivative, and each clock gate moved to the middle of its
+  registers after global placement. Release 1.0's tree, with buffers 100 um
+  apart and up to 30 levels, put 0.3 to 0.9 ns between launch and capture on
+  the failing classes. The clock pins stay at release 1.1's place on the north
+  edge.
+- **Grid.** The TopMetal1 straps over each macro column stand at twice the
+  pitch (151.2 um) and 40 um clear of the gap column and the channel mouths,
+  as in the derivative. The trunks under the taps keep release 1.0's width, so
+  the taps and the supply pins of the abstract are release 1.1's.
+- **Repair.** Hold is repaired to a margin of 0.15 ns (release 1.1: 0.1),
+  since the macros' BIST address inputs missed hold at sign-off by up to
+  0.011 ns at 0.1. The route ECO of the derivative resizes cells on paths
+  under 0.12 ns of setup at sign-off's scaled extraction.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+Before the release run, from the budgets above and the trial layouts of runs
+fast-01 to fast-06, as corrected by the review (*uvira-lsu design review*,
+cases F1 to F9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Item
+     - Expected
+     - Basis
+   * - S2, macro read
+     - +0.45 ns or more
+     - 0.59 ns less the clock skew at the 0.15 ns bound
+   * - clock-gate enables
+     - +0.04 ns or more
+     - -0.591 ns and the gate's 0.93 ns lead cut to 0.30 ns; more only from repair
+   * - macro inputs, LRU read, miss table into the read address
+     - +0.04, -0.09 and +0.04 ns before repair
+     - trace-03's slack and its clock skew cut to the 0.15 ns bound; repair
+       against the built tree and the route ECO close the rest
+   * - S3, S4 and the memory-test compare
+     - met, under +0.3 ns
+     - the read data's distance now in these stages
+   * - setup, every mode and corner
+     - +0.10 to +0.35 ns
+     - runs fast-02 to fast-05 at sign-off
+   * - hold, fast corner
+     - +0.02 ns or more
+     - margin 0.15 ns
+   * - crossings with the phase window
+     - hold +0.05 ns, setup over +1 ns
+     - release 1.1's kind
+   * - ports
+     - +0.2 ns or more
+     - release 1.1: +0.217 ns at the grade's budgets
+   * - global-route overflow
+     - none
+     - read data at pins (runs fast-03 to fast-06: 1 to 3 tracks left)
+   * - power, power-virus window
+     - about 52 mW
+     - release 1.1's 46.5 mW times 7.518 / 6.666
+   * - static IR drop at 1.25 times
+     - 6.5 to 13 mV per rail
+     - release 1.1's 5.8 mV at 1.13 times the power, up to twice that where the
+       drop runs through the straps over the macro columns, now at twice the pitch
+   * - IR drop at the west port registers
+     - under 19.2 mV
+     - release 1.1's 4.7 mV scaled alike (``make reports``, report-port-ir)
+
+
 Timing budget
 -------------
 

@@ -15,7 +15,8 @@ Results
 -------
 
 Only setup at the slow corner fails, in ``func`` and ``mbist`` alike (79
-endpoints each). ``shift`` and the typical and fast corners have no failing
+endpoints each; one of the miss table's misses by less than 0.05 ps and is
+printed as -0.000 ns). ``shift`` and the typical and fast corners have no failing
 endpoint, and no hold check fails at any corner. Setup in ``func`` at the
 slow corner, by class (failing endpoints, endpoints under 0.5 ns, the worst
 path's slack, its cells and their delay, its wire delay, and the clock
@@ -60,7 +61,7 @@ arrival at its launch and capture pins):
      - 0.176
      - 2.993, 2.717
    * - miss-table entry to the AXI read address
-     - 17
+     - 18
      - 89
      - -0.192
      - 21, 5.971

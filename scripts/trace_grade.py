@@ -35,7 +35,8 @@ def parse(path):
         required_lines = halves[1].splitlines() if len(halves) > 1 else []
         yield {
             "start": start.group(1), "start_kind": start.group(2), "end": end.group(1), "end_kind": end.group(2),
-            "slack": float(slack.group(1)), "arrival": arrival_lines, "required": required_lines,
+            "slack": float(slack.group(1)), "violated": slack.group(2) == "VIOLATED",
+            "arrival": arrival_lines, "required": required_lines,
         }
 
 
@@ -136,7 +137,7 @@ def main():
             name = classify(path, info)
             group = groups.setdefault(name, {"count": 0, "failing": 0, "worst": None})
             group["count"] += 1
-            group["failing"] += path["slack"] < 0
+            group["failing"] += path["violated"]
             if group["worst"] is None or path["slack"] < group["worst"][0]["slack"]:
                 group["worst"] = (path, info)
         if count == 0:
