@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
+# the mean clock arrival at the registers, from which the port budgets count
+foreach clock {clk_core clk_cfg} {
+  puts [format "trace-grade: %s %s mean arrival %s %.3f ns" $::env(MODE_NAME) $::env(CORNER_NAME) $clock \
+    [mean_clock_arrival $clock]]
+}
+
 set bound $::env(TRACE_SLACK_MAX)
 foreach {delay name} {max setup min hold} {
   set ends [sta::find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
