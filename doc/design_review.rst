@@ -13,7 +13,9 @@ which gave cases W1 to W6, and its testbench found W7 to W9. The compact
 derivative of release 1.2 was reviewed from the requirements and its own part of
 the specification alone, which gave cases C1 to C11; its layout revisions of
 releases 1.3 and 1.4 were reviewed likewise from their own sections, which
-gave cases C12 to C23 and C24 to C35.
+gave cases C12 to C23 and C24 to C35. The 150 MHz grade of release 1.5 was
+reviewed from the requirements, the grade's own and its section of the
+specification alone, which gave cases F1 to F9.
 
 
 First review
@@ -787,3 +789,108 @@ figures. The findings and what the plan did with them:
        the overflow by part sums to 175; 638 um is a gate's distance from its
        registers' middle.
      - specification, section Release 1.4
+
+
+Release 1.5: the 150 MHz grade
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the capture registers at the pins, the distance from the macros to
+       the way select still has to be covered, now inside S3, S4 and the
+       memory test's compare; release 1.1's worst read spent 1.03 ns on that
+       wire, against +0.208 ns of S3 slack.
+     - major
+     - The logic that only one pair of ways reaches stands in strips along that
+       pair's pin edges, so that only selected data travels; the section states
+       that the distance moves into S3, S4 and the compare. The grade's layout
+       keeps S3 above +0.5 ns, S4 (``s3_addr`` to ``s4_word``) at +0.224 ns and
+       the compare at +0.374 ns.
+     - runs trace-04, signoff-08
+   * - F2
+     - The port budgets count from the mean arrival, which differs by corner
+       and by tree; the new tree changes the insertion that the chip balances
+       to, and a register late against the mean pays the derate on its whole
+       insertion.
+     - major
+     - The mean is taken at each corner after the tree by the constraints'
+       reference pin, and the derate is in sign-off's port paths. The grade's
+       insertion (2.10 ns at sign-off's slow corner, against release 1.1's
+       2.89 ns) is not padded to release 1.1's; the integration notes give
+       both grades' insertion and the Liberty views carry it, so the chip's tree
+       takes the grade's from its abstract. ``clk_cfg`` is balanced to
+       ``clk_core`` after the tree, as in release 1.0.
+     - runs signoff-08 (ports, clocks), report-clocks, report-crossings
+   * - F3
+     - The expected recoveries do not reach the stated figures: with the clock
+       skew cut to the 0.15 ns bound alone, the LRU read stays at -0.088 ns,
+       the macro inputs +0.068, the read address +0.038 and the clock-gate
+       enables +0.039 ns.
+     - minor
+     - The expected figures are corrected, with a row for the LRU read, macro
+       inputs and read address, closed by repair and the route ECO. Measured:
+       clock-gate enables +0.210, macro inputs +0.179, miss table +0.230 ns.
+     - runs trace-04, signoff-08
+   * - F4
+     - Hold at the macros' BIST inputs grows with the clock slew and is larger
+       at the slow corner than the fast one's repair implies; a 0.15 ns margin
+       on a net shared with a setup path can cost that path.
+     - minor
+     - Sign-off times hold in every mode at all three corners, and the clock
+       pin slew is held to 150 ps at the typical corner. The grade's least hold
+       is +0.039 ns at the fast corner (macro inputs) and +0.120 ns at the
+       slow one; the macro inputs keep +0.179 ns of setup.
+     - run signoff-08 (slack, clocks)
+   * - F5
+     - ``A_BIST_EN`` has no timing arc in the macros' Liberty, so its latch is
+       timed to no macro pin, and the low phase falls to 3.333 ns; the compare
+       figure rests on ``A_CLK`` and ``A_BIST_CLK`` sharing one net; no gate
+       simulation at 150 MHz is named.
+     - minor
+     - Both macro clocks are one net in the wrappers (``lsu_sram_data``,
+       ``lsu_sram_tag``). The latch changes only while ``clk_core`` is low and
+       only when the memory test starts, and its path to the twelve pins is
+       not checked by any arc; this stays unchecked, as in release 1.0. Sign-off
+       runs the bench's memory-test runs on the final netlist at the grade's
+       6.666 ns period, without cell delays.
+     - run signoff-08 (gatesim)
+   * - F6
+     - The drop estimate ignores the straps at twice the pitch over the macro
+       columns, which can double it to 13 mV, and the west port registers'
+       19.2 mV bound has no check.
+     - minor
+     - The expected drop is stated as 6.5 to 13 mV; report-port-ir holds the
+       west port registers to 19.2 mV. Measured 8.13 mV VDD at 1.25 times, and
+       6.44 mV at the west port registers.
+     - run signoff-08, make reports (report-ir-result, report-port-ir)
+   * - F7
+     - The S2 row takes the read at its least slew and load and a setup of
+       0.2 ns, where the Liberty gives 5.208 ns at a 0.1 ns clock slew and
+       7.5 fF and 0.33 ns of setup.
+     - minor
+     - S2 restated at 0.59 ns, expected +0.45 ns. Measured +0.493 ns.
+     - run trace-04
+   * - F8
+     - The trace's classes sum to 78 failing endpoints against 79.
+     - minor
+     - One miss-table endpoint misses by less than 0.05 ps and was printed as
+       -0.000 ns; the trace now counts a path as failing by its verdict, and
+       the miss table's count is 18.
+     - run trace-03
+   * - F9
+     - "Rounded up to 10 ps" gives 2.67 and 5.33 ns for the AXI budgets, not
+       the table's 2.66 and 5.32 ns; the scan ports have two budgets.
+     - minor
+     - The section gives the ratio as 133 / 150, of which the table's figures
+       are exact, and the scan ports' budget by mode; the constraints keep the
+       locked figures. Budgets of 2.67 and 5.33 ns were laid out once and
+       moved one track of overflow into the gap column.
+     - run fast-11

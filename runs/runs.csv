@@ -56,3 +56,16 @@ compact-25,"tag repair registers held in the band; not kept",,,,"555 tracks",not
 signoff-07,"make signoff from a clean checkout of ce1ae51: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks) and release 1.4 of the derivative (SIGNOFF PASS, 31 checks); own checks passing on 1.0 and 1.1, on the derivative all but report-gap-column",+0.189 (derivative; 1.0 and 1.1 +0.237),0.00,+0.022 (derivative; 1.0 and 1.1 +0.027),"derivative: 175 tracks (GRT-0096), 154 before detailed routing, 6 in the gap column",0 (router and deck without the extra rules),722750 (derivative)
 compact-26,"the refill's open lines held with the miss table, on release 1.4's layout; not kept",,,,"436 tracks",not routed,
 strip-01,"tag strips' density check on release 1.4's globally placed DEF (build of signoff-07): west strip 58.9% against 60%, east strip 60.7% against the LRU region's 72%; a copy with 8 cells moved into the east strip fails at 76.6%",,,,,,
+trace-03,"release 1.1's routed layout (build of signoff-07) timed at the 150 MHz grade's constraints, every mode and corner: 79 setup endpoints fail at the slow corner, none in hold",-0.617 (at 6.666 ns),,+0.027,,,
+fast-01,"the grade with release 1.0's settings at 6.666 ns, to GDS; sign-off slack groups",-0.223 (sign-off; flow +0.05),-2.42,,"16 tracks (GRT-0096), 13 before detailed routing, none in the gap column",0,1669340 (flow)
+fast-02,"grid straps clear of the mouths, the derivative's tree, the route ECO; to GDS, sign-off slack and clocks",+0.145 (sign-off),0.00,+0.039,"19 tracks, 24 before detailed routing, 9 in the gap column",0,
+fast-03,"data capture registers held at their pins; to GDS, sign-off slack",+0.151 (sign-off),0.00,+0.016,"2 tracks, 1 before detailed routing, none in the gap column",0,1659370 (flow)
+fast-04,"tag capture registers at their pins as well; to GDS, sign-off slack",+0.354 (sign-off),0.00,-0.011 (shift fast),"3 tracks, 4 before detailed routing, 2 in the gap column",0,1656380 (flow)
+fast-05,"each pair's read logic along its pin edges; to GDS, sign-off slack",+0.239 (sign-off),0.00,+0.025,"1 track, 1 before detailed routing, none in the gap column",0,1660270 (flow)
+fast-06,"hold margin 0.15 ns; to GDS, sign-off slack; the settings kept",+0.176 (sign-off),0.00,+0.039,"3 tracks, 1 before detailed routing, none in the gap column",0,1666450 (flow)
+fast-07,"half of the east strip's vertical tracks held back by region; not kept",,,,"329 tracks",not routed,
+fast-08,"a region adjustment of 0 in the east strip; not kept",,,,"740 tracks",not routed,
+fast-09,"both columns 10 um west, the east strip 20.4 um wide; not kept",,,,"2 tracks, 3 before detailed routing, 2 in the gap column",0,
+fast-10,"100 congestion iterations in global routing; not kept",,,,"3 tracks, 1 before detailed routing, none in the gap column (unchanged)",0,
+fast-11,"AXI budgets 2.67 and 5.33 ns; not kept",,,,"3 tracks, 1 before detailed routing, 1 in the gap column",0,
+trace-04,"path classes of releases 1.1 and 1.5 at both grades' constraints (make trace-grades)",+0.176 (1.5 at 6.666 ns),,+0.039,,,
