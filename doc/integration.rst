@@ -1021,6 +1021,181 @@ three corners (run signoff-07). The scan chains hold 6,130 flops
 in 8 chains, as in release 1.3, stitched by place after global placement.
 
 
+Release 1.5: the 150 MHz grade
+------------------------------
+
+Release 1.5 is release 1.1's function, ports, registers and modes at 150 MHz
+(``clk_core`` 6.666 ns, ``clk_cfg`` 13.332 ns), in release 1.1's die, pin
+places and taps (*uvira-lsu specification*, section Release 1.5: the 150 MHz
+grade). Sections Outline, pins and layers to Scan and MBIST and section Release
+1.1: way disable hold for it, except the port budgets, the clocks' figures, the
+tap currents and the views, which this section gives. The figures are from run
+signoff-08 and from run trace-04 on the same layout.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The abstract has release 1.1's outline (2,310.72 x 1,443.96 um) and its 555
+pins on the same layers with the same shapes, the ten supply pins under the taps
+included: ``make fast-check-pins`` (``scripts/compare_lef_pins.py``) compares
+``views/fast/uvira_lsu.lef`` with ``views/way_disable/uvira_lsu.lef`` pin by
+pin and finds no difference. A chip can take either grade's abstract without
+moving a wire; its timing and its tree differ, as below.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the 133 MHz one scaled by the ratio of the clocks, 133 / 150, and
+counts from the mean clock arrival at the block's registers, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Outside delay
+     - 133 MHz grade
+     - Clock
+   * - ``ex_req_*``, ``ex_rsp_ready`` in; ``ex_req_ready``, ``ex_rsp_*`` out
+     - 3.02 ns
+     - 3.4 ns
+     - ``clk_core``
+   * - ``fe_*`` out
+     - 3.46 ns
+     - 3.9 ns
+     - ``clk_core``
+   * - ``m_axi_*`` in and out
+     - 2.66 ns
+     - 3.0 ns
+     - ``clk_core``
+   * - ``s_axil_*`` in and out
+     - 5.32 ns
+     - 6.0 ns
+     - ``clk_cfg``
+   * - ``scan_*``, ``test_mode``, ``mbist_done``, ``mbist_fail`` (``func``, ``mbist``)
+     - 2.66 ns
+     - 3.0 ns
+     - ``clk_core``, chain 7 ``clk_cfg``
+
+Clocks of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock rules of section Clocks hold. The grade's tree is built with buffers
+400 um apart and each clock gate at the middle of its registers, so its
+insertion is shorter than release 1.1's, and the chip's tree must deliver the
+block's clock edges later by the difference when it takes the grade's abstract.
+The Liberty views carry each grade's arcs. The mean arrival at the registers on
+sign-off's parasitics (run trace-04):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock, corner
+     - Release 1.1
+     - Release 1.5
+     - Difference
+   * - ``clk_core``, slow
+     - 2.888 ns
+     - 2.100 ns
+     - -0.788 ns
+   * - ``clk_core``, typical
+     - 1.774 ns
+     - 1.371 ns
+     - -0.403 ns
+   * - ``clk_core``, fast
+     - 1.163 ns
+     - 0.961 ns
+     - -0.202 ns
+   * - ``clk_cfg``, slow
+     - 2.789 ns
+     - 2.047 ns
+     - -0.742 ns
+   * - ``clk_cfg``, typical
+     - 1.737 ns
+     - 1.276 ns
+     - -0.461 ns
+   * - ``clk_cfg``, fast
+     - 1.181 ns
+     - 0.857 ns
+     - -0.324 ns
+
+On the routed layout with the flow's SPEF at the slow corner (``make
+reports``, report-clocks), ``clk_core`` reaches its 6,083 sinks between 1.895
+and 2.140 ns (spread 0.245 ns, release 1.1: 0.410 ns) through 16 to 19 levels
+and 1,199 buffers and inverters (release 1.1: 28 to 36 levels, 1,787), and
+``clk_cfg`` its 60 sinks between 2.075 and 2.106 ns. The crossing paths keep,
+with the 0.1 ns window, at least +0.138 ns of hold (fast corner, ``clk_core``
+to ``clk_cfg``) and +0.782 ns of setup (slow corner, ``clk_cfg`` to
+``clk_core``) in ``func`` and ``mbist`` (report-crossings). No register, gate or
+macro has an intended arrival offset.
+
+Power taps of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps are release 1.1's. Over the macro columns the grid's TopMetal1 straps
+stand at 151.2 um, twice release 1.1's pitch, and 40 um clear of the gap column
+and the channel mouths; the trunks under the taps are release 1.1's. The
+currents of sign-off's static analysis at the power of the workload window at
+150 MHz, 52.35 mW (``views/fast/taps.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 359.250, 1,429.745
+     - 10.75
+     - 391.680, 1,429.745
+     - 10.97
+   * - 2
+     - north
+     - 1,110.190, 1,429.745
+     - 12.78
+     - 1,142.620, 1,429.745
+     - 12.71
+   * - 3
+     - north
+     - 1,861.120, 1,429.745
+     - 6.65
+     - 1,893.550, 1,429.745
+     - 6.84
+   * - 4
+     - east
+     - 2,239.780, 1,126.400
+     - 4.38
+     - 2,272.210, 1,126.400
+     - 4.29
+   * - 5
+     - east
+     - 2,239.780, 375.465
+     - 9.06
+     - 2,272.210, 375.465
+     - 8.82
+
+The static drop is 6.50 mV on VDD at the workload's power and 8.13 mV at 1.25
+times, against the block's share of 24 mV; the worst VDD point lies in channel B
+at (837.1, 347.3) um, 30.7 um south of way 2 bank 0's macro. The west port
+registers see at most 6.44 mV on VDD and 5.64 mV on VSS (report-port-ir).
+
+Hand-off views of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets are release 1.1's: ``views/fast/`` holds the LEF, the Liberty views
+at the three corners, the tap map and the IR summary, and ``make signoff`` writes
+the GDS, netlist, SPEF and each mode's constraints into ``build/fast/views/``,
+where sign-off holds the committed files to them. ``make check-views`` finds
+every interface figure of the Liberty views within 7.8 ps of sign-off's flat
+timing at the three corners (run signoff-08). The scan chains hold 6,130 flops
+in 8 chains, stitched by place after global placement.
+
 Core connection
 ---------------
 

@@ -810,5 +810,168 @@ Skipped, unmet or not known in release 1.4, with the reason:
 Release 1.5
 -----------
 
-Release 1.5 is the 150 MHz grade of release 1.1, and its record follows its
-sign-off run.
+Release 1.5 is the 150 MHz grade of release 1.1: release 1.1's function, RTL,
+bench and synthesis script, synthesized against the grade's constraints
+(``clk_core`` 6.666 ns, every port budget scaled by 133 / 150) and laid out
+afresh in release 1.1's die, pin places and taps, as the specification's section
+Release 1.5: the 150 MHz grade traces, budgets and plans it (runs trace-03 and
+fast-01 to fast-11). No RTL change, pipeline stage or timing exception is added.
+The data and tag capture registers stand at their macro pins with the logic that
+only one pair of ways reaches along that pair's pin edges, the clock tree is
+built with buffers 400 um apart and each clock gate at its registers, the grid's
+straps over the macro columns stand at twice the pitch clear of the channel
+mouths, hold is repaired to a margin of 0.15 ns, and the route ECO resizes cells
+at sign-off's scaled extraction (``flow/fast.mk``). It is signed off by its own
+configuration, ``signoff/uvira_lsu_fast.toml``, which includes the grade's
+locked limits. Releases 1.0, 1.1 and 1.4 are unchanged: their ``6_final.def``
+files keep the SHA-256 sums 7ff0687d…, 35648c4d… and 374bef95….
+
+Release 1.5 is the design of commit 765ca9b. ``make signoff`` from a clean
+checkout of that commit, beside the locked limits, gave SIGNOFF PASS for all
+four configurations (run signoff-08). The figures are from that run unless
+named; the path classes are from run trace-04 on the same layout.
+
+.. list-table:: Release 1.5 against release 1.1
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1 (signoff-07 build)
+     - Release 1.5
+     - Run
+   * - ``clk_core`` period
+     - 7.518 ns
+     - 6.666 ns
+     - signoff-08
+   * - setup slack, every mode and corner
+     - +0.237 ns at 7.518 ns; -0.617 ns at 6.666 ns
+     - +0.176 ns at 6.666 ns
+     - signoff-08, trace-03
+   * - hold slack, every mode and corner
+     - +0.027 ns
+     - +0.039 ns
+     - signoff-08
+   * - macro read into its capture register (S2), slow
+     - +0.235 ns; -0.617 ns at 6.666 ns
+     - +0.493 ns
+     - trace-04
+   * - clock-gate enables
+     - +0.261 ns; -0.591 ns at 6.666 ns
+     - +0.210 ns
+     - trace-04
+   * - macro inputs (S1)
+     - over +0.5 ns; -0.322 ns at 6.666 ns
+     - +0.179 ns
+     - trace-04
+   * - way select, LRU read and response (S4)
+     - over +0.5 ns; -0.218 ns at 6.666 ns
+     - +0.224 ns
+     - trace-04
+   * - miss table and the read address
+     - over +0.5 ns; -0.192 ns at 6.666 ns
+     - +0.230 ns
+     - trace-04
+   * - tag compare, pick and restart-PC select (S3)
+     - over +0.5 ns; +0.208 ns at 6.666 ns
+     - over +0.5 ns
+     - trace-04
+   * - memory-test compare
+     - over +0.5 ns; +0.281 ns at 6.666 ns
+     - +0.374 ns
+     - trace-04
+   * - crossings with the 0.1 ns window
+     - hold +0.076 ns, setup +1.991 ns
+     - hold +0.138 ns, setup +0.782 ns
+     - signoff-08, report-crossings
+   * - ``clk_core`` mean arrival, slow / typical / fast (sign-off)
+     - 2.888 / 1.774 / 1.163 ns
+     - 2.100 / 1.371 / 0.961 ns
+     - trace-04
+   * - ``clk_core`` insertion, min / mean / max, routed, slow (``make reports``)
+     - 2.701 / 2.886 / 3.111 ns
+     - 1.895 / 2.006 / 2.140 ns
+     - signoff-08, report-clocks
+   * - skew at the registers (``make reports``); sign-off's clock and port skew
+     - 0.410 ns; 0.371 and 0.223 ns
+     - 0.245 ns; 0.213 and 0.076 ns
+     - signoff-08
+   * - intended arrival offsets
+     - none
+     - none
+     -
+   * - tree levels, buffers and inverters
+     - 28 to 36, 1,787
+     - 16 to 19, 1,199
+     - signoff-08, report-clocks
+   * - instances after synthesis; registers
+     - 32,801; 6,131
+     - 32,237; 6,131
+     - signoff-08
+   * - placed cells, cell area, utilization
+     - 42,286, 720,623 um2, 51.1%
+     - 42,546, 723,049 um2, 51.2%
+     - signoff-08
+   * - power, power-virus window; clock power
+     - 46.48 mW; 9.78 mW
+     - 52.35 mW; 11.89 mW
+     - signoff-08
+   * - static IR drop at 1.25 times
+     - 5.83 mV VDD, 6.01 mV VSS
+     - 8.13 mV VDD, 7.55 mV VSS
+     - signoff-08, report-ir-result
+   * - IR drop at the west port registers
+     - 4.66 mV VDD, 4.77 mV VSS
+     - 6.44 mV VDD, 5.64 mV VSS
+     - signoff-08, report-port-ir
+   * - global-route overflow, full route; before detailed routing; gap column
+     - 19 tracks; release 1.0's; none
+     - 3 tracks; 1; none (report passes)
+     - signoff-08, report-gap-column
+   * - wire length
+     - 4.43 m
+     - 4.35 m
+     - signoff-08
+   * - Liberty views against flat timing
+     - within 6.7 ps
+     - within 7.8 ps
+     - signoff-08, check-views
+   * - die area, pins, taps
+     - 3,336,587 um2
+     - the same, 555 pins and 10 supply pins unchanged
+     - signoff-08, fast-check-pins
+
+The grade adds no cell to the function. Synthesis against 6.666 ns gives 564
+fewer instances than release 1.1's, 560 of them logic cells and 4 buffers, and
+the layout 260 more placed cells than release 1.1's, for the hold margin and
+the shorter cycle's repair. Power rises by 12.6%, as the clock (7.518 / 6.666 = 1.128).
+
+.. figure:: img/layout_fast.png
+   :width: 480
+
+   Routed layout of release 1.5, written by ``make reports`` (report-picture)
+   of run signoff-08.
+
+Skipped, unmet or not known in release 1.5, with the reason:
+
+- Global-route overflow (unmet, signoff/pending): 3 tracks in the full global
+  route and 1 before detailed routing, none in the gap column, so the
+  gap-column report passes. The one track stands in the strip between the east
+  column and the die's edge beside way 1's row, which the router fills to its
+  33 tracks with the AXI and refill wiring that release 1.1's pin places send
+  north and south there. Runs fast-02 to fast-05 took the overflow from 19
+  tracks to 1, and runs fast-07 to fast-11 tried the strip's capacity, its
+  width, more router passes and the budgets' rounding without a better result.
+  The detailed router ends clean, and sign-off's routing, DRC and LVS groups
+  pass.
+- The grade's clock insertion is 0.79 ns shorter than release 1.1's at the slow
+  corner (0.20 ns at the fast one), so a chip that swaps the abstracts must
+  time its tree to the grade's Liberty views; the insertion is not padded to
+  release 1.1's (*uvira-lsu design review*, case F2).
+- The latch that drives the macros' ``A_BIST_EN`` is timed to no macro pin,
+  since their Liberty has no arc for it; it changes only while ``clk_core`` is
+  low at the memory test's start (case F5). The gate simulation runs without
+  cell delays.
+- As for release 1.1: DRC without the kit's extra rules, density unchecked,
+  the power and drop on the macros' typical-only power data, mutants 8 and 18
+  surviving. The grade has no RTL patch, so no mutant stands on a patch line of
+  its own; release 1.1's patch lines keep the mutants of run way-disable-01.

@@ -54,6 +54,35 @@ uvira_lsu_compact,setup_slack_ns,0.188649
 uvira_lsu_compact,synth_cells,32801
 uvira_lsu_compact,timed_endpoints,62547
 uvira_lsu_compact,wire_length_um,4.59849e+06
+uvira_lsu_fast,bench_hit_latency_cycles,4
+uvira_lsu_fast,bench_hit_latency_cycles_three_ways,4
+uvira_lsu_fast,bench_hit_ops_per_kcycle,1000
+uvira_lsu_fast,bench_hit_ops_per_kcycle_three_ways,1000
+uvira_lsu_fast,bench_mbist_done_cycles,5137
+uvira_lsu_fast,bench_mbist_ready_cycles,5394
+uvira_lsu_fast,bench_switch_latency_cycles,3
+uvira_lsu_fast,bench_switch_latency_cycles_three_ways,3
+uvira_lsu_fast,bench_workload_accesses,10321
+uvira_lsu_fast,bench_workload_accesses_per_cycle,0.6676
+uvira_lsu_fast,bench_workload_cycles,15459
+uvira_lsu_fast,bench_workload_end_ns,157618
+uvira_lsu_fast,bench_workload_operations_per_cycle,0.3317
+uvira_lsu_fast,bench_workload_refills_per_access,0.1253
+uvira_lsu_fast,bench_workload_start_ns,54575
+uvira_lsu_fast,bench_workload_writebacks_per_access,0.1247
+uvira_lsu_fast,cell_area_um2,723049
+uvira_lsu_fast,core_area_um2,3.25553e+06
+uvira_lsu_fast,die_area_um2,3.33659e+06
+uvira_lsu_fast,excepted_endpoints,12288
+uvira_lsu_fast,exceptions,10
+uvira_lsu_fast,hold_slack_ns,0.038764
+uvira_lsu_fast,max_delays_ns,59.998
+uvira_lsu_fast,period_ns,6.666
+uvira_lsu_fast,power_mw,52.3516
+uvira_lsu_fast,setup_slack_ns,0.176099
+uvira_lsu_fast,synth_cells,32237
+uvira_lsu_fast,timed_endpoints,62547
+uvira_lsu_fast,wire_length_um,4.35082e+06
 uvira_lsu_way_disable,bench_hit_latency_cycles,4
 uvira_lsu_way_disable,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_way_disable,bench_hit_ops_per_kcycle,1000

@@ -13,9 +13,10 @@ with a failing SRAM macro can run as a three-way, 12 KB cache. Releases 1.2 to
 release 1.1. Release 1.5 is a 150 MHz grade of release 1.1 in release 1.1's
 outline, pins and taps, signed off by signoff/uvira_lsu_fast.toml.
 
-<img src="doc/img/layout.png" width="480" alt="routed layout of release 1.0">
+<img src="doc/img/layout_fast.png" width="480" alt="routed layout of release 1.5">
 
-The picture is the routed layout of release 1.0 (run signoff-03).
+The picture is the routed layout of release 1.5, the 150 MHz grade, in release
+1.1's outline (run signoff-08).
 
 The design is given in *uvira-lsu specification* (doc/spec.rst) and its ports
 and registers in *uvira-lsu interface* (doc/interface.rst). The review table is
@@ -35,38 +36,49 @@ release 1.4 (signoff/uvira_lsu_compact.toml) and the 150 MHz grade, release 1.5
 commit c88b047, and run signoff-04 signed off the unchanged design again with a
 later bench. Release 1.1's come from run signoff-04 on commit ec760ce and
 release 1.4's from run signoff-07 on commit ce1ae51. Each cell names its run.
-Release 1.5's column stays open until its sign-off run.
+Release 1.5's come from run signoff-08 on commit 765ca9b, the release run of all four configurations.
 
 | target | bound | release 1.0 | release 1.1, way-disable ECO | release 1.4, derivative | release 1.5, 150 MHz |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-03, signoff-04) | SIGNOFF PASS, 32 checks (signoff-04) | SIGNOFF PASS, 31 checks, gap-column report fails (signoff-07) | open |
-| setup slack, every mode and corner | at least 0 (derivative +0.090 ns) | +0.237 ns (signoff-03) | +0.237 ns (signoff-04) | +0.189 ns (signoff-07) | open |
-| hold slack, every mode and corner | at least 0 | +0.027 ns (signoff-03) | +0.027 ns (signoff-04) | +0.022 ns (signoff-07) | open |
-| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.077 ns, setup +2.004 ns (signoff-03) | hold +0.076 ns, setup +1.991 ns (signoff-04) | hold +0.114 ns, setup +1.929 ns (signoff-07) | open |
-| global-route overflow, gap-column report | none, report passes | 19 tracks, none in the gap column (signoff-03, real-12) | release 1.0's 19 tracks, the ECO's route 2 edges 4 tracks over, report passes (signoff-04) | 175 tracks, 154 before detailed routing, 6 in the gap column, report fails (signoff-07) | open |
-| static IR drop at 1.25 times the power virus | 24 mV per rail (derivative 12 mV target) | 5.82 mV VDD, 6.00 mV VSS (signoff-03) | 5.83 mV VDD, 6.01 mV VSS (signoff-04) | 11.49 mV VDD, 10.19 mV VSS (signoff-07) | open |
-| IR drop at the west port registers | at most 19.2 mV | 4.65 mV VDD, 4.76 mV VSS (signoff-03) | 4.66 mV VDD, 4.77 mV VSS (signoff-04) | 9.00 mV VDD, 7.63 mV VSS (signoff-07) | open |
-| memory test on all 12 macros, gate simulation of the final netlist | passes, each planted fault fails it | passes, 5,394 cycles to ex_req_ready, each planted fault fails it (signoff-03) | passes, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty way disabled runs traffic (signoff-04) | passes, each planted fault fails it, the faulty-way run passes (signoff-07) | open |
-| scan shift through every chain, four-state reset | pass | pass (signoff-03) | pass (signoff-04) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-07) | open |
-| DRC and LVS | clean | clean, kit's extra rules left out (signoff-03) | clean, kit's extra rules left out (signoff-04) | clean, kit's extra rules left out (signoff-07) | open |
-| hit throughput, hit latency, switch latency | 1000 per kcycle, at most 4 cycles, at most 4 cycles | 1000, 4, 3 (signoff-03) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-04) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-07) | open |
-| instances after synthesis | about 31,000 (62,000 ceiling) | 32,167 (signoff-03) | 32,801 (signoff-04) | 32,801 (signoff-07) | open |
-| die area | 3,336,500 to 3,336,700 um2 (derivative at most 2,890,000 um2) | 3,336,587 um2 (signoff-03) | 3,336,587 um2 (signoff-04) | 2,881,113 um2 (signoff-07) | open |
-| `clk_core` period | 7.518 ns, 133 MHz (release 1.5 150 MHz) | 7.518 ns (signoff-03) | 7.518 ns (signoff-04) | 7.518 ns (signoff-07) | open |
-| Liberty views against flat timing | within 20 ps per interface | within 7.9 ps (signoff-03) | within 6.7 ps (way-disable-01) | within 12.8 ps (signoff-07) | open |
-| coverage of lines and branches | 90% | 99.4%, 99.5% (signoff-03) | 99.4%, 99.6% (signoff-04) | 99.4%, 99.6% (signoff-05, same RTL and bench) | open |
-| mutants caught | 85% | 28 of 30, control 19 of 20 (signoff-03), 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-06, same RTL and bench) | open |
-| power, power-virus window | | 46.4 mW (signoff-03) | 46.5 mW, clock 9.78 mW (signoff-04, clock signoff-05) | 44.86 mW, clock 8.48 mW (signoff-07) | open |
-| clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | not measured | 0.410 ns, 3.111 ns (signoff-05) | 0.212 ns, 1.663 ns (signoff-07) | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-03, signoff-04) | SIGNOFF PASS, 32 checks (signoff-04) | SIGNOFF PASS, 31 checks, gap-column report fails (signoff-07) | SIGNOFF PASS, 31 checks (signoff-08) |
+| setup slack, every mode and corner | at least 0 (derivative +0.090 ns) | +0.237 ns (signoff-03) | +0.237 ns (signoff-04) | +0.189 ns (signoff-07) | +0.176 ns at 6.666 ns (signoff-08) |
+| hold slack, every mode and corner | at least 0 | +0.027 ns (signoff-03) | +0.027 ns (signoff-04) | +0.022 ns (signoff-07) | +0.039 ns (signoff-08) |
+| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.077 ns, setup +2.004 ns (signoff-03) | hold +0.076 ns, setup +1.991 ns (signoff-04) | hold +0.114 ns, setup +1.929 ns (signoff-07) | hold +0.138 ns, setup +0.782 ns (signoff-08) |
+| global-route overflow, gap-column report | none, report passes | 19 tracks, none in the gap column (signoff-03, real-12) | release 1.0's 19 tracks, the ECO's route 2 edges 4 tracks over, report passes (signoff-04) | 175 tracks, 154 before detailed routing, 6 in the gap column, report fails (signoff-07) | 3 tracks, 1 before detailed routing, none in the gap column, report passes (signoff-08) |
+| static IR drop at 1.25 times the power virus | 24 mV per rail (derivative 12 mV target) | 5.82 mV VDD, 6.00 mV VSS (signoff-03) | 5.83 mV VDD, 6.01 mV VSS (signoff-04) | 11.49 mV VDD, 10.19 mV VSS (signoff-07) | 8.13 mV VDD, 7.55 mV VSS at 150 MHz (signoff-08) |
+| IR drop at the west port registers | at most 19.2 mV | 4.65 mV VDD, 4.76 mV VSS (signoff-03) | 4.66 mV VDD, 4.77 mV VSS (signoff-04) | 9.00 mV VDD, 7.63 mV VSS (signoff-07) | 6.44 mV VDD, 5.64 mV VSS (signoff-08) |
+| memory test on all 12 macros, gate simulation of the final netlist | passes, each planted fault fails it | passes, 5,394 cycles to ex_req_ready, each planted fault fails it (signoff-03) | passes, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty way disabled runs traffic (signoff-04) | passes, each planted fault fails it, the faulty-way run passes (signoff-07) | passes at 6.666 ns, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty-way run passes (signoff-08) |
+| scan shift through every chain, four-state reset | pass | pass (signoff-03) | pass (signoff-04) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-07) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-08) |
+| DRC and LVS | clean | clean, kit's extra rules left out (signoff-03) | clean, kit's extra rules left out (signoff-04) | clean, kit's extra rules left out (signoff-07) | clean, kit's extra rules left out (signoff-08) |
+| hit throughput, hit latency, switch latency | 1000 per kcycle, at most 4 cycles, at most 4 cycles | 1000, 4, 3 (signoff-03) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-04) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-07) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-08) |
+| instances after synthesis | about 31,000 (62,000 ceiling) | 32,167 (signoff-03) | 32,801 (signoff-04) | 32,801 (signoff-07) | 32,237, 564 fewer than release 1.1 (signoff-08) |
+| die area | 3,336,500 to 3,336,700 um2 (derivative at most 2,890,000 um2) | 3,336,587 um2 (signoff-03) | 3,336,587 um2 (signoff-04) | 2,881,113 um2 (signoff-07) | 3,336,587 um2, release 1.1's pins and taps (signoff-08, fast-check-pins) |
+| `clk_core` period | 7.518 ns, 133 MHz (release 1.5 150 MHz) | 7.518 ns (signoff-03) | 7.518 ns (signoff-04) | 7.518 ns (signoff-07) | 6.666 ns (signoff-08) |
+| Liberty views against flat timing | within 20 ps per interface | within 7.9 ps (signoff-03) | within 6.7 ps (way-disable-01) | within 12.8 ps (signoff-07) | within 7.8 ps (signoff-08) |
+| coverage of lines and branches | 90% | 99.4%, 99.5% (signoff-03) | 99.4%, 99.6% (signoff-04) | 99.4%, 99.6% (signoff-05, same RTL and bench) | 99.4%, 99.6% (signoff-08) |
+| mutants caught | 85% | 28 of 30, control 19 of 20 (signoff-03), 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-06, same RTL and bench) | 28 of 30, control 20 of 20 (signoff-08) |
+| power, power-virus window | | 46.4 mW (signoff-03) | 46.5 mW, clock 9.78 mW (signoff-04, clock signoff-05) | 44.86 mW, clock 8.48 mW (signoff-07) | 52.35 mW, clock 11.89 mW (signoff-08) |
+| clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | not measured | 0.410 ns, 3.111 ns (signoff-05) | 0.212 ns, 1.663 ns (signoff-07) | 0.245 ns, 2.140 ns (signoff-08) |
 
 ## What is open
 
-signoff/pending holds one row:
+signoff/pending holds three rows, the project's own, none of them a sign-off check:
 
+- `fast-global-route-overflow`: the 150 MHz grade's full global route keeps 3
+  tracks of overflow and 1 before detailed routing, none in the gap column, so
+  report-gap-column passes. The one track lies in the strip between the east
+  column and the die's edge beside way 1's row, the only passage past the east
+  column's rows near the east pins, which the router fills to its 33 tracks.
+- `global-route-overflow`: release 1.0's global route keeps 19 tracks where the
+  east-west wiring enters the east column's channels, none in the gap column,
+  and release 1.1 keeps them.
 - `compact-global-route-overflow`: the derivative's full global route keeps 175
   tracks of overflow (154 before detailed routing, 6 in the gap column, so
   report-gap-column fails), most of it in channel A's west half, where the miss
   table and the logic packed beside the west region stand at 61% of their rows.
+
+In each the detailed router ends with no violation and sign-off's routing, DRC
+and LVS groups pass.
 
 These items stay open in the current releases:
 
@@ -77,32 +89,35 @@ These items stay open in the current releases:
 - The power and the IR drop rest on the macros' typical-only power data.
 - Mutants 8 and 18 survive, 18 proved equivalent and 8 differing only under read
   beats that the interface forbids.
-- Release 1.0's global route leaves 19 tracks of overflow where the east-west
-  wiring enters the east column's channels, and release 1.1 keeps them, though
-  every such edge has free tracks and the detailed router leaves no violation.
 - The write-back select is built by synthesis with 192 nets from ways 0 and 1
   into logic of both pairs where 128 would do (*uvira-lsu design review*, case
   C17).
 - No run isolates a write of WAY_DISABLE in the first two clk_cfg cycles after
   rst_cfg_n is released, which is answered SLVERR.
 - The floorplan check counts the gap column's cells beside the macro rows only
-  for the derivative, and the tag strips' density check holds only the west
-  pair's strip to its 60% limit.
+  for the derivative, and its tag strips' density check holds the east pair's
+  strip to the LRU region's 72% rather than 60% (run strip-01).
+- The 150 MHz grade's clock insertion is shorter than release 1.1's (2.10 ns
+  against 2.89 ns at sign-off's slow corner), so a chip that takes its abstract
+  in place of release 1.1's must retime its tree to the grade's Liberty views.
+- The latch that drives the macros' `A_BIST_EN` is timed to no macro pin, since
+  the macros' Liberty has no arc for that pin (*uvira-lsu design review*, case
+  F5).
 
 The causes, attempts and earlier figures are given by release in
 doc/releases.rst.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` runs with an empty HOME. Its 13
+The test command is `make ci`, which `.ci/run` runs with an empty HOME. Its
 steps are sign-off's lock, design, bench, coverage and mutants checks, RTL lint,
 the flow through global placement with its checks, equivalence of the placed
 netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and
 scan check, the scan shift through every chain and the four-state reset. The
 ECO's patched copy is given sign-off's lock, design and bench checks and the
-equivalence of its synthesis with its RTL. The derivative is taken through
-global placement with its checks, `signoff run --early` and its floorplan and
-scan check.
+equivalence of its synthesis with its RTL. The derivative and the 150 MHz grade
+are each taken through global placement with their checks, `signoff run
+--early` and their floorplan and scan check (16 steps).
 
 `make signoff` needs the sign-off command `signoff` on the machine. It builds
 release 1.0 to GDS, runs a first sign-off pass for parasitics, power and IR,
@@ -111,8 +126,9 @@ project's own checks on the routed layout (`make reports`, `scan-sim`,
 `reset-x-routed`, `check-views`). It does the same for release 1.1, made by the
 ECO on release 1.0's routed database (views in views/way_disable/), and for the
 derivative (`make signoff-compact`, log in build/compact/signoff.log, views in
-views/compact/). It will also build the 150 MHz grade, with its views in
-views/fast/. A configuration is signed off only when the sign-off command
+views/compact/) and then for the 150 MHz grade (`make signoff-fast`, log in
+build/fast/signoff.log, views in views/fast/), whose own checks add the
+comparison of its abstract's pins with release 1.1's (`make fast-check-pins`). A configuration is signed off only when the sign-off command
 reports SIGNOFF PASS for it. The committed LEF, Liberty views, tap map and IR
 summary are held to the build by sign-off.
 
@@ -120,7 +136,9 @@ summary are held to the build by sign-off.
 `make reports` runs the layout reports (gap column, strip density, port IR, IR
 result, clocks, crossings, picture). `make trace` traces the read data, register
 groups, crossings, overflow, clock tree and register arrays on the stages that
-each reads (`make compact-trace` for the derivative). `make mutant-equiv-*` and
+each reads (`make compact-trace` for the derivative). `make trace-fast` sorts
+the failing endpoints of release 1.1's layout at the grade's constraints by path
+class, and `make trace-grades` does so for both releases at both grades. `make mutant-equiv-*` and
 `make model` (the Murphi models) run outside CI, and `build/` is made on first
 use.
 
