@@ -36,7 +36,16 @@ release 1.4 (signoff/uvira_lsu_compact.toml) and the 150 MHz grade, release 1.5
 commit c88b047, and run signoff-04 signed off the unchanged design again with a
 later bench. Release 1.1's come from run signoff-04 on commit ec760ce and
 release 1.4's from run signoff-07 on commit ce1ae51. Each cell names its run.
-Release 1.5's come from run signoff-08 on commit 765ca9b, the release run of all four configurations.
+Release 1.5's come from run signoff-08 on commit 765ca9b.
+
+Release 1.5, the 150 MHz grade, is the design of commit 765ca9b. One `make
+signoff` from a clean checkout of that commit, beside the locked limits (run
+signoff-08), gave SIGNOFF PASS for all four configurations, with the final DEFs
+of releases 1.0, 1.1 and 1.4 unchanged, and the project's own checks passed on
+releases 1.0, 1.1 and 1.5; on the derivative only its listed gap-column report
+failed. The grade is not signed off in global-route overflow, which keeps 3
+tracks (1 before detailed routing, none in the gap column). The commits after
+765ca9b add run records and documents and change no design input.
 
 | target | bound | release 1.0 | release 1.1, way-disable ECO | release 1.4, derivative | release 1.5, 150 MHz |
 |---|---|---|---|---|---|
