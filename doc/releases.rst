@@ -828,8 +828,12 @@ files keep the SHA-256 sums 7ff0687d…, 35648c4d… and 374bef95….
 
 Release 1.5 is the design of commit 765ca9b. ``make signoff`` from a clean
 checkout of that commit, beside the locked limits, gave SIGNOFF PASS for all
-four configurations (run signoff-08). The figures are from that run unless
-named; the path classes are from run trace-04 on the same layout.
+four configurations (run signoff-08). The project's own checks passed on
+releases 1.0, 1.1 and 1.5, and on the derivative all but its listed gap-column
+report. CI (``.ci/run``, empty HOME) passed 16 of 16 steps in a clean clone of
+commit a123cef, which adds only records and documents, in 9.5 minutes. The
+figures are from run signoff-08 unless named; the path classes are from run
+trace-04 on the same layout.
 
 .. list-table:: Release 1.5 against release 1.1
    :header-rows: 1

@@ -22,6 +22,11 @@ the trial layout of run fast-06:
 - release 1.4, ``base/6_final.def`` of the derivative: 374bef95249f238b9c3ec1aca85f0fe53eced23798b0ad6ff586ca1ebfdf9006
 - release 1.5, ``base/6_final.def`` of the grade: c6367a922c3fa85527e41755ea42c208041235f06fdb08ffe81d01e5a086b660
 
+CI (``.ci/run``, empty HOME) then passed 16 of 16 steps, the grade's flow
+through global placement, ``signoff run --early`` on its placed DEF and its
+floorplan and scan check among them, in a clean clone of commit a123cef in
+9.5 minutes.
+
 Lines from the grade's log::
 
     SIGNOFF PASS uvira_lsu_fast: 31 passed; not applicable: frozen, levels, record

@@ -45,7 +45,9 @@ of releases 1.0, 1.1 and 1.4 unchanged, and the project's own checks passed on
 releases 1.0, 1.1 and 1.5; on the derivative only its listed gap-column report
 failed. The grade is not signed off in global-route overflow, which keeps 3
 tracks (1 before detailed routing, none in the gap column). The commits after
-765ca9b add run records and documents and change no design input.
+765ca9b add run records and documents and change no design input. CI
+(`.ci/run`, empty HOME) passed 16 of 16 steps in a clean clone of commit a123cef
+in 9.5 minutes.
 
 | target | bound | release 1.0 | release 1.1, way-disable ECO | release 1.4, derivative | release 1.5, 150 MHz |
 |---|---|---|---|---|---|
