@@ -139,9 +139,10 @@ ECO on release 1.0's routed database (views in views/way_disable/), and for the
 derivative (`make signoff-compact`, log in build/compact/signoff.log, views in
 views/compact/) and then for the 150 MHz grade (`make signoff-fast`, log in
 build/fast/signoff.log, views in views/fast/), whose own checks add the
-comparison of its abstract's pins with release 1.1's (`make fast-check-pins`). A configuration is signed off only when the sign-off command
-reports SIGNOFF PASS for it. The committed LEF, Liberty views, tap map and IR
-summary are held to the build by sign-off.
+comparison of its abstract's pins with release 1.1's (`make fast-check-pins`). A
+configuration is signed off only when the sign-off command reports SIGNOFF PASS
+for it. The committed LEF, Liberty views, tap map and IR summary are held to the
+build by sign-off.
 
 `make release` then applies the release bars to each configuration in turn.
 `make reports` runs the layout reports (gap column, strip density, port IR, IR
@@ -149,9 +150,9 @@ result, clocks, crossings, picture). `make trace` traces the read data, register
 groups, crossings, overflow, clock tree and register arrays on the stages that
 each reads (`make compact-trace` for the derivative). `make trace-fast` sorts
 the failing endpoints of release 1.1's layout at the grade's constraints by path
-class, and `make trace-grades` does so for both releases at both grades. `make mutant-equiv-*` and
-`make model` (the Murphi models) run outside CI, and `build/` is made on first
-use.
+class, and `make trace-grades` does so for both releases at both grades. `make
+mutant-equiv-*` and `make model` (the Murphi models) run outside CI, and
+`build/` is made on first use.
 
 The tools for synthesis, layout, simulation and equivalence checking, their
 versions and the step each runs are listed in tools/README.rst.
