@@ -831,7 +831,9 @@ checkout of that commit, beside the locked limits, gave SIGNOFF PASS for all
 four configurations (run signoff-08). The project's own checks passed on
 releases 1.0, 1.1 and 1.5, and on the derivative all but its listed gap-column
 report. CI (``.ci/run``, empty HOME) passed 16 of 16 steps in a clean clone of
-commit a123cef, which adds only records and documents, in 9.5 minutes. The
+commit a123cef, which adds only records and documents, in 9.5 minutes. ``make
+release-fast`` then gave SIGNOFF PASS under the release bars for the grade on
+the same build, 32 checks with the record (run release-04). The
 figures are from run signoff-08 unless named; the path classes are from run
 trace-04 on the same layout.
 
