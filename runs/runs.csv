@@ -71,3 +71,4 @@ fast-11,"AXI budgets 2.67 and 5.33 ns; not kept",,,,"3 tracks, 1 before detailed
 trace-04,"path classes of releases 1.1 and 1.5 at both grades' constraints (make trace-grades)",+0.176 (1.5 at 6.666 ns),,+0.039,,,
 signoff-08,"make signoff from a clean checkout of 765ca9b: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks), release 1.4 of the derivative (SIGNOFF PASS, 31 checks) and release 1.5, the 150 MHz grade (SIGNOFF PASS, 31 checks); own checks passing on 1.0, 1.1 and 1.5, on the derivative all but report-gap-column",+0.176 (grade at 6.666 ns; derivative +0.189; 1.0 and 1.1 +0.237),0.00,+0.039 (grade; derivative +0.022; 1.0 and 1.1 +0.027),"grade: 3 tracks (GRT-0096), 1 before detailed routing, none in the gap column; derivative: 175, 154, 6",0 (router and deck without the extra rules),723049 (grade)
 release-04,"make release-fast on the build of signoff-08: SIGNOFF PASS under the release bars, 32 checks, the record among them",+0.176,0.00,+0.039,,0,
+fast-12,"the refill's beat registers held beside the gap column in channel A; not kept",+0.125 (flow's route ECO),,,"2 tracks, 4 before detailed routing, 3 in the gap column",0,
