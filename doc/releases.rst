@@ -815,7 +815,7 @@ bench and synthesis script, synthesized against the grade's constraints
 (``clk_core`` 6.666 ns, every port budget scaled by 133 / 150) and laid out
 afresh in release 1.1's die, pin places and taps, as the specification's section
 Release 1.5: the 150 MHz grade traces, budgets and plans it (runs trace-03 and
-fast-01 to fast-11). No RTL change, pipeline stage or timing exception is added.
+fast-01 to fast-12). No RTL change, pipeline stage or timing exception is added.
 The data and tag capture registers stand at their macro pins with the logic that
 only one pair of ways reaches along that pair's pin edges, the clock tree is
 built with buffers 400 um apart and each clock gate at its registers, the grid's
@@ -965,8 +965,10 @@ Skipped, unmet or not known in release 1.5, with the reason:
   column and the die's edge beside way 1's row, which the router fills to its
   33 tracks with the AXI and refill wiring that release 1.1's pin places send
   north and south there. Runs fast-02 to fast-05 took the overflow from 19
-  tracks to 1, and runs fast-07 to fast-11 tried the strip's capacity, its
-  width, more router passes and the budgets' rounding without a better result.
+  tracks to 1, and runs fast-07 to fast-12 tried the strip's capacity, its
+  width, more router passes, the budgets' rounding and the refill's beat
+  registers beside the gap column without a better result: the east half's
+  crossing wiring only moves between the strip and the gap column.
   The detailed router ends clean, and sign-off's routing, DRC and LVS groups
   pass.
 - The grade's clock insertion is 0.79 ns shorter than release 1.1's at the slow
