@@ -1,6 +1,7 @@
 # Release 1.5, the 150 MHz grade: clk_core at 6.666 ns and clk_cfg divided by two from it. Every port
-# budget is the 133 MHz grade's times 6.666 / 7.518, rounded up to 10 ps, so that each neighbour keeps its
-# share of the cycle; the test and status ports take the AXI master's, the fastest functional budget.
+# budget is the 133 MHz grade's times 133 / 150, the ratio of the clocks, rounded up to 10 ps, so that each
+# neighbour keeps its share of the cycle; the test and status ports take the AXI master's, the fastest
+# functional budget.
 set core_period 6.666
 set cfg_period 13.332
 set execute_budget 3.02
