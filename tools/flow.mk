@@ -17,6 +17,19 @@ define run-synthesis
 	grep -E '^(Warning|Note): \[(FLOW-040|OUT-012|PROOF-001)\]' $(SYNTH_DIR)/synth.log
 endef
 
+# the same synthesis into the folder $(1), with the modules $(2) kept apart and written as modules
+define run-unit-synthesis
+	rm -rf $(1)
+	mkdir -p $(1)
+	DESIGN_TOP=$(TOP) DESIGN_FILES="$(RTL_FILES)" DESIGN_SDC=$(FLOW_SDC) DESIGN_RESETS="$(RESETS)" \
+	STD_SLOW_LIB=$(STD_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
+	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS) DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" \
+	$(GATESYN) -e 'set argv $(1)' 'set_keep_hierarchy $(2)' 'source tools/synth.tcl' > $(1)/synth.log 2>&1 \
+		|| { tail -30 $(1)/synth.log; exit 1; }
+	grep -E '^(Warning|Note): \[(FLOW-040|OUT-012|PROOF-001)\]' $(1)/synth.log
+endef
+
 # layout flow, stage by stage through the flow's own targets
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
