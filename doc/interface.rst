@@ -965,3 +965,172 @@ AXI4 master attributes
      - ``rst_core_n`` cancels every outstanding transaction. The attached
        interconnect port must be reset with ``rst_core_n``, so that it delivers
        no response of a cancelled transaction after the release
+
+
+32 KB derivative (release 1.6)
+------------------------------
+
+Release 1.6 has the ports, registers, handshakes and latencies of release 1.1,
+WAY_DISABLE included, with 512 sets in place of 256. The cache holds 32 KB in
+four ways of 512 lines of 16 bytes each. This section states for 512 sets each
+case of this document that depends on the number of sets. Every case that it
+does not name holds for release 1.6 as written in the sections above.
+
+Addresses and sets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Field
+     - Release 1.1
+     - Release 1.6
+   * - tag
+     - bits 31:12
+     - bits 31:13
+   * - set
+     - bits 11:4
+     - bits 12:4
+   * - bank, word and byte
+     - bits 3, 2 and 1:0
+     - bits 3, 2 and 1:0
+
+Two lines share a set when their address bits 12:4 are equal. Lines 8 KB
+(0x2000) apart therefore fall in one set, and lines 4 KB apart, which share a
+set in release 1.1, fall in two sets whose numbers differ in bit 8. Up to four
+lines of one set are held at a time, one per way. A fifth line of the set
+replaces one of them.
+
+Wherever section Collisions speaks of one set or of the same set, the set is
+given by bits 12:4. This covers two threads missing on different lines of one
+set, a miss in a set with no eligible way, a filled line and another thread's
+miss in its set, the refill beat that is never written right after a bank-1
+load of the same set, and the parity cases of one set. Their outcomes are
+unchanged.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A miss takes the lowest-numbered eligible way that holds no valid line, and
+otherwise the tree pseudo-LRU way among the eligible ways, as in release 1.1.
+Each of the 512 sets has its own three pseudo-LRU bits and four dirty-pending
+bits, so an access changes the victim of its own set only. A set that has not
+been accessed since the last sweep has all three pseudo-LRU bits clear.
+
+Registers
+~~~~~~~~~
+
+PARITY_LAST (0x0C) gains bit 11, which holds bit 8 of the set. Every other field
+keeps its bits, so the set reads as bit 11 followed by bits 7:0. Firmware of
+release 1.1, which reads bits 7:0 alone, gets the set number modulo 256.
+
+.. list-table:: PARITY_LAST
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - Release 1.1
+     - Release 1.6
+   * - 31
+     - valid
+     - valid
+   * - 30:12
+     - zero
+     - zero
+   * - 11
+     - zero
+     - set bit 8
+   * - 10
+     - dirty
+     - dirty
+   * - 9:8
+     - way
+     - way
+   * - 7:0
+     - set
+     - set bits 7:0
+
+The tag word is one bit shorter, because the tag has 19 bits. Its parity still
+covers the tag and the valid bit, and the dirty bit and its copy stay outside
+it.
+
+.. list-table:: Tag word
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Field
+     - Release 1.1
+     - Release 1.6
+   * - tag
+     - 19:0 (address bits 31:12)
+     - 18:0 (address bits 31:13)
+   * - valid
+     - 20
+     - 19
+   * - dirty
+     - 21
+     - 20
+   * - even parity
+     - 22, over bits 20:0
+     - 21, over bits 19:0
+   * - dirty, second copy
+     - 23
+     - 22
+   * - written as zero
+     - 31:24
+     - 31:23
+
+INJECT_PARITY acts as in release 1.1 on these positions. A full write gets an
+inverted bit 21, and a dirty-bit write sets bit 20 and leaves bit 22 clear.
+
+The other registers, STATUS and its mbist_pass bits included, are unchanged.
+
+Sweep and memory test
+~~~~~~~~~~~~~~~~~~~~~
+
+The tag sweep after ``rst_core_n`` and after each memory test clears the 512 tag
+words of every way, one set per cycle, and so takes 512 cycles. The memory test
+runs March C- over words 0 to 511 of each of the twelve macros, which is
+2 x 10 x 512 = 10,240 march cycles. Hand-over and guard add the same 17 cycles
+as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Release 1.1
+     - Release 1.6
+   * - ``rst_core_n`` released, to the first edge that samples
+       ``ex_req_ready`` high
+     - 2 + 256 + 1 = 259 edges
+     - 2 + 512 + 1 = 515 edges
+   * - ``rst_core_n`` pulse with ``test_mode`` high, to the edge that loads
+       ``ex_req_ready``
+     - 257 edges
+     - 513 edges
+   * - memory test on a quiet unit, MBIST_START write to ``mbist_done``
+     - 5,137 cycles
+     - 10,257 cycles
+   * - the same, to ``ex_req_ready``
+     - 5,394 cycles
+     - 10,770 cycles
+
+The testbench run ``+test=mbist_fault`` measures 10,257 and 10,770 cycles
+(figures ``mbist_done_cycles`` and ``mbist_ready_cycles``) and fails when
+``mbist_done`` takes longer than 10,257 cycles. A CMD write is answered SLVERR
+for the whole of the 512-cycle sweep. Hit latency, switch latency and hit
+throughput are those of release 1.1 (4 cycles, 3 cycles and one access per
+cycle).
+
+Way disable
+~~~~~~~~~~~
+
+WAY_DISABLE acts on all 512 sets at once. A disabled way takes part in no lookup
+and no victim choice in any set, and a miss in a set whose enabled ways are all
+reserved, protected or holding committed stores waits as in release 1.1. The
+register takes a write between the end of the 512-cycle sweep and the first
+access after it. STATUS bit 0 is low for the whole sweep, so a write during it is
+answered SLVERR. The memory test still tests and reports the macros of a
+disabled way, over all 512 words.
