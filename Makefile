@@ -490,22 +490,24 @@ final-def: $(VIEWS_LAYOUT_DONE)
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-# all four designs: release 1.0, the way-disable ECO on its routed database, the compact derivative
-# and the 150 MHz grade. The derivative and the grade need only the patched copy, so they run one
-# after the other beside the first two, each with its output in its own log.
+# all five designs: release 1.0, the way-disable ECO on its routed database, the compact derivative,
+# the 150 MHz grade and the 32 KB derivative. The last three need only the patched copy: the compact
+# derivative and the grade run one after the other beside the first two, and the 32 KB derivative
+# after the ECO, each with its output in its own log.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-synth || exit 1; \
-	mkdir -p $(COMPACT_DIR); \
-	mkdir -p $(FAST_DIR); \
+	mkdir -p $(COMPACT_DIR) $(FAST_DIR) $(K32_DIR); \
 	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1; compact=$$?; \
 	  $(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1; fast=$$?; \
 	  exit $$((compact | fast)); } & beside=$$!; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-32k > $(K32_DIR)/signoff.log 2>&1 || status=1; \
 	wait $$beside || status=1; \
 	echo "== signoff-compact ($(COMPACT_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(COMPACT_DIR)/signoff.log; \
 	echo "== signoff-fast ($(FAST_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(FAST_DIR)/signoff.log; \
+	echo "== signoff-32k ($(K32_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(K32_DIR)/signoff.log; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/gds.done
@@ -525,7 +527,7 @@ signoff-release: $(FLOW_DIR)/gds.done
 
 # the release bars on the layouts and views that make signoff left, a target for each configuration;
 # every one runs, and the last line counts them
-RELEASE_TARGETS := release-base release-eco release-compact release-fast
+RELEASE_TARGETS := release-base release-eco release-compact release-fast release-32k
 .PHONY: $(RELEASE_TARGETS)
 
 release:
@@ -555,7 +557,8 @@ release-fast:
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv \
-	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-early fast-check-floorplan
+	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-early fast-check-floorplan \
+	32k-signoff-ci 32k-synth 32k-ci-flow 32k-early 32k-check-floorplan
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -848,6 +851,12 @@ signoff-fast: fast-sources
 	$(MAKE) --no-print-directory check-views $(FAST_VARS) || status=1; \
 	exit $$status
 
+# the kit's extra design rules on the grade's GDS, in a configuration of their own and outside make signoff,
+# since they run for hours on this die
+.PHONY: drc-extra-fast
+drc-extra-fast: fast-gds
+	signoff run signoff/$(TOP)_fast_drc.toml -j 4 --only drc --out $(FAST_DIR)/drc-extra
+
 # release 1.1's routed layout against the grade's constraints, before any change for the grade
 GRADE_TRACE_ODB ?= $(ECO_RESULTS)/6_final.odb
 GRADE_TRACE_SPEF_DIR ?= $(ECO_SIGNOFF)/parasitics
@@ -869,3 +878,129 @@ trace-grades:
 	$(MAKE) --no-print-directory trace-fast GRADE_TRACE_ODB=$(FAST_RESULTS)/6_final.odb GRADE_TRACE_SPEF_DIR=$(FAST_DIR)/signoff/parasitics \
 		GRADE_TRACE_DIR=$(FAST_DIR)/trace-grade-150 || status=1; \
 	exit $$status
+
+# Release 1.6: the 32 KB derivative of release 1.1. Release 1.1's patched sources with the patches of
+# 32k/ applied to a copy, synthesized with release 1.0's constraints against the 512-set macros and laid
+# out in an outline of its own, with the settings of flow/32k.mk.
+K32_NAME := 32k
+K32_DIR := build/$(K32_NAME)
+K32_SOURCES := $(K32_DIR)/src
+K32_PATCHES := $(sort $(wildcard 32k/*.patch))
+K32_DESIGN := 32k/design.json
+K32_CONFIG := signoff/$(TOP)_$(K32_NAME).toml
+K32_FLOW := build/flow-$(K32_NAME)
+K32_RESULTS := $(K32_FLOW)/results/ihp-sg13g2/$(TOP)/base
+K32_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+K32_OUTLINE_ARGS :=
+K32_CHECK_ARGS := --east-strip-um 60
+K32_FLOW_VARS = DESIGN_JSON=$(K32_DESIGN) MACROS='$(K32_MACROS)' SYNTH_DIR=$(K32_DIR)/synth SYNTH_RECORD=$(K32_DIR)/synth/cells.txt \
+	FLOW_DIR=$(K32_FLOW) LAYOUT_CONFIG=flow/32k.mk OUTLINE_ARGS='$(K32_OUTLINE_ARGS)' FLOORPLAN_CHECK_ARGS='$(K32_CHECK_ARGS)' \
+	SIGNOFF_CONFIG=$(K32_CONFIG) EARLY_DIR=$(K32_DIR)/signoff-early
+K32_VARS = $(K32_FLOW_VARS) VIEWS_DIR=$(K32_DIR)/views VIEWS_LOGS=$(K32_DIR)/views-logs \
+	SIGNOFF_PRE_DIR=$(K32_DIR)/signoff-pre SIGNOFF_DIR=$(K32_DIR)/signoff VIEWS_CHECK_DIR=$(K32_DIR)/views-check \
+	VIEWS_KNOWN_DIFFERENCES=views/$(K32_NAME)/known_differences.txt REPORTS_DIR=$(K32_DIR)/reports \
+	IR_VOLTAGES=$(K32_DIR)/signoff/ir CROSSING_SPEF_DIR=$(K32_DIR)/signoff/parasitics \
+	SCAN_DIR=$(K32_DIR)/scan RESET_X_DIR=$(K32_DIR)/reset-x
+K32_STAGES := floorplan global-place place cts route finish gds
+.PHONY: 32k-sources 32k-synth 32k-bench 32k-lint $(K32_STAGES:%=32k-%) 32k-ci-flow 32k-early 32k-check-floorplan \
+	32k-views 32k-reports 32k-trace 32k-check-views 32k-signoff-ci 32k-trial-trace 32k-trial-trace-cts signoff-32k release-32k
+
+32k-sources: $(K32_SOURCES)/applied.done
+
+$(K32_SOURCES)/inputs.sum: $(ECO_SOURCES)/applied.done FORCE
+	$(call sum-inputs,$(K32_PATCHES) $(wildcard $(ECO_SOURCES)/rtl/*.sv) $(wildcard $(ECO_SOURCES)/tb/*.sv) \
+		$(wildcard $(ECO_SOURCES)/tb/*/*),)
+
+$(K32_SOURCES)/applied.done: $(K32_SOURCES)/inputs.sum
+	rm -rf $(K32_SOURCES)/rtl $(K32_SOURCES)/tb
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(K32_SOURCES)/
+	for patch in $(K32_PATCHES); do patch -p1 -s -d $(K32_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+32k-bench: 32k-sources
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(K32_DESIGN) MACROS='$(K32_MACROS)' SIGNOFF_CONFIG=$(K32_CONFIG) \
+		BENCH_DIR=$(K32_DIR)/bench
+
+32k-lint: 32k-sources
+	$(MAKE) --no-print-directory lint DESIGN_JSON=$(K32_DESIGN) MACROS='$(K32_MACROS)' LINT_DIR=$(K32_DIR)/lint
+
+32k-synth: 32k-sources
+	$(MAKE) --no-print-directory synth $(K32_FLOW_VARS)
+
+$(K32_STAGES:%=32k-%): 32k-%: 32k-sources
+	$(MAKE) --no-print-directory $* $(K32_FLOW_VARS)
+
+32k-ci-flow: 32k-sources
+	$(MAKE) --no-print-directory ci-flow $(K32_FLOW_VARS)
+
+32k-early: 32k-sources
+	$(MAKE) --no-print-directory early $(K32_FLOW_VARS)
+
+32k-check-floorplan: 32k-sources
+	$(MAKE) --no-print-directory check-floorplan $(K32_FLOW_VARS)
+
+# sign-off's lock, design and bench checks on the patched copy
+32k-signoff-ci: 32k-sources
+	signoff run $(K32_CONFIG) -j $(THREADS) --only $(ECO_CI_CHECKS) --out $(K32_DIR)/signoff-ci
+
+32k-views: 32k-gds
+	$(MAKE) --no-print-directory views $(K32_VARS)
+
+32k-reports: 32k-gds
+	$(MAKE) --no-print-directory reports $(K32_VARS)
+
+32k-check-views: 32k-views
+	$(MAKE) --no-print-directory check-views $(K32_VARS)
+
+32k-trace: 32k-gds
+	$(MAKE) --no-print-directory trace $(K32_VARS)
+
+# the trial: release 1.6's placed layout timed at all three corners with ideal clocks and the
+# placement's wire estimate, its endpoints sorted by path class
+32k-trial-trace: 32k-place
+	$(MAKE) --no-print-directory trace-fast $(K32_FLOW_VARS) GRADE_TRACE_ODB=$(K32_RESULTS)/3_place.odb GRADE_TRACE_SDC_DIR=constraints \
+		GRADE_TRACE_DIR=$(K32_DIR)/trial-trace TRACE_PLACED=1 PLATFORM_DIR=$(PLATFORM_DIR)
+
+# the derivative's sign-off and own checks, as for the 150 MHz grade
+signoff-32k: 32k-sources
+	status=0; \
+	$(MAKE) --no-print-directory 32k-synth || status=1; \
+	$(MAKE) --no-print-directory 32k-gds || status=1; \
+	signoff run $(K32_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(K32_DIR)/signoff-pre || status=1; \
+	$(MAKE) --no-print-directory views $(K32_VARS) || status=1; \
+	$(MAKE) --no-print-directory report-ir-result $(K32_VARS) IR_VOLTAGES=$(K32_DIR)/signoff-pre/ir || status=1; \
+	signoff run $(K32_CONFIG) -j $(THREADS) --record --out $(K32_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory final-def $(K32_VARS) || status=1; \
+	python3 scripts/check_floorplan.py --def $(K32_FLOW)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) \
+		$(foreach macro,$(K32_MACROS),$(SRAM_DIR)/lef/$(macro).lef) --config flow/config.mk $(K32_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim $(K32_VARS) NETLIST=$(K32_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-x-routed $(K32_VARS) || status=1; \
+	$(MAKE) --no-print-directory reports $(K32_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-views $(K32_VARS) || status=1; \
+	exit $$status
+
+release-32k:
+	signoff run $(K32_CONFIG) -j $(THREADS) --release --out $(K32_DIR)/signoff-release
+
+# the same after the trial's clock tree and its repair
+32k-trial-trace-cts: 32k-cts
+	$(MAKE) --no-print-directory trace-fast $(K32_FLOW_VARS) GRADE_TRACE_ODB=$(K32_RESULTS)/4_cts.odb GRADE_TRACE_SDC_DIR=constraints \
+		GRADE_TRACE_DIR=$(K32_DIR)/trial-trace-cts TRACE_PLACED=1 TRACE_TREE=1 PLATFORM_DIR=$(PLATFORM_DIR)
+
+# instances by unit of the top for release 1.1 and release 1.6, from a synthesis of each that keeps the
+# modules of the top's instances, since the flat netlists leave logic cells without their unit
+UNIT_MODULES := lsu_pipe lsu_lru lsu_store_buffer lsu_miss_table lsu_thread_switch lsu_refill lsu_csr lsu_mbist \
+	lsu_sram_data lsu_sram_tag lsu_reset_sync lsu_sync
+UNIT_SYNTH_DIR = $(SYNTH_DIR)-units
+.PHONY: unit-synth unit-counts
+
+unit-synth:
+	$(call run-unit-synthesis,$(UNIT_SYNTH_DIR),$(UNIT_MODULES))
+
+unit-counts: eco-sources 32k-sources
+	$(MAKE) --no-print-directory unit-synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth
+	$(MAKE) --no-print-directory unit-synth $(K32_FLOW_VARS)
+	python3 scripts/unit_counts.py --liberty $(STD_SLOW_LIB) --macros '$(MACROS) $(K32_MACROS)' --top $(TOP) \
+		--label 'release 1.1' --counts $(ECO_DIR)/synth-units/counts.txt \
+		--label 'release 1.6' --counts $(K32_DIR)/synth-units/counts.txt \
+		--out $(K32_DIR)/unit_counts.txt $(ECO_DIR)/synth-units/$(TOP).v $(K32_DIR)/synth-units/$(TOP).v

@@ -26,6 +26,49 @@ while {[mean_insertion clk_core] - [mean_insertion clk_cfg] > 0.06 && $cfg_delay
 utl::info FLW 941 "[format {clk_cfg root delayed by %d buffers, mean insertion %.3f ns against %.3f ns of clk_core} \
   $cfg_delays [mean_insertion clk_cfg] [mean_insertion clk_core]]"
 
+# Capture registers clocked after their macro: the tree brings each macro's clock pin about 0.2 ns
+# after the registers that capture its read, which the 512-deep macros' read cannot spare. Buffers
+# in front of each capture group's clock gate delay its registers until their earliest clock arrives
+# CAPTURE_CLOCK_OFFSET after the macro's, at the slow corner.
+if {[info exists ::env(CAPTURE_CLOCK_OFFSET)]} {
+  proc capture_offset {gate_name macro_name register_pattern} {
+    set macro_arrival [get_property [get_pins $macro_name/A_CLK] arrival_max_rise]
+    set earliest {}
+    foreach pin [get_pins -of_objects [get_cells $register_pattern] -filter "is_clock == 1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$earliest eq {} || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    return [expr {$earliest - $macro_arrival}]
+  }
+
+  set capture_groups {}
+  for {set way 0} {$way < 4} {incr way} {
+    for {set bank 0} {$bank < 2} {incr bank} {
+      set index [expr {2 * $way + $bank}]
+      lappend capture_groups "u_pipe.g_data_capture\[$index\].u_gate.u_cell" "u_data_w${way}_b${bank}.u_macro" \
+        "u_pipe.g_data_capture\[$index\].capture*"
+    }
+    lappend capture_groups "u_pipe.g_tag_capture\[$way\].u_gate.u_cell" "u_tag_w${way}.u_macro" \
+      "u_pipe.g_tag_capture\[$way\].capture*"
+  }
+  set offset_buffers 0
+  foreach {gate macro registers} $capture_groups {
+    set before [capture_offset $gate $macro $registers]
+    set steps 0
+    while {[capture_offset $gate $macro $registers] < $::env(CAPTURE_CLOCK_OFFSET) && $steps < 8} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $gate/CLK] -buffer_name capture_delay -net_name capture_delay
+      estimate_parasitics -placement
+      incr steps
+    }
+    incr offset_buffers $steps
+    utl::info FLW 944 [format "capture clock of %s: %.3f ns after its macro, %.3f ns with %d buffers" \
+      $macro $before [capture_offset $gate $macro $registers] $steps]
+  }
+  utl::info FLW 945 "$offset_buffers capture clock buffers added"
+}
+
 # a buffer at every signal port, kept through later repair: placement leaves out ports whose
 # outside the constraints give, and repair takes out buffers that timing does not need
 set block [ord::get_db_block]

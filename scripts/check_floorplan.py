@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--move", nargs=3, metavar=("COMPONENT", "DX_UM", "DY_UM"),
                         help="shift one component before checking, to see a displaced macro caught")
     parser.add_argument("--utilization-limit", type=float, default=UTILIZATION_LIMIT)
+    parser.add_argument("--east-strip-um", type=float, default=0.0,
+                        help="strip between the east column and the core edge, 0 for a flush column")
     parser.add_argument("--fuse-um", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="fuse keep-out in um, in place of its share of the outline")
     parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
@@ -317,8 +319,10 @@ def main():
     west = [boxes[data[(w, 0)]] for w in range(4)]
     east = [boxes[data[(w, 1)]] for w in range(4)]
     aligned = len({b[0] for b in west}) == 1 and len({b[0] for b in east}) == 1
-    flush = all(core_x2 - b[2] < site_width for b in east)
-    report.check(aligned and flush, "columns", f"b0 west column x {um(west[0][0]):.2f}, b1 east column flush with the core edge: {flush}")
+    strip = round(args.east_strip_um * dbu)
+    flush = all(abs(core_x2 - b[2] - strip) < site_width for b in east)
+    report.check(aligned and flush, "columns",
+                 f"b0 west column x {um(west[0][0]):.2f}, b1 east column {args.east_strip_um:.1f} um from the core edge: {flush}")
     order = [west[w][1] for w in range(4)]
     rows_ok = order == sorted(order, reverse=True) and all(west[w][1] == east[w][1] for w in range(4))
     report.check(rows_ok, "rows", "ways 0 to 3 north to south, " + ", ".join(f"{um(y):.1f}" for y in order))

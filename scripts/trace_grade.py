@@ -6,6 +6,7 @@ import sys
 
 CLASSES = [
     ("crossing", "the clk_core to clk_cfg crossings with the 0.1 ns phase window"),
+    ("reset", "reset release into the registers' asynchronous resets (recovery and removal)"),
     ("port", "port paths at the new budgets"),
     ("clock-gate", "clock-gate enables"),
     ("macro-read", "a data or tag macro's read into its capture register"),
@@ -98,6 +99,8 @@ def classify(path, info):
     names = start + " " + end
     if info["start_clock"] and info["end_clock"] and info["start_clock"] != info["end_clock"]:
         return "crossing"
+    if re.match(r"(recovery|removal) check", path["end_kind"]):
+        return "reset"
     if "/" not in start and "." not in start and "clocked by" not in path["start_kind"] or "output port" in path["end_kind"] \
             or "input port" in path["start_kind"]:
         return "port"

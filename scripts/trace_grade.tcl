@@ -1,14 +1,30 @@
-# the endpoints of a routed layout under a slack bound against a mode's constraints at one corner,
-# with sign-off's parasitics, one path an endpoint
+# the endpoints of a layout under a slack bound against a mode's constraints at one corner, with
+# sign-off's parasitics of a routed layout or the estimate of a placed one, one path an endpoint
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-read_spef $::env(STAGE_SPEF)
 
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+# a trial before routing has no extraction: the placement's wire estimate, with ideal clocks until
+# the tree is built
+set placed [expr {[info exists ::env(TRACE_PLACED)] && $::env(TRACE_PLACED) == 1}]
+set tree [expr {[info exists ::env(TRACE_TREE)] && $::env(TRACE_TREE) == 1}]
+if {$placed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  if {$tree} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(MODE_SDC)
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
+} else {
+  read_spef $::env(STAGE_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # the mean clock arrival at the registers, from which the port budgets count
 foreach clock {clk_core clk_cfg} {
