@@ -16,6 +16,10 @@ SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 export EAST_STRIP = 60
 export CHANNEL_SHARES = 220 526 220
 
+# each tag at least 2 um from its data row: snapped to the rows, the tags stood 1.44 um from the rows of
+# ways 1 and 2, and the design-rule check found 547 markers of NW.b1 between the macros' wells (run 32k-07)
+export TAG_ROW_CLEARANCE = 2
+
 # grid: straps over the macro columns at twice the pitch, clear of the gap column and the channel mouths;
 # four a column rather than five, so that the first stands 162 um from the column's edge, past the west
 # end of the east tag pair's passage, where the stacked vias of a pair at 86 um took the tracks of 7 of

@@ -116,9 +116,15 @@ set tag_x(0) [snap [expr {$bank_x(0) + $data_width - $tag_width - $tag_setback}]
 set tag_x(1) $tag_x(0)
 set tag_x(2) [snap [expr {$bank_x(1) + $tag_setback}] $core_llx $site_width up]
 set tag_x(3) $tag_x(2)
-set tag_y(0) [snap [expr {$band_top - $tag_height}] $core_lly $row_height down]
+# TAG_ROW_CLEARANCE keeps the tags that far from the data rows: the kit's wells inside the two macros
+# need 1.8 um of p-well between them, which a snap to the rows can leave short
+set tag_clearance 0
+if {[info exists ::env(TAG_ROW_CLEARANCE)]} {
+  set tag_clearance [ord::microns_to_dbu $::env(TAG_ROW_CLEARANCE)]
+}
+set tag_y(0) [snap [expr {$band_top - $tag_height - $tag_clearance}] $core_lly $row_height down]
 set tag_y(2) $tag_y(0)
-set tag_y(1) [snap $band_bottom $core_lly $row_height up]
+set tag_y(1) [snap [expr {$band_bottom + $tag_clearance}] $core_lly $row_height up]
 set tag_y(3) $tag_y(1)
 foreach way {0 1 2 3} {
   set inst [dict get $tag_macros $way]
