@@ -35,8 +35,9 @@ export CLOCK_GATES_AT_SINKS = 1
 # before its macro, which left the 512-deep read +0.005 ns (run 32k-01)
 export CAPTURE_CLOCK_OFFSET = 0.20
 
-# ECO on the routed database at sign-off's scaled extraction
+# ECO on the routed database at sign-off's scaled extraction, for slew as well as capacitance
 export POST_DETAIL_ROUTE_TCL = $(K32_SETTINGS_DIR)/route_eco.tcl
+export ROUTE_ECO_SLEW = 1
 
 # read data by way: capture registers at the macro pins, and each pair's read logic along its pin edges
 export READ_DATA_AT_PINS = fence

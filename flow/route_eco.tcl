@@ -47,6 +47,35 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+
+# ROUTE_ECO_SLEW: the drivers of pins over their slew limit at the scaled load are treated alike
+# (run 32k-08: a macro address pin at 0.619 ns against 0.595 ns at sign-off)
+if {[info exists ::env(ROUTE_ECO_SLEW)] && $::env(ROUTE_ECO_SLEW)} {
+  set slew_report [file join $::env(REPORTS_DIR) route_eco_slew.rpt]
+  report_check_types -max_slew -violators > $slew_report
+  set slew_pins 0
+  set file [open $slew_report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 957 "route ECO: no pin $pin in the slew report"
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+        continue
+      }
+      incr slew_pins
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lappend drivers [$candidate getName /]
+        }
+      }
+    }
+  }
+  close $file
+  utl::info FLW 958 "route ECO: $slew_pins pins over their slew limit at the scaled load"
+}
 set drivers [lsort -unique $drivers]
 utl::info FLW 951 [format "route ECO: %d drivers over their capacitance limit at %.3f times the extracted load" [llength $drivers] $scale]
 
