@@ -15,7 +15,9 @@ the specification alone, which gave cases C1 to C11; its layout revisions of
 releases 1.3 and 1.4 were reviewed likewise from their own sections, which
 gave cases C12 to C23 and C24 to C35. The 150 MHz grade of release 1.5 was
 reviewed from the requirements, the grade's own and its section of the
-specification alone, which gave cases F1 to F9.
+specification alone, which gave cases F1 to F9. The 32 KB derivative of release
+1.6 was reviewed likewise from the requirements and its section of the
+specification alone, which gave cases K1 to K10.
 
 
 First review
@@ -894,3 +896,108 @@ Release 1.5: the 150 MHz grade
        locked figures. Budgets of 2.67 and 5.33 ns were laid out once and
        moved one track of overflow into the gap column.
      - run fast-11
+
+
+Release 1.6: the 32 KB derivative
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The capture-clock offset moves each capture group from 0.229 ns before
+       its macro to 0.20 ns after it, a shift of 0.43 ns, which every path
+       launched from a capture register pays with the buffers' derate; from
+       "over +0.5 ns" and 0.1 ns to extraction that leaves about -0.05 ns, not
+       the plan's +0.2 ns, and the offset was defined by both the latest and
+       the earliest arrival.
+     - major
+     - The offset is defined once, as the earliest of the group's latest
+       arrivals less the macro's latest arrival, with the path's derated
+       arrivals giving back about 0.1 ns less; the paths from the capture
+       registers are expected near 0 before repair and closed by the repair
+       that runs after the offset. Measured at sign-off: the macro read +0.327 ns, the load word from the capture registers into ``s4_word`` +0.315 ns and the worst setup +0.274 ns (macro inputs), run 32k-09.
+     - runs 32k-03, 32k-09
+   * - K2
+     - The memory-test compare starts at the capture registers, so it pays the
+       offset too, while the plan's table kept it at "over +0.5 ns".
+     - moderate
+     - Listed with the paths that pay the offset; no register is added to it,
+       since it closes after repair. Measured: +0.331 ns in ``func`` and ``mbist`` at the slow corner, run 32k-09.
+     - run 32k-09
+   * - K3
+     - The plan expected "under 10 tracks" of overflow against a target of
+       none, and named no report for the derivative's own passages.
+     - major
+     - The expected figure is none. Runs 32k-04 to 32k-06 were each aimed at the
+       overflow's traced cause; 3 to 4 tracks remain at the gap column's east
+       mouths, so report-gap-column fails and the item is listed in
+       signoff/pending. The east strip and the tag pairs' passages are counted
+       by region in each run record (``scripts/trace_overflow.tcl``).
+     - runs 32k-04 to 32k-09, report-gap-column
+   * - K4
+     - Release 1.0's order would put the doubled LRU array in the band, about
+       425,000 um2 of cells against 338,200 um2 of rows there (127%).
+     - moderate
+     - No fault in this layout: the derivative holds only the tag capture
+       registers by region (``ARRAY_PLACE = tag-capture``), and global
+       placement spreads the LRU array over the west region, as the placement
+       pictures show; the tag strips stand at 27% and the core at 49.9%.
+     - check-floorplan (strip density), run 32k-01
+   * - K5
+     - The read budget took the Liberty entry at the least clock slew and load
+       (6.4165 ns); at 0.1 ns and 7.5 fF, as section Release 1.5 takes it,
+       the read is 6.471 ns, 6.795 ns derated, which leaves 0.473 ns and about
+       0.14 ns after setup.
+     - moderate
+     - The budget is restated at 0.1 ns and 7.5 fF (0.473 ns, tag 0.510 ns); the
+       offset of 0.20 ns stands. Measured read class: +0.327 ns, with the capture register's clock 0.039 ns after the macro's by the path's derated arrivals.
+     - run 32k-09
+   * - K6
+     - The power estimate of 55 mW left out the 512-deep macros' larger read and
+       write energies (68.90 against 49.63 pJ a data read), which give 60 to
+       64 mW, and the drop estimate started from release 1.1's grid.
+     - moderate
+     - The estimates are restated at 60 to 64 mW and about 11 mV (14 mV at the
+       west port registers) from release 1.5's drop. Measured: 50.53 mW (clock 9.92 mW), 8.50 and 9.68 mV at 1.25 times, 6.52 mV at the west port registers, under both the plan's and the review's estimates.
+     - run 32k-09
+   * - K7
+     - Each scan-chain entry into a capture group, and each capture gate's
+       enable, loses the offset at hold: about -0.02, -0.04 and -0.07 ns at the
+       slow, typical and fast corners before repair.
+     - minor
+     - Hold repair to 0.15 ns runs after the offset and mends them with delay
+       cells; no chain is restitched. Measured hold: +0.061 ns (a macro input at the fast corner); the capture gates' enables +0.206 ns.
+     - run 32k-09
+   * - K8
+     - The memory test's duration bound (5,137 cycles) and its waits are those
+       of 256 addresses; kept, every test fails, and loosened, mutant 101
+       survives.
+     - moderate
+     - The bench patch sets the exact bound of 10,257 cycles (10,240 march
+       cycles and the 17 of the hand-over) and scales every wait; 10,770 cycles
+       to ``ex_req_ready``.
+     - run 32k-rtl, ``+test=mbist_fault``
+   * - K9
+     - Trunks of 34.5 um centred on release 1.0's tap pair would overlap, and the
+       first VDD trunk would reach into the keep-out.
+     - minor
+     - No fault: the grid places each trunk of a pair (width + 4) / 2 from the
+       tap, so the pins are 34.53 um wide with VDD 38.53 um west of VSS, and
+       the check finds no supply shape in the keep-out.
+     - check-floorplan (taps, keep-out straps)
+   * - K10
+     - Release 1.0's tag strip is 206.3 um and its channels 247.9 um, not 214
+       and 249 um, and the space between the tags is smaller than the share
+       once the tags are snapped to the rows.
+     - minor
+     - The figures are those measured on the placed rows (137.5 um between the
+       tags, channels of 220.7 um) and, with the tags 2 um from their data rows,
+       130.0 um between the tags.
+     - run 32k-09
