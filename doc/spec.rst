@@ -3154,6 +3154,798 @@ Setup at 7.518 ns keeps every class over +0.5 ns, so the grade's layout also
 meets the 133 MHz constraints with more margin than release 1.1's.
 
 
+Release 1.6: the 32 KB derivative
+---------------------------------
+
+Release 1.6 is release 1.1's function, the WAY_DISABLE register included, with
+512 sets in place of 256, so that the cache holds 32 KB. It stays 4-way and
+write-back with 16-byte lines, and its clocks, modes, uncertainty, port
+budgets, pipeline, latencies and hit throughput are release 1.0's. Data sits in
+eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, two per way and banked by
+doubleword, and tags with their valid, dirty and parity bits in four
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros. LRU and dirty-pending state for
+all 512 sets is held in flops. The RTL and bench changes are the patches of
+``32k/``, which ``make`` applies to a copy of release 1.1's patched sources.
+The derivative is synthesized with release 1.0's constraints, laid out in an
+outline of its own with the settings of ``flow/32k.mk`` over
+``flow/config.mk``, and signed off by ``signoff/uvira_lsu_32k.toml``, which
+includes the derivative's locked limits.
+
+Address split and arrays
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 widens the set index to nine bits and shortens the tag to 19 bits.
+Two lines share a set when their address bits 12:4 are equal, which makes the
+set stride 8 KB.
+
+.. list-table:: Address split
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - Release 1.1
+     - Release 1.6
+   * - tag
+     - 31:12
+     - 31:13
+   * - set
+     - 11:4
+     - 12:4
+   * - bank
+     - 3
+     - 3
+   * - word, byte
+     - 2, 1:0
+     - 2, 1:0
+
+.. list-table:: Arrays
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Array
+     - Release 1.1
+     - Release 1.6
+   * - data, eight macros
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 256 words of 64 bits
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 512 words of 64 bits
+   * - tags, four macros
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 256 words of 32 bits
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 512 words of 32 bits
+   * - pseudo-LRU flops, three a set
+     - 768
+     - 1,536
+   * - dirty-pending flops, four a set
+     - 1,024
+     - 2,048
+   * - clock gates of the LRU flops, one per eight sets
+     - 32
+     - 64
+
+The tag word keeps its fields in release 1.1's order, each one bit lower. Parity
+still covers the bits that the word stores for a lookup, the tag and the valid
+bit. The dirty bit and its copy stay outside it, so that a dirty-bit write
+remains a bit-masked write of two bits without a read.
+
+.. list-table:: Tag word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 18:0
+     - tag (address bits 31:13)
+   * - 19
+     - valid
+   * - 20
+     - dirty
+   * - 21
+     - even parity over bits 19:0
+   * - 22
+     - dirty, second copy
+   * - 31:23
+     - written as zero, not read
+
+The pipeline uses bits 22:0 and the memory test compares the whole word.
+INJECT_PARITY inverts bit 21 of a full write, and a dirty-bit write that takes
+it sets bit 20 and leaves bit 22 clear.
+
+PARITY_LAST keeps its valid, dirty and way fields and set bits 7:0 where they
+were. Set bit 8 goes to bit 11, which reads 0 in release 1.1.
+
+RTL patch
+~~~~~~~~~
+
+The RTL patch keeps release 1.1's structure, names and hit path. No register is
+added to the hit, switch or memory-test compare paths. The tag compare at S3
+compares 19 bits in place of 20, and the LRU read at S2 selects among 512 sets.
+The patch has no context line at the S3 register that takes the disabled ways,
+so it applies unchanged on top of the planted fault of release 1.1's ECO patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Change
+   * - ``lsu_pkg.sv``
+     - ``SETS`` is 512. Tag word positions as in the table above, with a 19-bit
+       tag in ``tag_word`` and a 23-bit word in ``tag_error``
+   * - ``lsu_sram_data.sv``, ``lsu_sram_tag.sv``
+     - the 512-deep macros, with 9-bit ``A_ADDR`` and ``A_BIST_ADDR``
+   * - ``lsu_pipe.sv``
+     - set index from address bits 12:4 in S1 to S5, and 9 bits in every set
+       register and compare (victim, repair, record, backlog, recent write,
+       hold register, full write, protection inputs, LRU and store-buffer
+       ports, parity event). Tag compare of bits 18:0 against address bits
+       31:13, in the lookup and in the hold register. Tag word 23 bits wide.
+       Write-back line from the 19-bit victim tag and the 9-bit set. Macro
+       addresses 9 bits
+   * - ``lsu_lru.sv``
+     - set ports, dirty queue and late clear 9 bits wide. The 512 sets follow
+       ``SETS`` in 64 clock-gated groups of eight
+   * - ``lsu_refill.sv``
+     - beat set from line bits 12:4, beat tag word from bits 31:13. The sweep
+       counter has 9 bits and ends at set 0x1FF
+   * - ``lsu_miss_table.sv``
+     - victim tag 19 bits. Set match on line bits 12:4
+   * - ``lsu_store_buffer.sv``
+     - victim check on address bits 12:4 against a 9-bit set
+   * - ``lsu_thread_switch.sv``
+     - protected set 9 bits, from line bits 12:4
+   * - ``lsu_mbist.sv``
+     - address 9 bits. Ascending elements end at 511, descending ones at 0
+   * - ``lsu_csr.sv``
+     - parity set of the event, the log and the snapshot 9 bits wide.
+       PARITY_LAST bit 11 holds set bit 8
+   * - ``uvira_lsu.sv``
+     - widths of the nets between the units
+
+Bench patch
+~~~~~~~~~~~
+
+The bench patch changes the bench only where the number of sets or the tag
+width enters it. The reference model is unchanged, because it models memory by
+address and has no notion of sets. The scan and reset benches name no macro and
+no set and are unchanged.
+
+- The macro models in ``sram_models.sv`` carry the 512-deep names, 9-bit
+  addresses and a 9-bit core. The planted fault's address is 9 bits wide.
+- ``set_of`` returns address bits 12:4. The line helpers of the bench package
+  and the core model's park lines step the tag by 8 KB in place of 4 KB, so
+  that lines of one set still share it.
+- The final eviction covers all 512 sets, and the workload's first phase makes
+  all 2,048 lines of the cache dirty, 512 per thread over 128 sets each.
+- The replacement run covers every set. It runs its pattern on sets 0x000 to
+  0x1FE while threads 1 to 3 hold fills in set 0x1FF, and then on set 0x1FF
+  alone after a reset.
+- The sweep takes ``SWEEP_CYCLES`` = 512 cycles, and every bound that holds a
+  sweep or a memory test grows by the cycles added (tables below).
+- PARITY_LAST is compared as the 9-bit set made of bits 11 and 7:0.
+- The parity replace case of ``+test=parity_pair`` moves its second set from
+  0x1D to 0x19D, so that its two sets (0x9D and 0x19D) differ in the top bit of
+  the set index alone, as 0x9D and 0x1D do for eight bits. The parity behind
+  case keeps sets 0xE2 and 0x62, which differ in bit 7 alone, so that the two
+  cases exercise both top bits of the set compares. The moved case also logs a
+  parity error in an upper set, which checks PARITY_LAST bit 11.
+- Planted tag bits follow the tag word. Addresses that were the last word or
+  the complement of another take their 9-bit values.
+
+The memory test's duration follows from the march. March C- makes ten
+operations per word, in six elements over two backgrounds, and no element adds a
+cycle at its turn, so the march takes 2 x 10 x 512 = 10,240 cycles. Release
+1.1's 5,137 cycles from the MBIST_START write to ``mbist_done`` are its 5,120
+march cycles and 17 cycles of command, hold, block, entry, drain and exit,
+which do not depend on the depth. Release 1.6 therefore takes 10,257 cycles to
+``mbist_done`` and, with the 512-cycle sweep and the ready register,
+10,257 + 512 + 1 = 10,770 cycles to ``ex_req_ready``. The run measures both
+values exactly.
+
+Changed runs and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Run, check or figure
+     - Release 1.1
+     - Release 1.6
+     - Reason
+   * - ``SWEEP_CYCLES``, release of ``rst_core_n`` to ready (scoreboard)
+     - 256, 259 edges
+     - 512, 515 edges
+     - one tag word a cycle over every set
+   * - ready after a bypassed reset pulse (``+test=resets``)
+     - 257 edges
+     - 513 edges
+     - the same sweep
+   * - ``MBIST_DONE_CYCLES_MAX`` (``+test=mbist_fault``)
+     - 5,137
+     - 10,257
+     - the march over 512 words, 17 cycles of hand-over unchanged
+   * - figure ``mbist_done_cycles``
+     - 5,137
+     - 10,257
+     - as above, measured
+   * - figure ``mbist_ready_cycles``
+     - 5,394
+     - 10,770
+     - as above with the 512-cycle sweep, measured
+   * - limit of each wait for ``mbist_done`` (six places)
+     - 8,000
+     - 13,120
+     - the 5,120 march cycles added
+   * - limit of each wait for ready after a reset (24 places)
+     - 400
+     - 656
+     - the 256 sweep cycles added
+   * - watchdog of the fault cases and the clean test of ``+test=mbist_fault``
+     - 60,000
+     - 86,880
+     - five tests, each 5,376 cycles longer
+   * - watchdog of the way-disable part of ``+test=mbist_fault``
+     - 60,000
+     - 76,128
+     - three tests, each 5,376 cycles longer
+   * - sets of ``+test=lru``, first part and second part
+     - 0x00 to 0xFE, 0xFF
+     - 0x000 to 0x1FE, 0x1FF
+     - every set once
+   * - wait for the first part of ``+test=lru``
+     - 140,000
+     - 280,000
+     - 511 sets in place of 255
+   * - watchdog of ``+test=lru``
+     - 150,000
+     - 290,000
+     - the same 140,000 cycles added
+   * - sets evicted by the final eviction of each run
+     - 256
+     - 512
+     - every set that took a store
+   * - workload's first phase (``+test=workload``)
+     - 1,024 lines
+     - 2,048 lines
+     - every line of the cache dirty before the power window
+   * - planted faults of ``+test=mbist_fault``, data macro w3b0
+     - word 0x5A bit 37 at 0, word 0xA5 bit 2 at 1
+     - word 0x05A bit 37 at 0, word 0x1A5 bit 2 at 1
+     - 0x1A5 is the 9-bit complement of 0x05A, as 0xA5 was the 8-bit one
+   * - planted faults of ``+test=mbist_fault``, tag macro w1
+     - word 0x00 bit 23 at 0, word 0xFF bit 30 at 1
+     - word 0x000 bit 22 at 0, word 0x1FF bit 30 at 1
+     - bit 22 is the dirty copy, 0x1FF the last word, bit 30 still unused
+   * - stuck dirty bit of the way-disable part, word 5 of every macro
+     - bit 21 at 1
+     - bit 20 at 1
+     - bit 20 is the dirty bit
+   * - PARITY_LAST set checks (three places)
+     - bits 7:0
+     - bits 11 and 7:0
+     - the register's set field
+   * - parity replace case, second set
+     - 0x1D
+     - 0x19D
+     - differs from 0x9D in the top set bit alone
+
+No mutant's method changed. The draw of mutants comes from the text of the RTL,
+so lines that the patch changes can draw other mutants than in release 1.1.
+
+Results
+~~~~~~~
+
+Every run of the bench passes on the patched RTL in the project's simulator and
+in sign-off's bench check (``make 32k-bench``, and sign-off's lock, design and bench checks, run
+32k-rtl). The twelve
+runs take 16 s in the simulator and 6.6 s in sign-off's Verilator build, whose
+bench check takes 80 s with the build.
+
+.. list-table:: Figures of the bench
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.6
+     - Bound
+   * - ``hit_ops_per_kcycle``
+     - 1,000
+     - 1,000
+     - at least 1,000
+   * - ``hit_ops_per_kcycle_three_ways``
+     - 1,000
+     - 1,000
+     - at least 1,000
+   * - ``hit_latency_cycles``, also with three ways
+     - 4
+     - 4
+     - at most 4
+   * - ``switch_latency_cycles``, also with three ways
+     - 3
+     - 3
+     - at most 4
+   * - ``mbist_done_cycles``
+     - 5,137
+     - 10,257
+     - at most 10,257
+   * - ``mbist_ready_cycles``
+     - 5,394
+     - 10,770
+     -
+   * - ``workload_cycles``, sign-off's build
+     - 15,459
+     - 15,467
+     -
+   * - ``workload_accesses_per_cycle``, sign-off's build
+     - 0.668
+     - 0.668
+     -
+
+.. list-table:: Coverage and mutants (run 32k-rtl)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Result
+     - Bar
+   * - lines
+     - 99.77% (1,323 of 1,326)
+     - 90%
+   * - branches
+     - 99.78% (449 of 450)
+     - 90%
+   * - mutants over all modules
+     - 28 of 30
+     - 26 of 30
+   * - mutants in control logic
+     - 20 of 20
+     - 14 of 20
+
+The lines and the branch not reached are the saturation of a counter whose
+bytes are all ones (``lsu_csr.sv``, lines 343 to 345). The two survivors lie
+outside the patch's lines. Mutant 8 removes the reset of a miss-table entry's
+line register. Mutant 20 holds ``joined`` at 1 where it sets ``switch_join``,
+so that a miss that finds no eligible way is reported as joining a fill. No run
+shows either at the ports. A bench in which the parity behind case used set
+0x1E2 left a third survivor, bit 7 of ``recent_set`` inverted (mutant 21),
+which the case with set 0x62 catches.
+
+.. list-table:: Mutants on the patch's lines (4 of 50 mutants on 127 added lines)
+   :header-rows: 1
+   :widths: 8 10 10 18 54
+
+   * - Mutant
+     - Draw
+     - Verdict
+     - Run
+     - Change
+   * - 13
+     - all
+     - caught
+     - ``+test=resets``
+     - ``lsu_sram_data.sv`` line 19, ``bist_en`` stuck at 0 at ``A_BIST_EN``
+       of ``u_data_w2_b1``
+   * - 14
+     - all
+     - caught
+     - ``+test=resets``
+     - ``lsu_sram_tag.sv`` line 19, ``u_mbist.address[6]`` stuck at 0 at
+       ``A_BIST_ADDR`` of ``u_tag_w0``
+   * - 19
+     - all
+     - caught
+     - ``+test=parity_pair``
+     - ``lsu_pipe.sv`` line 896, bit 14 of ``tag_capture`` stuck at 1 in the
+       tag compare
+   * - 108
+     - control
+     - caught
+     - ``+test=parity``
+     - ``lsu_pkg.sv`` line 45, the parity over bits 19:0 stuck at 1
+
+Fault
+~~~~~
+
+The fault of the configuration, a disabled way that can still become the victim
+(``way_mask_victim``), is planted in release 1.1's ECO patch, and the 32 KB
+patches apply on top of it without offset or fuzz. Sign-off's faults check
+passes (run 32k-rtl). The fault fails the bench in
+``+test=hits +way_disable``, where memory byte 0x10020400 holds 0xDB in place of
+0xB2, and also in ``+test=way_disable``, ``+test=mbist_fault +way_disable`` and
+``+test=lru +way_disable``, whose replacement checks read lines into the
+disabled way.
+
+Trial
+~~~~~
+
+The patched RTL synthesizes to 43,072 instances, 3,597 of them buffers, and
+7,946 registers, against release 1.1's 32,801 and 6,131 (run 32k-01). A
+synthesis that keeps the units' hierarchy (``make unit-counts``) puts nearly
+all of the growth in the LRU unit:
+
+.. list-table:: Instances by unit, synthesis with the units' hierarchy kept (``make unit-counts``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Release 1.1
+     - Release 1.6
+     - Difference
+     - Registers, 1.1 and 1.6
+   * - ``u_lru``
+     - 12,151
+     - 22,764
+     - +10,613
+     - 1,870 and 3,668
+   * - ``u_pipe``
+     - 8,702
+     - 8,818
+     - +116
+     - 1,794 and 1,807
+   * - ``u_csr``
+     - 3,335
+     - 3,345
+     - +10
+     - 750 and 752
+   * - ``u_store_buffer``
+     - 2,818
+     - 2,789
+     - -29
+     - 651 and 651
+   * - ``u_refill``
+     - 2,593
+     - 2,585
+     - -8
+     - 439 and 440
+   * - ``u_mbist``
+     - 1,272
+     - 1,282
+     - +10
+     - 83 and 84
+   * - ``u_thread_switch``
+     - 1,200
+     - 1,229
+     - +29
+     - 291 and 295
+   * - ``u_miss_table``
+     - 483
+     - 449
+     - -34
+     - 216 and 212
+   * - SRAM wrappers (12)
+     - 96
+     - 100
+     - +4
+     - none
+   * - reset synchronizers and the memory-test pin's synchronizer
+     - 8
+     - 8
+     - 0
+     - 6 and 6
+   * - logic at the top
+     - 707
+     - 640
+     - -67
+     - 31 and 31
+   * - total with the hierarchy kept
+     - 33,365
+     - 44,009
+     - +10,644
+     - 6,131 and 7,946
+   * - total of the flat synthesis
+     - 32,801
+     - 43,072
+     - +10,271
+     - 6,131 and 7,946
+
+Kept unit borders stop synthesis from sharing logic across them and add
+buffers at the units' ports, so the counts with the hierarchy kept lie 1.7% and
+2.2% over the flat ones. The locked ceiling is 79,000.
+
+A trial outline from ``flow/outline.py`` at 52% planned utilization, W = 1.6 H,
+with release 1.0's floorplan rules, was laid out through placement, then
+through the clock tree and global routing (run 32k-01). Timed at the slow
+corner with scan flops, clock gates, 5% OCV and uncertainty, its failing
+endpoints sort by class as follows (``make 32k-trial-trace`` on the placement
+with ideal clocks, ``make 32k-trial-trace-cts`` after the tree and its repair):
+
+.. list-table:: Trial at 7.518 ns, slow corner, run 32k-01
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Placement, ideal clocks
+     - After the tree and repair
+     - Release 1.5's placement at 6.666 ns
+   * - macro read into its capture register
+     - +0.160 ns
+     - +0.005 ns
+     - over +0.5 ns
+   * - reset release into asynchronous resets
+     - -3.842 ns, 340 endpoints
+     - over +0.5 ns
+     - -1.338 ns, 233 endpoints
+   * - load word into ``s4_word``
+     - -0.783 ns
+     - over +0.5 ns
+     - -0.129 ns
+   * - miss table
+     - -0.528 ns
+     - over +0.5 ns
+     - -0.025 ns
+   * - memory-test compare
+     - -0.418 ns
+     - over +0.5 ns
+     - -0.125 ns
+   * - store-to-load forwarding
+     - -0.059 ns
+     - over +0.5 ns
+     - +0.155 ns
+   * - clock-gate enables
+     - +0.093 ns
+     - over +0.5 ns
+     - over +0.5 ns
+   * - tag compare, ready-thread pick and restart-PC select
+     - +0.140 ns
+     - over +0.5 ns
+     - +0.130 ns
+   * - macro inputs
+     - +0.276 ns
+     - over +0.5 ns
+     - +0.087 ns
+   * - ports
+     - over +0.5 ns
+     - +0.410 ns
+     - +0.365 ns
+
+The failures at placement are those of release 1.5's closed layout at the same
+stage: repair runs only after the tree, and the reset's release passes a chain
+of buffers that the floorplan's repair put on its unbuffered net. After the
+tree and repair the macro read is the one class near its limit. No hold check
+fails at the flow's estimate after repair, which keeps a margin of 0.15 ns.
+
+The memory test's compare does not read the macros. It compares the capture
+registers against the expected-word registers a cycle after the read, so its
+path starts at registers and the macro's read time does not enter it. Release
+1.5 met it by +0.374 ns at 6.666 ns with 13 cells, and the trial meets it by
+over +0.5 ns at 7.518 ns after repair. No register is added to it.
+
+The trial's global route overflowed by 300 tracks. 213 of them lay in the 10 um
+strip between the east column and the core edge beside ways 1 and 2, where
+the write-back select's wires from the capture registers run north and south
+to the write data pins beside channel B, past rows that are now 191 um tall.
+51 lay between the east tag pair, where 77 um is left between two 191 um tags.
+
+Budget of the macro read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's slow Liberty gives the 512x64 macro a read of 6.4165 ns from
+``A_CLK`` to ``A_DOUT`` at its least clock slew and load, and the 512x32 macro
+6.3821 ns, against 5.151 ns for the 256x64 macro. At a clock slew of 0.1 ns and
+7.5 fF, as section Release 1.5 takes them, the data read is 6.471 ns and
+6.795 ns with the 5% late derate, so that 7.518 - 0.25 - 6.795 = 0.473 ns is
+left for the clock arrival difference between the macro and its capture
+register, the wire, and the scan flop's setup, about 0.33 ns at a sharp slew.
+The tag read leaves 0.510 ns. With the capture register at the pin (a wire of
+about 25 um) about 0.14 ns is left, where release 1.5's tree put the capture
+registers up to 0.25 ns before their macro and the trial's 0.229 ns.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps release 1.0's order, derived from the data flow in section
+Floorplan: the execute and fetch ports with the request and response logic in
+the west region, the data macros in two columns of four rows at the east, one
+way to a row with the two banks of a way side by side, the gap column of 200 um
+between the banks, channels A and B between the rows of ways 0 and 1 and of
+ways 2 and 3, whose pin edges face them, and the tags as facing pairs in the
+central band beside the gap column. The 512-deep macros are 61% taller
+(191.34 um against 118.78 um) and as wide, so the rows take 765 um of the core's
+height where release 1.0's took 475 um.
+
+.. list-table:: Outline of the 32 KB derivative (``flow/outline_32k.mk``)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - cells of the trial netlist, after the scan swap
+     - 824,530 um2 (709,120 um2 and 7,945 scan twins)
+   * - tree and repair, 15% of the cells
+     - 123,680 um2
+   * - hold cells, one for each of 2,176 driven macro inputs
+     - 35,533 um2
+   * - macros, 8 x 150,103 and 4 x 79,720 um2
+     - 1,519,699 um2
+   * - core at 52%
+     - 4,814,312 um2 needed, 4,823,927 um2 drawn (2,786.40 x 1,731.24 um)
+   * - die, W = 1.6 H
+     - 2,806.56 x 1,753.92 um, 4,922,482 um2
+   * - utilization of cells and macros at placement
+     - 48.6%, 51.9% with the allowances
+   * - fuse keep-out, 0.15 W x 0.2 H
+     - 421.0 x 350.8 um in the southwest corner
+   * - east strip, between the east column and the core edge
+     - 60 um
+   * - west region, core less the strip, two columns and the gap column
+     - 957.1 um, 0.34 W
+   * - spare height, core less four rows
+     - 965.9 um, shared 220:526:220
+   * - channels A and B, as placed on rows
+     - 220.7 um each
+   * - central band, and between each tag pair
+     - 523.1 um, 137.5 um
+
+The east strip carries the wiring that runs north and south past the rows at
+the east edge, chiefly the write-back select from the capture registers of all
+ways to the write data pins, which the 10 um strip of release 1.0's floorplan
+could not. The band's share gives each tag pair 137.5 um between its tags for
+the band's east-west wiring, against 206.3 um in release 1.0; channels A and B
+keep 220.7 um, against 247.9 um. The plan first shared the height 230:506:230
+(123 um between the tags); runs 32k-04 to 32k-06 moved it to 220:526:220.
+
+Pins, keep-out and taps follow release 1.0's rules: execute and fetch on the
+west edge north of the fuse keep-out, the AXI4 master on the east edge in its
+three corridors (read data beside channel A, addresses and responses beside
+the band, write data beside channel B), and AXI4-Lite, scan, clocks, resets and
+test pins on the north edge over the west region. The keep-out holds no cells,
+routing or straps on any layer up to TopMetal1. The five taps of each rail
+stand at s = (W + H) / 5 = 912.1 um: on the north edge 456.0, 1,368.1 and
+2,280.2 um from the northwest corner, and on the east edge 385.8 and 1,297.9 um
+below the northeast corner. Signals use Metal1 to Metal5; the grid uses
+Metal1 rails with Metal5 and TopMetal1 straps.
+
+Grid
+~~~~
+
+The grid is the 150 MHz grade's: Metal1 rails, Metal5 straps mid-row, TopMetal1
+straps at 75.6 um over the west region and at 151.2 um over the macro columns,
+four to a column with the outer pairs 162 um from the column's edges (clear of
+the gap column, the channel mouths and the west ends of the east tag pair's
+passage, run 32k-04), and a Metal5 macro grid over each macro's supply pins. The trunks under the taps are sized for 8 mV
+along the die's height with each tap carrying a fifth of 90 mW, which gives
+34.5 um on this die. The derivative's power is expected at 60 to 64 mW:
+release 1.1's 46.5 mW with the LRU's clock and register power doubled, and the
+512-deep macros' larger read and write energies (68.90 against 49.63 pJ a data
+read in the typical Liberty). 1.25 times it, 80 mW, stays under the trunks'
+90 mW. Scaled from release 1.5's 8.13 mV at 1.25 times 52.35 mW by the power and
+by the square of the die's 1.21 times longer sides, the drop should be about
+11 mV per rail, against the limit of 24 mV, and about 14 mV at the west port
+registers, against 19.2 mV.
+
+Clock plan
+~~~~~~~~~~
+
+The tree is the 150 MHz grade's: buffers 400 um apart, a skew bound of 0.15 ns,
+each clock gate at the middle of its registers after global placement, and the
+``clk_cfg`` root delayed until both clocks reach their registers together on
+average. One arrival offset is intended. Each capture group, the 64 data or 32
+tag capture registers of one macro behind their clock gate, is clocked at least
+0.20 ns after its macro's ``A_CLK`` (``CAPTURE_CLOCK_OFFSET``): the earliest of
+the group's clock arrivals, each register's latest arrival at the slow corner
+with the placement's estimate, less the latest arrival at ``A_CLK``. After the
+tree, ``sg13g2_buf_2`` buffers are put in front of the group's clock gate one at
+a time until the group is that late, and timing repair runs after them. The
+path's own arrivals are derated, the capture register's early and the macro's
+late, so the read gains about 0.1 ns less than the offset shows. No macro, port register or other register moves,
+so the port budgets, the macro inputs and the insertion that the chip sees are
+those of the tree. The offset is paid for by the paths that start at the
+capture registers (tag compare, pick and restart-PC select, way select, the
+write-back select and the memory-test compare), which lose the whole shift of
+about 0.43 ns from the trial's tree and the buffers' derate, and which had over
++0.5 ns at the trial before that loss. Repair after the offset takes them back.
+Hold pays at the capture gates' enables and at each scan-chain entry into a
+capture group, which hold repair mends with delay cells.
+Hold from a macro into its capture registers keeps a wide margin, since the
+macro's read takes 2.3 ns even at the fast corner.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+Written before the layout that measures them (run 32k-03), from the budget
+above, the trial (run 32k-01) and the floorplan trials of run 32k-02, and
+corrected by the review of the plan (*uvira-lsu design review*, cases K1 to
+K10), which found the offset's cost, the read's budget, the power and the
+overflow's figure understated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Expected
+     - Basis
+   * - macro read into its capture register
+     - +0.15 ns or more
+     - +0.005 ns at the trial, with the capture group 0.23 ns early; the offset
+       of 0.20 ns gives back about 0.3 ns by the path's derated arrivals, less
+       about 0.1 ns from the tree's estimate to extraction (runs 32k-01, 32k-02)
+   * - paths from the capture registers
+     - about 0 before repair, met after it
+     - over +0.5 ns at the trial, less the 0.43 ns shift and 0.1 ns to
+       extraction; closed by repair after the offset
+   * - clock-gate enables, macro inputs, miss table, forwarding, switch
+     - +0.2 ns or more
+     - over +0.5 ns after the trial's repair
+   * - memory-test compare
+     - met after repair
+     - starts at the capture registers and pays the offset, as above
+   * - setup, every mode and corner
+     - +0.10 to +0.25 ns
+     - the macro read
+   * - hold, fast corner
+     - +0.02 ns or more
+     - margin 0.15 ns, as in release 1.5; the offset's scan-chain entries and
+       capture-gate enables are repaired with the rest
+   * - crossings with the phase window
+     - hold +0.05 ns, setup over +1 ns
+     - release 1.1's kind
+   * - ports
+     - +0.3 ns or more
+     - +0.410 ns after the trial's repair
+   * - global-route overflow
+     - none
+     - 8, 4 and 5 tracks in run 32k-02 against 300 in the trial, each left at
+       a traced cause for runs 32k-03 onwards
+   * - power, power-virus window
+     - 60 to 64 mW, clock about 12 mW
+     - release 1.1's 46.5 and 9.78 mW with the LRU doubled and the 512-deep
+       macros' energies
+   * - static IR drop at 1.25 times
+     - about 11 mV per rail, 14 mV at the west port registers
+     - section Grid
+   * - clock insertion, skew at the registers
+     - about 2.0 ns, 0.3 ns with the capture groups' offset
+     - run 32k-01's tree
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the plan fixed after its review, the derivative's RTL is frozen at the RTL
+patch of commit 738b93c (``32k/set512_rtl.patch``), which synthesizes to the
+trial's netlist of 43,072 instances byte for byte, and its outline at
+2,806.56 x 1,753.92 um (``flow/outline_32k.mk``). Neither changes after this
+point.
+
+Layout
+~~~~~~
+
+The planned layout (run 32k-03) met setup by +0.191 ns and hold by +0.090 ns
+at sign-off in every mode and corner, and its power and drop lay under the
+estimates, but its global route overflowed by 8 tracks at the west end of the
+east tag pair's passage, under a strap pair of the east column. Three attempts
+were each aimed at the overflow's traced cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Change and its cause
+     - Overflow
+   * - 32k-04
+     - column straps 162 um from the columns' edges, clear of the passage's
+       west end, whose stacked vias took its tracks
+     - 11 tracks at the passage's entrance, now bound by its height
+   * - 32k-05
+     - channels and band 215:536:215, a passage of 151 um
+     - 3 tracks at the gap column's east mouths beside ways 1 and 2
+   * - 32k-06
+     - channels and band 220:526:220, a row of gcells more at those mouths
+     - 3 tracks there, 0.47 ns more setup before the route ECO
+
+Runs 32k-06 and 32k-07 keep that floorplan. The whole sign-off of run 32k-07
+failed only the design-rule check, with 547 markers of rule NW.b1: snapped to
+the rows, each tag stood 1.44 um from its data row, and the kit's wells inside
+the two macros need 1.8 um of p-well between them. The tags now stand at least
+2 um from the rows (``TAG_ROW_CLEARANCE``), 130.0 um apart (run 32k-08). Run
+32k-08's sign-off then found one macro address pin at a slew of 0.619 ns
+against 0.595 ns, and the route ECO now also buffers or resizes the drivers of
+pins over their slew limit at the scaled load (``ROUTE_ECO_SLEW``, run 32k-09).
+
+@RESULTS@
+
+
 Timing budget
 -------------
 

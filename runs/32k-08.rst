@@ -11,9 +11,8 @@ they now stand 3.78 um from the rows, 130.0 um apart (941.22 and 811.26 um).
     SIGNOFF FAIL uvira_lsu_32k (not signed off): 29 passed; failed: electrical, rebuilt
 
 The design-rule check is clean. One macro address pin's slew is over its limit
-at the slow corner's extraction; the route ECO had looked at capacitance only,
-and the pin's driver, a gate 1,344 um from it with no load over its capacitance
-limit, passed that. The full global route had no overflow; the last repair's
+at the slow corner's extraction; the route ECO had looked at the drivers'
+capacitance only, and this driver was under its limit. The full global route had no overflow; the last repair's
 incremental route left 4 tracks in the gap column. Setup +0.266 ns, hold
 +0.061 ns. The fix extends the route ECO to slew (``ROUTE_ECO_SLEW``), run
 32k-09.
