@@ -3943,7 +3943,70 @@ the two macros need 1.8 um of p-well between them. The tags now stand at least
 against 0.595 ns, and the route ECO now also buffers or resizes the drivers of
 pins over their slew limit at the scaled load (``ROUTE_ECO_SLEW``, run 32k-09).
 
-@RESULTS@
+Results
+~~~~~~~
+
+Measured on the release layout (run 32k-09, reproduced from a clean checkout
+in run signoff-09), against the expected figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Item
+     - Expected
+     - Measured
+   * - macro read into its capture register
+     - +0.15 ns or more
+     - +0.327 ns; the capture clock 0.039 ns after the macro's by the path's
+       derated arrivals
+   * - paths from the capture registers
+     - about 0 before repair, met after it
+     - +0.315 ns (load word into ``s4_word``)
+   * - memory-test compare
+     - met after repair
+     - +0.331 ns
+   * - clock-gate enables, macro inputs, miss table, forwarding, switch
+     - +0.2 ns or more
+     - +0.723, +0.274, +0.604, +0.786 ns, the switch over +0.8 ns
+   * - setup, every mode and corner
+     - +0.10 to +0.25 ns
+     - +0.274 ns (macro inputs, ``func`` and ``mbist``, slow)
+   * - hold, fast corner
+     - +0.02 ns or more
+     - +0.061 ns (macro inputs)
+   * - crossings with the phase window
+     - hold +0.05 ns, setup over +1 ns
+     - hold +0.125 ns, setup +1.252 ns
+   * - ports
+     - +0.3 ns or more
+     - +0.783 ns at setup, +0.099 ns at hold
+   * - global-route overflow
+     - none
+     - none in the full route; 3 tracks after the last repair, all in the gap
+       column's east edge, so report-gap-column fails (unmet)
+   * - power, power-virus window
+     - 60 to 64 mW, clock about 12 mW
+     - 50.53 mW, clock 9.92 mW (release 1.1: 46.48 and 9.78 mW)
+   * - static IR drop at 1.25 times
+     - about 11 mV per rail, 14 mV at the west port registers
+     - 8.50 mV VDD, 9.68 mV VSS; 6.52 and 6.42 mV at the west port registers
+       at the workload's power
+   * - clock insertion, skew at the registers
+     - about 2.0 ns, 0.3 ns with the offset
+     - 2.073 ns mean at sign-off's slow corner; 0.442 ns from the earliest
+       register to the latest on the flow's SPEF, the capture groups' 0.2 to
+       0.3 ns of offset included
+   * - instances after synthesis
+     - under 79,000
+     - 43,072
+   * - Liberty views against flat timing
+     - within 20 ps per interface
+     - within 3.1 ps but for the AXI4-Lite inputs' setup at the slow corner,
+       43.5 ps pessimistic (unmet)
+
+The power lies under both estimates. Of the 50.53 mW, the macros take
+16.29 mW, the registers 19.42 mW and the clock tree 9.92 mW.
 
 
 Timing budget
