@@ -1196,6 +1196,173 @@ every interface figure of the Liberty views within 7.8 ps of sign-off's flat
 timing at the three corners (run signoff-08). The scan chains hold 6,130 flops
 in 8 chains, stitched by place after global placement.
 
+Release 1.6: the 32 KB derivative
+---------------------------------
+
+Release 1.6 is release 1.1's function, ports and modes with a 32 KB cache of
+512 sets (*uvira-lsu specification*, section Release 1.6: the 32 KB
+derivative). Its ports, port budgets, clocks and modes are release 1.0's, and
+sections Outline, pins and layers to Scan and MBIST and section Release 1.1:
+way disable hold for it, except the outline, the pin and tap places, the
+figures measured on its layout and the views, which this section gives. The one
+register change is PARITY_LAST, whose bit 11 holds set bit 8 (*uvira-lsu
+interface*, section 32 KB derivative (release 1.6)). The figures are from run
+32k-09, reproduced in run signoff-09.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 2,806.56 x 1,753.92 um (4,922,482 um2, W = 1.6 H). The fuse bank
+keep-out lies at x 0 to 421.44 and y 0 to 350.94 um, 0.15 W by 0.2 H rounded up
+to the site and row grid, and follows section Fuse bank keep-out. Signals use
+Metal2 to Metal5 and the grid Metal1, Metal5 and TopMetal1, and the LEF
+obstructs Metal1 to TopMetal1 over the whole block except the keep-out. The
+abstract has 553 signal pins and the ten supply pins under the taps.
+
+.. list-table:: Pin centres of the layout of run 32k-09 (um from the southwest corner)
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Interface
+     - Place
+   * - west
+     - execute request (``ex_req_*``), lowest
+     - Metal3, y 364.98 to 1,162.98
+   * - west
+     - load response (``ex_rsp_*``)
+     - Metal3, y 1,170.54 to 1,446.90
+   * - west
+     - fetch (``fe_flush``, ``fe_restart_*``), highest
+     - Metal3, y 1,454.88 to 1,738.80
+   * - east
+     - AXI4 master read data and response (``m_axi_r*``), channel A
+     - Metal3, y 1,340.64 to 1,538.46
+   * - east
+     - read and write addresses, write response (``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``), central band
+     - Metal3, y 627.06 to 1,125.18
+   * - east
+     - write data (``m_axi_w*``), channel B
+     - Metal3, y 214.20 to 412.02
+   * - north
+     - AXI4-Lite, clocks, resets, test, MBIST and scan
+     - Metal2, x 13.92 to 953.28 at the edge
+
+The pins keep release 1.0's order and edges. The south edge has no pins.
+
+Clocks of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock rules of section Clocks hold. The tree is built with buffers 400 um
+apart and each clock gate at the middle of its registers, as in release 1.5.
+One arrival offset is intended inside the block: each macro's capture
+registers are clocked 0.20 to 0.30 ns after the macro, by buffers in front of
+their clock gate, and no port register or macro moves for it. The mean arrival
+at the registers on sign-off's parasitics, which the port budgets count from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_cfg``
+     - Release 1.1, ``clk_core``
+   * - slow
+     - 2.073 ns
+     - 1.982 ns
+     - 2.888 ns
+   * - typical
+     - 1.299 ns
+     - 1.230 ns
+     - 1.774 ns
+   * - fast
+     - 0.864 ns
+     - 0.818 ns
+     - 1.163 ns
+
+On the routed layout with the flow's SPEF at the slow corner (report-clocks),
+``clk_core`` reaches its 7,898 sinks between 1.912 and 2.354 ns (spread
+0.442 ns with the capture groups' offset) through 16 to 20 levels, 1,994
+buffers and inverters and 89 clock gates, and ``clk_cfg`` its 60 sinks between
+2.015 and 2.032 ns. The crossing paths keep, with the 0.1 ns window, at least
++0.125 ns of hold (fast corner, ``clk_core`` to ``clk_cfg``) and +1.252 ns of
+setup (slow corner, ``clk_cfg`` to ``clk_core``) in ``func`` and ``mbist``.
+
+Power taps of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps keep release 1.0's rule: five a rail along the north and east edges
+taken as one path from the northwest corner, here 912.1 um apart. Each tap is a
+pair of TopMetal1 pins, 34.53 um square, with VDD 38.53 um west of VSS, at the
+end of a TopMetal1 trunk of the same width. The chip's TopMetal2 lands on each
+of the ten pins with TopVia2 over the full pin area. The currents are those of
+sign-off's static analysis at the power of the workload window, 50.53 mW
+(``views/32k/taps.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 436.780, 1,736.655
+     - 12.37
+     - 475.310, 1,736.655
+     - 12.65
+   * - 2
+     - north
+     - 1,348.880, 1,736.655
+     - 15.97
+     - 1,387.410, 1,736.655
+     - 16.52
+   * - 3
+     - north
+     - 2,260.970, 1,736.655
+     - 4.24
+     - 2,299.500, 1,736.655
+     - 9.75
+   * - 4
+     - east
+     - 2,723.420, 1,368.140
+     - 2.51
+     - 2,761.950, 1,368.140
+     - 1.23
+   * - 5
+     - east
+     - 2,723.420, 456.045
+     - 7.02
+     - 2,761.950, 456.045
+     - 1.96
+
+The static drop is 6.80 mV on VDD and 7.74 mV on VSS at the workload's power,
+8.50 and 9.68 mV at 1.25 times, against the block's share of 24 mV; the worst
+point of both rails lies beside tag macro 1's east edge at (1,722.4, 649.8) um.
+The west port registers see at most 6.52 mV on VDD and 6.42 mV on VSS at the
+workload's power (report-port-ir).
+
+Hand-off views of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/32k/`` holds the LEF, the Liberty views at the three corners, the tap
+map and the IR summary, and ``make signoff`` writes the GDS, netlist, SPEF and
+each mode's constraints into ``build/32k/views/``, where sign-off holds the
+committed files to them. ``make check-views`` finds every interface figure of
+the Liberty views within 3.1 ps of sign-off's flat timing at the three corners
+but one: the setup of the AXI4-Lite inputs at the slow corner, which the view
+gives 43.5 ps worse than the flat timing (4.627 against 4.671 ns), because the
+input wire of ``s_axil_araddr[4]``, 1,244 um from its pin to its buffer, is
+lumped into the pin there. A chip timed with the view keeps that margin. The
+scan chains hold 7,945 flops in 8 chains, stitched by place after global
+placement; the memory test takes 10,257 cycles from MBIST_START to
+``mbist_done`` and 10,770 to ``ex_req_ready``.
+
 Core connection
 ---------------
 
