@@ -72,3 +72,14 @@ trace-04,"path classes of releases 1.1 and 1.5 at both grades' constraints (make
 signoff-08,"make signoff from a clean checkout of 765ca9b: release 1.0 (SIGNOFF PASS, 30 checks), the way-disable ECO (SIGNOFF PASS, 32 checks), release 1.4 of the derivative (SIGNOFF PASS, 31 checks) and release 1.5, the 150 MHz grade (SIGNOFF PASS, 31 checks); own checks passing on 1.0, 1.1 and 1.5, on the derivative all but report-gap-column",+0.176 (grade at 6.666 ns; derivative +0.189; 1.0 and 1.1 +0.237),0.00,+0.039 (grade; derivative +0.022; 1.0 and 1.1 +0.027),"grade: 3 tracks (GRT-0096), 1 before detailed routing, none in the gap column; derivative: 175, 154, 6",0 (router and deck without the extra rules),723049 (grade)
 release-04,"make release-fast on the build of signoff-08: SIGNOFF PASS under the release bars, 32 checks, the record among them",+0.176,0.00,+0.039,,0,
 fast-12,"the refill's beat registers held beside the gap column in channel A; not kept",+0.125 (flow's route ECO),,,"2 tracks, 4 before detailed routing, 3 in the gap column",0,
+drc-01,"the kit's main and extra design rules on release 1.5's GDS, all six extra parts ended (113 minutes)",,,,,0,
+32k-01,"trial of the 32 KB derivative through placement, tree and global route in the first outline (43,072 instances)",+0.005 (after the tree; placement -3.84 on the reset's release),,,300 tracks (east strip 213),0 (router),889319 (placed cells)
+32k-02,"three floorplan trials: 60 um east strip and three shares of the spare height",+0.157 (best route ECO),,,"8, 4 and 5 tracks",0,
+32k-03,"the planned layout; sign-off groups slack, clocks, electrical, power and ir",+0.191,0.00,+0.090,8 tracks (east tag pair's passage),0 (router),
+32k-04,"column straps 162 um from the columns' edges",+0.129 (route ECO),,,11 tracks,0 (router),
+32k-05,"channels and band 215:536:215",+0.164 (route ECO),,,3 tracks (gap column's east mouths),0 (router),
+32k-06,"channels and band 220:526:220",+0.244 (before the route ECO),,,"3 tracks, 4 before detailed routing",0 (router),
+32k-07,"whole sign-off of run 32k-06's layout: drc fails on 547 NW.b1 markers between tags and data rows",+0.266,0.00,+0.057,3 tracks,547 (deck),
+32k-08,"tags 2 um from their data rows; electrical fails on one macro pin's slew",+0.266,0.00,+0.061,"none in the full route, 4 before detailed routing",0,
+32k-09,"route ECO for slew; whole sign-off passes but for rebuilt (views committed after it)",+0.274,0.00,+0.061,"none in the full route, 3 before detailed routing, all in the gap column",0,930198
+signoff-09,"make signoff from a clean checkout of 712e0a4: SIGNOFF PASS for releases 1.0 (30 checks), 1.1 (32), 1.4 (31), 1.5 (31) and 1.6, the 32 KB derivative (31); own checks pass on 1.0, 1.1 and 1.5; on 1.4 all but report-gap-column; on 1.6 all but report-gap-column and check-views",+0.274 (32 KB derivative),0.00,+0.061 (32 KB derivative),"32 KB derivative: none in the full route, 3 before detailed routing",0,930198 (32 KB derivative)
