@@ -11,12 +11,14 @@ MHz block with 12 SRAM macros in an outline of 2,310.72 x 1,443.96 um. Release
 with a failing SRAM macro can run as a three-way, 12 KB cache. Releases 1.2 to
 1.4 are a compact derivative of 2,147.04 x 1,341.90 um with the function of
 release 1.1. Release 1.5 is a 150 MHz grade of release 1.1 in release 1.1's
-outline, pins and taps, signed off by signoff/uvira_lsu_fast.toml.
+outline, pins and taps, signed off by signoff/uvira_lsu_fast.toml. Release 1.6
+is a 32 KB derivative of release 1.1 with 512 sets, in an outline of 2,806.56 x
+1,753.92 um, signed off by signoff/uvira_lsu_32k.toml.
 
-<img src="doc/img/layout_fast.png" width="480" alt="routed layout of release 1.5">
+<img src="doc/img/layout_32k.png" width="480" alt="routed layout of release 1.6">
 
-The picture is the routed layout of release 1.5, the 150 MHz grade, in release
-1.1's outline (run signoff-08).
+The picture is the routed layout of release 1.6, the 32 KB derivative (run
+signoff-09); doc/img/layout_fast.png shows release 1.5's.
 
 The design is given in *uvira-lsu specification* (doc/spec.rst) and its ports
 and registers in *uvira-lsu interface* (doc/interface.rst). The review table is
@@ -31,12 +33,30 @@ records are in runs/, one file a run.
 The table gives each configuration that `make signoff` builds against the
 specification's targets: release 1.0 (signoff/uvira_lsu.toml), release 1.1 with
 the way-disable ECO (signoff/uvira_lsu_way_disable.toml), the derivative at
-release 1.4 (signoff/uvira_lsu_compact.toml) and the 150 MHz grade, release 1.5
-(signoff/uvira_lsu_fast.toml). Release 1.0's figures come from run signoff-03 on
+release 1.4 (signoff/uvira_lsu_compact.toml), the 150 MHz grade, release 1.5
+(signoff/uvira_lsu_fast.toml), and the 32 KB derivative, release 1.6
+(signoff/uvira_lsu_32k.toml). Release 1.0's figures come from run signoff-03 on
 commit c88b047, and run signoff-04 signed off the unchanged design again with a
 later bench. Release 1.1's come from run signoff-04 on commit ec760ce and
 release 1.4's from run signoff-07 on commit ce1ae51. Each cell names its run.
-Release 1.5's come from run signoff-08 on commit 765ca9b.
+Release 1.5's come from run signoff-08 on commit 765ca9b, and release 1.6's
+from run signoff-09 on commit 712e0a4.
+
+Release 1.6, the 32 KB derivative, is the design of commit 712e0a4: release
+1.1's function with 512 sets in 512-deep macros, in an outline of its own
+(signoff/uvira_lsu_32k.toml). One `make signoff` from a clean checkout of that
+commit, beside the locked limits (run signoff-09, 93 minutes), gave SIGNOFF PASS
+for all five configurations, with the final DEFs of releases 1.0, 1.1, 1.4 and
+1.5 unchanged. The project's own checks passed on releases 1.0, 1.1 and 1.5; on
+the compact derivative only its gap-column report failed, and on the 32 KB
+derivative its gap-column report and the views' check failed. Release 1.6 is
+therefore declared with two missed targets: global-route overflow (none in the
+full route, 3 tracks before detailed routing, all in the gap column) and the
+Liberty views against flat timing (the AXI4-Lite inputs' setup 43.5 ps under
+the flat timing at the slow corner). The commits after 712e0a4 add records and
+documents and change no design input. CI (`.ci/run`, empty HOME) passed 21 of
+21 steps in a clean clone of commit 6636303 in 11.2 minutes. `make release` was
+not run on this build.
 
 Release 1.5, the 150 MHz grade, is the design of commit 765ca9b. One `make
 signoff` from a clean checkout of that commit, beside the locked limits (run
@@ -50,31 +70,40 @@ tracks (1 before detailed routing, none in the gap column). The commits after
 in 9.5 minutes, and `make release-fast` gave SIGNOFF PASS under the release bars
 for the grade, 32 checks (run release-04).
 
-| target | bound | release 1.0 | release 1.1, way-disable ECO | release 1.4, derivative | release 1.5, 150 MHz |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-03, signoff-04) | SIGNOFF PASS, 32 checks (signoff-04) | SIGNOFF PASS, 31 checks, gap-column report fails (signoff-07) | SIGNOFF PASS, 31 checks (signoff-08) |
-| setup slack, every mode and corner | at least 0 (derivative +0.090 ns) | +0.237 ns (signoff-03) | +0.237 ns (signoff-04) | +0.189 ns (signoff-07) | +0.176 ns at 6.666 ns (signoff-08) |
-| hold slack, every mode and corner | at least 0 | +0.027 ns (signoff-03) | +0.027 ns (signoff-04) | +0.022 ns (signoff-07) | +0.039 ns (signoff-08) |
-| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.077 ns, setup +2.004 ns (signoff-03) | hold +0.076 ns, setup +1.991 ns (signoff-04) | hold +0.114 ns, setup +1.929 ns (signoff-07) | hold +0.138 ns, setup +0.782 ns (signoff-08) |
-| global-route overflow, gap-column report | none, report passes | 19 tracks, none in the gap column (signoff-03, real-12) | release 1.0's 19 tracks, the ECO's route 2 edges 4 tracks over, report passes (signoff-04) | 175 tracks, 154 before detailed routing, 6 in the gap column, report fails (signoff-07) | 3 tracks, 1 before detailed routing, none in the gap column, report passes (signoff-08) |
-| static IR drop at 1.25 times the power virus | 24 mV per rail (derivative 12 mV target) | 5.82 mV VDD, 6.00 mV VSS (signoff-03) | 5.83 mV VDD, 6.01 mV VSS (signoff-04) | 11.49 mV VDD, 10.19 mV VSS (signoff-07) | 8.13 mV VDD, 7.55 mV VSS at 150 MHz (signoff-08) |
-| IR drop at the west port registers | at most 19.2 mV | 4.65 mV VDD, 4.76 mV VSS (signoff-03) | 4.66 mV VDD, 4.77 mV VSS (signoff-04) | 9.00 mV VDD, 7.63 mV VSS (signoff-07) | 6.44 mV VDD, 5.64 mV VSS (signoff-08) |
-| memory test on all 12 macros, gate simulation of the final netlist | passes, each planted fault fails it | passes, 5,394 cycles to ex_req_ready, each planted fault fails it (signoff-03) | passes, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty way disabled runs traffic (signoff-04) | passes, each planted fault fails it, the faulty-way run passes (signoff-07) | passes at 6.666 ns, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty-way run passes (signoff-08) |
-| scan shift through every chain, four-state reset | pass | pass (signoff-03) | pass (signoff-04) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-07) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-08) |
-| DRC and LVS | clean | clean, kit's extra rules left out (signoff-03) | clean, kit's extra rules left out (signoff-04) | clean, kit's extra rules left out (signoff-07) | clean, kit's extra rules left out (signoff-08) |
-| hit throughput, hit latency, switch latency | 1000 per kcycle, at most 4 cycles, at most 4 cycles | 1000, 4, 3 (signoff-03) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-04) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-07) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-08) |
-| instances after synthesis | about 31,000 (62,000 ceiling) | 32,167 (signoff-03) | 32,801 (signoff-04) | 32,801 (signoff-07) | 32,237, 564 fewer than release 1.1 (signoff-08) |
-| die area | 3,336,500 to 3,336,700 um2 (derivative at most 2,890,000 um2) | 3,336,587 um2 (signoff-03) | 3,336,587 um2 (signoff-04) | 2,881,113 um2 (signoff-07) | 3,336,587 um2, release 1.1's pins and taps (signoff-08, fast-check-pins) |
-| `clk_core` period | 7.518 ns, 133 MHz (release 1.5 150 MHz) | 7.518 ns (signoff-03) | 7.518 ns (signoff-04) | 7.518 ns (signoff-07) | 6.666 ns (signoff-08) |
-| Liberty views against flat timing | within 20 ps per interface | within 7.9 ps (signoff-03) | within 6.7 ps (way-disable-01) | within 12.8 ps (signoff-07) | within 7.8 ps (signoff-08) |
-| coverage of lines and branches | 90% | 99.4%, 99.5% (signoff-03) | 99.4%, 99.6% (signoff-04) | 99.4%, 99.6% (signoff-05, same RTL and bench) | 99.4%, 99.6% (signoff-08) |
-| mutants caught | 85% | 28 of 30, control 19 of 20 (signoff-03), 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-06, same RTL and bench) | 28 of 30, control 20 of 20 (signoff-08) |
-| power, power-virus window | | 46.4 mW (signoff-03) | 46.5 mW, clock 9.78 mW (signoff-04, clock signoff-05) | 44.86 mW, clock 8.48 mW (signoff-07) | 52.35 mW, clock 11.89 mW (signoff-08) |
-| clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | not measured | 0.410 ns, 3.111 ns (signoff-05) | 0.212 ns, 1.663 ns (signoff-07) | 0.245 ns, 2.140 ns (signoff-08) |
+| target | bound | release 1.0 | release 1.1, way-disable ECO | release 1.4, derivative | release 1.5, 150 MHz | release 1.6, 32 KB |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-03, signoff-04) | SIGNOFF PASS, 32 checks (signoff-04) | SIGNOFF PASS, 31 checks, gap-column report fails (signoff-07) | SIGNOFF PASS, 31 checks (signoff-08) | SIGNOFF PASS, 31 checks (signoff-09) |
+| setup slack, every mode and corner | at least 0 (derivative +0.090 ns) | +0.237 ns (signoff-03) | +0.237 ns (signoff-04) | +0.189 ns (signoff-07) | +0.176 ns at 6.666 ns (signoff-08) | +0.274 ns (signoff-09) |
+| hold slack, every mode and corner | at least 0 | +0.027 ns (signoff-03) | +0.027 ns (signoff-04) | +0.022 ns (signoff-07) | +0.039 ns (signoff-08) | +0.061 ns (signoff-09) |
+| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.077 ns, setup +2.004 ns (signoff-03) | hold +0.076 ns, setup +1.991 ns (signoff-04) | hold +0.114 ns, setup +1.929 ns (signoff-07) | hold +0.138 ns, setup +0.782 ns (signoff-08) | hold +0.125 ns, setup +1.252 ns (32k-09) |
+| global-route overflow, gap-column report | none, report passes | 19 tracks, none in the gap column (signoff-03, real-12) | release 1.0's 19 tracks, the ECO's route 2 edges 4 tracks over, report passes (signoff-04) | 175 tracks, 154 before detailed routing, 6 in the gap column, report fails (signoff-07) | 3 tracks, 1 before detailed routing, none in the gap column, report passes (signoff-08) | none in the full route, 3 tracks before detailed routing, all in the gap column, report fails (signoff-09) |
+| static IR drop at 1.25 times the power virus | 24 mV per rail (derivative 12 mV target) | 5.82 mV VDD, 6.00 mV VSS (signoff-03) | 5.83 mV VDD, 6.01 mV VSS (signoff-04) | 11.49 mV VDD, 10.19 mV VSS (signoff-07) | 8.13 mV VDD, 7.55 mV VSS at 150 MHz (signoff-08) | 8.50 mV VDD, 9.68 mV VSS (signoff-09) |
+| IR drop at the west port registers | at most 19.2 mV | 4.65 mV VDD, 4.76 mV VSS (signoff-03) | 4.66 mV VDD, 4.77 mV VSS (signoff-04) | 9.00 mV VDD, 7.63 mV VSS (signoff-07) | 6.44 mV VDD, 5.64 mV VSS (signoff-08) | 6.52 mV VDD, 6.42 mV VSS at the workload's power (signoff-09) |
+| memory test on all 12 macros, gate simulation of the final netlist | passes, each planted fault fails it | passes, 5,394 cycles to ex_req_ready, each planted fault fails it (signoff-03) | passes, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty way disabled runs traffic (signoff-04) | passes, each planted fault fails it, the faulty-way run passes (signoff-07) | passes at 6.666 ns, 5,394 cycles to ex_req_ready, each planted fault fails it, the faulty-way run passes (signoff-08) | passes over 512 addresses, 10,257 cycles to mbist_done, each planted fault fails it, the faulty-way run passes (signoff-09) |
+| scan shift through every chain, four-state reset | pass | pass (signoff-03) | pass (signoff-04) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-07) | pass, 8 chains, 6,130 flops, no control output unknown (signoff-08) | pass, 8 chains, 7,945 flops (signoff-09) |
+| DRC and LVS | clean | clean, kit's extra rules left out (signoff-03) | clean, kit's extra rules left out (signoff-04) | clean, kit's extra rules left out (signoff-07) | clean, kit's extra rules left out (signoff-08) | clean, kit's extra rules left out (signoff-09) |
+| hit throughput, hit latency, switch latency | 1000 per kcycle, at most 4 cycles, at most 4 cycles | 1000, 4, 3 (signoff-03) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-04) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-07) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-08) | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 (signoff-09) |
+| instances after synthesis | about 31,000 (62,000 ceiling) | 32,167 (signoff-03) | 32,801 (signoff-04) | 32,801 (signoff-07) | 32,237, 564 fewer than release 1.1 (signoff-08) | 43,072 (79,000 ceiling), the LRU unit +10,613 (signoff-09, make unit-counts) |
+| die area | 3,336,500 to 3,336,700 um2 (derivative at most 2,890,000 um2) | 3,336,587 um2 (signoff-03) | 3,336,587 um2 (signoff-04) | 2,881,113 um2 (signoff-07) | 3,336,587 um2, release 1.1's pins and taps (signoff-08, fast-check-pins) | 4,922,482 um2, 2,806.56 x 1,753.92 um at 52% (signoff-09) |
+| `clk_core` period | 7.518 ns, 133 MHz (release 1.5 150 MHz) | 7.518 ns (signoff-03) | 7.518 ns (signoff-04) | 7.518 ns (signoff-07) | 6.666 ns (signoff-08) | 7.518 ns (signoff-09) |
+| Liberty views against flat timing | within 20 ps per interface | within 7.9 ps (signoff-03) | within 6.7 ps (way-disable-01) | within 12.8 ps (signoff-07) | within 7.8 ps (signoff-08) | within 3.1 ps but the AXI4-Lite inputs' setup, 43.5 ps (signoff-09, unmet) |
+| coverage of lines and branches | 90% | 99.4%, 99.5% (signoff-03) | 99.4%, 99.6% (signoff-04) | 99.4%, 99.6% (signoff-05, same RTL and bench) | 99.4%, 99.6% (signoff-08) | 99.8%, 99.8% (signoff-09) |
+| mutants caught | 85% | 28 of 30, control 19 of 20 (signoff-03), 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-04) | 28 of 30, control 20 of 20 (signoff-06, same RTL and bench) | 28 of 30, control 20 of 20 (signoff-08) | 28 of 30, control 20 of 20 (signoff-09) |
+| power, power-virus window | | 46.4 mW (signoff-03) | 46.5 mW, clock 9.78 mW (signoff-04, clock signoff-05) | 44.86 mW, clock 8.48 mW (signoff-07) | 52.35 mW, clock 11.89 mW (signoff-08) | 50.53 mW, clock 9.92 mW (signoff-09) |
+| clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | not measured | 0.410 ns, 3.111 ns (signoff-05) | 0.212 ns, 1.663 ns (signoff-07) | 0.245 ns, 2.140 ns (signoff-08) | 0.442 ns with the capture groups' 0.2 to 0.3 ns offset, 2.073 ns (signoff-09) |
 
 ## What is open
 
-signoff/pending holds three rows, the project's own, none of them a sign-off check:
+signoff/pending holds five rows, the project's own, none of them a sign-off check:
+
+- `32k-global-route-overflow`: the 32 KB derivative's last incremental route
+  before detailed routing leaves 3 tracks at the gap column's east edge, where
+  the capture registers of ways 1 and 2 and the write-back buffer cross beside
+  the east column's rows, so report-gap-column fails; the full route has none.
+- `32k-views-register-in`: the derivative's Liberty view gives the AXI4-Lite
+  inputs' setup at the slow corner 43.5 ps worse than the flat timing, because
+  a 1,244 um input wire between a north pin and its buffer is lumped into the
+  pin, so check-views fails.
 
 - `fast-global-route-overflow`: the 150 MHz grade's full global route keeps 3
   tracks of overflow and 1 before detailed routing, none in the gap column, so
@@ -94,8 +123,9 @@ and LVS groups pass.
 
 These items stay open in the current releases:
 
-- The design-rule check runs without the kit's extra rules, two of whose six
-  parts had not ended after 90 minutes.
+- The design-rule check of `make signoff` runs without the kit's extra rules;
+  run once on release 1.5's GDS they ended in all six parts after 113 minutes
+  with no marker (run drc-01, `make drc-extra-fast`).
 - Density is not checked, because no fill is drawn, and the chip checks it after
   its own fill.
 - The power and the IR drop rest on the macros' typical-only power data.
@@ -129,7 +159,10 @@ scan check, the scan shift through every chain and the four-state reset. The
 ECO's patched copy is given sign-off's lock, design and bench checks and the
 equivalence of its synthesis with its RTL. The derivative and the 150 MHz grade
 are each taken through global placement with their checks, `signoff run
---early` and their floorplan and scan check (16 steps).
+--early` and their floorplan and scan check. The 32 KB derivative's patched
+copy is given sign-off's lock, design and bench checks, its synthesis, its flow
+through global placement with its checks, `signoff run --early` and its
+floorplan and scan check (21 steps).
 
 `make signoff` needs the sign-off command `signoff` on the machine. It builds
 release 1.0 to GDS, runs a first sign-off pass for parasitics, power and IR,
@@ -140,7 +173,10 @@ ECO on release 1.0's routed database (views in views/way_disable/), and for the
 derivative (`make signoff-compact`, log in build/compact/signoff.log, views in
 views/compact/) and then for the 150 MHz grade (`make signoff-fast`, log in
 build/fast/signoff.log, views in views/fast/), whose own checks add the
-comparison of its abstract's pins with release 1.1's (`make fast-check-pins`). A
+comparison of its abstract's pins with release 1.1's (`make fast-check-pins`),
+and, after the ECO, for the 32 KB derivative (`make signoff-32k`, log in
+build/32k/signoff.log, views in views/32k/). `make drc-extra-fast` runs the
+kit's extra design rules on the grade's GDS, outside `make signoff`. A
 configuration is signed off only when the sign-off command reports SIGNOFF PASS
 for it. The committed LEF, Liberty views, tap map and IR summary are held to the
 build by sign-off.
