@@ -983,3 +983,55 @@ Skipped, unmet or not known in release 1.5, with the reason:
   the power and drop on the macros' typical-only power data, mutants 8 and 18
   surviving. The grade has no RTL patch, so no mutant stands on a patch line of
   its own; release 1.1's patch lines keep the mutants of run way-disable-01.
+
+
+Release 1.6
+-----------
+
+Release 1.6 is the 32 KB derivative of release 1.1: 512 sets in 512-deep
+macros, the RTL and bench patches of ``32k/``, release 1.0's constraints and an
+outline of 2,806.56 x 1,753.92 um (*uvira-lsu specification*, section Release
+1.6: the 32 KB derivative). It is the design of commit 712e0a4, signed off in
+run signoff-09 (SIGNOFF PASS, 31 checks), with two targets missed.
+
+.. list-table:: Release 1.6 against release 1.1 (runs signoff-09 and signoff-08)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Release 1.6
+   * - setup, slow corner: macro read, macro inputs, load word, memory test
+     - +0.235 ns, over +0.5, over +0.5, over +0.5
+     - +0.327, +0.274, +0.315, +0.331 ns
+   * - setup, clock-gate enables, miss table, ports
+     - +0.261 ns, over +0.5, over +0.5
+     - +0.723, +0.604, +0.783 ns
+   * - hold, fast corner, worst
+     - +0.027 ns (macro inputs)
+     - +0.061 ns (macro inputs)
+   * - clock insertion (mean, slow), skew, offsets
+     - 2.888 ns, 0.371 ns, none
+     - 2.073 ns, 0.442 ns, capture groups 0.20 to 0.30 ns after their macros
+   * - cell area, instances after synthesis
+     - 720,623 um2, 32,801
+     - 930,198 um2, 43,072 (the LRU unit +10,613 with the hierarchy kept)
+   * - macro area, die area
+     - 943,398 um2, 3,336,587 um2
+     - 1,519,699 um2, 4,922,482 um2
+   * - power, clock power
+     - 46.48 mW, 9.78 mW
+     - 50.53 mW, 9.92 mW
+   * - IR drop at 1.25 times, VDD and VSS
+     - 5.83 and 6.01 mV
+     - 8.50 and 9.68 mV
+   * - overflow, wire length
+     - 19 tracks (release 1.0's), 4.43 m
+     - none in the full route, 3 tracks before detailed routing, 5.26 m
+
+Unmet: 3 tracks of global-route overflow before detailed routing at the gap
+column's east mouths, so report-gap-column fails (three aimed attempts, runs
+32k-04 to 32k-06), and the Liberty view of the AXI4-Lite inputs' setup at the
+slow corner, 43.5 ps pessimistic against the flat timing. Both stand in
+signoff/pending. ``make release`` was not run on this build. The kit's extra
+design rules were run once on release 1.5's GDS and found nothing (run drc-01).
