@@ -4009,6 +4009,226 @@ The power lies under both estimates. Of the 50.53 mW, the macros take
 16.29 mW, the registers 19.42 mW and the clock tree 9.92 mW.
 
 
+Release 1.7: the low-power part
+-------------------------------
+
+Release 1.7 is release 1.1's function, the WAY_DISABLE register included, with
+its power over the power virus cut to at most 39.5 mW, 85% of release 1.1's
+46.48 mW. It keeps release 1.1's outline, pins, taps, clocks, modes, port
+budgets, latencies and hit throughput, so that the chip can take either part,
+and its bench is release 1.1's, unchanged. The power virus is the bench run
+``+test=workload`` from ``workload_start_ns`` to ``workload_end_ns``, as for
+release 1.1, and must do at least release 1.1's work in each cycle (10,321
+accesses in 15,459 cycles, 0.6676 a cycle). The part is synthesized with clock
+gates from the registers' enables, carries the clock gates of the RTL patch in
+``lp/``, and is laid out afresh with the settings of ``flow/lp.mk`` over
+``flow/config.mk``. It is signed off by ``signoff/uvira_lsu_lp.toml``, which
+includes the part's locked limits.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run lp-01 traced release 1.1's sign-off power table instance by instance
+(``make power-trace``), following each register's clock pin through the routed
+netlist to a clock gate or to a clock port. A register clocked every cycle
+draws 5.61 uW on ``clk_core``, whether or not it takes a new value, and a
+register behind a gate draws 0.11 to 2.85 uW by how often its gate opens.
+
+.. list-table:: Release 1.1 over the power virus (run lp-01)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - Cells
+     - mW
+   * - registers, every cycle, with an enable
+     - 1,613
+     - 8.57
+   * - registers, every cycle, without an enable
+     - 1,270
+     - 7.59
+   * - registers behind a clock gate
+     - 3,248
+     - 2.88
+   * - clock tree above the gates
+     - 924
+     - 8.97
+   * - clock tree below the gates
+     - 895
+     - 0.65
+   * - clock gates
+     - 57
+     - 0.16
+   * - tag macros (four)
+     - 4
+     - 7.57
+   * - data macros (eight)
+     - 8
+     - 5.03
+   * - combinational logic
+     - 34,241
+     - 5.06
+   * - total
+     -
+     - 46.48
+
+Of the tree above the gates, 8.36 mW serves the 2,883 registers clocked every
+cycle, 0.44 mW the gates and 0.17 mW the macros. The every-cycle registers with
+an enable lie in ``u_csr`` (448), ``u_refill`` (432), ``u_pipe`` (411) and
+``u_thread_switch`` (186). None of ``u_csr``'s 750 registers is gated: its
+counters, error capture and snapshot draw 4.06 mW, though the counters' upper
+bytes change once in 256 counts and the snapshot only on a command.
+
+Plan
+~~~~
+
+The plan cuts the power of registers that are clocked without taking a new
+value, and the tree that clocks them. The saving expected for each means is
+taken from run lp-01's figures: a register that moves behind a gate saves
+5.61 uW less the 0.4 to 1.3 uW that it draws behind a gate that opens on a few
+percent of cycles, and the tree above the gates falls with the share of its
+clock pins that move behind a gate.
+
+.. list-table:: Means and expected figures
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Class
+     - Means
+     - Release 1.1
+     - Saving expected
+     - Expected after
+   * - registers with an enable outside ``u_csr``
+     - synthesis turns each enable shared by enough bits into a clock gate at
+       the registers (about 1,130 bits in 240 gates, chiefly the refill's beat
+       buffers, the thread switch's per-thread state and the pipeline's
+       per-thread and victim registers)
+     - 1,165 bits, 6.1 mW
+     - 4.6 mW
+     - 1.5 mW
+   * - ``u_csr``
+     - gates written in the RTL: each counter's low byte on a count or a clear,
+       its upper bytes and carry flags on the low byte's carry or a clear, the
+       error capture on an error event or its clear, the snapshot on the
+       SNAPSHOT command
+     - 750, 4.06 mW
+     - 3.3 mW
+     - 0.8 mW
+   * - clock tree
+     - each gate placed at the middle of its registers, so that the leaf nets
+       of gated registers hang below their gate; buffers 400 um apart rather
+       than 100 um, with a skew bound of 0.15 ns, as in release 1.5
+     - 9.62 mW in 1,819 cells
+     - 3.5 mW
+     - 6.1 mW
+   * - clock gates
+     - about 260 more
+     - 57, 0.16 mW
+     - -0.7 mW
+     - 0.9 mW
+   * - macros
+     - none (see below)
+     - 12.59 mW
+     - 0
+     - 12.6 mW
+   * - combinational logic
+     - the enables' multiplexers that the gates replace
+     - 5.06 mW
+     - 0.3 mW
+     - 4.8 mW
+   * - total
+     -
+     - 46.48 mW
+     - 11.0 mW
+     - about 35.5 mW
+
+The total expected is 35.5 mW, 4 mW under the bound. The clock tree's figure is
+the least certain, since it rests on the tree builder spending as many buffers
+per clock pin as in release 1.1.
+
+Three means that fit such a block are left out. The pipeline's data registers
+(``s1_addr``, ``s1_pc``, ``s1_wdata`` and their copies in S2 to S4, about 760
+bits) load on every cycle because nothing reads them while their stage is
+empty. Holding them in empty slots would save at most a third of their 4.3 mW,
+since the power virus fills two slots in three. Some of them also reach ports
+in empty cycles: ``ex_rsp_data`` takes S4's aligned data whenever the response
+slot is free, valid or not, and ``fe_flush_tid`` takes the switching thread's
+number in every cycle, so a held value would show at a port. Every lookup reads all four tag macros, and every load the four data
+macros of its bank, because the hit way is known only a cycle later and the hit
+latency must stay at four cycles. No tag write leaves a tag unchanged: a
+dirty-bit write is queued only when a store hits a clean line, and refills,
+victims and repairs always write a new word.
+
+RTL patch
+~~~~~~~~~
+
+The patch ``lp/low_power_rtl.patch`` touches ``lsu_csr`` alone, and the top's
+connection of ``scan_en`` to it. Each gate is an ``lsu_clock_gate`` on
+``clk_core`` with its test enable on ``scan_en``, so that it is open in shift
+mode. Each register behind a gate takes its next value from the same logic as
+in release 1.1, so in a cycle where its gate is open it loads exactly what
+release 1.1 loads. In a cycle where its gate is closed, release 1.1's logic
+would have loaded the value the register already holds, which an assertion in
+the patched RTL checks in every bench run.
+
+.. list-table:: Gates of the RTL patch
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``g_counter[k].u_low_gate``, nine
+     - ``count[k][7:0]``
+     - a clear of counter k, or a nonzero increment
+   * - ``g_counter[k].u_high_gate``, nine
+     - ``count[k][31:8]``, ``full[k]``
+     - a clear of counter k, or a carry out of its low byte
+   * - ``u_error_gate``
+     - ``parity_valid``, ``parity_dirty``, ``parity_last_way``,
+       ``parity_set``, ``error_addr``
+     - a parity error, a read or write error, or CLEAR_ERRORS
+   * - ``u_snap_gate``
+     - ``snap_count``, ``snap_parity_*``, ``snap_error_addr``
+     - SNAPSHOT
+
+No port sees a difference: every register of the patch holds release 1.1's
+value in every cycle, and the patch changes no other logic, so the registers'
+readers, the read data of the register port, see release 1.1's values. The
+upper bytes follow from the counter's structure (section Registers): a byte
+steps only when the low byte carries out, so with no carry and no clear every
+upper byte and flag loads itself. A counter that saturates has carried out of
+its low byte in that cycle.
+
+The gates that synthesis infers are proved, with the placed and stitched
+netlist against the patched RTL, by the equivalence check with synthesis's
+hints (``make lp-equiv``), in which a gate stands for its enable and
+``scan_en`` is held at 0. Synthesis reads constraints of its own
+(``constraints/lp/synth.sdc``): it gates no enable of registers whose clear
+comes from an input under a path exception or one timed on both clocks, so the
+resets' release bounds are left out there and ``test_mode``, held at 0, is
+timed on ``clk_core`` alone. Layout and sign-off read release 1.1's
+constraints as written. The test enables of the inferred gates come tied low
+from synthesis; the layout's scan step joins each to ``scan_en``.
+
+Each gate's check is seen to fail: ``make lp-equiv-narrowed`` narrows one
+inferred gate's enable in a copy of the placed netlist to its AND with another
+gate's enable, and the proof must fail, and the sign-off configuration plants
+four faults, each a patch that narrows one kind of gate of the RTL patch, which
+must fail the bench on its assertion.
+
+Layout
+~~~~~~
+
+The layout starts from release 1.5's settings, which closed the 150 MHz grade
+in this outline with release 1.1's pins and taps: read data captured at the
+macro pins, each pair's read logic along its pin edges, column straps at twice
+the pitch, the clock tree as above and the route ECO at sign-off's extraction.
+At 133 MHz these leave margin in setup, so the tree's buffers can be spread for
+power. Release 1.5 kept 3 tracks of overflow, 1 before detailed routing, which
+the part must bring to none with about 2,900 fewer cells than release 1.1.
+
+
 Timing budget
 -------------
 
