@@ -9,11 +9,11 @@ EQCHECK := eqcheck
 # synthesis
 define run-synthesis
 	rm -rf $(SYNTH_DIR)/stages
-	DESIGN_TOP=$(TOP) DESIGN_FILES="$(RTL_FILES)" DESIGN_SDC=$(FLOW_SDC) DESIGN_RESETS="$(RESETS)" \
+	DESIGN_TOP=$(TOP) DESIGN_FILES="$(RTL_FILES)" DESIGN_SDC=$(SYNTH_SDC) DESIGN_RESETS="$(RESETS)" \
 	STD_SLOW_LIB=$(STD_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
 	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS) DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" \
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" $(GATESYN) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|Note): \[(FLOW-040|OUT-012|PROOF-001)\]' $(SYNTH_DIR)/synth.log
 endef
 
@@ -58,9 +58,11 @@ define run-equivalence
 		> $(EQUIV_REAL)/ref.log 2>&1 || { tail -20 $(EQUIV_REAL)/ref.log; exit 1; }
 	python3 tools/drop_port.py scan_out $(PLACED_NETLIST) $(EQUIV_REAL)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_REAL)/in/stages
+	clock_gates=; [ -z "$(CLOCK_GATE_CELL)" ] || clock_gates='clock_gates: as_enables'; \
 	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQUIV_REAL)/in/ref.found; then golden_x=dont_care; fi; \
 	sed -e 's|@STD_LIB@|$(STD_SLOW_LIB)|' -e "s|@MACRO_LIBS@|'$(subst $(space),'$(comma) ',$(strip $(MACRO_SLOW_LIBS)))'|" \
-		-e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(EQUIV_REAL)/job.yaml
+		-e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+		-e "s|^@CLOCK_GATES@$$|$$clock_gates|" -e '/^$$/d' tools/equiv.yaml > $(EQUIV_REAL)/job.yaml
 	cd $(EQUIV_REAL) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -15 $(EQUIV_REAL)/equiv.log; exit $$status
 endef

@@ -15,6 +15,16 @@ foreach lef $::env(MACRO_LEFS) {
 
 # cells the layout flow bars, the clock gate included
 set_dont_use $::env(DONT_USE_CELLS)
+
+# clock gates from the registers' enables, where a configuration names the gate cell
+set clock_gate_cell ""
+if {[info exists ::env(CLOCK_GATE_CELL)]} {
+    set clock_gate_cell $::env(CLOCK_GATE_CELL)
+}
+if {$clock_gate_cell ne ""} {
+    unset_dont_use $clock_gate_cell
+    set_clock_gating -cells $clock_gate_cell
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -37,6 +47,9 @@ read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(DE
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
+if {$clock_gate_cell ne ""} {
+    write_hints $out_dir/hints
+}
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
