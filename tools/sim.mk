@@ -92,3 +92,12 @@ define run-reset-x-broken
 	echo "reset-x on the copy without the reset of $(3): $$failed of 3 runs failed"; \
 	[ $$failed -eq 3 ]
 endef
+
+# one run of the testbench, plusargs $(2), on the netlist $(1) with the bench's macro models, its
+# log in $(3); passes when the bench's last line is BENCH PASS
+define run-netlist-bench
+	$(SIM) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) -nospecify +define+FUNCTIONAL \
+		$(addprefix -v ,$(MACRO_CORE_MODEL) $(CELL_MODELS)) $(BENCH_FILES) $(BENCH_MODELS) $(1) $(2) > $(3) 2>&1; \
+	grep -E '^(FAIL|BENCH)' $(3) | head -4; \
+	[ "$$(grep -v '^poppy:' $(3) | tail -1)" = "BENCH PASS" ]
+endef
