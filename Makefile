@@ -20,6 +20,10 @@ BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_RUNS := $(call design,[p.replace(" "$(comma) "$(comma)") for p in d["bench"]["plusargs"]])
 FLOW_SDC := constraints/flow.sdc
+# synthesis reads the flow's constraints unless a configuration names its own, and infers clock
+# gates only where a configuration names the gate cell
+SYNTH_SDC = $(FLOW_SDC)
+CLOCK_GATE_CELL :=
 MODE_SDC_DIR := constraints
 MODE_SDCS := $(MODE_SDC_DIR)/func.sdc $(MODE_SDC_DIR)/mbist.sdc $(MODE_SDC_DIR)/shift.sdc
 SDC_PARTS := constraints/clocks.tcl constraints/ports.tcl
@@ -85,8 +89,8 @@ all: finish
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call sum-inputs,design.json $(RTL_FILES) $(FLOW_SDC) $(SDC_PARTS) tools/synth.tcl tools/flow.mk,\
-		$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) "$(DONT_USE_CELLS)" "$(DESIGN_PARAMETERS)" $(THREADS))
+	$(call sum-inputs,design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SDC) $(SDC_PARTS) tools/synth.tcl tools/flow.mk,\
+		$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) "$(DONT_USE_CELLS)" "$(DESIGN_PARAMETERS)" "$(CLOCK_GATE_CELL)" $(THREADS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	$(run-synthesis)
@@ -490,24 +494,27 @@ final-def: $(VIEWS_LAYOUT_DONE)
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-# all five designs: release 1.0, the way-disable ECO on its routed database, the compact derivative,
-# the 150 MHz grade and the 32 KB derivative. The last three need only the patched copy: the compact
-# derivative and the grade run one after the other beside the first two, and the 32 KB derivative
-# after the ECO, each with its output in its own log.
+# all six designs: release 1.0, the way-disable ECO on its routed database, the low-power part, the
+# compact derivative, the 150 MHz grade and the 32 KB derivative. Two chains of one sign-off at a time
+# run side by side: release 1.0, the ECO and the low-power part, whose power trace is set beside the
+# ECO's; and the compact derivative, the grade and the 32 KB derivative, which need only the patched
+# copy. Each of the last four has its output in its own log.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-synth || exit 1; \
-	mkdir -p $(COMPACT_DIR) $(FAST_DIR) $(K32_DIR); \
+	mkdir -p $(COMPACT_DIR) $(FAST_DIR) $(K32_DIR) $(LP_DIR); \
 	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1; compact=$$?; \
 	  $(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1; fast=$$?; \
-	  exit $$((compact | fast)); } & beside=$$!; \
+	  $(MAKE) --no-print-directory signoff-32k > $(K32_DIR)/signoff.log 2>&1; k32=$$?; \
+	  exit $$((compact | fast | k32)); } & beside=$$!; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-32k > $(K32_DIR)/signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-lp > $(LP_DIR)/signoff.log 2>&1 || status=1; \
 	wait $$beside || status=1; \
 	echo "== signoff-compact ($(COMPACT_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(COMPACT_DIR)/signoff.log; \
 	echo "== signoff-fast ($(FAST_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(FAST_DIR)/signoff.log; \
 	echo "== signoff-32k ($(K32_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(K32_DIR)/signoff.log; \
+	echo "== signoff-lp ($(LP_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(LP_DIR)/signoff.log; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/gds.done
@@ -527,7 +534,7 @@ signoff-release: $(FLOW_DIR)/gds.done
 
 # the release bars on the layouts and views that make signoff left, a target for each configuration;
 # every one runs, and the last line counts them
-RELEASE_TARGETS := release-base release-eco release-compact release-fast release-32k
+RELEASE_TARGETS := release-base release-eco release-compact release-fast release-32k release-lp
 .PHONY: $(RELEASE_TARGETS)
 
 release:
@@ -558,7 +565,8 @@ release-fast:
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv \
 	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-early fast-check-floorplan \
-	32k-signoff-ci 32k-synth 32k-ci-flow 32k-early 32k-check-floorplan
+	32k-signoff-ci 32k-synth 32k-ci-flow 32k-early 32k-check-floorplan \
+	lp-signoff-ci lp-synth lp-ci-flow lp-equiv lp-equiv-narrowed lp-early lp-check-floorplan
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -1004,3 +1012,166 @@ unit-counts: eco-sources 32k-sources
 		--label 'release 1.1' --counts $(ECO_DIR)/synth-units/counts.txt \
 		--label 'release 1.6' --counts $(K32_DIR)/synth-units/counts.txt \
 		--out $(K32_DIR)/unit_counts.txt $(ECO_DIR)/synth-units/$(TOP).v $(K32_DIR)/synth-units/$(TOP).v
+
+# Release 1.7: the low-power part of release 1.1. Release 1.1's patched sources with the patches of lp/
+# applied to a copy, synthesized with clock gates from the registers' enables against constraints of
+# its own, and laid out afresh in release 1.1's outline, pins and taps, with the settings of flow/lp.mk.
+LP_NAME := lp
+LP_DIR := build/$(LP_NAME)
+LP_SOURCES := $(LP_DIR)/src
+LP_PATCHES := $(sort $(wildcard lp/*.patch))
+LP_DESIGN := lp/design.json
+LP_CONFIG := signoff/$(TOP)_$(LP_NAME).toml
+LP_FLOW := build/flow-$(LP_NAME)
+LP_RESULTS := $(LP_FLOW)/results/ihp-sg13g2/$(TOP)/base
+LP_CHECK_ARGS :=
+LP_FLOW_VARS = DESIGN_JSON=$(LP_DESIGN) SYNTH_DIR=$(LP_DIR)/synth SYNTH_RECORD=$(LP_DIR)/synth/cells.txt \
+	SYNTH_SDC=constraints/lp/synth.sdc CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+	FLOW_DIR=$(LP_FLOW) LAYOUT_CONFIG=flow/lp.mk FLOORPLAN_CHECK_ARGS='$(LP_CHECK_ARGS)' \
+	SIGNOFF_CONFIG=$(LP_CONFIG) EARLY_DIR=$(LP_DIR)/signoff-early
+LP_VARS = $(LP_FLOW_VARS) VIEWS_DIR=$(LP_DIR)/views VIEWS_LOGS=$(LP_DIR)/views-logs \
+	SIGNOFF_PRE_DIR=$(LP_DIR)/signoff-pre SIGNOFF_DIR=$(LP_DIR)/signoff VIEWS_CHECK_DIR=$(LP_DIR)/views-check \
+	VIEWS_KNOWN_DIFFERENCES=views/$(LP_NAME)/known_differences.txt REPORTS_DIR=$(LP_DIR)/reports \
+	IR_VOLTAGES=$(LP_DIR)/signoff/ir CROSSING_SPEF_DIR=$(LP_DIR)/signoff/parasitics \
+	SCAN_DIR=$(LP_DIR)/scan RESET_X_DIR=$(LP_DIR)/reset-x
+LP_STAGES := floorplan global-place place cts route finish gds
+.PHONY: lp-sources lp-synth lp-bench lp-lint $(LP_STAGES:%=lp-%) lp-ci-flow lp-early lp-check-floorplan lp-signoff-ci \
+	lp-equiv lp-equiv-run lp-equiv-narrowed lp-views lp-reports lp-trace lp-check-views lp-check-pins signoff-lp release-lp
+
+lp-sources: $(LP_SOURCES)/applied.done
+
+$(LP_SOURCES)/inputs.sum: $(ECO_SOURCES)/applied.done FORCE
+	$(call sum-inputs,$(LP_PATCHES) $(wildcard $(ECO_SOURCES)/rtl/*.sv) $(wildcard $(ECO_SOURCES)/tb/*.sv) \
+		$(wildcard $(ECO_SOURCES)/tb/*/*),)
+
+$(LP_SOURCES)/applied.done: $(LP_SOURCES)/inputs.sum
+	rm -rf $(LP_SOURCES)/rtl $(LP_SOURCES)/tb
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+lp-bench: lp-sources
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(LP_DESIGN) SIGNOFF_CONFIG=$(LP_CONFIG) BENCH_DIR=$(LP_DIR)/bench
+
+lp-lint: lp-sources
+	$(MAKE) --no-print-directory lint DESIGN_JSON=$(LP_DESIGN) LINT_DIR=$(LP_DIR)/lint
+
+lp-synth: lp-sources
+	$(MAKE) --no-print-directory synth $(LP_FLOW_VARS)
+
+$(LP_STAGES:%=lp-%): lp-%: lp-sources
+	$(MAKE) --no-print-directory $* $(LP_FLOW_VARS)
+
+lp-ci-flow: lp-sources
+	$(MAKE) --no-print-directory ci-flow $(LP_FLOW_VARS)
+
+lp-early: lp-sources
+	$(MAKE) --no-print-directory early $(LP_FLOW_VARS)
+
+lp-check-floorplan: lp-sources
+	$(MAKE) --no-print-directory check-floorplan $(LP_FLOW_VARS)
+
+# sign-off's lock, design and bench checks on the patched copy
+lp-signoff-ci: lp-sources
+	signoff run $(LP_CONFIG) -j $(THREADS) --only $(ECO_CI_CHECKS) --out $(LP_DIR)/signoff-ci
+
+# the clock gates that synthesis inferred, proved with the placed, stitched netlist against the patched RTL
+lp-equiv: lp-ci-flow
+	$(MAKE) --no-print-directory lp-equiv-run $(LP_FLOW_VARS) PLACED_NETLIST=$(LP_FLOW)/placed/$(TOP).v \
+		EQUIV_REAL=$(realpath build)/lp/equiv
+
+lp-equiv-run:
+	$(run-equivalence)
+
+# The inferred gates' check seen to fail: the bench's directed run passes on the synthesized netlist
+# and fails on a copy in which one inferred gate's enable is narrowed to its AND with an input bit.
+# The proof itself ends undecided on such a copy, which fails it too, but names no difference.
+lp-equiv-narrowed: lp-synth
+	mkdir -p $(LP_DIR)/narrowed
+	python3 scripts/narrow_gate.py --netlist $(LP_DIR)/synth/$(TOP).v --out $(LP_DIR)/narrowed/$(TOP).v \
+		> $(LP_DIR)/narrowed/narrow.log
+	cat $(LP_DIR)/narrowed/narrow.log
+	$(MAKE) --no-print-directory lp-netlist-bench DESIGN_JSON=$(LP_DESIGN) SIGNOFF_CONFIG=$(LP_CONFIG) NETLIST=$(LP_DIR)/synth/$(TOP).v LOG=$(LP_DIR)/narrowed/clean.log \
+		|| { echo "lp-equiv-narrowed: the directed run fails on the synthesized netlist"; exit 1; }
+	if $(MAKE) --no-print-directory lp-netlist-bench DESIGN_JSON=$(LP_DESIGN) SIGNOFF_CONFIG=$(LP_CONFIG) NETLIST=$(LP_DIR)/narrowed/$(TOP).v LOG=$(LP_DIR)/narrowed/narrowed.log; then \
+		echo "lp-equiv-narrowed: the directed run passes with a narrowed enable"; exit 1; fi
+	echo "lp-equiv-narrowed: the narrowed enable fails the directed run"
+
+.PHONY: lp-netlist-bench
+lp-netlist-bench:
+	$(call run-netlist-bench,$(NETLIST),+test=directed,$(LOG))
+
+lp-views: lp-gds
+	$(MAKE) --no-print-directory views $(LP_VARS)
+
+lp-reports: lp-gds
+	$(MAKE) --no-print-directory reports $(LP_VARS)
+
+lp-check-views: lp-views
+	$(MAKE) --no-print-directory check-views $(LP_VARS)
+
+lp-trace: lp-gds
+	$(MAKE) --no-print-directory trace $(LP_VARS)
+
+# the part's abstract against release 1.1's: outline, every signal pin's layer and shape, and the
+# supply pins under the taps
+lp-check-pins: lp-views
+	python3 scripts/compare_lef_pins.py --reference views/way_disable/$(TOP).lef --grade $(LP_DIR)/views/$(TOP).lef \
+		--taps views/way_disable/taps.csv
+
+# the part's sign-off and own checks, as for the 150 MHz grade, with its power traced against release 1.1's
+signoff-lp: lp-sources
+	status=0; \
+	$(MAKE) --no-print-directory lp-synth || status=1; \
+	$(MAKE) --no-print-directory lp-gds || status=1; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(LP_DIR)/signoff-pre || status=1; \
+	$(MAKE) --no-print-directory views $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory report-ir-result $(LP_VARS) IR_VOLTAGES=$(LP_DIR)/signoff-pre/ir || status=1; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --record --out $(LP_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory final-def $(LP_VARS) || status=1; \
+	python3 scripts/check_floorplan.py --def $(LP_FLOW)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+		--config flow/config.mk $(LP_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lp-check-pins || status=1; \
+	$(MAKE) --no-print-directory scan-sim $(LP_VARS) NETLIST=$(LP_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-x-routed $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory reports $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-views $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory lp-power-trace || status=1; \
+	exit $$status
+
+release-lp:
+	signoff run $(LP_CONFIG) -j $(THREADS) --release --out $(LP_DIR)/signoff-release
+
+# Power by class and by unit from a sign-off's table of every instance, each register's clock traced
+# through the routed netlist to a gate or a port. Release 1.1's trace is the default and the baseline
+# that a later layout's trace is set beside, so it is written first.
+
+POWER_TRACE_INSTANCES ?= $(ECO_DIR)/signoff/power/instances.tsv
+POWER_TRACE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+POWER_TRACE_ACTIVITY ?= $(ECO_DIR)/signoff/activity/activity.tcl
+POWER_TRACE_REPORT ?= $(dir $(POWER_TRACE_INSTANCES))../report.json
+POWER_TRACE_DIR ?= $(ECO_DIR)/power-trace
+POWER_TRACE_LABEL ?= release 1.1
+POWER_TRACE_BASELINE ?= $(ECO_DIR)/power-trace/power_trace.json
+POWER_TRACE_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_TRACE_MACRO_LIBERTY ?= $(foreach macro,$(MACROS) $(K32_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# the baseline is left out only where it is the trace being written
+POWER_TRACE_COMPARE = $(if $(POWER_TRACE_BASELINE),$(if $(filter $(abspath $(POWER_TRACE_BASELINE)),$(abspath $(POWER_TRACE_DIR)/power_trace.json)),,--baseline $(POWER_TRACE_BASELINE)))
+
+.PHONY: power-trace lp-power-trace
+
+power-trace:
+	mkdir -p $(POWER_TRACE_DIR)
+	python3 scripts/power_trace.py --instances $(POWER_TRACE_INSTANCES) --netlist $(POWER_TRACE_NETLIST) \
+		$(if $(POWER_TRACE_ACTIVITY),--activity $(POWER_TRACE_ACTIVITY)) --report $(POWER_TRACE_REPORT) \
+		$(foreach lib,$(POWER_TRACE_LIBERTY),--liberty $(lib)) $(foreach lib,$(POWER_TRACE_MACRO_LIBERTY),--macro-liberty $(lib)) \
+		--label '$(POWER_TRACE_LABEL)' $(POWER_TRACE_COMPARE) \
+		--json $(POWER_TRACE_DIR)/power_trace.json --text $(POWER_TRACE_DIR)/power_trace.txt
+	@sed -n '/^Power by class/,/^$$/p' $(POWER_TRACE_DIR)/power_trace.txt
+
+lp-power-trace:
+	$(MAKE) --no-print-directory power-trace
+	$(MAKE) --no-print-directory power-trace POWER_TRACE_INSTANCES=$(LP_DIR)/signoff/power/instances.tsv \
+		POWER_TRACE_NETLIST=$(LP_RESULTS)/6_final.v POWER_TRACE_ACTIVITY=$(LP_DIR)/signoff/activity/activity.tcl \
+		POWER_TRACE_DIR=$(LP_DIR)/power-trace POWER_TRACE_LABEL='release 1.7'

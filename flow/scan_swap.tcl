@@ -62,3 +62,56 @@ foreach inst $flops {
   incr swapped
 }
 utl::info FLW 922 "scan swap: $swapped flops replaced by their scan twins"
+
+# Clock gates that synthesis builds from enables come with their test enable tied low. Each is
+# joined to scan_en, so that every gate is open in shift, and tie cells left without a load go.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]] && [$inst findITerm SCE] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+
+set joined 0
+set tie_nets {}
+foreach inst $gates {
+  set test_pin [$inst findITerm SCE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq "NULL" || $tie_net eq $scan_enable} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tielo* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr joined
+  if {[lsearch -exact $tie_nets $tie_net] < 0} {
+    lappend tie_nets $tie_net
+  }
+}
+
+foreach tie_net $tie_nets {
+  set drivers {}
+  set loads 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach tie $drivers {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+utl::info FLW 923 "scan swap: $joined clock gates joined to scan_en"
