@@ -1036,7 +1036,7 @@ LP_VARS = $(LP_FLOW_VARS) VIEWS_DIR=$(LP_DIR)/views VIEWS_LOGS=$(LP_DIR)/views-l
 	SCAN_DIR=$(LP_DIR)/scan RESET_X_DIR=$(LP_DIR)/reset-x
 LP_STAGES := floorplan global-place place cts route finish gds
 .PHONY: lp-sources lp-synth lp-bench lp-lint $(LP_STAGES:%=lp-%) lp-ci-flow lp-early lp-check-floorplan lp-signoff-ci \
-	lp-equiv lp-equiv-run lp-equiv-narrowed lp-views lp-reports lp-trace lp-check-views lp-check-pins signoff-lp release-lp
+	lp-equiv lp-equiv-run lp-equiv-release11 lp-equiv-narrowed lp-views lp-reports lp-trace lp-check-views lp-check-pins signoff-lp release-lp
 
 lp-sources: $(LP_SOURCES)/applied.done
 
@@ -1082,6 +1082,12 @@ lp-equiv: lp-ci-flow
 
 lp-equiv-run:
 	$(run-equivalence)
+
+# the part's placed netlist against release 1.1's RTL: the register block's gates and the inferred ones
+# stand for their enables, so a pass shows that no port sees the patch with scan_en at 0
+lp-equiv-release11: lp-ci-flow
+	$(MAKE) --no-print-directory lp-equiv-run DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(LP_DIR)/synth CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+		PLACED_NETLIST=$(LP_FLOW)/placed/$(TOP).v EQUIV_REAL=$(realpath build)/lp/equiv-release11
 
 # The inferred gates' check seen to fail: the bench's directed run passes on the synthesized netlist
 # and fails on a copy in which one inferred gate's enable is narrowed to its AND with an input bit.
