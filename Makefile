@@ -1142,6 +1142,9 @@ signoff-lp: lp-sources
 	$(MAKE) --no-print-directory reset-x-routed $(LP_VARS) || status=1; \
 	$(MAKE) --no-print-directory reports $(LP_VARS) || status=1; \
 	$(MAKE) --no-print-directory check-views $(LP_VARS) || status=1; \
+	$(MAKE) --no-print-directory lp-equiv || status=1; \
+	$(MAKE) --no-print-directory lp-equiv-release11 || status=1; \
+	$(MAKE) --no-print-directory lp-equiv-narrowed || status=1; \
 	$(MAKE) --no-print-directory lp-power-trace || status=1; \
 	exit $$status
 
