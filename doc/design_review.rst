@@ -17,7 +17,9 @@ gave cases C12 to C23 and C24 to C35. The 150 MHz grade of release 1.5 was
 reviewed from the requirements, the grade's own and its section of the
 specification alone, which gave cases F1 to F9. The 32 KB derivative of release
 1.6 was reviewed likewise from the requirements and its section of the
-specification alone, which gave cases K1 to K10.
+specification alone, which gave cases K1 to K10. The low-power plan of release
+1.7 was reviewed from the requirements and its section of the specification
+alone, which gave cases P1 to P11.
 
 
 First review
@@ -1001,3 +1003,119 @@ Release 1.6: the 32 KB derivative
        tags, channels of 220.7 um) and, with the tags 2 um from their data rows,
        130.0 um between the tags.
      - run 32k-09
+
+
+Release 1.7: the low-power part
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The new tree changes the clock insertion against release 1.1's (2.877 ns
+       mean), as release 1.5's did, yet the plan says the chip can take either
+       part and sets no insertion figure for it.
+     - major
+     - The insertion is declared a changed hand-off figure: the part's Liberty views
+       carry it, the integration notes give it by corner, and a chip that
+       takes the part in place of release 1.1 retimes its tree. Measured:
+       2.105 ns mean at the slow corner, skew 0.318 ns.
+     - run lp-03s, make reports (clocks), doc/integration.rst
+   * - P2
+     - The assertions compare each register with the patch's own next-state logic, so
+       no check ties the patched ``lsu_csr`` to release 1.1's, the saturation
+       branch is never simulated, and each planted fault removes a whole
+       enable.
+     - major
+     - The part's placed netlist is proved against release 1.1's RTL with each gate
+       standing for its enable (``make lp-equiv-release11``), which covers
+       every term and saturation; seven faults, one per enable term that the
+       bench reaches, fail the bench on their assertion. The fault without the
+       upper-byte clear passes the bench and is kept out of the configuration,
+       as the specification says.
+     - make lp-equiv-release11, sign-off faults
+   * - P3
+     - Synthesis may gate port registers whose enables come from input ports in the
+       same cycle (``ex_rsp_*`` on ``ex_rsp_ready``, ``m_axi_wdata`` on
+       ``m_axi_wready``), which shortens those inputs' budgets at the gates
+       and moves port registers onto gated branches.
+     - major
+     - No exclusion list: sign-off times every gating check and every port budget at
+       every corner, and checks the skew of port registers; all pass, with
+       setup +0.363 ns and the views within 7 ps of the flat timing on every
+       interface.
+     - run lp-03s (slack, clocks, electrical), make check-views
+   * - P4
+     - The timing budget has no row for the gates' enables at 133 MHz, and shift-mode
+       hold between gated and ungated chain neighbours is not addressed.
+     - moderate
+     - The gating checks, and hold in shift mode, are judged by sign-off in every
+       mode and corner rather than by a budget row; both pass.
+     - run lp-03s (slack, corners)
+   * - P5
+     - The tree's 3.5 mW saving is not derived, leaves out the new gates' clock pins,
+       and release 1.5's tree with the same settings saved nothing measurable.
+     - moderate
+     - The figure stood as the plan's estimate. Measured: the tree and gates together
+       7.62 mW against 9.78 mW, 2.2 mW saved against the 2.8 mW expected; the
+       bound is met by 4.0 mW.
+     - runs lp-02, lp-03s (power trace)
+   * - P6
+     - Some gates open on many cycles (the refill's beat register on
+       ``m_axi_rready``), and the plan's table of means does not add up to the
+       totals; the cited section Registers does not exist.
+     - moderate
+     - The table gains the unchanged classes (8.89 mW), and the cite names the
+       counter's code and the interface's section Registers. Measured by unit:
+       ``u_refill`` 2.36 to 0.60 mW.
+     - run lp-03s (power trace)
+   * - P7
+     - The layout starts from settings that kept 3 tracks of overflow, and the 2,900
+       fewer cells are not derived.
+     - moderate
+     - The count is synthesis's (29,915 against 32,801). The overflow was traced in
+       each run and three attempts aimed at its causes; none in the full
+       route, 4 tracks before detailed routing remain, listed in
+       signoff/pending.
+     - runs lp-02 to lp-05
+   * - P8
+     - The inferred gates exist only in the netlist, and their test enables, tied low
+       by synthesis, are not checked.
+     - moderate
+     - The layout's scan step joins each tied test enable to ``scan_en`` (243 gates)
+       and reports the count. The scan shift through every chain of the routed
+       netlist passes, and it fails where a gate stays closed in shift while its
+       enable is low; no run forces every functional enable low.
+     - make scan-sim, run lp-03s
+   * - P9
+     - The power's activity and model basis is not stated, and no IR drop is
+       expected.
+     - minor
+     - The specification marks the macros' power as resting on typical-only data and
+       on sign-off's weighting of their energies (run lp-01); sign-off
+       simulates the gated netlist's activity. Measured drop: 6.73 and 7.27 mV
+       at 1.25 times, 4.83 mV at the west port registers.
+     - run lp-03s (power, ir), make report-port-ir
+   * - P10
+     - A clk_cfg reset can move the register block's gate enables at any phase of
+       ``clk_core``.
+     - minor
+     - No change: the gate's latch passes a change of its enable only while
+       ``clk_core`` is low, so no partial pulse reaches the registers; release
+       1.1's multiplexers took the same enable, and the contents after such a
+       reset are as in release 1.1.
+     - reasoning only; no run asserts ``rst_cfg_n`` during a command
+   * - P11
+     - Synthesis reads constraints that differ from the signed-off ones, and the rule
+       for ungated registers is not named by register.
+     - minor
+     - ``constraints/lp/synth.sdc`` differs from the flow's only by the two reset
+       bounds left out and ``test_mode`` on one clock; the registers left
+       ungated are those of the power trace's every-cycle list, by unit.
+     - runs lp-02, lp-03s

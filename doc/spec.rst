@@ -4136,6 +4136,11 @@ clock pins that move behind a gate.
      - 5.06 mW
      - 0.3 mW
      - 4.8 mW
+   * - registers without an enable, and registers already behind a gate
+     - none
+     - 8.89 mW
+     - 0
+     - 8.9 mW
    * - total
      -
      - 46.48 mW
@@ -4195,10 +4200,21 @@ the patched RTL checks in every bench run.
 No port sees a difference: every register of the patch holds release 1.1's
 value in every cycle, and the patch changes no other logic, so the registers'
 readers, the read data of the register port, see release 1.1's values. The
-upper bytes follow from the counter's structure (section Registers): a byte
-steps only when the low byte carries out, so with no carry and no clear every
-upper byte and flag loads itself. A counter that saturates has carried out of
-its low byte in that cycle.
+upper bytes follow from the counter's structure in ``lsu_csr``: a byte steps
+only when the low byte carries out, so with no carry and no clear every upper
+byte and flag loads itself. A counter that saturates (*uvira-lsu interface*,
+section Registers) has carried out of its low byte in that cycle. The
+assertions compare each register with the patch's own next-state logic, which
+is release 1.1's logic moved into a combinational block. That the patched
+``lsu_csr`` keeps release 1.1's behaviour at its ports is shown by the
+bench's runs on the patched RTL, and the gates' enables by the faults below.
+The bench never clears a counter whose upper bytes have counted, so a fault
+that leaves the clear out of the upper-byte gate's enable
+(``lp/faults/counter_high_clear.patch``) passes it, and no bench run reaches
+the saturation branch. Both are covered by the proof of the part's placed
+netlist against release 1.1's RTL (``make lp-equiv-release11``), in which each
+gate stands for its enable and ``scan_en`` is held at 0: it passes, so no port
+sees the patch or the inferred gates in any cycle from reset.
 
 The gates that synthesis infers are proved, with the placed and stitched
 netlist against the patched RTL, by the equivalence check with synthesis's
@@ -4211,11 +4227,21 @@ timed on ``clk_core`` alone. Layout and sign-off read release 1.1's
 constraints as written. The test enables of the inferred gates come tied low
 from synthesis; the layout's scan step joins each to ``scan_en``.
 
-Each gate's check is seen to fail: ``make lp-equiv-narrowed`` narrows one
-inferred gate's enable in a copy of the placed netlist to its AND with another
-gate's enable, and the proof must fail, and the sign-off configuration plants
-four faults, each a patch that narrows one kind of gate of the RTL patch, which
-must fail the bench on its assertion.
+Each kind of check is seen to fail. ``make lp-equiv-narrowed`` narrows one
+inferred gate's enable in a copy of the synthesized netlist to its AND with an
+input bit; the bench's directed run passes on the netlist and must fail on the
+copy. The proof on such a copy ends undecided after its time budget, which
+fails the proof too but names no difference. The sign-off configuration plants
+seven faults, each a patch that leaves one term out of an enable of the RTL
+patch, and each must fail the bench on its assertion.
+
+The gates open in shift mode by their test enables, which ``make scan-sim``
+exercises by shifting through every chain of the routed netlist from reset,
+where every functional enable is low. The enables of the register block's gates
+come from ``take``, which the clk_cfg reset can clear at any time; the gate's
+latch passes a change only while ``clk_core`` is low, so no partial pulse
+reaches the registers, as for the release 1.1 multiplexers that took the same
+enable.
 
 Layout
 ~~~~~~
@@ -4226,7 +4252,86 @@ macro pins, each pair's read logic along its pin edges, column straps at twice
 the pitch, the clock tree as above and the route ECO at sign-off's extraction.
 At 133 MHz these leave margin in setup, so the tree's buffers can be spread for
 power. Release 1.5 kept 3 tracks of overflow, 1 before detailed routing, which
-the part must bring to none with about 2,900 fewer cells than release 1.1.
+the part must bring to none with about 2,900 fewer cells than release 1.1
+after synthesis (29,915 against 32,801).
+
+The tree changes the clock insertion against release 1.1's (2.89 ns at
+sign-off's slow corner): release 1.5's tree gave 2.10 ns. The part's insertion
+and skew at each corner are given in *uvira-lsu integration notes*, and a chip
+that takes the part in place of release 1.1 retimes its tree to the part's
+Liberty views, which carry that insertion. The power figures rest on the
+macros' typical-only power data and on sign-off's way of weighting the macros'
+read and write energies, which takes the enables as independent and gives
+less than the macros draw (run lp-01); the goal is judged by sign-off's figure.
+
+
+Layout attempts and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run lp-02 laid the part out with the plan's settings and measured 36.20 mW.
+Its global route kept 6 tracks before detailed routing where the west column's
+last strap pair stood in the channel mouth between the rows of ways 2 and 3;
+run lp-03 moved the column straps 162 um from the columns' edges, and its full
+route had none. The repair after global routing then leaves 4 tracks at the
+ends of the capture rows of ways 1 and 2, 2 of them at the gap column's edges,
+where its hold buffers go in at the data macros' write-data pins. Runs lp-04
+and lp-05 moved the hold repair's margin between the two stages (3 and 4
+tracks), and neither was kept, so the overflow before detailed routing is
+listed in signoff/pending. The part keeps run lp-03's settings.
+
+.. list-table:: Expected and measured (sign-off of run lp-03, run lp-03s)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 (lp-01)
+     - Expected
+     - Release 1.7
+   * - power over the power virus
+     - 46.48 mW
+     - 35.5 mW
+     - 35.52 mW
+   * - registers
+     - 19.04 mW
+     - 10.6 mW
+     - 10.88 mW
+   * - clock tree and gates
+     - 9.78 mW
+     - 7.0 mW
+     - 7.62 mW (tree 6.77 in 1,720 cells, gates 0.84 in 320)
+   * - macros
+     - 12.59 mW
+     - 12.6 mW
+     - 12.56 mW
+   * - combinational logic
+     - 5.06 mW
+     - 4.8 mW
+     - 4.46 mW
+   * - work per cycle in the power virus
+     - 0.6676
+     - 0.6676
+     - 0.6676
+   * - setup, hold
+     - +0.237, +0.027 ns
+     - at least 0
+     - +0.363, +0.062 ns
+   * - ``clk_core`` insertion, skew (slow, final)
+     - 2.89 ns mean, 0.410 ns
+     -
+     - 2.105 ns mean (1.944 to 2.262 ns), 0.318 ns
+   * - static IR drop at 1.25 times
+     - 5.83, 6.01 mV
+     - under 24 mV
+     - 6.73, 7.27 mV
+   * - overflow before detailed routing
+     - 19 tracks
+     - none
+     - 4 tracks, none in the full route (unmet)
+
+The clock tree and gates together saved 2.2 mW against the plan's 2.8 mW: the
+tree's 1,720 cells are about as many as release 1.1's 1,819, and the 263 new
+gates' clock pins took back part of what the gated sinks gave. The
+registers and the combinational logic gave what was planned.
 
 
 Timing budget
