@@ -1048,7 +1048,7 @@ Release 1.7: the low-power part
      - major
      - No exclusion list: sign-off times every gating check and every port budget at
        every corner, and checks the skew of port registers; all pass, with
-       setup +0.363 ns and the views within 7 ps of the flat timing on every
+       setup +0.363 ns and the views within 9.4 ps of the flat timing on every
        interface.
      - run lp-03s (slack, clocks, electrical), make check-views
    * - P4
