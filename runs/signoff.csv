@@ -112,6 +112,35 @@ uvira_lsu_fast,setup_slack_ns,0.176099
 uvira_lsu_fast,synth_cells,32237
 uvira_lsu_fast,timed_endpoints,62547
 uvira_lsu_fast,wire_length_um,4.35082e+06
+uvira_lsu_lp,bench_hit_latency_cycles,4
+uvira_lsu_lp,bench_hit_latency_cycles_three_ways,4
+uvira_lsu_lp,bench_hit_ops_per_kcycle,1000
+uvira_lsu_lp,bench_hit_ops_per_kcycle_three_ways,1000
+uvira_lsu_lp,bench_mbist_done_cycles,5137
+uvira_lsu_lp,bench_mbist_ready_cycles,5394
+uvira_lsu_lp,bench_switch_latency_cycles,3
+uvira_lsu_lp,bench_switch_latency_cycles_three_ways,3
+uvira_lsu_lp,bench_workload_accesses,10321
+uvira_lsu_lp,bench_workload_accesses_per_cycle,0.6676
+uvira_lsu_lp,bench_workload_cycles,15459
+uvira_lsu_lp,bench_workload_end_ns,177763
+uvira_lsu_lp,bench_workload_operations_per_cycle,0.3317
+uvira_lsu_lp,bench_workload_refills_per_access,0.1253
+uvira_lsu_lp,bench_workload_start_ns,61550
+uvira_lsu_lp,bench_workload_writebacks_per_access,0.1247
+uvira_lsu_lp,cell_area_um2,707730
+uvira_lsu_lp,core_area_um2,3.25553e+06
+uvira_lsu_lp,die_area_um2,3.33659e+06
+uvira_lsu_lp,excepted_endpoints,12288
+uvira_lsu_lp,exceptions,10
+uvira_lsu_lp,hold_slack_ns,0.061942
+uvira_lsu_lp,max_delays_ns,62.554
+uvira_lsu_lp,period_ns,7.518
+uvira_lsu_lp,power_mw,35.5165
+uvira_lsu_lp,setup_slack_ns,0.362565
+uvira_lsu_lp,synth_cells,30260
+uvira_lsu_lp,timed_endpoints,63303
+uvira_lsu_lp,wire_length_um,4.23148e+06
 uvira_lsu_way_disable,bench_hit_latency_cycles,4
 uvira_lsu_way_disable,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_way_disable,bench_hit_ops_per_kcycle,1000
