@@ -21,11 +21,11 @@ endef
 define run-unit-synthesis
 	rm -rf $(1)
 	mkdir -p $(1)
-	DESIGN_TOP=$(TOP) DESIGN_FILES="$(RTL_FILES)" DESIGN_SDC=$(FLOW_SDC) DESIGN_RESETS="$(RESETS)" \
+	DESIGN_TOP=$(TOP) DESIGN_FILES="$(RTL_FILES)" DESIGN_SDC=$(SYNTH_SDC) DESIGN_RESETS="$(RESETS)" \
 	STD_SLOW_LIB=$(STD_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
 	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS) DESIGN_PARAMETERS="$(DESIGN_PARAMETERS)" \
-	$(GATESYN) -e 'set argv $(1)' 'set_keep_hierarchy $(2)' 'source tools/synth.tcl' > $(1)/synth.log 2>&1 \
+	CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" $(GATESYN) -e 'set argv $(1)' 'set_keep_hierarchy $(2)' 'source tools/synth.tcl' > $(1)/synth.log 2>&1 \
 		|| { tail -30 $(1)/synth.log; exit 1; }
 	grep -E '^(Warning|Note): \[(FLOW-040|OUT-012|PROOF-001)\]' $(1)/synth.log
 endef
