@@ -1184,3 +1184,13 @@ lp-power-trace:
 	$(MAKE) --no-print-directory power-trace POWER_TRACE_INSTANCES=$(LP_DIR)/signoff/power/instances.tsv \
 		POWER_TRACE_NETLIST=$(LP_RESULTS)/6_final.v POWER_TRACE_ACTIVITY=$(LP_DIR)/signoff/activity/activity.tcl \
 		POWER_TRACE_DIR=$(LP_DIR)/power-trace POWER_TRACE_LABEL='release 1.7'
+
+# instances by unit of the top for release 1.1 and release 1.7, as for release 1.6
+.PHONY: lp-unit-counts
+lp-unit-counts: eco-sources lp-sources
+	$(MAKE) --no-print-directory unit-synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth
+	$(MAKE) --no-print-directory unit-synth $(LP_FLOW_VARS)
+	python3 scripts/unit_counts.py --liberty $(STD_SLOW_LIB) --macros '$(MACROS)' --top $(TOP) \
+		--label 'release 1.1' --counts $(ECO_DIR)/synth-units/counts.txt \
+		--label 'release 1.7' --counts $(LP_DIR)/synth-units/counts.txt \
+		--out $(LP_DIR)/unit_counts.txt $(ECO_DIR)/synth-units/$(TOP).v $(LP_DIR)/synth-units/$(TOP).v
