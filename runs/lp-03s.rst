@@ -68,7 +68,7 @@ it must.
      - 32,801
      - 29,915 (``u_pipe`` -979, ``u_refill`` -773, ``u_thread_switch`` -321)
    * - cell area
-     - 
+     - 720,623 um2
      - 707,730 um2
    * - IR drop at 1.25 times
      - 5.83, 6.01 mV
