@@ -1196,6 +1196,105 @@ every interface figure of the Liberty views within 7.8 ps of sign-off's flat
 timing at the three corners (run signoff-08). The scan chains hold 6,130 flops
 in 8 chains, stitched by place after global placement.
 
+Release 1.7: the low-power part
+-------------------------------
+
+Release 1.7 is release 1.1 with less power (*uvira-lsu specification*, section
+Release 1.7: the low-power part). Its function, registers, ports, port budgets,
+clocks, modes, outline, pins and taps are release 1.1's, and the chip can take
+it in place of release 1.1: ``make lp-check-pins`` finds its 553 signal pins
+and ten supply pins identical to release 1.1's in layer, place and shape, in
+the same outline of 2,310.72 x 1,443.96 um. Sections Outline, pins and layers
+to Scan and MBIST and section Release 1.1: way disable hold for it, except the
+clock insertion, the tap currents and the views, which this section gives. The
+figures are from run lp-03s.
+
+Clocks of release 1.7
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock rules of section Clocks hold. The part's tree is built with buffers
+400 um apart and each clock gate at the middle of its registers, as release
+1.5's, and 320 clock gates stand in it against release 1.1's 57. On the routed
+layout with the flow's parasitics at the slow corner (report-clocks),
+``clk_core`` reaches its 6,083 sinks between 1.944 and 2.262 ns (mean 2.105
+ns, spread 0.318 ns) through 17 to 20 levels and 1,675 buffers and inverters,
+and ``clk_cfg`` its 60 sinks between 2.097 and 2.142 ns. Release 1.1's mean at
+the same corner is 2.888 ns for ``clk_core`` and 2.789 ns for ``clk_cfg``, so
+the part's insertion is about 0.78 and 0.67 ns shorter, and a chip that takes it
+in place of release 1.1 must deliver the block's clock edges later by the
+difference, or retime its tree to the part's Liberty views, which carry the
+part's arcs at each corner. The crossing paths keep, with the 0.1 ns window, at
+least +0.120 ns of hold (fast corner, ``clk_core`` to ``clk_cfg``) and +1.593
+ns of setup (slow corner, ``clk_cfg`` to ``clk_core``) in every mode
+(report-crossings). No register, gate or macro has an intended arrival offset.
+
+Power taps of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps are release 1.1's. The grid's TopMetal1 straps over the macro columns
+stand at 151.2 um, 90 um clear of the gap column and the channel mouths; the
+trunks under the taps are release 1.1's. The currents of sign-off's static
+analysis at the power of the workload window, 35.52 mW (``views/lp/taps.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 359.250, 1,429.745
+     - 7.37
+     - 391.680, 1,429.745
+     - 7.57
+   * - 2
+     - north
+     - 1,110.190, 1,429.745
+     - 10.18
+     - 1,142.620, 1,429.745
+     - 10.10
+   * - 3
+     - north
+     - 1,861.120, 1,429.745
+     - 3.69
+     - 1,893.550, 1,429.745
+     - 3.74
+   * - 4
+     - east
+     - 2,239.780, 1,126.400
+     - 2.07
+     - 2,272.210, 1,126.400
+     - 2.08
+   * - 5
+     - east
+     - 2,239.780, 375.465
+     - 6.28
+     - 2,272.210, 375.465
+     - 6.12
+
+The static drop is 5.38 mV on VDD and 5.82 mV on VSS at the workload's power,
+and 6.73 and 7.27 mV at 1.25 times, against the block's share of 24 mV. The
+west port registers see at most 4.83 mV on VDD and 4.76 mV on VSS
+(report-port-ir). The part draws 29.6 mA a rail over the power virus, against
+release 1.1's 38.7 mA.
+
+Hand-off views of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/lp/`` holds the LEF, the Liberty views at the three corners, the tap
+map and the IR summary, and ``make signoff`` writes the GDS, netlist, SPEF and
+each mode's constraints into ``build/lp/views/``, where sign-off holds the
+committed files to them. ``make check-views`` finds every interface figure of
+the Liberty views within 9.4 ps of sign-off's flat timing at the three corners.
+The scan chains hold 6,130 flops in 8 chains, as in release 1.1, and every clock
+gate, the 243 that synthesis infers included, has its test enable on
+``scan_en``.
+
 Release 1.6: the 32 KB derivative
 ---------------------------------
 
