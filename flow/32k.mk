@@ -39,6 +39,11 @@ export CAPTURE_CLOCK_OFFSET = 0.20
 export POST_DETAIL_ROUTE_TCL = $(K32_SETTINGS_DIR)/route_eco.tcl
 export ROUTE_ECO_SLEW = 1
 
+# each signal port's buffer at its pin, held there through repair and the route ECO: global placement
+# left the buffer of s_axil_araddr[4] 1,244 um from its north pin, and the Liberty view lumped that
+# wire into the pin, 43.5 ps pessimistic on the AXI4-Lite inputs' setup at the slow corner (run 32k-09)
+export PORT_BUFFERS_AT_PINS = 1
+
 # read data by way: capture registers at the macro pins, and each pair's read logic along its pin edges
 export READ_DATA_AT_PINS = fence
 export ARRAY_PLACE = tag-capture

@@ -73,6 +73,11 @@ if {[info exists ::env(CAPTURE_CLOCK_OFFSET)]} {
 # outside the constraints give, and repair takes out buffers that timing does not need
 set block [ord::get_db_block]
 set port_buffers 0
+set buffers_at_pins [expr {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)}]
+if {$buffers_at_pins} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  port_sites_setup
+}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$port getName]]} {
@@ -89,6 +94,9 @@ foreach port [$block getBTerms] {
   } else {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net]
     incr port_buffers
+    if {$buffers_at_pins} {
+      place_at_pin $buffer $port
+    }
   }
   if {[catch {set_dont_touch [$buffer getName]}]} {
     set_dont_touch [get_full_name $buffer]
@@ -140,3 +148,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+if {$buffers_at_pins} {
+  report_port_buffers "clock tree"
+}

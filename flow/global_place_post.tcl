@@ -80,4 +80,28 @@ if {[info exists ::env(CLOCK_GATES_AT_SINKS)] && $::env(CLOCK_GATES_AT_SINKS)} {
   }
 }
 
+# each signal port's buffer moved to its pin and held there, where the layout's settings ask for it:
+# global placement puts a port's buffer beside its logic, up to 1,244 um from the pin (run 32k-09),
+# and the block's views then lump that wire into the pin
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  port_sites_setup
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]] \
+        || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffer [port_buffer $bterm]
+    if {$buffer eq "NULL"} {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net]
+      incr inserted
+    }
+    place_at_pin $buffer $bterm
+  }
+  utl::info FLW 939 "$inserted port buffers added at global placement"
+  report_port_buffers "global placement"
+}
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -192,3 +192,8 @@ if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
 }
 # the extraction was for the check only; the final stage extracts afresh
 file delete $spef $scaled
+
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  report_port_buffers "route ECO"
+}
