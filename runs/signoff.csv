@@ -41,19 +41,19 @@ uvira_lsu_32k,bench_workload_operations_per_cycle,0.331
 uvira_lsu_32k,bench_workload_refills_per_access,0.1254
 uvira_lsu_32k,bench_workload_start_ns,123618
 uvira_lsu_32k,bench_workload_writebacks_per_access,0.1246
-uvira_lsu_32k,cell_area_um2,930212
+uvira_lsu_32k,cell_area_um2,923907
 uvira_lsu_32k,core_area_um2,4.82393e+06
 uvira_lsu_32k,die_area_um2,4.92248e+06
 uvira_lsu_32k,excepted_endpoints,15918
 uvira_lsu_32k,exceptions,10
-uvira_lsu_32k,hold_slack_ns,0.061126
+uvira_lsu_32k,hold_slack_ns,0.019714
 uvira_lsu_32k,max_delays_ns,62.554
 uvira_lsu_32k,period_ns,7.518
-uvira_lsu_32k,power_mw,50.5345
-uvira_lsu_32k,setup_slack_ns,0.273703
+uvira_lsu_32k,power_mw,50.5032
+uvira_lsu_32k,setup_slack_ns,0.251689
 uvira_lsu_32k,synth_cells,43072
 uvira_lsu_32k,timed_endpoints,79038
-uvira_lsu_32k,wire_length_um,5.2615e+06
+uvira_lsu_32k,wire_length_um,5.24485e+06
 uvira_lsu_compact,bench_hit_latency_cycles,4
 uvira_lsu_compact,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_compact,bench_hit_ops_per_kcycle,1000
