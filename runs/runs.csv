@@ -83,3 +83,6 @@ drc-01,"the kit's main and extra design rules on release 1.5's GDS, all six extr
 32k-08,"tags 2 um from their data rows; electrical fails on one macro pin's slew",+0.266,0.00,+0.061,"none in the full route, 4 before detailed routing",0,
 32k-09,"route ECO for slew; whole sign-off passes but for rebuilt (views committed after it)",+0.274,0.00,+0.061,"none in the full route, 3 before detailed routing, all in the gap column",0,930198
 signoff-09,"make signoff from a clean checkout of 712e0a4: SIGNOFF PASS for releases 1.0 (30 checks), 1.1 (32), 1.4 (31), 1.5 (31) and 1.6, the 32 KB derivative (31); own checks pass on 1.0, 1.1 and 1.5; on 1.4 all but report-gap-column; on 1.6 all but report-gap-column and check-views",+0.274 (32 KB derivative),0.00,+0.061 (32 KB derivative),"32 KB derivative: none in the full route, 3 before detailed routing",0,930198 (32 KB derivative)
+32k-10,"port buffers held at their pins (PORT_BUFFERS_AT_PINS); sign-off groups parasitics, power, ir, slack and electrical pass; views within 8.1 ps of the flat timing; releases 1.0, 1.1, 1.4 and 1.5 keep their DEFs",+0.252,0.00,+0.020,"none in the full route, 3 before detailed routing, none in the gap column",0 (router),
+32k-11,"make signoff-32k on run 32k-10's layout: SIGNOFF PASS, 31 checks; own checks all pass, check-views and report-gap-column among them",+0.252,0.00,+0.020,"none in the full route, 3 before detailed routing, none in the gap column",0,923907
+release-05,"make release-32k on the build of run 32k-11: SIGNOFF PASS under the release bars, 32 checks, the record among them",+0.252,0.00,+0.020,,0,
