@@ -1462,6 +1462,28 @@ scan chains hold 7,945 flops in 8 chains, stitched by place after global
 placement; the memory test takes 10,257 cycles from MBIST_START to
 ``mbist_done`` and 10,770 to ``ex_req_ready``.
 
+Release 1.6.1
+~~~~~~~~~~~~~
+
+Release 1.6.1 is release 1.6 with each signal port's buffer at its pin; its
+outline, pins and taps are release 1.6's. From release 1.6.1 on, every signal port's buffer stands within 17 um of its
+pin, and ``make check-views`` finds every interface figure of the Liberty views
+within 8.1 ps of sign-off's flat timing at the three corners (run 32k-11).
+
+The power-tap table of release 1.6 takes release 1.6.1's currents from
+``views/32k/taps.csv`` (run 32k-11, 50.50 mW): VDD 12.46, 15.94, 4.21, 2.52 and
+6.96 mA and VSS 12.68, 16.49, 9.70, 1.26 and 1.95 mA for taps 1 to 5, and the
+drop sentence reads 7.20 mV on VDD and 8.34 mV on VSS at the workload's power,
+9.00 and 10.43 mV at 1.25 times, with VDD's worst point at a clock buffer at
+(1,756.1, 649.7) um and VSS's at (1,979.5, 721.6) um; the west port registers
+see at most 6.40 mV on VDD and 6.26 mV on VSS. The clock figures of that section
+read, on the flow's SPEF at the slow corner, 1.850 to 2.350 ns over 1,771
+buffers and inverters for clk_core and 1.912 to 1.936 ns for clk_cfg, and the
+crossings +0.142 ns of hold and +1.610 ns of setup (run 32k-11).
+The table of mean arrivals at the registers (sign-off's parasitics) reads for
+release 1.6.1, clk_core and clk_cfg: slow 1.998 and 1.868 ns, typical 1.250 and
+1.169 ns, fast 0.836 and 0.788 ns (run 32k-11).
+
 Core connection
 ---------------
 

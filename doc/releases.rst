@@ -1035,3 +1035,125 @@ column's east mouths, so report-gap-column fails (three aimed attempts, runs
 slow corner, 43.5 ps pessimistic against the flat timing. Both stand in
 signoff/pending. ``make release`` was not run on this build. The kit's extra
 design rules were run once on release 1.5's GDS and found nothing (run drc-01).
+
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 is release 1.6 with each signal port's buffer placed at its pin.
+In release 1.6 global placement left a port's buffer beside the logic that it
+feeds, and the buffer of ``s_axil_araddr[4]`` stood 1,244 um from its north pin.
+The Liberty view takes such a wire as pin capacitance where the flat timing
+takes it as a distributed wire, so the view gave the AXI4-Lite inputs' setup at
+the slow corner 43.5 ps worse than the flat timing. The layout now moves each
+buffer to the free site nearest its pin after global placement and holds it
+there through repair, detailed placement and the route ECO (run 32k-10). The
+farthest of the 515 buffers stands 16.9 um from its pin, and ``s_axil_araddr[4]``'s
+net holds 1.3 fF in place of 136.7 fF. RTL, synthesis, outline, pins and taps
+are release 1.6's, and the setting is off for every other release, whose final
+DEFs keep their sums.
+
+.. list-table:: Release 1.6.1 against release 1.6 (runs 32k-11 and signoff-09; reproduced in run signoff-10)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.6
+     - Release 1.6.1
+   * - Liberty views against flat timing
+     - within 3.1 ps, but the AXI4-Lite inputs' setup at the slow corner, 43.5 ps
+     - within 8.1 ps on every interface at every corner
+   * - setup, hold
+     - +0.274 ns, +0.061 ns
+     - +0.252 ns, +0.020 ns
+   * - crossings with the 0.1 ns window, hold and setup
+     - +0.125 ns, +1.252 ns
+     - +0.142 ns, +1.610 ns
+   * - power, clock power
+     - 50.53 mW, 9.92 mW
+     - 50.50 mW, 10.01 mW
+   * - IR drop at 1.25 times, VDD and VSS
+     - 8.50 and 9.68 mV
+     - 9.00 and 10.43 mV
+   * - cell area, wire length
+     - 930,212 um2, 5.26 m
+     - 923,907 um2, 5.24 m
+   * - overflow before detailed routing
+     - 3 tracks in the gap column, report-gap-column fails
+     - 3 tracks east of the gap column, report-gap-column passes
+
+``make signoff-32k`` gave SIGNOFF PASS with 31 checks, and the project's own
+checks all passed (run 32k-11). The release bars gave SIGNOFF PASS with 32 checks (run release-05). Hold is
+the thinnest figure, +0.020 ns on a macro input path. Unmet: the 3 tracks of
+overflow before detailed routing, which stay in signoff/pending as
+``32k-global-route-overflow``.
+
+Release 1.7
+-----------
+
+Release 1.7 is the low-power part of release 1.1: release 1.1's function, RTL
+with the patch of ``lp/``, bench, constraints, outline, pins and taps, with
+clock gates from the registers' enables and on the register block's counters,
+error capture and snapshot (*uvira-lsu specification*, section Release 1.7: the
+low-power part). Its power over release 1.1's power virus fell from 46.48 to
+35.52 mW, 76% of release 1.1's and 4.0 mW under the bound of 39.5 mW, at the
+same work per cycle (0.6676). The part's placed netlist is proved equal to
+release 1.1's RTL with the gates standing for their enables and ``scan_en`` at
+0 (``make lp-equiv-release11``), and release 1.1's bench passes on it
+unchanged. One target is missed: the overflow before detailed routing.
+
+.. list-table:: Release 1.7 against release 1.1 (runs lp-03s and signoff-10 against signoff-04 and lp-01)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Release 1.7
+   * - power by class: registers, clock tree and gates, macros, logic
+     - 19.04, 9.78, 12.59, 5.06 mW (46.48 mW)
+     - 10.88, 7.62, 12.56, 4.46 mW (35.52 mW)
+   * - clock tree above and below the gates, clock gates
+     - 8.97 and 0.65 mW, 57 gates at 0.16 mW
+     - 6.08 and 0.70 mW, 320 gates at 0.84 mW
+   * - registers every cycle, behind a gate
+     - 2,883 at 16.16 mW, 3,248 at 2.88 mW
+     - 1,067 at 6.47 mW, 5,064 at 4.41 mW
+   * - registers by unit: ``u_pipe``, ``u_csr``, ``u_refill``, ``u_thread_switch``
+     - 8.54, 4.06, 2.36, 1.58 mW
+     - 7.30, 0.17, 0.61, 0.66 mW
+   * - tree buffers, insertion (mean, slow), skew
+     - 1,819, 2.888 ns, 0.410 ns
+     - 1,720, 2.105 ns, 0.318 ns
+   * - setup, hold, crossings (hold, setup)
+     - +0.237, +0.027 ns; +0.076, +1.991 ns
+     - +0.363, +0.062 ns; +0.120, +1.593 ns
+   * - cell area, instances after synthesis
+     - 720,623 um2, 32,801
+     - 707,730 um2, 29,915 (by unit: ``u_pipe`` -979, ``u_refill`` -773, ``u_thread_switch`` -321)
+   * - IR drop at 1.25 times, VDD and VSS; west port registers
+     - 5.83 and 6.01 mV; 4.66 and 4.77 mV
+     - 6.73 and 7.27 mV; 4.83 and 4.76 mV
+   * - overflow, wire length
+     - 19 tracks, 4.43 m
+     - none in the full route, 4 tracks before detailed routing (2 at the gap column's edges), 4.23 m
+
+The power trace (``make power-trace``, run lp-01) showed where release 1.1's
+power went: 16.16 mW in registers clocked every cycle, 8.97 mW in the tree
+that clocks them, and none of the register block's 750 registers gated. The
+plan in the specification expected 35.5 mW. Synthesis gated 1,133 register bits
+in 243 gates, once its constraints left out the resets' release bounds, and the
+RTL patch put 20 gates on the register block, each checked by an assertion in
+the bench's runs and by a planted fault. The tree was built with release 1.5's
+settings and each gate at its registers. One review of the plan gave cases P1
+to P11 (*uvira-lsu design review*), among them the insertion change, which the
+integration notes give, and the proof against release 1.1's RTL, which closed
+the one enable term and the saturation branch that the bench does not reach.
+
+The overflow before detailed routing was traced in each layout (runs lp-02 to
+lp-05): the last strap pair in a channel mouth (moved, run lp-03), then the
+hold buffers of the repair after global routing at the data macros' write-data
+pins, which two attempts at the hold margins did not clear. It is listed in
+signoff/pending as ``lp-global-route-overflow``, and report-gap-column fails.
+The power rests on the macros' typical-only data and on sign-off's weighting of
+their read and write energies, which the power trace shows to be lower than the
+macros' own energies per access.
