@@ -86,3 +86,9 @@ signoff-09,"make signoff from a clean checkout of 712e0a4: SIGNOFF PASS for rele
 32k-10,"port buffers held at their pins (PORT_BUFFERS_AT_PINS); sign-off groups parasitics, power, ir, slack and electrical pass; views within 8.1 ps of the flat timing; releases 1.0, 1.1, 1.4 and 1.5 keep their DEFs",+0.252,0.00,+0.020,"none in the full route, 3 before detailed routing, none in the gap column",0 (router),
 32k-11,"make signoff-32k on run 32k-10's layout: SIGNOFF PASS, 31 checks; own checks all pass, check-views and report-gap-column among them",+0.252,0.00,+0.020,"none in the full route, 3 before detailed routing, none in the gap column",0,923907
 release-05,"make release-32k on the build of run 32k-11: SIGNOFF PASS under the release bars, 32 checks, the record among them",+0.252,0.00,+0.020,,0,
+lp-01,power trace of release 1.1's sign-off table by class and by unit,,,,,,
+lp-02,"release 1.7 first layout, sign-off power, slack and drop only: 36.20 mW",+0.502,0.00,+0.098,"2 in the full route, 6 before detailed routing at the west column's last strap pair",0,
+lp-03,"column straps clear of the channel mouths; routed",+0.88 (flow),0.00,,"none in the full route, 4 before detailed routing, 2 at the gap column's edges",0,
+lp-04,"hold margin 0.12 ns after global routing; routed, not signed off",,,,"none in the full route, 3 before detailed routing",,
+lp-05,"hold margin 0.20 ns after the tree; routed, not signed off",,,,"2 in the full route, 4 before detailed routing",,
+lp-03s,"make signoff-lp on run lp-03: 30 checks pass, rebuilt fails (views not yet committed); 35.52 mW; own checks pass but report-gap-column",+0.363,0.00,+0.062,"none in the full route, 4 before detailed routing",0,707730
