@@ -26,8 +26,8 @@ comparison below. The run is on commit 8028b5c with this script added::
         --label 'release 1.1' --json build/eco/power-trace/power_trace.json \
         --text build/eco/power-trace/power_trace.txt
 
-The recipe of the target ``power-trace``, not yet in the Makefile, runs the
-same command. For a later layout, ``POWER_TRACE_INSTANCES``,
+``make power-trace`` runs the same command, and ``make lp-power-trace`` traces
+release 1.7 beside it. For a later layout, ``POWER_TRACE_INSTANCES``,
 ``POWER_TRACE_NETLIST``, ``POWER_TRACE_ACTIVITY``, ``POWER_TRACE_DIR`` and
 ``POWER_TRACE_LABEL`` are set, release 1.1's JSON is passed as ``--baseline``,
 and the text lists every figure beside release 1.1's with the difference. The
