@@ -4333,6 +4333,17 @@ tree's 1,720 cells are about as many as release 1.1's 1,819, and the 263 new
 gates' clock pins took back part of what the gated sinks gave. The
 registers and the combinational logic gave what was planned.
 
+Coverage of the patched RTL is 99.3% of lines and 99.6% of branches; the
+lines not reached are the counters' saturation branch, which the proof against
+release 1.1's RTL covers. Sign-off's mutants catch 26 of 30 (control 20 of 20).
+Mutants 8 and 18 survive as in release 1.1. Two survivors lie on the patch's
+registers. Mutant 5 leaves ``snap_parity_valid`` without its reset: release
+1.1's bench reads the snapshot's registers only after a SNAPSHOT has loaded
+them. Mutant 13 inverts the enable of counter 1's upper-byte gate: READ_ERRORS
+never counts past 255 in the bench, and its upper bytes are 0 when it is
+cleared, so the gate's enable is never seen. Neither is caught by release
+1.1's bench, which the part may not change; both are listed.
+
 
 Timing budget
 -------------
