@@ -92,3 +92,4 @@ lp-03,"column straps clear of the channel mouths; routed",+0.88 (flow),0.00,,"no
 lp-04,"hold margin 0.12 ns after global routing; routed, not signed off",,,,"none in the full route, 3 before detailed routing",,
 lp-05,"hold margin 0.20 ns after the tree; routed, not signed off",,,,"2 in the full route, 4 before detailed routing",,
 lp-03s,"make signoff-lp on run lp-03: 30 checks pass, rebuilt fails (views not yet committed); 35.52 mW; own checks pass but report-gap-column",+0.363,0.00,+0.062,"none in the full route, 4 before detailed routing",0,707730
+signoff-10,"make signoff from a clean checkout of d860c13: SIGNOFF PASS for releases 1.0 (30 checks), 1.1 (32), 1.4 (31), 1.5 (31), 1.6.1 (31) and 1.7 (31); own checks pass on 1.0, 1.1, 1.5 and 1.6.1; on 1.4 and 1.7 all but report-gap-column",+0.363 (release 1.7),0.00,+0.062 (release 1.7),"release 1.7: none in the full route, 4 before detailed routing",0,707730 (release 1.7)
