@@ -65,9 +65,11 @@ enables. It is declared with one missed target, global-route overflow (none in
 the full route, 4 tracks before detailed routing, 2 of them at the gap
 column's edges). Release 1.6.1 meets the views target that release 1.6 missed
 (within 8.1 ps), and its gap-column report passes, but it keeps 3 tracks of
-overflow before detailed routing east of the gap column. `make release-32k`
-gave SIGNOFF PASS under the release bars for release 1.6.1, 32 checks (run
-release-05), and `make release-lp` gave SIGNOFF PASS under the release bars, 32 checks for release 1.7 (run release-06).
+overflow before detailed routing east of the gap column, and is declared with
+that missed target. The release bars gave SIGNOFF PASS with 32 checks for
+release 1.6.1 (`make release-32k`, run release-05) and for release 1.7 (`make
+release-lp`, run release-06), each on the build of its own sign-off run in a
+working checkout, whose final DEF is that of run signoff-10.
 The commits after d860c13 add records and documents and change no design
 input. CI (`.ci/run`, empty HOME) passed 28 of 28 steps in a clean clone of
 commit 3295c0e, which holds the same design inputs, in 19.2 minutes.
