@@ -468,10 +468,11 @@ block to finish all outstanding work, which needs the AXI4 slave to answer and
 the core to take its load responses. It destroys the cache contents, dirty data
 included, and belongs in a test sequence or before the cache is used. The test
 can also be started from the MBIST_START command. From a quiet block the test
-takes 5,137 ``clk_core`` cycles from the MBIST_START write to ``mbist_done``
-and 5,394 to ``ex_req_ready`` (testbench run ``+test=mbist_fault``, figures of
-run signoff-03), against about 5,390 in *uvira-lsu specification*, section
-MBIST.
+takes 5,133 ``clk_core`` cycles from the edge that takes MBIST_START to the first
+edge that samples ``mbist_done`` high and 5,390 to the first that samples
+``ex_req_ready`` high (*uvira-lsu specification*, section MBIST). The testbench
+run ``+test=mbist_fault`` counts from the cycle in which it presents the write and
+measures 5,137 and 5,394 cycles (figures of run signoff-03).
 
 A faulty macro does not stop the test. ``mbist_done`` rises with ``mbist_fail``
 high, the failing macro's pass bit in STATUS is clear and the others are set,
@@ -1459,8 +1460,10 @@ gives 43.5 ps worse than the flat timing (4.627 against 4.671 ns), because the
 input wire of ``s_axil_araddr[4]``, 1,244 um from its pin to its buffer, is
 lumped into the pin there. A chip timed with the view keeps that margin. The
 scan chains hold 7,945 flops in 8 chains, stitched by place after global
-placement; the memory test takes 10,257 cycles from MBIST_START to
-``mbist_done`` and 10,770 to ``ex_req_ready``.
+placement; the memory test takes 10,253 cycles from the edge that takes
+MBIST_START to the first edge that samples ``mbist_done`` high and 10,766 to the
+first that samples ``ex_req_ready`` high (10,257 and 10,770 as the testbench
+counts them).
 
 Release 1.6.1
 ~~~~~~~~~~~~~

@@ -547,7 +547,8 @@ values before the clears of the same write take effect.
      - sets inject_armed. The next tag write takes the error and inject_armed
        clears. A full write (victim invalidation, parity invalidation or refill
        tag write) gets an inverted parity bit. A dirty-bit write sets bit 21 and
-       leaves bit 23 clear. The sweep does not take it. A second INJECT_PARITY
+       leaves bit 23 clear. Neither the sweep nor the memory test takes it, and it
+       stays armed through both. A second INJECT_PARITY
        while armed changes nothing
    * - SNAPSHOT
      - copies every live S value into its register
@@ -569,7 +570,9 @@ read sent after the response sees the command's effect. A live count covers ever
 that has reached the counters by the ``clk_core`` edge that takes SNAPSHOT. Events reach
 them through registers. A write-back error accepted on B at edge b is added to
 WRITE_ERRORS and written to ERROR_ADDR at edge b+2, so a SNAPSHOT taken at edge b+3 or
-later includes it. When several ways are in error in
+later includes it. A failed fill is added to READ_ERRORS and written to ERROR_ADDR at
+edge r+2, where r is the edge that accepts its last beat, and later by the cycles that
+this beat waits for its slot. When several ways are in error in
 one lookup, PARITY_LAST holds the highest-numbered one. When a read error and a
 write error are logged in one cycle, ERROR_ADDR holds the read's line.
 
@@ -774,8 +777,10 @@ Latency
        ready
    * - memory test
      - 5,120 march cycles plus the wait for quiet, guard cycles and the 256-cycle
-       sweep, about 5,390 cycles with the unit already quiet. A measured figure
-       is not yet recorded in a run
+       sweep. With the unit already quiet, 5,133 cycles from the edge that takes
+       MBIST_START to the first edge that samples ``mbist_done`` high and 5,390
+       to the first that samples ``ex_req_ready`` high (section 32 KB
+       derivative, table Sweep and memory test)
 
 The testbench prints ``FIGURE hit_latency_cycles`` and
 ``FIGURE switch_latency_cycles`` as the worst of each run, counted from the
@@ -856,7 +861,8 @@ correct.
      - the second can only follow a refill of the line, which waits for the
        first B, so memory sees them in order
    * - memory test against traffic
-     - ``ex_req_ready`` falls. Accepted operations complete, fills and
+     - ``ex_req_ready`` is loaded low at the first ``clk_core`` edge after the
+       edge that takes the start. Accepted operations complete, fills and
        write-backs finish, committed stores drain and the responses are taken,
        and only then does the test run. Misses among the accepted operations
        still switch threads, and completing fills still make threads ready, so
@@ -1102,24 +1108,27 @@ as in release 1.1.
    * - Event
      - Release 1.1
      - Release 1.6
-   * - ``rst_core_n`` released, to the first edge that samples
-       ``ex_req_ready`` high
+   * - ``rst_core_n`` released, to the edge that loads ``ex_req_ready``
      - 2 + 256 + 1 = 259 edges
      - 2 + 512 + 1 = 515 edges
    * - ``rst_core_n`` pulse with ``test_mode`` high, to the edge that loads
        ``ex_req_ready``
      - 257 edges
      - 513 edges
-   * - memory test on a quiet unit, MBIST_START write to ``mbist_done``
-     - 5,137 cycles
-     - 10,257 cycles
-   * - the same, to ``ex_req_ready``
-     - 5,394 cycles
-     - 10,770 cycles
+   * - memory test on a quiet unit, from the ``clk_core`` edge that takes
+       MBIST_START to the first edge that samples ``mbist_done`` high
+     - 5,133 cycles
+     - 10,253 cycles
+   * - the same, to the first edge that samples ``ex_req_ready`` high
+     - 5,390 cycles
+     - 10,766 cycles
 
-The testbench run ``+test=mbist_fault`` measures 10,257 and 10,770 cycles
-(figures ``mbist_done_cycles`` and ``mbist_ready_cycles``) and fails when
-``mbist_done`` takes longer than 10,257 cycles. A CMD write is answered SLVERR
+The edge that takes MBIST_START is the first ``clk_core`` edge after the
+``clk_cfg`` edge that raises the write response. The testbench run
+``+test=mbist_fault`` counts from the cycle in which it presents the write, four
+cycles earlier, and so measures 10,257 and 10,770 cycles (figures
+``mbist_done_cycles`` and ``mbist_ready_cycles``, 5,137 and 5,394 in release
+1.1). It fails when ``mbist_done`` takes longer than 10,257 cycles. A CMD write is answered SLVERR
 for the whole of the 512-cycle sweep. Hit latency, switch latency and hit
 throughput are those of release 1.1 (4 cycles, 3 cycles and one access per
 cycle).

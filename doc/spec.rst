@@ -402,8 +402,10 @@ that fill and sends no read. A miss that joins a fill in the cycle in which the
 fill ends makes its thread ready at once.
 
 A victim is the lowest invalid way among the eligible ways of the set, or, if
-every eligible way is valid, the pseudo-LRU one among them. A way is not
-eligible while any of these holds:
+every eligible way is valid, the pseudo-LRU one among them. A miss's victim
+choice sees the pseudo-LRU updates of accesses accepted at least three cycles
+before it, not those of the two accesses just before it. A way is not eligible
+while any of these holds:
 
 - it is reserved by an outstanding fill,
 - it holds a committed store of any thread (the overflow entry included),
@@ -444,7 +446,10 @@ data of different IDs interleave, so each beat is written into its bank of the
 victim way in a slot of its own as it arrives, and no fill waits for another's
 beats. One beat register serves all fills, and ``m_axi_rready`` is low while it
 holds a beat. The slot of the second beat also writes the tag. The fill then
-frees its entry, and every thread waiting on it becomes ready.
+frees its entry, and every thread waiting on it becomes ready. With no thread
+running, a thread waiting on the fill is restarted at most four cycles after the
+edge that accepts the fill's last beat. A slot taken by lookups delays this by at
+most the wait that section Slots allows.
 
 Each hit makes its way the most recently used of its set. A miss that allocates
 a fill makes the chosen victim way the most recently used at allocation, so the
@@ -707,7 +712,8 @@ and shared BIST buses, at ``clk_core``. A test proceeds as follows:
 #. A start is the rising edge of ``mbist_en`` after its two-flop synchronizer, or
    the MBIST_START command. A start during a running test is ignored. A start
    during the sweep waits for the sweep to end.
-#. ``ex_req_ready`` falls. Accepted operations complete, fills and write-backs
+#. ``ex_req_ready`` is loaded low at the first ``clk_core`` edge after the edge
+   that takes the start. Accepted operations complete, fills and write-backs
    finish, committed stores drain and the response queue empties. The core must
    take the pending responses for the test to go on.
 #. Every functional ``A_MEN`` is held low. ``A_MEN`` and ``A_BIST_MEN`` are low in
@@ -724,16 +730,19 @@ and shared BIST buses, at ``clk_core``. A test proceeds as follows:
 
 The test destroys the cache contents, and dirty data is not written back. After a
 checkerboard background each tag word reads as valid with correct parity, which
-is why the sweep must follow. Thread state is kept.
+is why the sweep must follow. Thread state is kept, and so is the protection of a
+filled way whose waiting threads have not yet reissued.
 
-With the unit already quiet, a test takes about 5,390 ``clk_core`` cycles from
-the start to ``ex_req_ready``: the 5,120 march cycles, the 256-cycle sweep and
-about a dozen cycles of hand-over and guard. The testbench run
-``+test=mbist_fault`` measures its last, clean test from a quiet block: 5,137
-cycles from the MBIST_START write to ``mbist_done`` and 5,394 to
-``ex_req_ready`` (figures ``mbist_done_cycles`` and ``mbist_ready_cycles`` of
-run signoff-03). The run fails when ``mbist_done`` takes longer than 5,137
-cycles, and the bench's macro models check the guard cycles of step 3 at every
+With the unit already quiet, a test takes 5,133 ``clk_core`` cycles from the edge
+that takes MBIST_START (the first after the ``clk_cfg`` edge that raises the write
+response) to the first edge that samples ``mbist_done`` high, and 5,390 to the
+first edge that samples ``ex_req_ready`` high: the 5,120 march cycles, the
+256-cycle sweep and the cycles of hand-over and guard. The testbench run
+``+test=mbist_fault`` measures its last, clean test from a quiet block, counted
+from the cycle in which it presents the write, four cycles before the edge that
+takes the command: 5,137 cycles to ``mbist_done`` and 5,394 to ``ex_req_ready``
+(figures ``mbist_done_cycles`` and ``mbist_ready_cycles`` of run signoff-03).
+The run fails when ``mbist_done`` takes longer than 5,137 cycles, and the bench's macro models check the guard cycles of step 3 at every
 change of ``A_BIST_EN``.
 
 A macro that returns a wrong bit in any compared word fails the test. The test
@@ -3351,7 +3360,8 @@ Changed runs and checks
      - Release 1.1
      - Release 1.6
      - Reason
-   * - ``SWEEP_CYCLES``, release of ``rst_core_n`` to ready (scoreboard)
+   * - ``SWEEP_CYCLES``, release of ``rst_core_n`` to the edge that loads
+       ``ex_req_ready`` (scoreboard)
      - 256, 259 edges
      - 512, 515 edges
      - one tag word a cycle over every set
