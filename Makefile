@@ -29,7 +29,7 @@ MODE_SDCS := $(MODE_SDC_DIR)/func.sdc $(MODE_SDC_DIR)/mbist.sdc $(MODE_SDC_DIR)/
 SDC_PARTS := constraints/clocks.tcl constraints/ports.tcl
 LAYOUT_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl flow/*.py))
 # the layout's settings and outline, and the floorplan targets that its checks hold it to
-LAYOUT_CONFIG := flow/config.mk
+LAYOUT_CONFIG := flow/base.mk
 OUTLINE_ARGS :=
 FLOORPLAN_CHECK_ARGS :=
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -71,14 +71,31 @@ CI_DIR := build/ci
 
 include tools/flow.mk
 
+# Release 1.0.1: release 1.0's RTL and bench with the register block's reset mend, applied here to a copy
+# of rtl/ and tb/, which design.json names. Every target that reads design.json takes the copy first.
+BASE_SOURCES := build/base/src
+BASE_PATCHES := domain_reset/release10_rtl.patch domain_reset/release10_tb.patch
+.PHONY: base-sources
+
+base-sources: $(BASE_SOURCES)/applied.done
+
+$(BASE_SOURCES)/inputs.sum: FORCE
+	$(call sum-inputs,$(BASE_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*),)
+
+$(BASE_SOURCES)/applied.done: $(BASE_SOURCES)/inputs.sum
+	rm -rf $(BASE_SOURCES)/rtl $(BASE_SOURCES)/tb
+	cp -r rtl tb $(BASE_SOURCES)/
+	for patch in $(BASE_PATCHES); do patch -p1 -s -d $(BASE_SOURCES) < $$patch || exit 1; done
+	touch $@
+
 EQUIV_REAL = $(realpath build)/equiv
 
 # A stage's inputs are summed into its .sum file, which is rewritten only when the sums change,
 # so a stage runs again when the content of an input changes and not when only its date does.
 define sum-inputs
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@ && echo "$@: inputs changed"; fi
 endef
 
 .PHONY: all synth floorplan global-place place cts route finish gds views model bench lint equiv early \
@@ -88,7 +105,7 @@ all: finish
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sum: FORCE
+$(SYNTH_DIR)/inputs.sum: base-sources FORCE
 	$(call sum-inputs,design.json $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SDC) $(SDC_PARTS) tools/synth.tcl tools/flow.mk,\
 		$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) "$(DONT_USE_CELLS)" "$(DESIGN_PARAMETERS)" "$(CLOCK_GATE_CELL)" $(THREADS))
 
@@ -171,7 +188,7 @@ $(SIGNOFF_PRE_SPEFS):
 	@exit 1
 
 # taps.csv and ir_summary.txt are added to the folder by the tap map and the IR report, and are kept
-# the layout that the views are written from; the ECO's targets name their own
+# the layout that the views are written from; each configuration's targets name their own
 VIEWS_LAYOUT_DONE ?= $(FLOW_DIR)/gds.done
 
 $(VIEWS_DIR)/views.done: $(VIEWS_LAYOUT_DONE) $(SIGNOFF_PRE_SPEFS) $(VIEWS_SCRIPTS) tools/views.mk
@@ -244,7 +261,7 @@ check-views-timing: $(VIEWS_DIR)/views.done $(VIEWS_KNOWN_DIFFERENCES)
 # equivalence of the last netlist of the CI flow with the RTL
 equiv: $(EQUIV_DIR)/equiv.done
 
-$(EQUIV_DIR)/inputs.sum: $(PLACED_DIR)/checked.done FORCE
+$(EQUIV_DIR)/inputs.sum: base-sources $(PLACED_DIR)/checked.done FORCE
 	$(call sum-inputs,$(RTL_FILES) $(PLACED_NETLIST) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(THREADS))
 
 $(EQUIV_DIR)/equiv.done: $(EQUIV_DIR)/inputs.sum $(PLACED_DIR)/checked.done
@@ -260,13 +277,13 @@ MUTANTS := entry-line-unreset join-on-wait-any
 .PHONY: $(MUTANTS:%=mutant-equiv-%) mutant-equiv-entry-line-guarded mutant-equiv-unit-entry-line mutant-equiv-unit-join \
 	mutant-equiv-join-moved mutant-equiv-unit-broken mutant-equiv-broken
 
-$(MUTANTS:%=mutant-equiv-%): mutant-equiv-%:
+$(MUTANTS:%=mutant-equiv-%): mutant-equiv-%: base-sources
 	mkdir -p build/mutants/$*
 	python3 scripts/mutate_rtl.py $* build/mutants/$*/rtl $(RTL_FILES)
 	$(call run-mutant-equivalence,$(MUTANT_DIR)/$*,$(TOP))
 
 # the same mutant with read beats held back for ids whose read address was never taken
-mutant-equiv-entry-line-guarded:
+mutant-equiv-entry-line-guarded: base-sources
 	mkdir -p build/mutants/entry-line-guarded
 	python3 scripts/mutate_rtl.py entry-line-unreset build/mutants/entry-line-guarded/rtl $(RTL_FILES)
 	$(call run-mutant-equivalence,$(MUTANT_DIR)/entry-line-guarded,lsu_read_guard,tb/equiv/lsu_read_guard.sv)
@@ -275,7 +292,7 @@ mutant-equiv-entry-line-guarded:
 mutant-equiv-unit-entry-line: MUTANT_CLOCKS := 'clk'
 mutant-equiv-unit-entry-line: MUTANT_RESETS := rst_n: 0
 mutant-equiv-unit-entry-line: MUTANT_CONSTANTS := scan_en: 0
-mutant-equiv-unit-entry-line:
+mutant-equiv-unit-entry-line: base-sources
 	mkdir -p build/mutants/unit-entry-line
 	python3 scripts/mutate_rtl.py entry-line-unreset build/mutants/unit-entry-line/rtl $(RTL_FILES)
 	$(call run-mutant-unit-equivalence,$(MUTANT_DIR)/unit-entry-line,lsu_miss_table)
@@ -283,13 +300,13 @@ mutant-equiv-unit-entry-line:
 mutant-equiv-unit-join: MUTANT_CLOCKS := 'clk'
 mutant-equiv-unit-join: MUTANT_RESETS := rst_n: 0
 mutant-equiv-unit-join: MUTANT_CONSTANTS :=
-mutant-equiv-unit-join:
+mutant-equiv-unit-join: base-sources
 	mkdir -p build/mutants/unit-join
 	python3 scripts/mutate_rtl.py join-on-wait-any-unit build/mutants/unit-join/rtl $(RTL_FILES)
 	$(call run-mutant-unit-equivalence,$(MUTANT_DIR)/unit-join,lsu_thread_switch)
 
 # mutant 18 against the same change moved into the thread switch, which mutant-equiv-unit-join proves
-mutant-equiv-join-moved:
+mutant-equiv-join-moved: base-sources
 	mkdir -p build/mutants/join-moved
 	python3 scripts/mutate_rtl.py join-on-wait-any-unit build/mutants/join-moved/reference $(RTL_FILES)
 	python3 scripts/mutate_rtl.py join-on-wait-any build/mutants/join-moved/rtl $(RTL_FILES)
@@ -299,14 +316,14 @@ mutant-equiv-join-moved:
 mutant-equiv-unit-broken: MUTANT_CLOCKS := 'clk'
 mutant-equiv-unit-broken: MUTANT_RESETS := rst_n: 0
 mutant-equiv-unit-broken: MUTANT_CONSTANTS :=
-mutant-equiv-unit-broken:
+mutant-equiv-unit-broken: base-sources
 	mkdir -p build/mutants/unit-broken
 	python3 scripts/mutate_rtl.py fresh-join-stuck build/mutants/unit-broken/rtl $(RTL_FILES)
 	$(call run-mutant-unit-equivalence,$(MUTANT_DIR)/unit-broken,lsu_thread_switch); status=$$?; \
 		echo "unit check on the thread switch with fresh_join stuck at 1: exit $$status"; [ $$status -eq 1 ]
 
 # passes only when the check finds the difference of a copy whose switches name the wrong thread
-mutant-equiv-broken:
+mutant-equiv-broken: base-sources
 	mkdir -p build/mutants/switch-tid-inverted
 	python3 scripts/mutate_rtl.py switch-tid-inverted build/mutants/switch-tid-inverted/rtl $(RTL_FILES)
 	$(call run-mutant-equivalence,$(MUTANT_DIR)/switch-tid-inverted,$(TOP)); status=$$?; \
@@ -315,20 +332,20 @@ mutant-equiv-broken:
 # sign-off on the placed DEF: constraints and taps in every mode
 EARLY_DIR := build/signoff-early
 
-early: $(PLACED_DIR)/checked.done
+early: base-sources $(PLACED_DIR)/checked.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 # floorplan and scan targets on the placed design and the flow's settings
-check-floorplan: $(PLACED_DIR)/checked.done
+check-floorplan: base-sources $(PLACED_DIR)/checked.done
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --config flow/config.mk \
 		$(FLOORPLAN_CHECK_ARGS)
 
 # RTL checks
-lint:
+lint: base-sources
 	mkdir -p $(LINT_DIR)
 	$(run-lint)
 
-bench:
+bench: base-sources
 	mkdir -p $(BENCH_DIR)
 	$(run-bench)
 
@@ -461,7 +478,7 @@ scan-sim-broken:
 
 reset-x: reset-x-rtl reset-x-synth reset-x-placed
 
-reset-x-rtl:
+reset-x-rtl: base-sources
 	$(call run-reset-x-rtl,$(RESET_X_DIR)/rtl)
 
 reset-x-synth:
@@ -474,14 +491,14 @@ reset-x-routed:
 	$(call run-reset-x-netlist,$(ROUTED_NETLIST),$(RESET_X_DIR)/routed)
 
 # passes only when the check fails on a copy of the RTL without the reset of ex_rsp_valid
-reset-x-broken:
+reset-x-broken: base-sources
 	$(call run-reset-x-broken,$(RESET_X_DIR)/broken,rtl/lsu_pipe.sv,ex_rsp_valid)
 
 # sign-off
 lock:
 	signoff lock
 
-signoff-quick:
+signoff-quick: base-sources
 	signoff validate $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design --out build/signoff-quick
 
@@ -494,13 +511,13 @@ final-def: $(VIEWS_LAYOUT_DONE)
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-# all six designs: release 1.0, the way-disable ECO on its routed database, the low-power part, the
-# compact derivative, the 150 MHz grade and the 32 KB derivative. Two chains of one sign-off at a time
-# run side by side: release 1.0, the ECO and the low-power part, whose power trace is set beside the
-# ECO's; and the compact derivative, the grade and the 32 KB derivative, which need only the patched
-# copy. Each of the last four has its output in its own log.
+# all six designs: releases 1.0.1 and 1.1.1, the low-power part, the compact derivative, the 150 MHz
+# grade and the 32 KB derivative. Two chains of one sign-off at a time run side by side: releases 1.0.1
+# and 1.1.1 and the low-power part, whose power trace is set beside release 1.1.1's; and the compact
+# derivative, the grade and the 32 KB derivative. Each of the last four has its output in its own log.
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory base-sources || exit 1; \
 	$(MAKE) --no-print-directory eco-synth || exit 1; \
 	mkdir -p $(COMPACT_DIR) $(FAST_DIR) $(K32_DIR) $(LP_DIR); \
 	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1; compact=$$?; \
@@ -517,7 +534,7 @@ signoff:
 	echo "== signoff-lp ($(LP_DIR)/signoff.log)"; grep -E '^(SIGNOFF|FAIL|PASS|[0-9]+ passed)' $(LP_DIR)/signoff.log; \
 	exit $$status
 
-signoff-release: $(FLOW_DIR)/gds.done
+signoff-release: base-sources $(FLOW_DIR)/gds.done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(SIGNOFF_PRE_DIR) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -550,10 +567,10 @@ release:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-release-base:
+release-base: base-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff-release
 
-release-eco:
+release-eco: eco-sources
 	signoff run $(ECO_CONFIG) -j $(THREADS) --release --out $(ECO_DIR)/signoff-release
 
 release-compact:
@@ -563,7 +580,8 @@ release-fast:
 	signoff run $(FAST_CONFIG) -j $(THREADS) --release --out $(FAST_DIR)/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-equiv \
+CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-ci-flow eco-equiv \
+	eco-early eco-check-floorplan \
 	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-early fast-check-floorplan \
 	32k-signoff-ci 32k-synth 32k-ci-flow 32k-early 32k-check-floorplan \
 	lp-signoff-ci lp-synth lp-ci-flow lp-equiv lp-equiv-narrowed lp-early lp-check-floorplan
@@ -571,19 +589,19 @@ CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-ci:
+signoff-ci: base-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out build/signoff-ci
 
-# the ECO's configuration on the patched copy of the sources
+# release 1.1.1's configuration on the patched copy of the sources
 ECO_CI_CHECKS := lock,design,bench
 
 eco-signoff-ci: eco-sources
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CI_CHECKS) --out $(ECO_DIR)/signoff-ci
 
-# equivalence of the patched copy's synthesis, which the ECO's sign-off takes as files.synth, with its RTL
-eco-equiv: eco-synth
+# equivalence of release 1.1.1's placed, stitched netlist with its RTL
+eco-equiv: eco-ci-flow
 	$(MAKE) --no-print-directory eco-equiv-run DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth \
-		PLACED_NETLIST=$(ECO_DIR)/synth/$(TOP).v EQUIV_REAL=$(realpath build)/eco/equiv
+		PLACED_NETLIST=$(ECO_FLOW)/placed/$(TOP).v EQUIV_REAL=$(realpath build)/eco/equiv
 
 eco-equiv-run:
 	$(run-equivalence)
@@ -601,19 +619,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.1: the way-disable ECO on the routed database of release 1.0. Its RTL and bench
-# changes are patches, applied here to a copy of rtl/ and tb/, which eco/design.json names.
+# Release 1.1.1: release 1.1, which adds the WAY_DISABLE register to release 1.0, with the register
+# block's reset mend. Its RTL and bench changes are patches, applied here to a copy of rtl/ and tb/,
+# which eco/design.json names. It is laid out afresh from its own synthesis with release 1.0's
+# settings, outline, pins and taps.
 ECO_NAME := way_disable
 ECO_DIR := build/eco
 ECO_SOURCES := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/way_disable_rtl.patch eco/way_disable_tb.patch domain_reset/release11_rtl.patch domain_reset/release11_tb.patch
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_DESIGN := eco/design.json
-ECO_VARIANT := $(ECO_NAME)
-ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-RELEASE_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
-ECO_LAYOUT_FILES := eco/$(ECO_NAME).tcl eco/$(ECO_NAME)_netlist.tcl
-.PHONY: eco-sources eco-bench eco-synth eco-layout
+ECO_FLOW := build/flow-$(ECO_NAME)
+ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/$(TOP)/base
+ECO_FLOW_VARS = DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt \
+	FLOW_DIR=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) EARLY_DIR=$(ECO_DIR)/signoff-early
+ECO_SIGNOFF := $(ECO_DIR)/signoff
+ECO_VARS = $(ECO_FLOW_VARS) VIEWS_DIR=$(ECO_DIR)/views VIEWS_LOGS=$(ECO_DIR)/views-logs \
+	SIGNOFF_PRE_DIR=$(ECO_DIR)/signoff-pre SIGNOFF_DIR=$(ECO_SIGNOFF) VIEWS_CHECK_DIR=$(ECO_DIR)/views-check \
+	VIEWS_KNOWN_DIFFERENCES=views/$(ECO_NAME)/known_differences.txt REPORTS_DIR=$(ECO_DIR)/reports \
+	IR_VOLTAGES=$(ECO_SIGNOFF)/ir CROSSING_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
+	SCAN_DIR=$(ECO_DIR)/scan RESET_X_DIR=$(ECO_DIR)/reset-x
+ECO_STAGES := floorplan global-place place cts route finish gds
+.PHONY: eco-sources eco-bench eco-synth $(ECO_STAGES:%=eco-%) eco-ci-flow eco-early eco-check-floorplan eco-views \
+	eco-reports eco-trace eco-check-views eco-check-pins
 
 eco-sources: $(ECO_SOURCES)/applied.done
 
@@ -632,70 +660,57 @@ eco-bench: eco-sources
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt
 
-include tools/eco.mk
+$(ECO_STAGES:%=eco-%): eco-%: eco-sources
+	$(MAKE) --no-print-directory $* $(ECO_FLOW_VARS)
 
-# the netlist patch, placement of its cells alone, and routing of the touched nets, saved after
-# each step as eco_1_netlist to eco_5_antenna and 6_1_fill in the variant's results
-eco-layout: $(ECO_DIR)/layout.done
+eco-ci-flow: eco-sources
+	$(MAKE) --no-print-directory ci-flow $(ECO_FLOW_VARS)
 
-$(ECO_DIR)/layout.sum: $(FLOW_DIR)/gds.done FORCE
-	$(call sum-inputs,$(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(ECO_LAYOUT_FILES) \
-		tools/eco.mk tools/flow.mk flow/config.mk flow/fastroute.tcl,$(THREADS))
+eco-early: eco-sources
+	$(MAKE) --no-print-directory early $(ECO_FLOW_VARS)
 
-$(ECO_DIR)/layout.done: $(ECO_DIR)/layout.sum
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RELEASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
-	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
-	$(run-eco-layout)
-	touch $@
+eco-check-floorplan: eco-sources
+	$(MAKE) --no-print-directory check-floorplan $(ECO_FLOW_VARS)
 
-# The ECO's sign-off and checks, as for release 1.0, with the ECO's configuration, layout,
-# views and folders. Its reports take the clock tree stage and the global placement of
-# release 1.0, which the ECO starts from, and the guides and congestion report of its own
-# incremental global route.
-ECO_SIGNOFF_PRE := $(ECO_DIR)/signoff-pre
-ECO_SIGNOFF := $(ECO_DIR)/signoff
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_REPORT_TARGETS := report-gap-column report-strip-density report-port-ir report-ir-result report-clocks \
-	report-crossings report-picture
-ECO_VARS = SIGNOFF_CONFIG=$(ECO_CONFIG) FLOW_RESULTS=$(ECO_RESULTS) VIEWS_ORFS='$(ECO_ORFS)' VIEWS_LAYOUT_DONE=$(ECO_DIR)/layout.done \
-	VIEWS_DIR=$(ECO_VIEWS) VIEWS_LOGS=$(ECO_DIR)/views-logs SIGNOFF_PRE_DIR=$(ECO_SIGNOFF_PRE) SIGNOFF_DIR=$(ECO_SIGNOFF) \
-	VIEWS_CHECK_DIR=$(ECO_DIR)/views-check VIEWS_KNOWN_DIFFERENCES=views/$(ECO_NAME)/known_differences.txt \
-	REPORT_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports REPORT_TARGETS="$(ECO_REPORT_TARGETS)" \
-	GAP_GUIDE_FILE=$(ECO_RESULTS)/eco_3_grt.guide GAP_CONGESTION_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)/eco_congestion.rpt \
-	GAP_ROUTE_LOG=$(ECO_DIR)/layout.log CLOCKS_CTS_RESULTS=$(RELEASE_RESULTS) STRIP_DEF=$(RELEASE_RESULTS)/3_3_place_gp.def \
-	IR_VOLTAGES=$(ECO_SIGNOFF)/ir CROSSING_SPEF_DIR=$(ECO_SIGNOFF)/parasitics FINAL_DIR=$(ECO_DIR)/final \
-	ROUTED_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan RESET_X_DIR=$(ECO_DIR)/reset-x
-.PHONY: eco-views eco-reports eco-check-views
-
-eco-views: eco-layout
+eco-views: eco-gds
 	$(MAKE) --no-print-directory views $(ECO_VARS)
 
-eco-reports: eco-layout
+eco-reports: eco-gds
 	$(MAKE) --no-print-directory reports $(ECO_VARS)
+
+eco-trace: eco-gds
+	$(MAKE) --no-print-directory trace $(ECO_VARS)
 
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory check-views $(ECO_VARS)
 
+# release 1.1.1's abstract against release 1.0.1's: outline, every signal pin's layer and shape, and
+# the supply pins under the taps
+eco-check-pins: eco-views
+	python3 scripts/compare_lef_pins.py --reference views/$(TOP).lef --grade $(ECO_DIR)/views/$(TOP).lef \
+		--taps views/taps.csv
+
+# The sign-off and own checks, as for release 1.0.1, with release 1.1.1's configuration, layout, views
+# and folders, and its pins against release 1.0.1's.
 signoff-eco: eco-sources
 	status=0; \
 	$(MAKE) --no-print-directory eco-synth || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(ECO_SIGNOFF_PRE) || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory report-ir-result $(ECO_VARS) IR_VOLTAGES=$(ECO_SIGNOFF_PRE)/ir || status=1; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(SIGNOFF_PRE_CHECKS) --out $(ECO_DIR)/signoff-pre || status=1; \
+	$(MAKE) --no-print-directory views $(ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory report-ir-result $(ECO_VARS) IR_VOLTAGES=$(ECO_DIR)/signoff-pre/ir || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) --record --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory final-def $(ECO_VARS) || status=1; \
-	python3 scripts/check_floorplan.py --def $(ECO_DIR)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final/$(TOP).def --lef $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) \
 		--config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory eco-check-pins || status=1; \
 	$(MAKE) --no-print-directory scan-sim $(ECO_VARS) NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-x-routed $(ECO_VARS) || status=1; \
 	$(MAKE) --no-print-directory reports $(ECO_VARS) || status=1; \
 	$(MAKE) --no-print-directory check-views $(ECO_VARS) || status=1; \
 	exit $$status
 
-# Release 1.2: the compact derivative. Release 1.1's sources, the ECO's patched copy and its
+# Release 1.2: the compact derivative. Release 1.1.1's sources, their patched copy and its
 # synthesis, laid out afresh by the same flow in the outline of flow/outline_compact.mk, with
 # the settings of flow/compact.mk.
 COMPACT_NAME := compact
@@ -1002,7 +1017,7 @@ UNIT_MODULES := lsu_pipe lsu_lru lsu_store_buffer lsu_miss_table lsu_thread_swit
 UNIT_SYNTH_DIR = $(SYNTH_DIR)-units
 .PHONY: unit-synth unit-counts
 
-unit-synth:
+unit-synth: base-sources
 	$(call run-unit-synthesis,$(UNIT_SYNTH_DIR),$(UNIT_MODULES))
 
 unit-counts: eco-sources 32k-sources
@@ -1160,7 +1175,7 @@ POWER_TRACE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POWER_TRACE_ACTIVITY ?= $(ECO_DIR)/signoff/activity/activity.tcl
 POWER_TRACE_REPORT ?= $(dir $(POWER_TRACE_INSTANCES))../report.json
 POWER_TRACE_DIR ?= $(ECO_DIR)/power-trace
-POWER_TRACE_LABEL ?= release 1.1
+POWER_TRACE_LABEL ?= release 1.1.1
 POWER_TRACE_BASELINE ?= $(ECO_DIR)/power-trace/power_trace.json
 POWER_TRACE_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TRACE_MACRO_LIBERTY ?= $(foreach macro,$(MACROS) $(K32_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
@@ -1183,7 +1198,7 @@ lp-power-trace:
 	$(MAKE) --no-print-directory power-trace
 	$(MAKE) --no-print-directory power-trace POWER_TRACE_INSTANCES=$(LP_DIR)/signoff/power/instances.tsv \
 		POWER_TRACE_NETLIST=$(LP_RESULTS)/6_final.v POWER_TRACE_ACTIVITY=$(LP_DIR)/signoff/activity/activity.tcl \
-		POWER_TRACE_DIR=$(LP_DIR)/power-trace POWER_TRACE_LABEL='release 1.7'
+		POWER_TRACE_DIR=$(LP_DIR)/power-trace POWER_TRACE_LABEL='release 1.7.1'
 
 # instances by unit of the top for release 1.1 and release 1.7, as for release 1.6
 .PHONY: lp-unit-counts

@@ -1,21 +1,21 @@
 {
   "top": "uvira_lsu",
   "files": [
-    "rtl/lsu_pkg.sv",
-    "rtl/lsu_clock_gate.sv",
-    "rtl/lsu_reset_sync.sv",
-    "rtl/lsu_sync.sv",
-    "rtl/lsu_sram_data.sv",
-    "rtl/lsu_sram_tag.sv",
-    "rtl/lsu_csr.sv",
-    "rtl/lsu_mbist.sv",
-    "rtl/lsu_lru.sv",
-    "rtl/lsu_store_buffer.sv",
-    "rtl/lsu_miss_table.sv",
-    "rtl/lsu_thread_switch.sv",
-    "rtl/lsu_refill.sv",
-    "rtl/lsu_pipe.sv",
-    "rtl/uvira_lsu.sv"
+    "build/base/src/rtl/lsu_pkg.sv",
+    "build/base/src/rtl/lsu_clock_gate.sv",
+    "build/base/src/rtl/lsu_reset_sync.sv",
+    "build/base/src/rtl/lsu_sync.sv",
+    "build/base/src/rtl/lsu_sram_data.sv",
+    "build/base/src/rtl/lsu_sram_tag.sv",
+    "build/base/src/rtl/lsu_csr.sv",
+    "build/base/src/rtl/lsu_mbist.sv",
+    "build/base/src/rtl/lsu_lru.sv",
+    "build/base/src/rtl/lsu_store_buffer.sv",
+    "build/base/src/rtl/lsu_miss_table.sv",
+    "build/base/src/rtl/lsu_thread_switch.sv",
+    "build/base/src/rtl/lsu_refill.sv",
+    "build/base/src/rtl/lsu_pipe.sv",
+    "build/base/src/rtl/uvira_lsu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,14 +45,14 @@
   "bench": {
     "top": "uvira_lsu_tb",
     "files": [
-      "tb/lsu_tb_pkg.sv",
-      "tb/lsu_reference.sv",
-      "tb/axi_memory.sv",
-      "tb/axil_driver.sv",
-      "tb/core_model.sv",
-      "tb/lsu_scoreboard.sv",
-      "tb/lsu_tests.sv",
-      "tb/uvira_lsu_tb.sv"
+      "build/base/src/tb/lsu_tb_pkg.sv",
+      "build/base/src/tb/lsu_reference.sv",
+      "build/base/src/tb/axi_memory.sv",
+      "build/base/src/tb/axil_driver.sv",
+      "build/base/src/tb/core_model.sv",
+      "build/base/src/tb/lsu_scoreboard.sv",
+      "build/base/src/tb/lsu_tests.sv",
+      "build/base/src/tb/uvira_lsu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -70,11 +70,12 @@
       "+test=mbist_fault",
       "+test=lru",
       "+test=directed",
-      "+test=parity_pair"
+      "+test=parity_pair",
+      "+test=cfg_reset_access"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/lsu_reference.sv",
+  "model": "build/base/src/tb/lsu_reference.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"

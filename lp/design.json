@@ -70,7 +70,8 @@
       "+test=mbist_fault +way_disable",
       "+test=lru +way_disable",
       "+test=directed",
-      "+test=parity_pair"
+      "+test=parity_pair",
+      "+test=cfg_reset_access"
     ]
   },
   "spec": "doc/spec.rst",

@@ -81,11 +81,11 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 # the bench's models wrap the kit's behavioural core, so that a run can plant a stuck bit in one macro
-model = ["tb/sram_models.sv"]
+model = ["build/base/src/tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["build/base/src/tb/sram_models.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -173,3 +173,9 @@ workload = "test=workload"
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the register port ready one clk_cfg edge early after rst_cfg_n must fail the bench
+[[fault]]
+patch = "domain_reset/faults/ready_early_release10.patch"
+build = "make base-sources"
+fails = "bench"

@@ -4,14 +4,14 @@ patience = 2
 
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# release 1.1: the way-disable ECO on the routed database of release 1.0
+# release 1.1.1, laid out afresh from its own synthesis
 [vars]
-layout = "build/flow-main/results/ihp-sg13g2/uvira_lsu/way_disable/6_final.def"
+layout = "build/flow-way_disable/results/ihp-sg13g2/uvira_lsu/base/6_final.def"
 
 [files]
 synth = "build/eco/synth/uvira_lsu.v"
 def = "$layout"
-gds = "build/flow-main/results/ihp-sg13g2/uvira_lsu/way_disable/6_final.gds"
+gds = "build/flow-way_disable/results/ihp-sg13g2/uvira_lsu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -145,7 +145,7 @@ names = ["s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[
          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "a write changes only CMD, bits 4 to 0 of byte 0, and WAY_DISABLE, bits 3 to 0 of byte 0, so no higher data bit and no other byte strobe is read"
 
-# hand-off views of release 1.1
+# hand-off views of release 1.1.1
 [[rebuilt]]
 committed = "views/way_disable/uvira_lsu.lef"
 built = "build/eco/views/uvira_lsu.lef"
@@ -174,39 +174,6 @@ mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# the ECO starts from the routed database of release 1.0, which make rebuilds unchanged
-[frozen]
-start = "build/flow-main/results/ihp-sg13g2/uvira_lsu/base/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO adds the way-disable register and its logic, and moves no start cell"
-# the patch's twelve new registers join the clock tree's leaf nets as sinks; no tree cell is added or moved
-except = ["u_csr.aw_ways$_DFFE_PP0P_", "u_csr.w_lane$_DFFE_PP0P_", "u_csr.way_disable_config*", "u_csr.ways_written$_DFF_PP0_",
-          "u_csr.way_disable_core*", "u_csr.cache_swept$_DFF_PP0_"]
-
-# Bounds of the patch, derived in the way-disable ECO's run record, section Patch: 91 cells are
-# added (12 registers, 74 gates of the function, 4 delay cells for hold across the crossing and
-# one fanout buffer), none removed, resized or moved. The router takes up the 175 nets that gain
-# or lose a pin, and at most one neighbour for each of them.
-[[goal]]
-figure = "cells_added"
-max = 91
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 350
-
 # the specification's hit goals, measured again with one way disabled
 [[goal]]
 figure = "bench_hit_ops_per_kcycle_three_ways"
@@ -223,5 +190,11 @@ max = 4
 # a disabled way that can still be chosen as the victim must fail the bench
 [[fault]]
 patch = "eco/faults/way_mask_victim.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# the register port ready one clk_cfg edge early after rst_cfg_n must fail the bench
+[[fault]]
+patch = "domain_reset/faults/ready_early_release11.patch"
 build = "make eco-sources"
 fails = "bench"
