@@ -19,7 +19,8 @@ specification alone, which gave cases F1 to F9. The 32 KB derivative of release
 1.6 was reviewed likewise from the requirements and its section of the
 specification alone, which gave cases K1 to K10. The low-power plan of release
 1.7 was reviewed from the requirements and its section of the specification
-alone, which gave cases P1 to P11.
+alone, which gave cases P1 to P11. The mend of the register block's resets in
+releases 1.0.1 to 1.7.1 gave cases D1 to D3, and its review D4 to D16.
 
 
 First review
@@ -1106,10 +1107,10 @@ Release 1.7: the low-power part
      - A clk_cfg reset can move the register block's gate enables at any phase of
        ``clk_core``.
      - minor
-     - No change: the gate's latch passes a change of its enable only while
-       ``clk_core`` is low, so no partial pulse reaches the registers; release
-       1.1's multiplexers took the same enable, and the contents after such a
-       reset are as in release 1.1.
+     - No change in release 1.7: the gate's latch passes a change of its enable
+       only while ``clk_core`` is low, so no partial pulse reaches the registers.
+       From release 1.7.1 the command register has no reset and changes only at
+       ``clk_cfg`` edges, so ``rst_cfg_n`` no longer moves the enables (case D2).
      - reasoning only; no run asserts ``rst_cfg_n`` during a command
    * - P11
      - Synthesis reads constraints that differ from the signed-off ones, and the rule
@@ -1119,3 +1120,178 @@ Release 1.7: the low-power part
        bounds left out and ``test_mode`` on one clock; the registers left
        ungated are those of the power trace's every-cycle list, by unit.
      - runs lp-02, lp-03s
+
+Register block resets (releases 1.0.1 to 1.7.1)
+-----------------------------------------------
+
+Cases D1 to D3 are the two faults that the mend of the register block's resets
+removes, in releases 1.0 and 1.1 and every configuration built from them. The
+mended plan (*uvira-lsu specification*, section Resets, and *uvira-lsu
+interface*, sections Latency, Commands, WAY_DISABLE and Collisions) was then
+reviewed from the requirements and those sections alone, which gave cases D4 to
+D16. Edges are numbered as *uvira-lsu interface*, section Clocks and resets,
+defines. A case that lies inside one flop's setup and hold window cannot be shown
+by a zero-delay simulation, so its cover is the timing of the paths that remain
+and the reasoning given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``rst_cfg_n`` alone in traffic, released before ``clk_cfg`` edge 1, with a
+       read of STATUS held valid from edge 1. ``s_axil_arready`` rises at edge 3
+       and the read is taken at edge 4, where the synchronizer of the core's
+       state still holds its reset value, so it returns 0 (HITS and WAY_DISABLE
+       likewise), and a CMD write taken there is answered SLVERR and does nothing.
+     - severe
+     - The channels are ready one edge later, from edge 4, so the first transfer
+       is taken at edge 5 with the synchronizer valid, and acts as any other.
+     - ``+test=cfg_reset_access``, which fails on the RTL of releases 1.0 and 1.1
+       (run reset-01), and the [[fault]] ``ready_early`` of the sign-off of
+       releases 1.0.1 and 1.1.1
+   * - D2
+     - A memory test has failed. MBIST_START is answered at ``clk_cfg`` edge c,
+       and ``rst_cfg_n`` falls in the setup and hold window of ``clk_core`` edge
+       c+1, which takes the command. The asynchronous clear of the command
+       register reaches the failed bits, ``mbist_done`` and the test's state on
+       their own, so STATUS shows every pass bit set beside ``mbist_fail`` and no
+       test runs. The WAY_DISABLE pulse and the register domain's copy of the
+       mask reach the core's copy and the S3 qualifiers the same way.
+     - severe
+     - The command register, the WAY_DISABLE pulse and the register domain's
+       copy have no reset and change only at ``clk_cfg`` edges. The core takes a
+       command whose response was raised at the next ``clk_core`` edge, whatever
+       ``rst_cfg_n`` does after edge c.
+     - the sign-off's slack at both corners, in which each of these paths is
+       timed from a ``clk_cfg`` register to a ``clk_core`` one, and ``+test=resets``
+       and ``+test=cfg_reset_access`` for the function
+   * - D3
+     - A WAY_DISABLE write is taken at ``clk_cfg`` edge c, and ``rst_core_n`` is
+       asserted in the setup and hold window of that edge. The sweep's busy bit
+       rises and the access state clears between edges, so the response, the
+       pulse and each bit of the register domain's copy resolve on their own:
+       part of the mask is written, answered OKAY or SLVERR.
+     - severe
+     - The register domain judges writes on copies of the sweep, memory-test
+       and access state that have no reset and change only at ``clk_core``
+       edges. The sweep and memory-test copies lag by one cycle, and the access
+       copy is taken from its next value, which keeps the first access that
+       stops a write where it was.
+     - the sign-off's slack, as for D2, and ``+test=way_disable``, whose check of the
+       first access at each delay after the sweep is unchanged
+   * - D4
+     - ``rst_cfg_n`` falls in the setup and hold window of the ``clk_cfg`` edge
+       that takes a WAY_DISABLE write of 1100 over a mask of 0011. The port's own
+       registers change between edges, so the copies can take 1111, which no
+       write may set. Every lookup then finds no enabled way, the threads wait
+       for ever, and only a reset of both domains recovers. A CMD write of
+       SNAPSHOT and CLEAR_COUNTERS can act in part in the same window.
+     - severe
+     - Not mended: it is the port's own reset meeting its own transfer, and a
+       mend would assert the port's reset only at ``clk_cfg`` edges. The
+       specification lists the case as not covered, and the integration notes
+       ask the chip not to assert ``rst_cfg_n`` while a WAY_DISABLE write is
+       outstanding.
+     - not covered, listed in the README
+   * - D5
+     - ``rst_cfg_n`` during the sweep after ``rst_core_n``, or ``rst_core_n`` in
+       the four ``clk_cfg`` edges after ``rst_cfg_n`` is released, while the
+       register domain's copy follows the core's. The mask is cleared, or in the
+       second case can be cleared in part, although the resets never overlap at
+       the pins.
+     - moderate
+     - No change. The specification now names both windows as resets of both
+       domains, with their outcome, and no longer says that any sequence of
+       single resets keeps the mask.
+     - reasoning only
+   * - D6
+     - The rule that each domain ignores the other while that reset is asserted
+       reads as a gate on the asynchronous reset, which would split a command's
+       take once more.
+     - minor
+     - Wording: each domain ignores the other while its own synchronizer's view
+       of that reset is asserted, and takes what was sent in the two edges
+       before the view falls.
+     - the specification, section Resets
+   * - D7
+     - Registers without a reset hold unknown values from power-up, and the
+       register domain's copy of the mask could reach the lookups unknown.
+     - moderate
+     - No change. The copy follows the core's at ``clk_cfg`` edges 1 to 4 after
+       the release, and nothing reads it earlier. A command is taken only once
+       the core's view of the register domain is up, which needs those edges.
+     - ``make reset-x`` on the RTL, the synthesized, placed and routed netlists,
+       three runs from all-X, each with no control output unknown
+   * - D8
+     - An access accepted at ``clk_core`` edge c-1 beside a WAY_DISABLE write taken
+       at ``clk_cfg`` edge c would be looked up with the OR of the old and the new
+       mask, if the access state lagged.
+     - moderate
+     - Does not arise: the access copy is taken from its next value, so an
+       access at edge c-1 refuses the write, and one at edge c uses the new mask.
+     - ``+test=way_disable``
+   * - D9
+     - ``rst_core_n`` in the window of the edge at which the copies load: each
+       copy resolves on its own, and a mix could let through a write that
+       neither the old nor the reset state allows.
+     - moderate
+     - No change. The sweep's busy bit resets to 1, so a copy taken in reset
+       refuses. A mix can only let a CMD write through, which the core in reset
+       never takes, or a WAY_DISABLE write, which is written whole and reaches
+       the core's copy with the sweep, when no line is valid.
+     - reasoning only
+   * - D10
+     - The one-cycle lag of the sweep and memory-test copies lets a write through
+       one cycle after a test started from ``mbist_en``, and refuses one in the
+       cycle after the sweep ends, against rules that did not say so.
+     - moderate
+     - The interface's sections Commands and WAY_DISABLE state the lag.
+     - reasoning only. ``+test=mbist_fault`` and ``+test=resets`` pass with the
+       lag, and no run writes at its edge
+   * - D11
+     - The core sees each command pulse at two ``clk_core`` edges and could take
+       it twice.
+     - minor
+     - Does not arise: the core takes a command only at the first edge of its
+       pulse, after an edge that saw no command, as the interface states.
+     - reasoning only
+   * - D12
+     - A short ``rst_core_n`` pulse just before a command's pulse lets the command
+       act in the sweep's first cycle.
+     - minor
+     - Does not arise: the core's view of the register domain is reset with the
+       core and rises two edges after its release, when the pulse has ended.
+     - reasoning only
+   * - D13
+     - A read taken as ``rst_core_n`` is asserted returns a mix of old and reset
+       bits.
+     - minor
+     - No change to reads. The interface states that every register reads 0
+       from the second ``clk_cfg`` edge after the assertion, and what a read in
+       the two edges before returns.
+     - reasoning only
+   * - D14
+     - The specification gave the register domain's copy of the mask a reset in
+       one place and none in another.
+     - minor
+     - Section Way disable now describes the copy without a reset that follows
+       the core's.
+     - the specification
+   * - D15
+     - The ``test_mode`` bypass of the reset synchronizers has no stated timing
+       for the register port.
+     - minor
+     - No change. ``test_mode`` is held at 0 in the functional and memory-test
+       modes.
+     - the sign-off's case analysis of the three modes
+   * - D16
+     - The edge numbering of the windows is not defined.
+     - minor
+     - *uvira-lsu interface*, section Clocks and resets, defines it.
+     - the interface

@@ -228,6 +228,15 @@ Two rules bind the chip:
 - The AXI4-Lite master attached to ``s_axil_*`` must be reset with
   ``rst_cfg_n``. A transfer in progress when the register domain is reset is
   lost without a response.
+- From release 1.1, ``rst_cfg_n`` must not be asserted while a WAY_DISABLE write
+  is outstanding. A reset that meets the ``clk_cfg`` edge that takes such a write
+  can leave the mask written in part (*uvira-lsu design review*, case D4).
+
+From releases 1.0.1 and 1.1.1 on, the register port's channels are ready from the
+fourth ``clk_cfg`` edge after the release of ``rst_cfg_n``. A command or
+WAY_DISABLE write whose response was raised acts whole whatever ``rst_cfg_n``
+does afterwards, and ``rst_core_n`` asserted before the core takes a command
+drops it whole (*uvira-lsu interface*, sections Latency and Collisions).
 
 After ``rst_core_n`` is released the block sweeps its tags for 256 cycles before
 it raises ``ex_req_ready``. With ``test_mode`` high the reset synchronizers are

@@ -55,6 +55,10 @@ Clocks and resets
      - register-domain reset, asserted low asynchronously, released through a
        two-flop synchronizer on ``clk_cfg``
 
+Where a rule below names ``clk_cfg`` edge c together with ``clk_core`` edges, c is
+also the number of the ``clk_core`` edge that coincides with it, so ``clk_core``
+edge c+1 is the one after it. Edges counted from a reset's release (edge 1, 2, and
+so on) are edges of that domain's own clock.
 Execute request
 ~~~~~~~~~~~~~~~
 
@@ -525,9 +529,12 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
        the address reads 0 and ignores writes
      - 0
 
-Every reset value above is set by ``rst_core_n``, except CMD, whose port logic is
-reset by ``rst_cfg_n``, and WAY_DISABLE, which is cleared only by a reset of both
-domains. While the core domain is in reset, every register reads 0.
+Every reset value above is set by ``rst_core_n``, except CMD, which holds a command
+only in the ``clk_cfg`` cycle after the write that sets it, and WAY_DISABLE, which is
+cleared only by a reset of both domains. While the core domain is in reset, every
+register reads 0, from the second ``clk_cfg`` edge after ``rst_core_n`` is asserted,
+where the register domain's view of that reset falls. A read taken at either of the
+two edges before returns the core's registers bit by bit as the reset leaves them.
 
 Commands
 ~~~~~~~~
@@ -559,7 +566,9 @@ values before the clears of the same write take effect.
        ERROR_ADDR and DROPPED_STORES
 
 A CMD write is answered SLVERR and does nothing while the core domain is in
-reset or in the tag sweep, or while a memory test runs. During a test a write
+reset or in the tag sweep, or while a memory test runs. The register domain
+sees the sweep and the memory test one ``clk_core`` cycle later than the core
+does. During a test a write
 whose only set bit is SNAPSHOT is carried out with OKAY. A write with
 ``s_axil_wstrb[0]`` low carries no command. An event in the cycle that takes a
 clear is counted after the clear.
@@ -641,10 +650,11 @@ reset. Bits 31:4 of a write are ignored and read 0.
 
 The register domain's copy changes at the ``clk_cfg`` edge that raises
 ``s_axil_bvalid``, and the core's copy at the next ``clk_core`` edge. The mask
-acts on lookups in S3 from that ``clk_core`` edge on. A write in the first two
-``clk_cfg`` cycles after ``rst_cfg_n`` is released is answered SLVERR, as CMD
-is, because STATUS bit 0 reaches the register domain through its
-synchronizer.
+acts on lookups in S3 from that ``clk_core`` edge on. The register domain sees
+the sweep and the memory test one ``clk_core`` cycle late, as for CMD, and the
+accesses without delay. No channel is ready in
+the first four ``clk_cfg`` edges after ``rst_cfg_n`` is released (section
+Latency), and a write taken after them acts as at any other time.
 
 Handshakes
 ----------
@@ -772,9 +782,11 @@ Latency
    * - ``rst_core_n`` released
      - two ``clk_core`` edges for the synchronizer, then the 256-cycle sweep,
        then ``ex_req_ready`` rises
-   * - ``rst_cfg_n`` released
-     - two ``clk_cfg`` edges for the synchronizer, then the channels may be
-       ready
+   * - ``rst_cfg_n`` released before ``clk_cfg`` edge 1
+     - edges 1 and 2 for the synchronizer. ``s_axil_awready``,
+       ``s_axil_wready`` and ``s_axil_arready`` can rise from edge 4, so each
+       channel takes its first transfer at edge 5 or later, and that transfer
+       acts as at any other time
    * - memory test
      - 5,120 march cycles plus the wait for quiet, guard cycles and the 256-cycle
        sweep. With the unit already quiet, 5,133 cycles from the edge that takes
@@ -872,21 +884,29 @@ correct.
        test (other than SNAPSHOT alone)
      - SLVERR, no effect
    * - CMD write and ``rst_cfg_n``
-     - the write's response is lost. A command the core had not yet taken is
-       lost with it, and one already taken acts
+     - the write's response is lost. A command whose response was raised
+       before the assertion is taken by the core at the next ``clk_core`` edge
+       and acts whole. A write that the port had not yet taken is lost
    * - CMD write and ``rst_core_n``
-     - a pending or taken command is cleared and never acts after the release
+     - a pending or taken command is cleared and never acts after the release.
+       A write taken at ``clk_cfg`` edge c can therefore be answered OKAY and
+       still be lost, when ``rst_core_n`` is asserted after ``clk_core`` edge
+       c-1 and before edge c+1. Each command acts whole or not at all
    * - WAY_DISABLE write and an access on the execute port (release 1.1)
      - the write is taken only if no access has been accepted since the last
        sweep, so every access is looked up with one mask. An access accepted at
        the ``clk_core`` edge that raises the write's response uses the new mask
    * - WAY_DISABLE write and ``rst_cfg_n``
-     - the response is lost. The write acts if the core's copy took it before
-       the reset, and the register domain's copy takes the core's value after
-       the release. Firmware reads the register back
+     - the response is lost. A write whose response was raised before the
+       assertion acts whole, because the core's copy takes it at the next
+       ``clk_core`` edge. While its domain is in reset, the register domain's
+       copy follows the core's. Firmware reads the register back
    * - WAY_DISABLE write and ``rst_core_n``
-     - SLVERR while the core domain is in reset or sweeping. The register
-       domain's copy keeps the mask through the core reset
+     - SLVERR while the core domain is in reset or sweeping. A write taken as
+       ``rst_core_n`` is asserted is judged on copies of the core's state that
+       change only at ``clk_core`` edges, so it is written whole to the
+       register domain's copy or refused whole. The register domain's copy keeps the
+       mask through the core reset, and the sweep gives it back to the core's
    * - parity error in one way
      - the way is invalidated and the error logged. The access goes on with
        the other ways' compare. A load returns ``ex_rsp_error`` if the way was

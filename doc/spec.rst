@@ -598,15 +598,32 @@ Resets
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
 released through ``lsu_reset_sync`` in their own domains (two flops, bypassed
-when ``test_mode`` is high). Each domain also sees the other's synchronized
-reset and ignores every signal from the other domain while that reset is
-asserted. No port accepts a transfer while the logic behind it is in reset.
+when ``test_mode`` is high). Each domain also sees the other's reset through a
+two-flop synchronizer of its own and ignores every signal from the other domain
+while that view is asserted, so it still takes what the other domain sent in the
+two edges before the view falls. No port accepts a transfer while the logic
+behind it is in reset.
 
 A command is pending from the ``clk_cfg`` edge that raises its pulse until the
-``clk_core`` edge that takes it. Either reset clears a pending command. A command
-that the core has taken (a memory test waiting for the pipeline to empty, an
-armed parity injection) is core-domain state, which ``rst_core_n`` clears and
-``rst_cfg_n`` leaves alone.
+next ``clk_core`` edge, which takes it. A command that the core has taken (a
+memory test waiting for the pipeline to empty, an armed parity injection) is
+core-domain state, which ``rst_core_n`` clears and ``rst_cfg_n`` leaves alone.
+
+A reset of one domain meets the other's registers only at that domain's clock
+edges. The registers that hold a command, a WAY_DISABLE write and its pulse for
+the core have no reset and change only at ``clk_cfg`` edges, so ``rst_cfg_n``
+asserted after the edge that raised a write's response leaves the write whole.
+The core takes the command and its copy takes the mask, as without the reset.
+The register domain judges every write on copies of the sweep, memory-test and
+access state that have no reset, so ``rst_core_n`` changes them only at a
+``clk_core`` edge, and each write is answered and carried out on one view. The
+copies of the sweep and the memory test lag the core by one ``clk_core`` cycle,
+and the copy of the access state is taken from its next value and does not. A command answered before ``rst_core_n`` is
+asserted but not yet taken by the core is lost whole. ``rst_cfg_n`` asserted
+within the setup and hold window of the ``clk_cfg`` edge that takes a write is
+the one case left open. The port's registers then resolve one by one, so each
+command bit acts whole or not at all, but a WAY_DISABLE write can reach the two
+copies with only some of its bits.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +658,8 @@ armed parity injection) is core-domain state, which ``rst_core_n`` clears and
    * - AXI4-Lite slave
      - keeps running. CMD writes are answered SLVERR until the sweep ends, and
        every register reads 0 while the core domain is in reset
-     - no channel ready, a transfer in progress is lost without response
+     - no channel ready until the fourth ``clk_cfg`` edge after the release, a
+       transfer in progress is lost without response
      - no channel ready
    * - counters, error log, snapshot
      - cleared
@@ -649,7 +667,7 @@ armed parity injection) is core-domain state, which ``rst_core_n`` clears and
      - cleared
    * - pending command
      - cleared
-     - cleared
+     - taken by the core, and acts
      - cleared
    * - taken command, running memory test
      - cleared, test aborted, ``mbist_done`` and ``mbist_fail`` low
@@ -811,8 +829,9 @@ Way disable (release 1.1)
 
 Release 1.1 adds the WAY_DISABLE register, so that a part whose memory test
 fails in one data or tag macro can run as a three-way, 12 KB cache. Each bit
-takes one way out of use. The change is made as an ECO on the routed layout of
-release 1.0 (section Sign-off), and release 1.0 has no such register. The
+takes one way out of use. Release 1.1 made the change as an ECO on the routed
+layout of release 1.0 (section Sign-off), release 1.1.1 is laid out afresh from
+its own synthesis, and release 1.0 has no such register. The
 register's address, access and timing are given in *uvira-lsu interface*,
 section WAY_DISABLE.
 
@@ -830,12 +849,19 @@ with failing macros in two ways can run with two ways disabled. A part with
 failures in all four ways cannot be used.
 
 The mask that the lookups use is the OR of two copies of the register. One is in
-the register domain on ``clk_cfg`` and is reset by ``rst_cfg_n``. The other is in
-the core domain and is reset by ``rst_core_n``. A write sets both. After a reset
-of one domain alone, that domain's copy is taken back from the other: the
-register domain's in its first ``clk_cfg`` cycle after the release, the core's
-during the sweep after the release. Any sequence of resets of one domain at a
-time therefore leaves the mask as it was, and only a reset of both clears it.
+the register domain on ``clk_cfg`` and has no reset. The other is in the core
+domain and is reset by ``rst_core_n``. A write sets both, the register domain's
+at the ``clk_cfg`` edge that raises the response and the core's at the next
+``clk_core`` edge. From the first ``clk_cfg`` edge of ``rst_cfg_n``
+until its ports are ready again, the register domain's copy follows the core's,
+through a copy without a reset one ``clk_core`` cycle old, so it holds a value
+from the core before any lookup or sweep reads it. After ``rst_core_n`` alone the
+sweep gives the core's copy back the register domain's. A sequence of resets of
+one domain at a time leaves the mask as it was, provided that ``rst_cfg_n`` is
+not asserted during the sweep after ``rst_core_n`` and that ``rst_core_n`` is not
+asserted in the four ``clk_cfg`` edges after ``rst_cfg_n`` is released. Either
+overlap counts as a reset of both domains and can clear the mask, in whole or in
+part.
 
 A write is taken only while no line can be valid and nothing is in flight: from
 the end of a tag sweep (after ``rst_core_n`` or after a memory test) until the
@@ -914,18 +940,18 @@ Writes
    * - write during the tag sweep, or from the start of a memory test being taken
        until the sweep after it ends, or while the core domain is in reset
      - SLVERR, and the mask keeps its value
-   * - write in the first two ``clk_cfg`` cycles after ``rst_cfg_n`` is released
-     - SLVERR, as for CMD, because the core domain is seen to be out of reset
-       only through the register domain's synchronizer
+   * - write presented from the release of ``rst_cfg_n``
+     - no channel is ready in the first four ``clk_cfg`` edges, while the
+       register domain's synchronizer of the core's state settles. The write is
+       taken at edge 5 or later and acts as at any other time
    * - write while the register domain is in reset
      - no channel is ready. A write in progress is lost without a response
    * - ``rst_cfg_n`` asserted after a write was taken but before its response
        was accepted
-     - the response is lost. The write acts if the core's copy took it, which
-       it does at the first ``clk_core`` edge after the ``clk_cfg`` edge that
-       raised the response, and the register domain's copy takes the core's
-       value after the release. Firmware reads WAY_DISABLE back after such a
-       reset
+     - the response is lost. The write acts whole: the core's copy takes it at
+       the first ``clk_core`` edge after the ``clk_cfg`` edge that raised
+       the response, since the register domain's copy and the write's pulse have
+       no reset. Firmware reads WAY_DISABLE back after such a reset
 
 Resets
 ~~~~~~
@@ -943,12 +969,22 @@ Resets
        mask back. A write is taken again until the first access. WAY_DISABLE
        reads 0 while the core domain is in reset, as every register does
    * - ``rst_cfg_n`` alone
-     - the register domain's copy is cleared and the core's copy keeps the
-       mask, so lookups go on with the same ways disabled. The register
-       domain's copy takes the mask back in its first cycle after the release
+     - the core's copy keeps the mask, so lookups go on with the same ways
+       disabled. The register domain's copy follows the core's from the first
+       ``clk_cfg`` edge of the reset until its ports are ready again
    * - ``rst_cfg_n`` during the sweep that follows ``rst_core_n``
      - counts as a reset of both domains if it comes before the sweep has given
        the core's copy the mask, and the mask may then be cleared
+   * - ``rst_core_n`` in the first four ``clk_cfg`` edges after ``rst_cfg_n`` is
+       released
+     - counts as a reset of both domains, since the register domain's copy is
+       still following the core's, and the mask can be cleared in whole or in
+       part
+   * - ``rst_cfg_n`` within the setup and hold window of the ``clk_cfg`` edge that
+       takes a write
+     - not covered. The copies can take the write in part, all four ways
+       included, and then stay so until a reset of both domains. The chip does
+       not assert ``rst_cfg_n`` while a WAY_DISABLE write is outstanding
    * - both
      - both copies are 0 and every line is invalid after the sweep. Firmware
        runs the memory test and writes the register before the core's first
