@@ -70,8 +70,7 @@
       "+test=mbist_fault +way_disable",
       "+test=lru +way_disable",
       "+test=directed",
-      "+test=parity_pair",
-      "+test=cfg_reset_access"
+      "+test=parity_pair"
     ]
   },
   "spec": "doc/spec.rst",

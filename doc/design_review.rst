@@ -1152,9 +1152,10 @@ and the reasoning given.
      - severe
      - The channels are ready one edge later, from edge 4, so the first transfer
        is taken at edge 5 with the synchronizer valid, and acts as any other.
-     - ``+test=cfg_reset_access``, which fails on the RTL of releases 1.0 and 1.1
-       (run reset-01), and the [[fault]] ``ready_early`` of the sign-off of
-       releases 1.0.1 and 1.1.1
+     - the first-access part of ``+test=resets`` and, in release 1.1.1, of
+       ``+test=way_disable``, which fails on the RTL of releases 1.0 and 1.1 (run
+       reset-01), and the [[fault]] ``ready_early`` of the sign-off of releases
+       1.0.1 and 1.1.1
    * - D2
      - A memory test has failed. MBIST_START is answered at ``clk_cfg`` edge c,
        and ``rst_cfg_n`` falls in the setup and hold window of ``clk_core`` edge
@@ -1170,7 +1171,7 @@ and the reasoning given.
        ``rst_cfg_n`` does after edge c.
      - the sign-off's slack at both corners, in which each of these paths is
        timed from a ``clk_cfg`` register to a ``clk_core`` one, and ``+test=resets``
-       and ``+test=cfg_reset_access`` for the function
+       for the function
    * - D3
      - A WAY_DISABLE write is taken at ``clk_cfg`` edge c, and ``rst_core_n`` is
        asserted in the setup and hold window of that edge. The sweep's busy bit

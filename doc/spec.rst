@@ -4391,6 +4391,93 @@ cleared, so the gate's enable is never seen. Neither is caught by release
 1.1's bench, which the part may not change; both are listed.
 
 
+Releases 1.0.1 to 1.7.1: the register block's reset mend
+-------------------------------------------------------
+
+Releases 1.0 and 1.1 and every configuration built from them have two faults in
+``lsu_csr`` that concern a reset of one domain alone (*uvira-lsu design
+review*, cases D1 to D3). After ``rst_cfg_n`` alone the channels took a
+transfer one ``clk_cfg`` edge before the register domain's synchronized view of
+the core was valid, so the first read returned 0 and the first write was
+refused. And the assertion of either reset changed, between clock edges,
+registers that the other domain samples: the command, the WAY_DISABLE pulse and
+the register domain's copy of the mask, which the core takes, and the sweep,
+memory-test and access state, on which the register domain decides a write.
+The mend is section Resets as it now stands, and it changes nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Release
+     - Configuration
+     - Sources
+     - Layout
+   * - 1.0.1
+     - ``signoff/uvira_lsu.toml``
+     - ``rtl/`` and ``tb/`` with ``domain_reset/release10_*.patch``
+     - afresh, ``flow/base.mk``
+   * - 1.1.1
+     - ``signoff/uvira_lsu_way_disable.toml``
+     - ``eco/way_disable_*.patch``, then ``domain_reset/release11_*.patch``
+     - afresh, ``flow/base.mk``
+   * - 1.4.1
+     - ``signoff/uvira_lsu_compact.toml``
+     - release 1.1.1's
+     - afresh, ``flow/compact.mk``
+   * - 1.5.1
+     - ``signoff/uvira_lsu_fast.toml``
+     - release 1.1.1's
+     - afresh, ``flow/fast.mk``
+   * - 1.6.2
+     - ``signoff/uvira_lsu_32k.toml``
+     - release 1.1.1's with ``32k/``
+     - afresh, ``flow/32k.mk``
+   * - 1.7.1
+     - ``signoff/uvira_lsu_lp.toml``
+     - release 1.1.1's with ``lp/``
+     - afresh, ``flow/lp.mk``
+
+RTL patch
+~~~~~~~~~
+
+The channels' readies follow a second register after ``ports_on``
+(``ports_armed``), so they rise at ``clk_cfg`` edge 4 after the release, the edge
+at which ``core_active`` first holds the core's state. The command register,
+and in release 1.1.1 the WAY_DISABLE pulse and the register domain's copy of the
+mask, lose their reset and are written in a block of their own on ``clk_cfg``,
+which holds no command and no pulse while the ports are off and makes the copy
+follow the core's. Copies of the sweep's busy bit, of the core's busy state and
+of the memory test's busy bit, on ``clk_core`` without a reset, take the place of
+the live signals in the refusal terms, and in release 1.1.1 so do a copy of the
+access state, loaded from ``cache_swept``'s next value, and a copy of the core's
+mask, from which the register domain's copy follows. Release 1.0.1 adds 4
+registers and release 1.1.1 9. The low-power part's patch applies after the
+mend with its hunks moved, and its gates take the same enables.
+
+Registers without a reset draw a tie cell on their reset pin.
+Synthesis keeps each copy, since it is not equal to its source from reset on,
+and the equivalence checks prove the netlists against the mended RTL.
+
+Bench patch
+~~~~~~~~~~~
+
+A first-access part joins ``+test=resets``, after its pulse of ``rst_cfg_n``
+alone, and in release 1.1.1 also ``+test=way_disable``, after the same pulse with
+way 2 disabled, so that the bench keeps its twelve runs, the most that the
+sign-off's design check takes. The part runs loads that hit on all four
+threads, takes a SNAPSHOT and reads STATUS, HITS and, in ``+test=way_disable``,
+WAY_DISABLE. It then pulses ``rst_cfg_n`` alone for four ``clk_cfg`` cycles in
+traffic and, from the release, holds a read of each register valid, each after a
+pulse of its own, and a CMD write of SNAPSHOT after a last one. Every read must
+return the register's value with OKAY, the write must be answered OKAY and a
+later read of HITS must show the new snapshot, no channel may be ready in the
+first two edges and none may take a transfer while the reset is asserted. The
+part fails on the RTL of releases 1.0 and 1.1 and passes on the mended RTL (run
+reset-01). The sign-off of releases 1.0.1 and 1.1.1 plants the fault
+``domain_reset/faults/ready_early_*.patch``, which drops ``ports_armed``, and
+requires the bench to fail on it.
+
 Timing budget
 -------------
 

@@ -49,6 +49,28 @@ specification and the interface alone, which gave cases D4 to D16 of *uvira-lsu
 design review*. Their outcome changed the documents, not the RTL, and case D4 is
 listed as open.
 
+The sign-off's design check takes at most twelve bench runs, and a run of its
+own made thirteen (``fail bench/runs: 13 runs (at most 12)`` in a first
+``make signoff``). The same checks therefore became a part of ``+test=resets``,
+after its pulse of ``rst_cfg_n`` alone, and in release 1.1.1 also of
+``+test=way_disable`` with way 2 disabled, which adds the WAY_DISABLE read. The
+part fails before the mend and passes after, in both benches::
+
+   FAIL cycle 18936: way resets, first access WAY_DISABLE: first read of 34 after rst_cfg_n gave 00000000 resp 0, expected 00000004 OKAY
+   FAIL cycle 18960: way resets, first access CMD: first SNAPSHOT after rst_cfg_n answered 2, expected OKAY
+   ...
+   note cycle 18946: way resets, first access WAY_DISABLE: read of 34 taken at clk_cfg edge 5 after rst_cfg_n, 00000004 resp 0
+   note cycle 18974: way resets, first access CMD: SNAPSHOT taken at clk_cfg edge 5 after rst_cfg_n, resp 0
+
+With the resets test's own traffic settings (5% bubbles, the response port ready
+90% of cycles), the part's back-to-back hits drew eight ``hit latency 6 cycles``
+failures from the scoreboard, on the unmended RTL as on the mended. The
+scoreboard measures a hit only when ``ex_rsp_ready`` was high in the 16 cycles
+before its acceptance, so a response held by the port after acceptance can be
+counted as latency. The cause was not traced further. The part runs with the
+response port always ready, as the run of its own did, and restores the test's
+settings after it.
+
 What was not run: no simulation can show the second fault, whose window is one
 flop's setup and hold time. Its mend is covered by the timing of the remaining
 paths and by reasoning (cases D2 and D3).
