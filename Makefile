@@ -621,8 +621,8 @@ ci:
 
 # Release 1.1.1: release 1.1, which adds the WAY_DISABLE register to release 1.0, with the register
 # block's reset mend. Its RTL and bench changes are patches, applied here to a copy of rtl/ and tb/,
-# which eco/design.json names. It is laid out afresh from its own synthesis with release 1.0's
-# settings, outline, pins and taps.
+# which eco/design.json names. It is laid out afresh from its own synthesis in release 1.0's
+# outline, pins and taps, with the settings of flow/way_disable.mk.
 ECO_NAME := way_disable
 ECO_DIR := build/eco
 ECO_SOURCES := $(ECO_DIR)/src
@@ -632,7 +632,7 @@ ECO_DESIGN := eco/design.json
 ECO_FLOW := build/flow-$(ECO_NAME)
 ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/$(TOP)/base
 ECO_FLOW_VARS = DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RECORD=$(ECO_DIR)/synth/cells.txt \
-	FLOW_DIR=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) EARLY_DIR=$(ECO_DIR)/signoff-early
+	FLOW_DIR=$(ECO_FLOW) LAYOUT_CONFIG=flow/way_disable.mk SIGNOFF_CONFIG=$(ECO_CONFIG) EARLY_DIR=$(ECO_DIR)/signoff-early
 ECO_SIGNOFF := $(ECO_DIR)/signoff
 ECO_VARS = $(ECO_FLOW_VARS) VIEWS_DIR=$(ECO_DIR)/views VIEWS_LOGS=$(ECO_DIR)/views-logs \
 	SIGNOFF_PRE_DIR=$(ECO_DIR)/signoff-pre SIGNOFF_DIR=$(ECO_SIGNOFF) VIEWS_CHECK_DIR=$(ECO_DIR)/views-check \

@@ -4420,7 +4420,7 @@ The mend is section Resets as it now stands, and it changes nothing else.
    * - 1.1.1
      - ``signoff/uvira_lsu_way_disable.toml``
      - ``eco/way_disable_*.patch``, then ``domain_reset/release11_*.patch``
-     - afresh, ``flow/base.mk``
+     - afresh, ``flow/way_disable.mk``
    * - 1.4.1
      - ``signoff/uvira_lsu_compact.toml``
      - release 1.1.1's

@@ -1,5 +1,8 @@
-# Releases 1.0.1 and 1.1.1: release 1.0's outline, pins, trunks and taps, laid out with the settings
-# that closed the 150 MHz grade in them. With release 1.0's own settings the last incremental route
-# before detailed routing left 18 and 63 gcell edges over, and one driver of release 1.0.1 stood 6%
-# over its capacitance limit at sign-off, which the ECO after detailed routing mends (run base-01).
-include $(dir $(lastword $(MAKEFILE_LIST)))fast.mk
+# Release 1.0.1: release 1.0's settings, outline, pins, trunks and taps, with the ECO after detailed
+# routing at sign-off's scaled extraction that every later layout has. Without it one driver stood
+# 6% over its capacitance limit at sign-off, and the grade's settings left 3 tracks in the gap
+# column and two tag-strip bins over 60% (run base-01).
+BASE_SETTINGS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(BASE_SETTINGS_DIR)/config.mk
+
+export POST_DETAIL_ROUTE_TCL = $(BASE_SETTINGS_DIR)/route_eco.tcl
