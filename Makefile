@@ -118,7 +118,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 
 # layout, stage by stage; each stage runs after its own inputs or an earlier stage changed
 $(FLOW_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call sum-inputs,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS) $(LAYOUT_FILES) tools/flow.mk,$(THREADS))
+	$(call sum-inputs,$(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_PARTS) $(LAYOUT_FILES) tools/flow.mk,$(THREADS) $(LAYOUT_CONFIG) "$(OUTLINE_ARGS)")
 
 # the outline that the netlist would need is written beside the fixed one in flow/outline.mk, to compare
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum $(SYNTH_NETLIST)
