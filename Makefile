@@ -1106,10 +1106,12 @@ lp-equiv-release11: lp-ci-flow
 
 # The inferred gates' check seen to fail: the bench's directed run passes on the synthesized netlist
 # and fails on a copy in which one inferred gate's enable is narrowed to its AND with an input bit.
-# The proof itself ends undecided on such a copy, which fails it too, but names no difference.
+# The gate is the first that clocks store-buffer registers, whose loads the directed run reads back;
+# the first gate in the netlist can clock registers that the run never loads, such as the memory
+# test's. The proof itself ends undecided on such a copy, which fails it too, but names no difference.
 lp-equiv-narrowed: lp-synth
 	mkdir -p $(LP_DIR)/narrowed
-	python3 scripts/narrow_gate.py --netlist $(LP_DIR)/synth/$(TOP).v --out $(LP_DIR)/narrowed/$(TOP).v \
+	python3 scripts/narrow_gate.py --netlist $(LP_DIR)/synth/$(TOP).v --out $(LP_DIR)/narrowed/$(TOP).v --registers 'u_store_buffer\.' \
 		> $(LP_DIR)/narrowed/narrow.log
 	cat $(LP_DIR)/narrowed/narrow.log
 	$(MAKE) --no-print-directory lp-netlist-bench DESIGN_JSON=$(LP_DESIGN) SIGNOFF_CONFIG=$(LP_CONFIG) NETLIST=$(LP_DIR)/synth/$(TOP).v LOG=$(LP_DIR)/narrowed/clean.log \

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--bit", default="ex_req_wdata[0]")
+    parser.add_argument("--registers", default="",
+                        help="take the first inferred gate that clocks a register whose name matches this")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -26,9 +28,17 @@ def main():
         gate = re.search(r"\.GATE\(\s*([^)]*?)\s*\)", match.group(2))
         if gate is None:
             sys.exit(f"narrow_gate: {name} has no GATE connection")
+        if args.registers:
+            clock = re.search(r"\.GCLK\(\s*([^)]*?)\s*\)", match.group(2))
+            if clock is None:
+                continue
+            clocked = re.findall(r"\b\w+\s+(\\\S+|[\w$]+)\s*\([^;]*?\.CLK\(\s*" + re.escape(clock.group(1)) + r"\s*\)",
+                                 text, re.S)
+            if not any(re.search(args.registers, register) for register in clocked):
+                continue
         break
     else:
-        sys.exit("narrow_gate: no inferred clock gate")
+        sys.exit("narrow_gate: no inferred clock gate" + (f" of registers {args.registers}" if args.registers else ""))
 
     own_enable = gate.group(1)
     body = match.group(2)
