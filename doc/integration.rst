@@ -1496,6 +1496,64 @@ The table of mean arrivals at the registers (sign-off's parasitics) reads for
 release 1.6.1, clk_core and clk_cfg: slow 1.998 and 1.868 ns, typical 1.250 and
 1.169 ns, fast 0.836 and 0.788 ns (run 32k-11).
 
+Releases 1.0.1 to 1.7.1
+-----------------------
+
+Releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 are releases 1.0, 1.1,
+1.4, 1.5, 1.6.1 and 1.7 with the register block's reset mend (*uvira-lsu
+specification*, section Releases 1.0.1 to 1.7.1). Each keeps its predecessor's
+ports, outline, pins, taps, modes, constraints and port budgets, and each is laid
+out afresh, so its views replace its predecessor's in ``views/`` and a chip
+retimes its tree to them. The register port's behaviour after a reset of one
+domain alone is as section Resets above states. The pins of each release's
+abstract equal its predecessor's, and those of releases 1.1.1, 1.5.1 and 1.7.1
+equal release 1.0.1's (``make eco-check-pins``, ``fast-check-pins`` and
+``lp-check-pins``).
+
+The tap currents and drops below come from each release's tap map and IR
+summary (``taps.csv`` and ``ir_summary.txt`` of its views), at the workload's
+power from sign-off's typical corner, with the drops also at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 11 31 31 17
+
+   * - Release
+     - Power
+     - VDD taps 1 to 5 (mA)
+     - VSS taps 1 to 5 (mA)
+     - Drop at 1.25 times, VDD and VSS
+   * - 1.0.1
+     - 45.38 mW
+     - 10.46, 13.39, 4.26, 2.25, 7.45
+     - 10.60, 13.40, 4.35, 2.29, 7.18
+     - 5.95 and 5.89 mV
+   * - 1.1.1
+     - 44.63 mW
+     - 8.64, 11.22, 5.73, 3.60, 8.01
+     - 8.84, 11.15, 5.89, 3.55, 7.78
+     - 7.35 and 6.39 mV
+   * - 1.4.1
+     - 45.51 mW
+     - 11.33, 13.40, 3.84, 2.24, 7.12
+     - 13.63, 11.23, 4.00, 2.18, 6.88
+     - 12.18 and 9.93 mV
+   * - 1.5.1
+     - 51.07 mW
+     - 9.50, 15.48, 5.56, 3.03, 9.00
+     - 9.79, 15.36, 5.65, 3.06, 8.71
+     - 7.95 and 7.83 mV
+   * - 1.6.2
+     - 50.37 mW
+     - 12.04, 16.03, 4.37, 2.59, 6.95
+     - 12.34, 16.53, 9.88, 1.27, 1.96
+     - 9.14 and 10.17 mV
+   * - 1.7.1
+     - 36.04 mW
+     - 7.94, 10.20, 3.68, 2.12, 6.10
+     - 8.12, 10.12, 3.72, 2.14, 5.92
+     - 7.46 and 7.10 mV
+
 Core connection
 ---------------
 

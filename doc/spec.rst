@@ -4394,16 +4394,10 @@ cleared, so the gate's enable is never seen. Neither is caught by release
 Releases 1.0.1 to 1.7.1: the register block's reset mend
 -------------------------------------------------------
 
-Releases 1.0 and 1.1 and every configuration built from them have two faults in
-``lsu_csr`` that concern a reset of one domain alone (*uvira-lsu design
-review*, cases D1 to D3). After ``rst_cfg_n`` alone the channels took a
-transfer one ``clk_cfg`` edge before the register domain's synchronized view of
-the core was valid, so the first read returned 0 and the first write was
-refused. And the assertion of either reset changed, between clock edges,
-registers that the other domain samples: the command, the WAY_DISABLE pulse and
-the register domain's copy of the mask, which the core takes, and the sweep,
-memory-test and access state, on which the register domain decides a write.
-The mend is section Resets as it now stands, and it changes nothing else.
+Releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 are releases 1.0, 1.1,
+1.4, 1.5, 1.6.1 and 1.7 with the register block's behaviour at a reset of one
+domain alone that section Resets gives (*uvira-lsu design review*, cases D1 to
+D3), and no other change of function.
 
 .. list-table::
    :header-rows: 1
