@@ -95,3 +95,4 @@ lp-03s,"make signoff-lp on run lp-03: 30 checks pass, rebuilt fails (views not y
 signoff-10,"make signoff from a clean checkout of d860c13: SIGNOFF PASS for releases 1.0 (30 checks), 1.1 (32), 1.4 (31), 1.5 (31), 1.6.1 (31) and 1.7 (31); own checks pass on 1.0, 1.1, 1.5 and 1.6.1; on 1.4 and 1.7 all but report-gap-column",+0.363 (release 1.7),0.00,+0.062 (release 1.7),"release 1.7: none in the full route, 4 before detailed routing",0,707730 (release 1.7)
 reset-01,"first access after rst_cfg_n alone, as a run of its own and then as a part of the resets and way_disable runs, on releases 1.0 and 1.1 before and after the reset mend: fails before (first read 0, first CMD write SLVERR), passes after",,,,,,
 base-01,"releases 1.0.1 and 1.1.1 with release 1.0's settings, with those and the ECO after detailed routing, and with the 150 MHz grade's settings; sign-off slack and electrical and the gap-column and tag-strip reports only",+0.287 (1.0.1 with the ECO),,+0.040 (1.0.1 with the ECO),"1.0.1: 28, 28 and 4 in the full route, 0 and 3 in the gap column; 1.1.1: 77 and 4, 1 and 1 in the gap column",0,
+signoff-11,"make signoff from a clean checkout of e6f12b5: SIGNOFF PASS for releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 (31 checks each); own checks pass on 1.0.1; listed failures on the others",+0.017 (release 1.4.1) to +0.616 (1.1.1),0.00,+0.001 (release 1.4.1),"1.0.1: 28 in the full route, 20 before detailed routing; 1.1.1: 4 and 2",0,713066 (release 1.0.1)

@@ -12,19 +12,19 @@ uvira_lsu,bench_workload_operations_per_cycle,0.3317
 uvira_lsu,bench_workload_refills_per_access,0.1253
 uvira_lsu,bench_workload_start_ns,61550
 uvira_lsu,bench_workload_writebacks_per_access,0.1247
-uvira_lsu,cell_area_um2,718849
+uvira_lsu,cell_area_um2,713066
 uvira_lsu,core_area_um2,3.25553e+06
 uvira_lsu,die_area_um2,3.33659e+06
-uvira_lsu,excepted_endpoints,12264
+uvira_lsu,excepted_endpoints,12256
 uvira_lsu,exceptions,10
-uvira_lsu,hold_slack_ns,0.026759
+uvira_lsu,hold_slack_ns,0.03952
 uvira_lsu,max_delays_ns,62.554
 uvira_lsu,period_ns,7.518
-uvira_lsu,power_mw,46.3998
-uvira_lsu,setup_slack_ns,0.237417
-uvira_lsu,synth_cells,32167
-uvira_lsu,timed_endpoints,62439
-uvira_lsu,wire_length_um,4.40375e+06
+uvira_lsu,power_mw,45.3771
+uvira_lsu,setup_slack_ns,0.286606
+uvira_lsu,synth_cells,32145
+uvira_lsu,timed_endpoints,62451
+uvira_lsu,wire_length_um,4.2971e+06
 uvira_lsu_32k,bench_hit_latency_cycles,4
 uvira_lsu_32k,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_32k,bench_hit_ops_per_kcycle,1000
@@ -41,19 +41,19 @@ uvira_lsu_32k,bench_workload_operations_per_cycle,0.331
 uvira_lsu_32k,bench_workload_refills_per_access,0.1254
 uvira_lsu_32k,bench_workload_start_ns,123618
 uvira_lsu_32k,bench_workload_writebacks_per_access,0.1246
-uvira_lsu_32k,cell_area_um2,923907
+uvira_lsu_32k,cell_area_um2,924780
 uvira_lsu_32k,core_area_um2,4.82393e+06
 uvira_lsu_32k,die_area_um2,4.92248e+06
-uvira_lsu_32k,excepted_endpoints,15918
+uvira_lsu_32k,excepted_endpoints,15900
 uvira_lsu_32k,exceptions,10
-uvira_lsu_32k,hold_slack_ns,0.019714
+uvira_lsu_32k,hold_slack_ns,0.098951
 uvira_lsu_32k,max_delays_ns,62.554
 uvira_lsu_32k,period_ns,7.518
-uvira_lsu_32k,power_mw,50.5032
-uvira_lsu_32k,setup_slack_ns,0.251689
-uvira_lsu_32k,synth_cells,43072
-uvira_lsu_32k,timed_endpoints,79038
-uvira_lsu_32k,wire_length_um,5.24485e+06
+uvira_lsu_32k,power_mw,50.3736
+uvira_lsu_32k,setup_slack_ns,0.205286
+uvira_lsu_32k,synth_cells,43888
+uvira_lsu_32k,timed_endpoints,79065
+uvira_lsu_32k,wire_length_um,5.14639e+06
 uvira_lsu_compact,bench_hit_latency_cycles,4
 uvira_lsu_compact,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_compact,bench_hit_ops_per_kcycle,1000
@@ -70,19 +70,19 @@ uvira_lsu_compact,bench_workload_operations_per_cycle,0.3317
 uvira_lsu_compact,bench_workload_refills_per_access,0.1253
 uvira_lsu_compact,bench_workload_start_ns,61550
 uvira_lsu_compact,bench_workload_writebacks_per_access,0.1247
-uvira_lsu_compact,cell_area_um2,722750
+uvira_lsu_compact,cell_area_um2,715498
 uvira_lsu_compact,core_area_um2,2.80582e+06
 uvira_lsu_compact,die_area_um2,2.88111e+06
-uvira_lsu_compact,excepted_endpoints,12288
+uvira_lsu_compact,excepted_endpoints,12270
 uvira_lsu_compact,exceptions,10
-uvira_lsu_compact,hold_slack_ns,0.021697
+uvira_lsu_compact,hold_slack_ns,0.001224
 uvira_lsu_compact,max_delays_ns,62.554
 uvira_lsu_compact,period_ns,7.518
-uvira_lsu_compact,power_mw,44.8581
-uvira_lsu_compact,setup_slack_ns,0.188649
-uvira_lsu_compact,synth_cells,32801
-uvira_lsu_compact,timed_endpoints,62547
-uvira_lsu_compact,wire_length_um,4.59849e+06
+uvira_lsu_compact,power_mw,45.5107
+uvira_lsu_compact,setup_slack_ns,0.01677
+uvira_lsu_compact,synth_cells,32175
+uvira_lsu_compact,timed_endpoints,62574
+uvira_lsu_compact,wire_length_um,4.62849e+06
 uvira_lsu_fast,bench_hit_latency_cycles,4
 uvira_lsu_fast,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_fast,bench_hit_ops_per_kcycle,1000
@@ -99,19 +99,19 @@ uvira_lsu_fast,bench_workload_operations_per_cycle,0.3317
 uvira_lsu_fast,bench_workload_refills_per_access,0.1253
 uvira_lsu_fast,bench_workload_start_ns,54575
 uvira_lsu_fast,bench_workload_writebacks_per_access,0.1247
-uvira_lsu_fast,cell_area_um2,723049
+uvira_lsu_fast,cell_area_um2,726101
 uvira_lsu_fast,core_area_um2,3.25553e+06
 uvira_lsu_fast,die_area_um2,3.33659e+06
-uvira_lsu_fast,excepted_endpoints,12288
+uvira_lsu_fast,excepted_endpoints,12270
 uvira_lsu_fast,exceptions,10
-uvira_lsu_fast,hold_slack_ns,0.038764
+uvira_lsu_fast,hold_slack_ns,0.085201
 uvira_lsu_fast,max_delays_ns,59.998
 uvira_lsu_fast,period_ns,6.666
-uvira_lsu_fast,power_mw,52.3516
-uvira_lsu_fast,setup_slack_ns,0.176099
-uvira_lsu_fast,synth_cells,32237
-uvira_lsu_fast,timed_endpoints,62547
-uvira_lsu_fast,wire_length_um,4.35082e+06
+uvira_lsu_fast,power_mw,51.0745
+uvira_lsu_fast,setup_slack_ns,0.164879
+uvira_lsu_fast,synth_cells,32220
+uvira_lsu_fast,timed_endpoints,62574
+uvira_lsu_fast,wire_length_um,4.45095e+06
 uvira_lsu_lp,bench_hit_latency_cycles,4
 uvira_lsu_lp,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_lp,bench_hit_ops_per_kcycle,1000
@@ -128,19 +128,19 @@ uvira_lsu_lp,bench_workload_operations_per_cycle,0.3317
 uvira_lsu_lp,bench_workload_refills_per_access,0.1253
 uvira_lsu_lp,bench_workload_start_ns,61550
 uvira_lsu_lp,bench_workload_writebacks_per_access,0.1247
-uvira_lsu_lp,cell_area_um2,707730
+uvira_lsu_lp,cell_area_um2,717118
 uvira_lsu_lp,core_area_um2,3.25553e+06
 uvira_lsu_lp,die_area_um2,3.33659e+06
-uvira_lsu_lp,excepted_endpoints,12288
+uvira_lsu_lp,excepted_endpoints,12270
 uvira_lsu_lp,exceptions,10
-uvira_lsu_lp,hold_slack_ns,0.061942
+uvira_lsu_lp,hold_slack_ns,0.031096
 uvira_lsu_lp,max_delays_ns,62.554
 uvira_lsu_lp,period_ns,7.518
-uvira_lsu_lp,power_mw,35.5165
-uvira_lsu_lp,setup_slack_ns,0.362565
-uvira_lsu_lp,synth_cells,30260
-uvira_lsu_lp,timed_endpoints,63303
-uvira_lsu_lp,wire_length_um,4.23148e+06
+uvira_lsu_lp,power_mw,36.0352
+uvira_lsu_lp,setup_slack_ns,0.254716
+uvira_lsu_lp,synth_cells,30121
+uvira_lsu_lp,timed_endpoints,63312
+uvira_lsu_lp,wire_length_um,4.2801e+06
 uvira_lsu_way_disable,bench_hit_latency_cycles,4
 uvira_lsu_way_disable,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_way_disable,bench_hit_ops_per_kcycle,1000
@@ -157,16 +157,16 @@ uvira_lsu_way_disable,bench_workload_operations_per_cycle,0.3317
 uvira_lsu_way_disable,bench_workload_refills_per_access,0.1253
 uvira_lsu_way_disable,bench_workload_start_ns,61550
 uvira_lsu_way_disable,bench_workload_writebacks_per_access,0.1247
-uvira_lsu_way_disable,cell_area_um2,720623
+uvira_lsu_way_disable,cell_area_um2,720166
 uvira_lsu_way_disable,core_area_um2,3.25553e+06
 uvira_lsu_way_disable,die_area_um2,3.33659e+06
-uvira_lsu_way_disable,excepted_endpoints,12288
+uvira_lsu_way_disable,excepted_endpoints,12270
 uvira_lsu_way_disable,exceptions,10
-uvira_lsu_way_disable,hold_slack_ns,0.02676
+uvira_lsu_way_disable,hold_slack_ns,0.078185
 uvira_lsu_way_disable,max_delays_ns,62.554
 uvira_lsu_way_disable,period_ns,7.518
-uvira_lsu_way_disable,power_mw,46.4781
-uvira_lsu_way_disable,setup_slack_ns,0.237417
-uvira_lsu_way_disable,synth_cells,32801
-uvira_lsu_way_disable,timed_endpoints,62547
-uvira_lsu_way_disable,wire_length_um,4.42973e+06
+uvira_lsu_way_disable,power_mw,44.632
+uvira_lsu_way_disable,setup_slack_ns,0.615776
+uvira_lsu_way_disable,synth_cells,32175
+uvira_lsu_way_disable,timed_endpoints,62574
+uvira_lsu_way_disable,wire_length_um,4.32978e+06
