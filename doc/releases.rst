@@ -6,7 +6,9 @@ A release of uvira-lsu is the design of one commit, signed off by
 Releases 1.0 and 1.1 are the 133 MHz block in the outline of 2,310.72 x 1,443.96
 um, release 1.1 adding the WAY_DISABLE register as an ECO on release 1.0's
 routed database. Releases 1.2 to 1.4 are the compact derivative of 2,147.04 x
-1,341.90 um, and release 1.5 is a 150 MHz grade of release 1.1.
+1,341.90 um, release 1.5 is a 150 MHz grade of release 1.1, releases 1.6 and 1.6.1
+a 32 KB derivative and release 1.7 a low-power part. Releases 1.0.1 to 1.7.1
+carry the register block's reset mend in every configuration.
 
 Each figure names the run that produced it, and the record of each run is kept
 under its name in ``runs/``. A run column that names ``make reports``,
@@ -1157,3 +1159,82 @@ signoff/pending as ``lp-global-route-overflow``, and report-gap-column fails.
 The power rests on the macros' typical-only data and on sign-off's weighting of
 their read and write energies, which the power trace shows to be lower than the
 macros' own energies per access.
+
+Releases 1.0.1 to 1.7.1
+-----------------------
+
+Releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 are the design of commit
+e6f12b5: releases 1.0, 1.1, 1.4, 1.5, 1.6.1 and 1.7 with the register block's
+mend for a reset of one domain alone (*uvira-lsu specification*, section
+Releases 1.0.1 to 1.7.1, and *uvira-lsu design review*, cases D1 to D16). The
+first transfer after ``rst_cfg_n`` alone is now taken at ``clk_cfg`` edge 5 and
+answered from the core's state, and a command or WAY_DISABLE write acts whole
+when the other domain's reset meets it, outside the one window that case D4
+leaves open. The bench's first-access part fails on releases 1.0 and 1.1 and
+passes on the mended RTL (run reset-01). Every configuration is laid out afresh:
+release 1.0.1 with release 1.0's settings and the ECO after detailed routing,
+release 1.1.1 with the 150 MHz grade's settings in place of the way-disable ECO
+(run base-01), and the others with their own. ``make signoff`` from a clean
+checkout of that commit beside the locked limits (run signoff-11) gave SIGNOFF PASS for all six, 31 checks each, with the committed views rebuilt unchanged.
+CI (``.ci/run``, empty HOME) passed 31 of 31 steps in a clean clone of commit
+e6f12b5, which holds the same design inputs, in 20.1 minutes. The release bars
+were not run on these releases.
+
+.. list-table:: Releases 1.0.1 to 1.7.1 against their predecessors (run signoff-11 against signoff-03, -04, -07, -08, 32k-11 and lp-03s)
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Release
+     - setup, hold (ns)
+     - overflow before detailed routing, own checks that fail
+     - power, drop at 1.25 times (VDD, VSS)
+   * - 1.0.1
+     - +0.287, +0.040 (1.0: +0.237, +0.027)
+     - 20 tracks, none in the gap column, none fail (1.0: 19)
+     - 45.38 mW, 5.95 and 5.89 mV (1.0: 46.4 mW)
+   * - 1.1.1
+     - +0.616, +0.078 (1.1: +0.237, +0.027)
+     - 2 tracks, 1 in the gap column; report-gap-column, check-views-sdc
+     - 44.63 mW, 7.35 and 6.39 mV (1.1: 46.5 mW)
+   * - 1.4.1
+     - +0.017, +0.001 (1.4: +0.189, +0.022)
+     - 210 tracks, 21 in the gap column; report-gap-column (1.4: 154, 6)
+     - 45.51 mW, 12.18 and 9.93 mV (1.4: 44.86 mW)
+   * - 1.5.1
+     - +0.165, +0.085 at 6.666 ns (1.5: +0.176, +0.039)
+     - 67 tracks, 3 in the gap column; report-gap-column, report-strip-density
+       (73.6%), check-views (21.5 ps) (1.5: 1, none)
+     - 51.07 mW, 7.95 and 7.83 mV (1.5: 52.35 mW)
+   * - 1.6.2
+     - +0.205, +0.099 (1.6.1: +0.252, +0.020)
+     - 3 tracks, none in the gap column; report-strip-density (62.4%)
+     - 50.37 mW, 9.14 and 10.17 mV (1.6.1: 50.50 mW)
+   * - 1.7.1
+     - +0.255, +0.031 (1.7: +0.363, +0.062)
+     - 2 tracks, both in the gap column; report-gap-column (1.7: 4, 2)
+     - 36.04 mW, 7.46 and 7.10 mV (1.7: 35.52 mW)
+
+
+Every release keeps its predecessor's function, bench runs, hit throughput and
+latencies, memory-test figures, outline, pins and taps; the pins of releases
+1.1.1, 1.5.1 and 1.7.1 equal release 1.0.1's, which equal release 1.0's. The
+low-power part stays under its bound at 81% of release 1.1.1's power and is
+proved equal to release 1.1.1's RTL with its gates standing for their enables.
+Its bench catches 26 of 30 mutants (86.7%), the survivors being 5 and 13 on the
+part's patch and 8 and 19 as in every draw.
+
+Unmet, each in signoff/pending: the overflow of every release, the gap-column
+reports of releases 1.1.1, 1.4.1, 1.5.1 and 1.7.1, the tag-strip reports of
+releases 1.5.1 and 1.6.2, release 1.5.1's views (``fast-views``) and release
+1.1.1's constraint check of its views (``way-disable-views-sdc``). Release
+1.4.1's margins are thin (setup +0.017 ns, hold +0.001 ns) and its VDD drop is
+0.18 mV over the derivative's grid target of 12 mV. The window that case D4 of
+*uvira-lsu design review* leaves open is listed in the README. The way-disable
+ECO's scripts stay in the tree outside the build; they run with the Makefile of
+commit ad248f0.
+
+.. figure:: img/layout_111.png
+   :width: 80%
+
+   Routed layout of release 1.1.1 (run signoff-11).
+

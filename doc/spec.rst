@@ -4392,7 +4392,7 @@ cleared, so the gate's enable is never seen. Neither is caught by release
 
 
 Releases 1.0.1 to 1.7.1: the register block's reset mend
--------------------------------------------------------
+--------------------------------------------------------
 
 Releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 are releases 1.0, 1.1,
 1.4, 1.5, 1.6.1 and 1.7 with the register block's behaviour at a reset of one
@@ -4714,6 +4714,10 @@ whole run passed all 32 checks on the ECO's layout (runs way-disable-01 and
 signoff-04), and run way-disable-01 gives its figures before and after the ECO.
 The release bars passed for both configurations on the same layouts (run
 release-02), and the design is released as 1.1.
+
+Releases 1.0.1 to 1.7.1 are signed off by run signoff-11, one ``make signoff``
+from a clean checkout, in which all six configurations gave SIGNOFF PASS with
+31 checks each (*uvira-lsu releases*, section Releases 1.0.1 to 1.7.1).
 
 
 Model checking
