@@ -1274,8 +1274,9 @@ and the reasoning given.
        bits.
      - minor
      - No change to reads. The interface states that every register reads 0
-       from the second ``clk_cfg`` edge after the assertion, and what a read in
-       the two edges before returns.
+       from the third ``clk_cfg`` edge after the assertion, one edge after the
+       register domain's view of that reset falls, and what a read in the two
+       edges before returns.
      - reasoning only
    * - D14
      - The specification gave the register domain's copy of the mask a reset in

@@ -532,9 +532,9 @@ writes, with OKAY. Writes to read-only registers are ignored with OKAY.
 Every reset value above is set by ``rst_core_n``, except CMD, which holds a command
 only in the ``clk_cfg`` cycle after the write that sets it, and WAY_DISABLE, which is
 cleared only by a reset of both domains. While the core domain is in reset, every
-register reads 0, from the second ``clk_cfg`` edge after ``rst_core_n`` is asserted,
-where the register domain's view of that reset falls. A read taken at either of the
-two edges before returns the core's registers bit by bit as the reset leaves them.
+register reads 0, from the third ``clk_cfg`` edge after ``rst_core_n`` is asserted,
+one edge after the register domain's view of that reset falls. A read taken at either
+of the two edges before returns the core's registers bit by bit as the reset leaves them.
 
 Commands
 ~~~~~~~~
