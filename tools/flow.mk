@@ -96,3 +96,14 @@ define write-final-def
 	STAGE_ODB=$(FINAL_DIR)/$(TOP).odb $(LAYPNR) -exit -no_init flow/write_def.tcl > $(FINAL_DIR)/write_def.log 2>&1 \
 		|| { tail -5 $(FINAL_DIR)/write_def.log; exit 1; }
 endef
+
+# reach of the register domain's reset into the data pins of the netlist $(1), reported in the folder $(2)
+define run-reset-window
+	test -f $(1) || { echo "reset-window: no netlist $(1)"; exit 1; }
+	mkdir -p $(2)
+	@NETLIST=$(1) LIBS="$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS)" TOP=$(TOP) CORE_SAMPLED="$(RESET_WINDOW_SAMPLED)" \
+		VIEW="$(RESET_WINDOW_VIEW)" $(LAYPNR) -exit -no_init -threads 1 scripts/reset_window.tcl \
+		> $(2)/reset_window.log 2>&1; status=$$?; \
+	grep '^reset-window:' $(2)/reset_window.log || tail -5 $(2)/reset_window.log; \
+	[ $$status -eq 0 ] && [ "$$(grep '^reset-window:' $(2)/reset_window.log | tail -1)" = "reset-window: PASS" ]
+endef
