@@ -74,7 +74,8 @@ include tools/flow.mk
 # Release 1.0.1: release 1.0's RTL and bench with the register block's reset mend, applied here to a copy
 # of rtl/ and tb/, which design.json names. Every target that reads design.json takes the copy first.
 BASE_SOURCES := build/base/src
-BASE_PATCHES := domain_reset/release10_rtl.patch domain_reset/release10_tb.patch
+BASE_PATCHES := domain_reset/release10_rtl.patch domain_reset/release10_tb.patch write_window/release10_rtl.patch \
+	write_window/release10_tb.patch
 .PHONY: base-sources
 
 base-sources: $(BASE_SOURCES)/applied.done
@@ -478,6 +479,16 @@ scan-sim-broken:
 
 reset-x: reset-x-rtl reset-x-synth reset-x-placed
 
+# Reach of rst_cfg_n, asserted at any moment, through asynchronous clears into the data pins of the
+# placed netlist's registers: none may be a clk_core register or one that the core samples.
+RESET_WINDOW_SAMPLED := ^u_csr\.command\[ ^u_csr\.ways_written ^u_csr\.way_disable_config
+RESET_WINDOW_VIEW := ^u_csr\.write_live_sync
+RESET_WINDOW_DIR := build/reset-window
+.PHONY: reset-window eco-reset-window fast-reset-window 32k-reset-window lp-reset-window
+
+reset-window: base-sources $(PLACED_DIR)/checked.done
+	$(call run-reset-window,$(PLACED_NETLIST),$(RESET_WINDOW_DIR))
+
 reset-x-rtl: base-sources
 	$(call run-reset-x-rtl,$(RESET_X_DIR)/rtl)
 
@@ -580,11 +591,11 @@ release-fast:
 	signoff run $(FAST_CONFIG) -j $(THREADS) --release --out $(FAST_DIR)/signoff-release
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x eco-signoff-ci eco-ci-flow eco-equiv \
-	eco-early eco-check-floorplan \
-	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-early fast-check-floorplan \
-	32k-signoff-ci 32k-synth 32k-ci-flow 32k-early 32k-check-floorplan \
-	lp-signoff-ci lp-synth lp-ci-flow lp-equiv lp-equiv-narrowed lp-early lp-check-floorplan
+CI_STEPS := signoff-ci lint ci-flow equiv early check-floorplan scan-sim reset-x reset-window eco-signoff-ci eco-ci-flow \
+	eco-equiv eco-reset-window eco-early eco-check-floorplan \
+	compact-ci-flow compact-early compact-check-floorplan fast-ci-flow fast-reset-window fast-early fast-check-floorplan \
+	32k-signoff-ci 32k-synth 32k-ci-flow 32k-reset-window 32k-early 32k-check-floorplan \
+	lp-signoff-ci lp-synth lp-ci-flow lp-equiv lp-equiv-narrowed lp-reset-window lp-early lp-check-floorplan
 
 .PHONY: $(CI_STEPS:%=ci-step-%) signoff-ci eco-signoff-ci eco-equiv eco-equiv-run
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -626,7 +637,8 @@ ci:
 ECO_NAME := way_disable
 ECO_DIR := build/eco
 ECO_SOURCES := $(ECO_DIR)/src
-ECO_PATCHES := eco/way_disable_rtl.patch eco/way_disable_tb.patch domain_reset/release11_rtl.patch domain_reset/release11_tb.patch
+ECO_PATCHES := eco/way_disable_rtl.patch eco/way_disable_tb.patch domain_reset/release11_rtl.patch domain_reset/release11_tb.patch \
+	write_window/release11_rtl.patch write_window/release11_tb.patch
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_DESIGN := eco/design.json
 ECO_FLOW := build/flow-$(ECO_NAME)
@@ -665,6 +677,9 @@ $(ECO_STAGES:%=eco-%): eco-%: eco-sources
 
 eco-ci-flow: eco-sources
 	$(MAKE) --no-print-directory ci-flow $(ECO_FLOW_VARS)
+
+eco-reset-window: eco-sources
+	$(MAKE) --no-print-directory reset-window $(ECO_FLOW_VARS) RESET_WINDOW_DIR=$(ECO_DIR)/reset-window
 
 eco-early: eco-sources
 	$(MAKE) --no-print-directory early $(ECO_FLOW_VARS)
@@ -831,6 +846,9 @@ $(FAST_STAGES:%=fast-%): fast-%: fast-sources
 fast-ci-flow: fast-sources
 	$(MAKE) --no-print-directory ci-flow $(FAST_FLOW_VARS)
 
+fast-reset-window: fast-sources
+	$(MAKE) --no-print-directory reset-window $(FAST_FLOW_VARS) RESET_WINDOW_DIR=$(FAST_DIR)/reset-window
+
 fast-early: fast-sources
 	$(MAKE) --no-print-directory early $(FAST_FLOW_VARS)
 
@@ -956,6 +974,9 @@ $(K32_STAGES:%=32k-%): 32k-%: 32k-sources
 32k-ci-flow: 32k-sources
 	$(MAKE) --no-print-directory ci-flow $(K32_FLOW_VARS)
 
+32k-reset-window: 32k-sources
+	$(MAKE) --no-print-directory reset-window $(K32_FLOW_VARS) RESET_WINDOW_DIR=$(K32_DIR)/reset-window
+
 32k-early: 32k-sources
 	$(MAKE) --no-print-directory early $(K32_FLOW_VARS)
 
@@ -1079,6 +1100,9 @@ $(LP_STAGES:%=lp-%): lp-%: lp-sources
 
 lp-ci-flow: lp-sources
 	$(MAKE) --no-print-directory ci-flow $(LP_FLOW_VARS)
+
+lp-reset-window: lp-sources
+	$(MAKE) --no-print-directory reset-window $(LP_FLOW_VARS) RESET_WINDOW_DIR=$(LP_DIR)/reset-window
 
 lp-early: lp-sources
 	$(MAKE) --no-print-directory early $(LP_FLOW_VARS)

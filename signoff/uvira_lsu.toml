@@ -179,3 +179,10 @@ to_ns = "workload_end_ns"
 patch = "domain_reset/faults/ready_early_release10.patch"
 build = "make base-sources"
 fails = "bench"
+
+# a write carried out at the edge after its take, before the register domain's view of its reset
+# has had the time to see an assertion that met the take, must fail the bench
+[[fault]]
+patch = "write_window/faults/commit_early_release10.patch"
+build = "make base-sources"
+fails = "bench"
