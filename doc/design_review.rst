@@ -1121,7 +1121,7 @@ Release 1.7: the low-power part
        ungated are those of the power trace's every-cycle list, by unit.
      - runs lp-02, lp-03s
 
-Register block resets (releases 1.0.1 to 1.7.1)
+Register block resets (releases 1.0.1 to 1.7.2)
 -----------------------------------------------
 
 Cases D1 to D3 are the two faults that the mend of the register block's resets
@@ -1132,7 +1132,10 @@ reviewed from the requirements and those sections alone, which gave cases D4 to
 D16. Edges are numbered as *uvira-lsu interface*, section Clocks and resets,
 defines. A case that lies inside one flop's setup and hold window cannot be shown
 by a zero-delay simulation, so its cover is the timing of the paths that remain
-and the reasoning given.
+and the reasoning given. Case D4 is mended in releases 1.0.2 and 1.1.2 and in
+every configuration built from release 1.1.2's sources (releases 1.4.2, 1.5.2,
+1.6.3 and 1.7.2). Cases D17 to D20 are what that mend leaves or changes, found
+by reasoning from the mended RTL and the sections above.
 
 .. list-table::
    :header-rows: 1
@@ -1194,12 +1197,33 @@ and the reasoning given.
        for ever, and only a reset of both domains recovers. A CMD write of
        SNAPSHOT and CLEAR_COUNTERS can act in part in the same window.
      - severe
-     - Not mended: it is the port's own reset meeting its own transfer, and a
-       mend would assert the port's reset only at ``clk_cfg`` edges. The
-       specification lists the case as not covered, and the integration notes
-       ask the chip not to assert ``rst_cfg_n`` while a WAY_DISABLE write is
-       outstanding.
-     - not covered, listed in the README
+     - Mended in releases 1.0.2 and 1.1.2. A write is carried out from the
+       held AW and W channels alone, at the third ``clk_cfg`` edge after the
+       edge t that takes the later of them, and only while the register
+       domain's own view of ``rst_cfg_n`` is high: two flops without a reset,
+       the first of which alone samples the assertion and feeds only the
+       second. The held channels lose their asynchronous reset and are
+       cleared while the view is low, so every input of the command, the
+       WAY_DISABLE pulse and the register domain's copy changes only at
+       ``clk_cfg`` edges. An assertion before edge t+1, which may have cut the
+       take, has reached the view by edge t+3 and the write is dropped whole; a
+       later one lets it act whole. The core's view of the register domain
+       follows that view, so the core takes whatever the register domain
+       carries out.
+     - ``make reset-window`` (and its runs on the 1.1.2, 150 MHz, 32 KB and
+       low-power netlists, all in CI): no path from ``rst_cfg_n`` through an
+       asynchronous clear reaches the data pin of a register that the core
+       samples or of a ``clk_core`` register. It fails on the final netlists
+       of releases 1.0.1 and 1.1.1 and passes on 1.0.2 and 1.1.2 (run
+       window-01). The remaining paths into those registers start at
+       ``clk_cfg`` registers and are timed by the sign-off. The window parts of
+       ``+test=resets`` and ``+test=way_disable`` assert ``rst_cfg_n`` after
+       the take's edge t, t+1 and t+2 and check the write dropped for t and
+       carried out for the others; they fail on the RTL of releases 1.0.1 and
+       1.1.1 (run window-01), and the [[fault]] ``commit_early`` (the write
+       carried out at edge t+1) fails them. The view's first flop going
+       metastable is not simulated: it has a whole ``clk_cfg`` cycle to
+       resolve before the second samples it
    * - D5
      - ``rst_cfg_n`` during the sweep after ``rst_core_n``, or ``rst_core_n`` in
        the four ``clk_cfg`` edges after ``rst_cfg_n`` is released, while the
@@ -1297,3 +1321,47 @@ and the reasoning given.
      - minor
      - *uvira-lsu interface*, section Clocks and resets, defines it.
      - the interface
+   * - D17
+     - The AXI4-Lite master, which the chip resets with ``rst_cfg_n``, drops its
+       valids and data asynchronously at the assertion, inside the window of
+       the edge that takes a write, so the held channels can take the write in
+       part.
+     - severe
+     - Covered by the mend of D4: the reset then lies before edge t+1, the
+       view has seen it by edge t+3, and the write, whatever was held, is
+       dropped whole.
+     - reasoning only
+   * - D18
+     - ``clk_cfg`` stopped from the assertion of ``rst_cfg_n`` until after its
+       release. The view and the held channels keep their values, so a write
+       held at the assertion can be carried out at the first or second
+       ``clk_cfg`` edge after the release.
+     - minor
+     - No change. The write acts whole and its response is lost in the reset.
+       ``clk_cfg`` is divided from ``clk_core`` by the chip's clock controller
+       and runs; the specification, section Resets, states that the reset
+       reaches the write path while ``clk_cfg`` runs.
+     - reasoning only
+   * - D19
+     - A write's response comes three ``clk_cfg`` edges after its take, three
+       ``clk_cfg`` cycles later than in releases 1.0.1 and 1.1.1, which
+       firmware that counts cycles after a write could rely on.
+     - minor
+     - *uvira-lsu interface*, sections Handshakes and Latency, state the
+       response edge. Rules that count from the response (the core takes a
+       command at the next ``clk_core`` edge, an access accepted at that edge
+       uses the new mask) are unchanged.
+     - ``+test=way_disable``, whose first-access part spans the response edge
+       with issue delays of 8 to 15 cycles, and ``+test=mbist_fault``, whose
+       bound counts the six extra cycles
+   * - D20
+     - ``rst_cfg_n`` asserted just after a WAY_DISABLE write was carried out: at
+       the next ``clk_cfg`` edge the register domain's copy starts to follow the
+       core's, whose copy without a reset does not yet hold the write, and the
+       lookups' mask is the OR of the old and the new value for one
+       ``clk_cfg`` cycle (release 1.1.1 likewise).
+     - moderate
+     - The register domain's copy skips the edge after a write, and follows
+       from the next one, when the core's copy has come through.
+     - reasoning only. The window part of ``+test=way_disable`` reads the mask
+       back after the release and does not look at that cycle

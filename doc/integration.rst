@@ -227,16 +227,20 @@ Two rules bind the chip:
   after the release.
 - The AXI4-Lite master attached to ``s_axil_*`` must be reset with
   ``rst_cfg_n``. A transfer in progress when the register domain is reset is
-  lost without a response.
-- From release 1.1, ``rst_cfg_n`` must not be asserted while a WAY_DISABLE write
-  is outstanding. A reset that meets the ``clk_cfg`` edge that takes such a write
-  can leave the mask written in part (*uvira-lsu design review*, case D4).
+  lost without a response, and a write whose channels were both taken acts
+  whole or not at all.
 
 From releases 1.0.1 and 1.1.1 on, the register port's channels are ready from the
-fourth ``clk_cfg`` edge after the release of ``rst_cfg_n``. A command or
-WAY_DISABLE write whose response was raised acts whole whatever ``rst_cfg_n``
-does afterwards, and ``rst_core_n`` asserted before the core takes a command
-drops it whole (*uvira-lsu interface*, sections Latency and Collisions).
+fourth ``clk_cfg`` edge after the release of ``rst_cfg_n``, and ``rst_core_n``
+asserted before the core takes a command drops it whole. From releases 1.0.2 and
+1.1.2 on, a command or WAY_DISABLE write acts whole or not at all at any moment
+of the assertion of ``rst_cfg_n``, the moments within a setup and hold window
+included: a write is carried out at the third ``clk_cfg`` edge after the edge t
+that takes its channels, unless ``rst_cfg_n`` was asserted before edge t+1
+(*uvira-lsu interface*, sections Latency and Collisions). The register domain's
+reset reaches its write path through two flops on ``clk_cfg``, which the chip's
+clock controller keeps running; a write's response comes three ``clk_cfg``
+cycles later than in the earlier releases.
 
 After ``rst_core_n`` is released the block sweeps its tags for 256 cycles before
 it raises ``ex_req_ready``. With ``test_mode`` high the reset synchronizers are

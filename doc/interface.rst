@@ -53,7 +53,8 @@ Clocks and resets
      - 1
      - async
      - register-domain reset, asserted low asynchronously, released through a
-       two-flop synchronizer on ``clk_cfg``
+       two-flop synchronizer on ``clk_cfg``. The write path sees it through two
+       further flops on ``clk_cfg`` (section Collisions)
 
 Where a rule below names ``clk_cfg`` edge c together with ``clk_core`` edges, c is
 also the number of the ``clk_core`` edge that coincides with it, so ``clk_core``
@@ -721,7 +722,9 @@ Fetch
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
-- AW and W may arrive in either order or in the same cycle. B follows both.
+- AW and W may arrive in either order or in the same cycle. B follows both: it
+  is raised at the third ``clk_cfg`` edge after the edge that takes the later
+  of them, which is the edge where the write acts.
 - One write and one read are handled at a time. The read and write channels are
   independent.
 - Every write gets one B and every read one R, in the order of the requests on
@@ -787,6 +790,11 @@ Latency
        ``s_axil_wready`` and ``s_axil_arready`` can rise from edge 4, so each
        channel takes its first transfer at edge 5 or later, and that transfer
        acts as at any other time
+   * - register write
+     - AW and W taken by ``clk_cfg`` edge t: the write acts and
+       ``s_axil_bvalid`` rises at edge t+3, and the core takes a command at
+       the first ``clk_core`` edge after it. A read's ``s_axil_rvalid`` rises
+       at the edge that takes AR
    * - memory test
      - 5,120 march cycles plus the wait for quiet, guard cycles and the 256-cycle
        sweep. With the unit already quiet, 5,133 cycles from the edge that takes
@@ -884,9 +892,13 @@ correct.
        test (other than SNAPSHOT alone)
      - SLVERR, no effect
    * - CMD write and ``rst_cfg_n``
-     - the write's response is lost. A command whose response was raised
-       before the assertion is taken by the core at the next ``clk_core`` edge
-       and acts whole. A write that the port had not yet taken is lost
+     - a write whose channels were taken at ``clk_cfg`` edge t is carried out
+       at edge t+3. ``rst_cfg_n`` asserted before edge t+1 drops it whole,
+       without a response. Asserted after edge t+1, it lets the command act
+       whole: the core takes it at the first ``clk_core`` edge after edge t+3,
+       and the response is lost if the assertion comes before edge t+3.
+       Asserted within the setup and hold window of edge t+1, one of the two.
+       A write that the port had not yet taken is lost
    * - CMD write and ``rst_core_n``
      - a pending or taken command is cleared and never acts after the release.
        A write taken at ``clk_cfg`` edge c can therefore be answered OKAY and
@@ -897,10 +909,12 @@ correct.
        sweep, so every access is looked up with one mask. An access accepted at
        the ``clk_core`` edge that raises the write's response uses the new mask
    * - WAY_DISABLE write and ``rst_cfg_n``
-     - the response is lost. A write whose response was raised before the
-       assertion acts whole, because the core's copy takes it at the next
-       ``clk_core`` edge. While its domain is in reset, the register domain's
-       copy follows the core's. Firmware reads the register back
+     - as for CMD: a write taken at ``clk_cfg`` edge t is dropped whole when
+       ``rst_cfg_n`` is asserted before edge t+1, and written whole to both
+       copies when it is asserted after edge t+1, the register domain's at edge
+       t+3 and the core's at the next ``clk_core`` edge. No mask holds part of
+       a write. While the register domain's view of its reset is low, its copy
+       follows the core's. Firmware reads the register back
    * - WAY_DISABLE write and ``rst_core_n``
      - SLVERR while the core domain is in reset or sweeping. A write taken as
        ``rst_core_n`` is asserted is judged on copies of the core's state that

@@ -598,11 +598,19 @@ Resets
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
 released through ``lsu_reset_sync`` in their own domains (two flops, bypassed
-when ``test_mode`` is high). Each domain also sees the other's reset through a
-two-flop synchronizer of its own and ignores every signal from the other domain
-while that view is asserted, so it still takes what the other domain sent in the
-two edges before the view falls. No port accepts a transfer while the logic
-behind it is in reset.
+when ``test_mode`` is high). The register port's readies and valids fall at the
+assertion of ``rst_cfg_n``. The register domain's write path sees that reset
+only through a view of its own, two flops without a reset on ``clk_cfg``, which
+changes at ``clk_cfg`` edges alone: it falls at the second ``clk_cfg`` edge
+after the assertion, or at the third when the assertion meets the first edge's
+setup and hold window, and rises at the fourth edge after the release. The
+reset therefore reaches the write path only while ``clk_cfg`` runs, as the
+chip's clock controller keeps it running. Each domain sees the other through a
+two-flop synchronizer of its own, the core the register domain's view and the
+register domain the core's reset, and ignores every signal from the other
+domain while that view is asserted, so it still takes what the other domain
+sent in the two edges before the view falls. No port accepts a transfer while
+the logic behind it is in reset.
 
 A command is pending from the ``clk_cfg`` edge that raises its pulse until the
 next ``clk_core`` edge, which takes it. A command that the core has taken (a
@@ -611,19 +619,25 @@ core-domain state, which ``rst_core_n`` clears and ``rst_cfg_n`` leaves alone.
 
 A reset of one domain meets the other's registers only at that domain's clock
 edges. The registers that hold a command, a WAY_DISABLE write and its pulse for
-the core have no reset and change only at ``clk_cfg`` edges, so ``rst_cfg_n``
-asserted after the edge that raised a write's response leaves the write whole.
-The core takes the command and its copy takes the mask, as without the reset.
-The register domain judges every write on copies of the sweep, memory-test and
+the core have no reset, and each of their inputs changes only at ``clk_cfg``
+edges. A write is carried out from the held AW and W channels alone, at the
+third ``clk_cfg`` edge after the edge t that takes the later of them, the edge
+that raises its response, and only while the register domain's view of
+``rst_cfg_n`` is high. Each write therefore acts whole or not at all, at any
+moment of the assertion of either reset. ``rst_cfg_n`` asserted before edge
+t+1, which may meet the take itself, has reached the view by edge t+3, and the
+write is dropped whole, without a response. Asserted after edge t+1, it lets
+the write act whole at edge t+3, and the response is lost if the assertion
+comes first. Asserted within the setup and hold window of edge t+1, it gives
+one of the two outcomes. The core takes the command and its copy takes the mask
+at the next ``clk_core`` edge, as without the reset, since the core's view of
+the register domain falls two ``clk_core`` edges after the register domain's
+own. The register domain judges every write on copies of the sweep, memory-test and
 access state that have no reset, so ``rst_core_n`` changes them only at a
 ``clk_core`` edge, and each write is answered and carried out on one view. The
 copies of the sweep and the memory test lag the core by one ``clk_core`` cycle,
 and the copy of the access state is taken from its next value and does not. A command answered before ``rst_core_n`` is
-asserted but not yet taken by the core is lost whole. ``rst_cfg_n`` asserted
-within the setup and hold window of the ``clk_cfg`` edge that takes a write is
-the one case left open. The port's registers then resolve one by one, so each
-command bit acts whole or not at all, but a WAY_DISABLE write can reach the two
-copies with only some of its bits.
+asserted but not yet taken by the core is lost whole.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +672,9 @@ copies with only some of its bits.
    * - AXI4-Lite slave
      - keeps running. CMD writes are answered SLVERR until the sweep ends, and
        every register reads 0 while the core domain is in reset
-     - no channel ready until the fourth ``clk_cfg`` edge after the release, a
+     - no channel ready and no response valid from the assertion until the
+       fourth ``clk_cfg`` edge after the release. A write in progress acts
+       whole or is dropped whole, as stated above the table, and any other
        transfer in progress is lost without response
      - no channel ready
    * - counters, error log, snapshot
@@ -852,10 +868,12 @@ The mask that the lookups use is the OR of two copies of the register. One is in
 the register domain on ``clk_cfg`` and has no reset. The other is in the core
 domain and is reset by ``rst_core_n``. A write sets both, the register domain's
 at the ``clk_cfg`` edge that raises the response and the core's at the next
-``clk_core`` edge. From the first ``clk_cfg`` edge of ``rst_cfg_n``
-until its ports are ready again, the register domain's copy follows the core's,
-through a copy without a reset one ``clk_core`` cycle old, so it holds a value
-from the core before any lookup or sweep reads it. After ``rst_core_n`` alone the
+``clk_core`` edge. From the first ``clk_cfg`` edge at which the register
+domain's view of ``rst_cfg_n`` is low until its ports are ready again, the
+register domain's copy follows the core's, through a copy without a reset one
+``clk_core`` cycle old, so it holds a value from the core before any lookup or
+sweep reads it. It skips the edge after a write is carried out, when that copy
+does not yet hold the write. After ``rst_core_n`` alone the
 sweep gives the core's copy back the register domain's. A sequence of resets of
 one domain at a time leaves the mask as it was, provided that ``rst_cfg_n`` is
 not asserted during the sweep after ``rst_core_n`` and that ``rst_core_n`` is not
@@ -946,12 +964,16 @@ Writes
        taken at edge 5 or later and acts as at any other time
    * - write while the register domain is in reset
      - no channel is ready. A write in progress is lost without a response
-   * - ``rst_cfg_n`` asserted after a write was taken but before its response
-       was accepted
-     - the response is lost. The write acts whole: the core's copy takes it at
-       the first ``clk_core`` edge after the ``clk_cfg`` edge that raised
-       the response, since the register domain's copy and the write's pulse have
-       no reset. Firmware reads WAY_DISABLE back after such a reset
+   * - ``rst_cfg_n`` asserted after a write was taken at ``clk_cfg`` edge t but
+       before its response was accepted
+     - asserted before edge t+1, the write is dropped whole, without a
+       response, and the mask keeps its value. Asserted after edge t+1, the
+       write acts whole: the register domain's copy takes it at edge t+3 and
+       the core's copy at the next ``clk_core`` edge, since both copies and the
+       write's pulse change only at clock edges, and the response is lost if
+       the assertion comes before edge t+3. Asserted within the setup and hold
+       window of edge t+1, one of the two. Firmware reads WAY_DISABLE back after
+       such a reset
 
 Resets
 ~~~~~~
@@ -971,20 +993,24 @@ Resets
    * - ``rst_cfg_n`` alone
      - the core's copy keeps the mask, so lookups go on with the same ways
        disabled. The register domain's copy follows the core's from the first
-       ``clk_cfg`` edge of the reset until its ports are ready again
+       ``clk_cfg`` edge at which its view of the reset is low until its ports
+       are ready again
    * - ``rst_cfg_n`` during the sweep that follows ``rst_core_n``
-     - counts as a reset of both domains if it comes before the sweep has given
-       the core's copy the mask, and the mask may then be cleared
+     - counts as a reset of both domains if the register domain's view of it
+       falls before the sweep has given the core's copy the mask, and the mask
+       may then be cleared
    * - ``rst_core_n`` in the first four ``clk_cfg`` edges after ``rst_cfg_n`` is
        released
      - counts as a reset of both domains, since the register domain's copy is
        still following the core's, and the mask can be cleared in whole or in
        part
    * - ``rst_cfg_n`` within the setup and hold window of the ``clk_cfg`` edge that
-       takes a write
-     - not covered. The copies can take the write in part, all four ways
-       included, and then stay so until a reset of both domains. The chip does
-       not assert ``rst_cfg_n`` while a WAY_DISABLE write is outstanding
+       takes a write, or of any later edge before the write is carried out
+     - the write is written whole to both copies or dropped whole, as in table
+       Writes. The registers that load the copies change only at ``clk_cfg``
+       edges, and the write is carried out only once the register domain's
+       view of the reset has had the time to see an assertion that met the
+       take
    * - both
      - both copies are 0 and every line is invalid after the sweep. Firmware
        runs the memory test and writes the register before the core's first
@@ -4471,6 +4497,85 @@ part fails on the RTL of releases 1.0 and 1.1 and passes on the mended RTL (run
 reset-01). The sign-off of releases 1.0.1 and 1.1.1 plants the fault
 ``domain_reset/faults/ready_early_*.patch``, which drops ``ports_armed``, and
 requires the bench to fail on it.
+
+Releases 1.0.2 to 1.7.2: writes whole at the register domain's reset
+--------------------------------------------------------------------
+
+Releases 1.0.2, 1.1.2, 1.4.2, 1.5.2, 1.6.3 and 1.7.2 are releases 1.0.1, 1.1.1,
+1.4.1, 1.5.1, 1.6.2 and 1.7.1 with the write path of section Resets, in which a
+command or WAY_DISABLE write acts whole or not at all at any moment of the
+assertion of ``rst_cfg_n`` (*uvira-lsu design review*, case D4), and no other
+change of function. A write's response comes three ``clk_cfg`` cycles later.
+Each release has the configuration, outline and layout settings of its
+predecessor and is laid out afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Release
+     - Configuration
+     - Sources
+   * - 1.0.2
+     - ``signoff/uvira_lsu.toml``
+     - release 1.0.1's, then ``write_window/release10_*.patch``
+   * - 1.1.2
+     - ``signoff/uvira_lsu_way_disable.toml``
+     - release 1.1.1's, then ``write_window/release11_*.patch``
+   * - 1.4.2
+     - ``signoff/uvira_lsu_compact.toml``
+     - release 1.1.2's
+   * - 1.5.2
+     - ``signoff/uvira_lsu_fast.toml``
+     - release 1.1.2's
+   * - 1.6.3
+     - ``signoff/uvira_lsu_32k.toml``
+     - release 1.1.2's with ``32k/``
+   * - 1.7.2
+     - ``signoff/uvira_lsu_lp.toml``
+     - release 1.1.2's with ``lp/``
+
+RTL patch
+~~~~~~~~~
+
+Two flops on ``clk_cfg`` without a reset, ``write_live_sync`` and
+``write_live``, form the register domain's view of ``rst_cfg_n``. The held
+channels (``aw_full``, ``aw_command``, in release 1.1.2 ``aw_ways`` and
+``w_lane``, ``w_full``, ``w_bits``) and a two-bit age lose their asynchronous
+reset and are cleared at each edge at which the view is low. A write is carried
+out when both channels are held, the age has counted two edges and the view is
+high, which is the third edge after the take of the later channel; that edge
+loads the command, the WAY_DISABLE pulse and the register domain's copy of the
+mask and raises the response. The readies and the response registers keep
+their asynchronous reset, so the port drops them at the assertion. The core's
+synchronizer of the register domain (``u_config_sync``) takes ``write_live`` in
+place of ``ports_on``, the synchronizer of the core's state (``u_core_sync``)
+has its reset tied off, and in release 1.1.2 the register domain's copy skips
+the edge after a write when it follows the core's. Release 1.0.2 adds 4
+registers and release 1.1.2 4. The derivatives' patches apply after it with
+their hunks moved.
+
+Bench patch
+~~~~~~~~~~~
+
+A window part joins the first-access part of ``+test=resets`` (and of
+``+test=way_disable``'s reset part), in its hit traffic: three times, it offers a
+CMD write of SNAPSHOT on both channels at once, asserts ``rst_cfg_n`` for four
+``clk_cfg`` cycles after the take's edge t, t+1 or t+2, and reads HITS after the
+release. The write must be dropped for t (HITS unchanged) and carried out for
+t+1 and t+2. ``+test=way_disable`` gains a part that does the same with
+WAY_DISABLE writes of 1100 over 0011 and back after a sweep with the core held,
+and reads the mask back. Both parts fail on the RTL of releases 1.0.1 and 1.1.1
+and pass on the mended RTL (run window-01). The memory test's bound and the
+issue delays of the first-access part of ``+test=way_disable`` allow for the
+write's six extra ``clk_core`` cycles. The sign-off of releases 1.0.2 and 1.1.2
+plants the fault ``write_window/faults/commit_early_*.patch``, which carries the
+write out at the edge after its take, and requires the bench to fail on it. A
+window of one flop's setup and hold time cannot be simulated; ``make
+reset-window`` checks on the placed netlist that no path from ``rst_cfg_n``
+through an asynchronous clear reaches a register that the core samples or a
+``clk_core`` register.
+
 
 Timing budget
 -------------
