@@ -144,16 +144,26 @@ if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
+    # a dont_touch load (a port buffer) stays on the driver, since no buffer may be put before it
     set loads {}
+    set kept 0
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] isDoNotTouch]} {
+        incr kept
         continue
       }
       lassign [$iterm getAvgXY] found lx ly
       lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm $lx $ly]
     }
-    if {[llength $loads] == 0} {
+    if {[llength $loads] == 0 && $kept == 0} {
       utl::error FLW 953 "route ECO: $pin_name drives no load"
+    }
+    if {[llength $loads] == 0} {
+      utl::info FLW 957 "route ECO: $pin_name drives only dont_touch loads, which stay on it"
+      continue
     }
     # the farther half of the loads (a lone load itself) behind one buffer halfway to their middle,
     # which splits the wire between the two drivers
