@@ -96,3 +96,4 @@ signoff-10,"make signoff from a clean checkout of d860c13: SIGNOFF PASS for rele
 reset-01,"first access after rst_cfg_n alone, as a run of its own and then as a part of the resets and way_disable runs, on releases 1.0 and 1.1 before and after the reset mend: fails before (first read 0, first CMD write SLVERR), passes after",,,,,,
 base-01,"releases 1.0.1 and 1.1.1 with release 1.0's settings, with those and the ECO after detailed routing, and with the 150 MHz grade's settings; sign-off slack and electrical and the gap-column and tag-strip reports only",+0.287 (1.0.1 with the ECO),,+0.040 (1.0.1 with the ECO),"1.0.1: 28, 28 and 4 in the full route, 0 and 3 in the gap column; 1.1.1: 77 and 4, 1 and 1 in the gap column",0,
 signoff-11,"make signoff from a clean checkout of e6f12b5: SIGNOFF PASS for releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 (31 checks each); own checks pass on 1.0.1; listed failures on the others",+0.017 (release 1.4.1) to +0.616 (1.1.1),0.00,+0.001 (release 1.4.1),"1.0.1: 28 in the full route, 20 before detailed routing; 1.1.1: 4 and 2",0,713066 (release 1.0.1)
+window-01,"register write with rst_cfg_n asserted after the take's edge t, t+1 or t+2, on releases 1.0.1 and 1.1.1 and on 1.0.2 and 1.1.2: the write acts at t before the mend and is dropped after; make reset-window fails on the final netlists of 1.0.1 and 1.1.1 and passes on the placed netlists of 1.0.2 and 1.1.2",,,,,,
