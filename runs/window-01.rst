@@ -6,7 +6,8 @@ The window parts of the bench patches ``write_window/release10_tb.patch`` and
 releases 1.0.1 and 1.1.1 (commit e6f12b5, with the bench patches applied) and on
 the RTL of releases 1.0.2 and 1.1.2 (commit 2e518d0). Each bench run was a run of
 its own, one thread each, on the sources that ``make base-sources`` and ``make
-eco-sources`` write.
+eco-sources`` write. The excerpts are from the second version of the parts,
+described at the end; sign-off's bench check was run on it as well.
 
 The part in ``+test=resets`` (and in the reset part of ``+test=way_disable``)
 offers a CMD write of SNAPSHOT on both channels in hit traffic and asserts
@@ -18,10 +19,10 @@ mask back after the release.
 Before the mend (release 1.0.1; release 1.1.1 gave the same lines with other
 HITS counts)::
 
-   note cycle 10012: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 0: HITS 1135, before 1101
-   FAIL cycle 10012: resets, first access, write window: SNAPSHOT with rst_cfg_n after edge t + 0: HITS 1135 after, 1101 before, expected the write dropped
-   note cycle 10060: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 1: HITS 1177, before 1135
-   note cycle 10108: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 2: HITS 1225, before 1177
+   note cycle 10036: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 0: HITS 1155, before 1101
+   FAIL cycle 10036: resets, first access, write window: SNAPSHOT with rst_cfg_n after edge t + 0: HITS 1155 after, 1101 before, expected the write dropped
+   note cycle 10098: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 1: HITS 1219, before 1155
+   note cycle 10162: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 2: HITS 1281, before 1219
    BENCH FAIL
 
 and in ``+test=way_disable`` of release 1.1.1::
@@ -35,10 +36,14 @@ write and which on the unmended RTL therefore all follow the response.
 
 After the mend (release 1.0.2)::
 
-   note cycle 10112: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 0: HITS 1112, before 1112
-   note cycle 10158: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 1: HITS 1196, before 1112
-   note cycle 10210: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 2: HITS 1237, before 1196
+   note cycle 10126: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 0: HITS 1112, before 1112
+   note cycle 10194: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 1: HITS 1234, before 1112
+   note cycle 10260: resets, first access, write window: SNAPSHOT taken at edge t, rst_cfg_n after edge t + 2: HITS 1298, before 1234
    BENCH PASS
+
+and sign-off's bench check (``signoff run ... --only bench``) passes all sixteen
+items of both configurations, its own simulator giving HITS 1104, 1222 and 1284
+(before 1104, 1104 and 1222).
 
 All twelve runs of both benches pass on the mended RTL. The memory test measured
 from the presented write gives ``mbist_done_cycles`` 5,143 and
@@ -51,7 +56,7 @@ the bench patch's allowance of six cycles.
 The fault ``write_window/faults/commit_early_release10.patch``, which carries the
 write out at the edge after its take, fails ``+test=resets``::
 
-   FAIL cycle 10004: resets, first access, write window: SNAPSHOT with rst_cfg_n after edge t + 0: HITS 1143 after, 1103 before, expected the write dropped
+   FAIL cycle 10018: resets, first access, write window: SNAPSHOT with rst_cfg_n after edge t + 0: HITS 1157 after, 1103 before, expected the write dropped
 
 ``make reset-window`` on the final netlists of releases 1.0.1 and 1.1.1 of run
 signoff-11 (``PLACED_NETLIST`` set to each ``6_final.v``) fails::
@@ -73,3 +78,15 @@ and 48 data pins reached, all in the held channels, the responses, the read data
 
 ``make reset-x`` (RTL, synthesized and placed netlists of release 1.0.2) passes
 all nine runs from all-X.
+
+The first version of the parts passed in the simulator but failed sign-off's
+bench check, whose simulator ran the part's driving of the channels, done right
+after a rising ``clk_cfg`` edge, before the driver's own sample of that edge: the
+driver then reported a take at an edge where the port had not seen the valids,
+the valids were dropped, and no write was ever taken (offsets 1 and 2 read the
+earlier snapshot; a trace of the view, age and held channels showed them never
+set). The write also relied on the traffic still running, which in that
+simulator had ended. The second version drives the channels after the driver's
+sample, as the driver's own tasks do, asserts ``rst_cfg_n`` in the middle of a
+``clk_cfg`` cycle, and adds loads that hit to every thread until twenty more
+have hit before each write.
