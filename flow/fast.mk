@@ -30,3 +30,10 @@ export ARRAY_PLACE = tag-capture
 # hold repair with a margin of 0.15 ns: at 0.1 the data macros' BIST address inputs, whose hold time
 # is 0.313 ns at the fast corner, missed hold at sign-off by 0.011 ns (run fast-04)
 export HOLD_SLACK_MARGIN = 0.15
+
+# route ECO: a port buffer among a driver's far loads goes behind the new buffer as any other load
+# (run fast-13: three AXI4 address registers at 310 to 356 fF against 300 fF, their port buffers
+# far from them), and the BIST address input of data macro w0 b0 gets an antenna diode (run
+# fast-13: Metal2 at a ratio of 208 against 200 in sign-off's check, none in the flow's)
+export ROUTE_ECO_PORT_LOADS = 1
+export ROUTE_ECO_DIODES = u_data_w0_b0.u_macro/A_BIST_ADDR[2]

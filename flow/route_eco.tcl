@@ -87,7 +87,16 @@ set setup_margin 0.12
 set setup_worst [sta::worst_slack -max]
 utl::info FLW 975 [format "route ECO: worst setup slack %.3f ns at %.3f times the extracted load" $setup_worst $scale]
 
-if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
+# ROUTE_ECO_DIODES: macro input pins that get an antenna diode beside them, for nets on which
+# sign-off's antenna check reads a ratio over its limit at the macro pin where the flow's own check,
+# which counts the gate area of every pin on the net, reads none (run fast-13: Metal2 at 208 against
+# 200 on a data macro's BIST address pin)
+set diode_pins {}
+if {[info exists ::env(ROUTE_ECO_DIODES)]} {
+  set diode_pins $::env(ROUTE_ECO_DIODES)
+}
+
+if {[llength $drivers] > 0 || $setup_worst < $setup_margin || [llength $diode_pins] > 0} {
   global_route -start_incremental
   set touched {}
   set sized {}
@@ -120,6 +129,21 @@ if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
   }
   set added 0
   set resized 0
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  foreach pin_name $diode_pins {
+    set pin [$block findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || $diode_master eq "NULL"} {
+      utl::error FLW 961 "route ECO: no pin $pin_name for an antenna diode"
+    }
+    lassign [$pin getAvgXY] found px py
+    set diode [odb::dbInst_create $block $diode_master "route_eco_diode_[llength $touched]_$added"]
+    $diode setLocation $px $py
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$pin getNet]
+    lappend touched [$pin getNet]
+    incr added
+    utl::info FLW 962 [format "route ECO: antenna diode [$diode getName] on [[$pin getNet] getName] beside %s" $pin_name]
+  }
   foreach pin_name $drivers {
     set driver [$block findITerm $pin_name]
     if {$driver eq "NULL"} {
@@ -144,14 +168,16 @@ if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
-    # a dont_touch load (a port buffer) stays on the driver, since no buffer may be put before it
+    # a dont_touch load (a port buffer) stays on the driver, since no buffer may be put before it;
+    # with ROUTE_ECO_PORT_LOADS it counts as any other load, and keeps its cell and place
+    set port_loads [expr {[info exists ::env(ROUTE_ECO_PORT_LOADS)] && $::env(ROUTE_ECO_PORT_LOADS)}]
     set loads {}
     set kept 0
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getInst] isDoNotTouch]} {
+      if {[[$iterm getInst] isDoNotTouch] && !$port_loads} {
         incr kept
         continue
       }
@@ -180,14 +206,29 @@ if {[llength $drivers] > 0 || $setup_worst < $setup_margin} {
     }
     set x [ord::dbu_to_microns [expr {($dx + $sx / [llength $far]) / 2}]]
     set y [ord::dbu_to_microns [expr {($dy + $sy / [llength $far]) / 2}]]
+    # a dont_touch load behind the new buffer is released for the insertion alone
+    set held {}
+    foreach entry $far {
+      set load_inst [[lindex $entry 1] getInst]
+      if {[$load_inst isDoNotTouch]} {
+        $load_inst setDoNotTouch 0
+        lappend held $load_inst
+      }
+    }
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
       -buffer_name route_eco -net_name route_eco_net]
+    foreach load_inst $held {
+      $load_inst setDoNotTouch 1
+    }
     lappend touched $net [[$buffer findITerm X] getNet]
     incr added
     utl::info FLW 954 [format "route ECO: %s, %d of %d loads behind %s at (%.1f, %.1f) um" \
       $pin_name [llength $far] [llength $loads] [$buffer getName] $x $y]
   }
   detailed_placement
+  if {[llength $diode_pins] > 0} {
+    global_connect
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
