@@ -23,3 +23,8 @@ export READ_DATA_AT_PINS = fence
 export ARRAY_PLACE = tag-capture
 
 export HOLD_SLACK_MARGIN = 0.15
+
+# route ECO: the far loads are those beyond half the farthest load's distance (run lp-06: the load
+# word register s4_word[21] at 309.5 fF against 300 fF after the ECO, one of its two loads, both
+# 1,175 um away, still on its wire)
+export ROUTE_ECO_FAR_BY_DISTANCE = 1

@@ -195,6 +195,18 @@ if {[llength $drivers] > 0 || $setup_worst < $setup_margin || [llength $diode_pi
     # which splits the wire between the two drivers
     set loads [lsort -real -index 0 $loads]
     set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    # ROUTE_ECO_FAR_BY_DISTANCE: every load beyond half the farthest one's distance goes behind the
+    # buffer, so that loads gathered far away leave no long wire on the driver (run lp-06: two loads
+    # 1,175 um west of their register, one behind the buffer and one still on the register's wire)
+    if {[info exists ::env(ROUTE_ECO_FAR_BY_DISTANCE)] && $::env(ROUTE_ECO_FAR_BY_DISTANCE)} {
+      set reach [lindex [lindex $loads end] 0]
+      set far {}
+      foreach entry $loads {
+        if {[lindex $entry 0] > $reach / 2} {
+          lappend far $entry
+        }
+      }
+    }
     set pins {}
     set sx 0
     set sy 0
