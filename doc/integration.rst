@@ -485,7 +485,8 @@ takes 5,133 ``clk_core`` cycles from the edge that takes MBIST_START to the firs
 edge that samples ``mbist_done`` high and 5,390 to the first that samples
 ``ex_req_ready`` high (*uvira-lsu specification*, section MBIST). The testbench
 run ``+test=mbist_fault`` counts from the cycle in which it presents the write and
-measures 5,137 and 5,394 cycles (figures of run signoff-03).
+measures 5,143 and 5,400 cycles in releases 1.0.2 and 1.1.2, whose writes act three
+``clk_cfg`` edges after the port takes them (run window-01).
 
 A faulty macro does not stop the test. ``mbist_done`` rises with ``mbist_fail``
 high, the failing macro's pass bit in STATUS is clear and the others are set,

@@ -1159,10 +1159,10 @@ as in release 1.1.
 
 The edge that takes MBIST_START is the first ``clk_core`` edge after the
 ``clk_cfg`` edge that raises the write response. The testbench run
-``+test=mbist_fault`` counts from the cycle in which it presents the write, four
-cycles earlier, and so measures 10,257 and 10,770 cycles (figures
-``mbist_done_cycles`` and ``mbist_ready_cycles``, 5,137 and 5,394 in release
-1.1). It fails when ``mbist_done`` takes longer than 10,257 cycles. A CMD write is answered SLVERR
+``+test=mbist_fault`` counts from the cycle in which it presents the write, ten
+cycles earlier, and so measures 10,263 and 10,776 cycles (figures
+``mbist_done_cycles`` and ``mbist_ready_cycles``, 5,143 and 5,400 in release
+1.1.2). It fails when ``mbist_done`` takes longer than 10,263 cycles. A CMD write is answered SLVERR
 for the whole of the 512-cycle sweep. Hit latency, switch latency and hit
 throughput are those of release 1.1 (4 cycles, 3 cycles and one access per
 cycle).

@@ -773,10 +773,12 @@ response) to the first edge that samples ``mbist_done`` high, and 5,390 to the
 first edge that samples ``ex_req_ready`` high: the 5,120 march cycles, the
 256-cycle sweep and the cycles of hand-over and guard. The testbench run
 ``+test=mbist_fault`` measures its last, clean test from a quiet block, counted
-from the cycle in which it presents the write, four cycles before the edge that
-takes the command: 5,137 cycles to ``mbist_done`` and 5,394 to ``ex_req_ready``
-(figures ``mbist_done_cycles`` and ``mbist_ready_cycles`` of run signoff-03).
-The run fails when ``mbist_done`` takes longer than 5,137 cycles, and the bench's macro models check the guard cycles of step 3 at every
+from the cycle in which it presents the write, ten cycles before the edge that
+takes the command, since the write acts three ``clk_cfg`` edges after the port
+takes it: 5,143 cycles to ``mbist_done`` and 5,400 to ``ex_req_ready`` (figures
+``mbist_done_cycles`` and ``mbist_ready_cycles`` of run window-01; 5,137 and
+5,394, four cycles before, up to releases 1.0.1 and 1.1.1). The run fails when
+``mbist_done`` takes longer than 5,143 cycles, and the bench's macro models check the guard cycles of step 3 at every
 change of ``A_BIST_EN``.
 
 A macro that returns a wrong bit in any compared word fails the test. The test
@@ -3409,7 +3411,8 @@ march cycles and 17 cycles of command, hold, block, entry, drain and exit,
 which do not depend on the depth. Release 1.6 therefore takes 10,257 cycles to
 ``mbist_done`` and, with the 512-cycle sweep and the ready register,
 10,257 + 512 + 1 = 10,770 cycles to ``ex_req_ready``. The run measures both
-values exactly.
+values exactly. From release 1.6.3 on, the write acts six cycles later, and the
+run counts 10,263 and 10,776 cycles.
 
 Changed runs and checks
 ~~~~~~~~~~~~~~~~~~~~~~~
