@@ -26,7 +26,8 @@ column), a tag-strip bin of 83.9%, setup +0.046 ns and hold +0.048 ns, and the
 Liberty view's slow-corner setup of the execute inputs 33.3 ps under the flat
 timing.
 
-Two options of the route ECO, set for this release alone in ``flow/fast.mk``:
+Two options of the route ECO, set in ``flow/fast.mk``, whose settings release
+1.1.2 takes as well (``flow/way_disable.mk`` includes it):
 ``ROUTE_ECO_PORT_LOADS`` lets a port buffer among the far loads go behind the new
 buffer, its dont_touch released for the insertion only (its cell and place are
 kept), and ``ROUTE_ECO_DIODES`` puts an antenna diode beside the named macro pin
@@ -39,5 +40,11 @@ copy then gave::
 
 and sign-off's antenna, electrical, slack, clocks, routing, DRC and LVS checks
 pass on it (``signoff run signoff/uvira_lsu_fast.toml --only ...``), with setup
-+0.047 ns at 6.666 ns and hold +0.048 ns. The options change nothing in the other
-configurations, whose ECO takes the same path as before.
++0.047 ns at 6.666 ns and hold +0.048 ns. The other configurations, except
+release 1.1.2, take the same path through the ECO as before, and the layouts of
+releases 1.0.2 and 1.4.2 from the new files gave the same DEF. Release 1.1.2
+gets the diode and the port-load option with the grade's settings: its layout
+in run signoff-12 differs from the working copy's, whose views were committed
+first, only so far as its Liberty views' input capacitance of ``m_axi_rlast``
+(0.0903 against 0.0858 pF at the slow corner), and its views were committed
+again from that run.
