@@ -97,3 +97,6 @@ reset-01,"first access after rst_cfg_n alone, as a run of its own and then as a 
 base-01,"releases 1.0.1 and 1.1.1 with release 1.0's settings, with those and the ECO after detailed routing, and with the 150 MHz grade's settings; sign-off slack and electrical and the gap-column and tag-strip reports only",+0.287 (1.0.1 with the ECO),,+0.040 (1.0.1 with the ECO),"1.0.1: 28, 28 and 4 in the full route, 0 and 3 in the gap column; 1.1.1: 77 and 4, 1 and 1 in the gap column",0,
 signoff-11,"make signoff from a clean checkout of e6f12b5: SIGNOFF PASS for releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 (31 checks each); own checks pass on 1.0.1; listed failures on the others",+0.017 (release 1.4.1) to +0.616 (1.1.1),0.00,+0.001 (release 1.4.1),"1.0.1: 28 in the full route, 20 before detailed routing; 1.1.1: 4 and 2",0,713066 (release 1.0.1)
 window-01,"register write with rst_cfg_n asserted after the take's edge t, t+1 or t+2, on releases 1.0.1 and 1.1.1 and on 1.0.2 and 1.1.2: the write acts at t before the mend and is dropped after; make reset-window fails on the final netlists of 1.0.1 and 1.1.1 and passes on the placed netlists of 1.0.2 and 1.1.2",,,,,,
+fast-13,"release 1.5.2's layout: the route ECO stopped on a port buffer among a register's far loads (RSZ-3006), then left three address registers at 310 to 356 fF and a BIST address net at an antenna ratio of 208; with the ECO's port-load and diode options sign-off's antenna, electrical, slack, clocks, routing, DRC and LVS checks pass",+0.047 (at 6.666 ns),0.00,+0.048,"177 in the full route, 104 before detailed routing, 45 in the gap column",0,
+lp-06,"release 1.7.2's layout: a load-word register at 309.5 fF after the route ECO, one of its two far loads left on it; with the ECO's far loads by distance sign-off's antenna, electrical and slack checks pass",,,,"2 in the full route, 3 before detailed routing, none in the gap column",0,
+signoff-12,"make signoff from a clean checkout of 3273149: SIGNOFF PASS for releases 1.0.2, 1.4.2, 1.5.2 and 1.7.2 (31 checks each); release 1.1.2 failed only rebuilt and release 1.6.3 was stopped by the memory limit, both run again on the same build (see the record); own checks pass on 1.0.2; listed failures on the others",+0.047 (release 1.5.2 at 6.666 ns) to +0.432 (1.7.2),0.00,+0.029 (release 1.4.2),"1.0.2: 9 in the full route, 8 before detailed routing; 1.1.2: 5 and 7",0,724994 (release 1.0.2)
