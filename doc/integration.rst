@@ -1501,19 +1501,21 @@ The table of mean arrivals at the registers (sign-off's parasitics) reads for
 release 1.6.1, clk_core and clk_cfg: slow 1.998 and 1.868 ns, typical 1.250 and
 1.169 ns, fast 0.836 and 0.788 ns (run 32k-11).
 
-Releases 1.0.1 to 1.7.1
+Releases 1.0.2 to 1.7.2
 -----------------------
 
-Releases 1.0.1, 1.1.1, 1.4.1, 1.5.1, 1.6.2 and 1.7.1 are releases 1.0, 1.1,
-1.4, 1.5, 1.6.1 and 1.7 with the register block's reset mend (*uvira-lsu
-specification*, section Releases 1.0.1 to 1.7.1). Each keeps its predecessor's
-ports, outline, pins, taps, modes, constraints and port budgets, and each is laid
-out afresh, so its views replace its predecessor's in ``views/`` and a chip
-retimes its tree to them. The register port's behaviour after a reset of one
-domain alone is as section Resets above states. The pins of each release's
-abstract equal its predecessor's, and those of releases 1.1.1, 1.5.1 and 1.7.1
-equal release 1.0.1's (``make eco-check-pins``, ``fast-check-pins`` and
-``lp-check-pins``).
+Releases 1.0.2, 1.1.2, 1.4.2, 1.5.2, 1.6.3 and 1.7.2 are releases 1.0.1, 1.1.1,
+1.4.1, 1.5.1, 1.6.2 and 1.7.1 with the register block's write path that section
+Resets above states (*uvira-lsu specification*, section Releases 1.0.2 to
+1.7.2). Each keeps its predecessor's ports, outline, pins, taps, modes,
+constraints and port budgets, and each is laid out afresh, so its views replace
+its predecessor's in ``views/`` and a chip retimes its tree to them. A register
+write is answered three ``clk_cfg`` cycles later than in releases 1.0.1 to
+1.7.1. The pins of each release's abstract equal its predecessor's, and those of
+releases 1.1.2, 1.5.2 and 1.7.2 equal release 1.0.2's (``make eco-check-pins``,
+``fast-check-pins`` and ``lp-check-pins`` in run signoff-12). Releases 1.0.2,
+1.4.2 and 1.6.3 were held to releases 1.0.1, 1.4.1 and 1.6.2 with the same
+script (``scripts/compare_lef_pins.py``, 555 pins each, 0 faults).
 
 The tap currents and drops below come from each release's tap map and IR
 summary (``taps.csv`` and ``ir_summary.txt`` of its views), at the workload's
@@ -1528,36 +1530,36 @@ power from sign-off's typical corner, with the drops also at 1.25 times.
      - VDD taps 1 to 5 (mA)
      - VSS taps 1 to 5 (mA)
      - Drop at 1.25 times, VDD and VSS
-   * - 1.0.1
-     - 45.38 mW
-     - 10.46, 13.39, 4.26, 2.25, 7.45
-     - 10.60, 13.40, 4.35, 2.29, 7.18
-     - 5.95 and 5.89 mV
-   * - 1.1.1
-     - 44.63 mW
-     - 8.64, 11.22, 5.73, 3.60, 8.01
-     - 8.84, 11.15, 5.89, 3.55, 7.78
-     - 7.35 and 6.39 mV
-   * - 1.4.1
-     - 45.51 mW
-     - 11.33, 13.40, 3.84, 2.24, 7.12
-     - 13.63, 11.23, 4.00, 2.18, 6.88
-     - 12.18 and 9.93 mV
-   * - 1.5.1
-     - 51.07 mW
-     - 9.50, 15.48, 5.56, 3.03, 9.00
-     - 9.79, 15.36, 5.65, 3.06, 8.71
-     - 7.95 and 7.83 mV
-   * - 1.6.2
-     - 50.37 mW
-     - 12.04, 16.03, 4.37, 2.59, 6.95
-     - 12.34, 16.53, 9.88, 1.27, 1.96
-     - 9.14 and 10.17 mV
-   * - 1.7.1
-     - 36.04 mW
-     - 7.94, 10.20, 3.68, 2.12, 6.10
-     - 8.12, 10.12, 3.72, 2.14, 5.92
-     - 7.46 and 7.10 mV
+   * - 1.0.2
+     - 47.96 mW
+     - 9.04, 14.40, 5.06, 2.76, 8.71
+     - 9.24, 14.39, 5.20, 2.77, 8.37
+     - 6.12 and 5.68 mV
+   * - 1.1.2
+     - 44.90 mW
+     - 8.53, 11.38, 5.78, 3.71, 8.02
+     - 8.74, 11.29, 5.94, 3.65, 7.79
+     - 9.01 and 8.65 mV
+   * - 1.4.2
+     - 45.34 mW
+     - 11.25, 13.43, 3.77, 2.24, 7.10
+     - 13.56, 11.27, 3.94, 2.17, 6.85
+     - 11.27 and 10.02 mV
+   * - 1.5.2
+     - 51.91 mW
+     - 11.25, 14.85, 5.54, 3.15, 8.46
+     - 11.55, 14.69, 5.68, 3.14, 8.19
+     - 9.34 and 7.75 mV
+   * - 1.6.3
+     - 50.32 mW
+     - 11.96, 15.93, 4.33, 2.60, 7.11
+     - 12.28, 16.45, 9.90, 1.29, 2.00
+     - 9.34 and 10.19 mV
+   * - 1.7.2
+     - 36.03 mW
+     - 7.29, 10.13, 3.83, 2.11, 6.67
+     - 7.53, 10.00, 3.87, 2.12, 6.50
+     - 7.97 and 7.62 mV
 
 Core connection
 ---------------

@@ -1238,3 +1238,93 @@ commit ad248f0.
 
    Routed layout of release 1.1.1 (run signoff-11).
 
+
+Releases 1.0.2 to 1.7.2
+-----------------------
+
+Releases 1.0.2, 1.1.2, 1.4.2, 1.5.2, 1.6.3 and 1.7.2 are releases 1.0.1 to
+1.7.1 with the register block's write path of *uvira-lsu specification*,
+section Resets: a register write is carried out from the held AW and W channels
+at the third ``clk_cfg`` edge after its take, and only while the register
+domain's own two-flop view of ``rst_cfg_n`` is high, so that a command or
+WAY_DISABLE write acts whole or not at all at any moment of either reset's
+assertion (*uvira-lsu specification*, section Releases 1.0.2 to 1.7.2, and
+*uvira-lsu design review*, case D4 and cases D17 to D20). The bench's window
+parts fail on releases 1.0.1 and 1.1.1 and pass on the mended RTL, and ``make
+reset-window`` fails on their netlists and passes on the mended ones (run
+window-01). Every configuration is laid out afresh with its predecessor's
+settings; the route ECO after detailed routing gained two options for the 150
+MHz grade, whose settings release 1.1.2 takes as well (run fast-13), and one for
+the low-power part (run lp-06). One ``make signoff`` from a clean checkout of
+commit 3273149 (run signoff-12) gave SIGNOFF PASS for releases 1.0.2, 1.4.2,
+1.5.2 and 1.7.2; release 1.1.2's whole run failed only the rebuilt check, since
+its views had been committed from a working layout made before the grade's
+options reached it, and release 1.6.3's was stopped by the machine's memory
+limit while another configuration's ran beside it. Both were run again on the
+same build after release 1.1.2's views were committed from the run
+(run signoff-12, which records both). CI (``.ci/run``, empty HOME) passed 36 of 36 steps in a clean clone
+of commit 3273149 in 19.6 minutes. The release bars were not run on these
+releases.
+
+.. list-table:: Releases 1.0.2 to 1.7.2 against their predecessors (run signoff-12 against signoff-11)
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Release
+     - setup, hold (ns)
+     - overflow before detailed routing, own checks that fail
+     - power, drop at 1.25 times (VDD, VSS)
+   * - 1.0.2
+     - +0.255, +0.047 (1.0.1: +0.287, +0.040)
+     - 8 tracks, none in the gap column, none fail (1.0.1: 20)
+     - 47.96 mW, 6.12 and 5.68 mV (1.0.1: 45.38 mW)
+   * - 1.1.2
+     - +0.281, +0.051 (1.1.1: +0.616, +0.078)
+     - 7 tracks, 1 in the gap column; report-gap-column (1.1.1: 2, 1, and
+       check-views-sdc)
+     - 44.90 mW, 9.01 and 8.65 mV (1.1.1: 44.63 mW)
+   * - 1.4.2
+     - +0.121, +0.029 (1.4.1: +0.017, +0.001)
+     - 613 tracks, 78 in the gap column; report-gap-column (1.4.1: 210, 21)
+     - 45.34 mW, 11.27 and 10.02 mV (1.4.1: 45.51 mW)
+   * - 1.5.2
+     - +0.047, +0.048 at 6.666 ns (1.5.1: +0.165, +0.085)
+     - 104 tracks, 45 in the gap column; report-gap-column, report-strip-density
+       (83.9%), check-views (33.3 ps) (1.5.1: 67, 3, 73.6%, 21.5 ps)
+     - 51.91 mW, 9.34 and 7.75 mV (1.5.1: 51.07 mW)
+   * - 1.6.3
+     - +0.190, +0.059 (1.6.2: +0.205, +0.099)
+     - 1 track, in the gap column; report-gap-column (1.6.2: 3, none, and
+       report-strip-density)
+     - 50.32 mW, 9.34 and 10.19 mV (1.6.2: 50.37 mW)
+   * - 1.7.2
+     - +0.432, +0.077 (1.7.1: +0.255, +0.031)
+     - 3 tracks, none in the gap column; check-views (34.5 ps on the register
+       port's inputs) (1.7.1: 2, both in the gap column)
+     - 36.03 mW, 7.97 and 7.62 mV (1.7.1: 36.04 mW)
+
+
+Every release keeps its predecessor's function but for the write path, its bench
+runs, hit throughput and latencies, outline, pins and taps. A register write is
+answered three ``clk_cfg`` cycles later, and the bench's memory-test figures,
+which count from the presented write, grow by six cycles (5,143 and 5,400 in
+releases 1.0.2 to 1.5.2 and 1.7.2). The low-power part stays under its bound at
+36.03 mW, 80% of release 1.1.2's 44.90 mW. The mutant draw of every release but
+the low-power part's catches 28 of 30 (the survivors 8 and 18, 19 or 21 as
+before) and 18 of 20 control mutants: mutants 108 (the parity backlog's crowding
+term) and 109 (the parity repair's grant against a lookup of another set), both
+in ``lsu_pipe``, survive, where the draw of releases 1.0.1 to 1.7.1 held other
+control mutants and caught all twenty. Release 1.6.3's draw catches 19 of 20,
+the crowding term surviving, and the low-power part's 26 of 30.
+
+Unmet, each in signoff/pending: the overflow of every release, the gap-column
+reports of releases 1.1.2, 1.4.2, 1.5.2 and 1.6.3, the tag-strip report of
+release 1.5.2, and the views of releases 1.5.2 and 1.7.2 (``fast-views``,
+``lp-views``). Release 1.1.1's constraint check of its views now passes in
+release 1.1.2, and release 1.6.3's tag strips and release 1.7.2's gap column
+pass their reports. No better test for mutants 108 and 109 was written.
+
+.. figure:: img/layout_112.png
+   :width: 80%
+
+   Routed layout of release 1.1.2 (run signoff-12).

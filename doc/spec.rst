@@ -4823,9 +4823,12 @@ signoff-04), and run way-disable-01 gives its figures before and after the ECO.
 The release bars passed for both configurations on the same layouts (run
 release-02), and the design is released as 1.1.
 
-Releases 1.0.1 to 1.7.1 are signed off by run signoff-11, one ``make signoff``
-from a clean checkout, in which all six configurations gave SIGNOFF PASS with
-31 checks each (*uvira-lsu releases*, section Releases 1.0.1 to 1.7.1).
+Releases 1.0.2 to 1.7.2 are signed off by run signoff-12: one ``make signoff``
+from a clean checkout gave SIGNOFF PASS with 31 checks each for releases 1.0.2,
+1.4.2, 1.5.2 and 1.7.2, and a second whole run on the same build, with release
+1.1.2's views committed from it, for releases 1.1.2 and 1.6.3 (*uvira-lsu
+releases*, section Releases 1.0.2 to 1.7.2). Releases 1.0.1 to 1.7.1 were signed
+off by run signoff-11.
 
 
 Model checking
