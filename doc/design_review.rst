@@ -20,7 +20,9 @@ specification alone, which gave cases F1 to F9. The 32 KB derivative of release
 specification alone, which gave cases K1 to K10. The low-power plan of release
 1.7 was reviewed from the requirements and its section of the specification
 alone, which gave cases P1 to P11. The mend of the register block's resets in
-releases 1.0.1 to 1.7.1 gave cases D1 to D3, and its review D4 to D16.
+releases 1.0.1 to 1.7.1 gave cases D1 to D3, and its review D4 to D16. The
+write-window mend of releases 1.0.2 to 1.7.2 mends case D4, and reasoning from
+its RTL gave cases D17 to D20; it was not reviewed apart.
 
 
 First review
