@@ -1335,9 +1335,12 @@ by reasoning from the mended RTL and the sections above.
      - reasoning only
    * - D18
      - ``clk_cfg`` stopped from the assertion of ``rst_cfg_n`` until after its
-       release. The view and the held channels keep their values, so a write
-       held at the assertion can be carried out at the first or second
-       ``clk_cfg`` edge after the release.
+       release. The held channels keep their values, and the view falls only
+       at the second ``clk_cfg`` edge after the release, when the domain's
+       reset synchronizer passes the reset on to it. A write held at the
+       assertion, whose channels were taken at edge t, is carried out at the
+       first or second ``clk_cfg`` edge after the release if edge t+1 came
+       before the clock stopped, and is dropped otherwise.
      - minor
      - No change. The write acts whole and its response is lost in the reset.
        ``clk_cfg`` is divided from ``clk_core`` by the chip's clock controller

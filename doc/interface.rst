@@ -901,9 +901,10 @@ correct.
        A write that the port had not yet taken is lost
    * - CMD write and ``rst_core_n``
      - a pending or taken command is cleared and never acts after the release.
-       A write taken at ``clk_cfg`` edge c can therefore be answered OKAY and
-       still be lost, when ``rst_core_n`` is asserted after ``clk_core`` edge
-       c-1 and before edge c+1. Each command acts whole or not at all
+       A write carried out at ``clk_cfg`` edge c, the edge that raises its
+       response, can therefore be answered OKAY and still be lost, when
+       ``rst_core_n`` is asserted after ``clk_core`` edge c-1 and before edge
+       c+1. Each command acts whole or not at all
    * - WAY_DISABLE write and an access on the execute port (release 1.1)
      - the write is taken only if no access has been accepted since the last
        sweep, so every access is looked up with one mask. An access accepted at

@@ -131,8 +131,9 @@ These items stay open in the current releases:
   that drops its valids with its own reset inside that window is covered by
   reasoning only (case D17). With `clk_cfg` stopped from the assertion of
   `rst_cfg_n` until its release, a write held at the assertion acts at the
-  first or second edge after the release (case D18); the reset reaches the
-  write path only while `clk_cfg` runs.
+  first or second edge after the release if edge t+1 after its take came
+  before the clock stopped, and is dropped otherwise (case D18); the reset
+  reaches the write path only while `clk_cfg` runs.
 - `rst_cfg_n` during the sweep after `rst_core_n`, or `rst_core_n` in the four
   `clk_cfg` edges after `rst_cfg_n` is released, counts as a reset of both
   domains and can clear the mask, in part in the second case (case D5).
