@@ -229,6 +229,9 @@ patch = "lp/faults/error_clear.patch"
 build = "make lp-sources"
 fails = "bench"
 
-# lp/faults/counter_high_clear.patch, the upper-byte gate without its clear term, passes release 1.1's
-# bench, which never clears a counter whose upper bytes have counted; it is listed as a miss and
-# is not planted here
+# the upper-byte gate without its clear term: the bench clears counters whose upper bytes have
+# counted (+test=axi, counter bytes part)
+[[fault]]
+patch = "lp/faults/counter_high_clear.patch"
+build = "make lp-sources"
+fails = "bench"
