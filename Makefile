@@ -72,11 +72,11 @@ CI_DIR := build/ci
 include tools/flow.mk
 
 # Release 1.0.2: release 1.0's RTL and bench with the register block's reset mend and its write-window
-# mend, and the bench's parity backlog rounds, applied here to a copy of rtl/ and tb/, which design.json
+# mend, and the bench's added checks (bench_checks/), applied here to a copy of rtl/ and tb/, which design.json
 # names. Every target that reads design.json takes the copy first.
 BASE_SOURCES := build/base/src
 BASE_PATCHES := domain_reset/release10_rtl.patch domain_reset/release10_tb.patch write_window/release10_rtl.patch \
-	write_window/release10_tb.patch parity_depth/release10_tb.patch
+	write_window/release10_tb.patch bench_checks/release10_tb.patch
 .PHONY: base-sources
 
 base-sources: $(BASE_SOURCES)/applied.done
@@ -639,7 +639,7 @@ ECO_NAME := way_disable
 ECO_DIR := build/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_PATCHES := eco/way_disable_rtl.patch eco/way_disable_tb.patch domain_reset/release11_rtl.patch domain_reset/release11_tb.patch \
-	write_window/release11_rtl.patch write_window/release11_tb.patch parity_depth/release11_tb.patch
+	write_window/release11_rtl.patch write_window/release11_tb.patch bench_checks/release11_tb.patch
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 ECO_DESIGN := eco/design.json
 ECO_FLOW := build/flow-$(ECO_NAME)
