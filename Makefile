@@ -523,18 +523,20 @@ final-def: $(VIEWS_LAYOUT_DONE)
 # of the tap map, so that the whole run can hold the committed views to this layout.
 SIGNOFF_PRE_CHECKS := parasitics,power,ir
 
-# all six designs: releases 1.0.1 and 1.1.1, the low-power part, the compact derivative, the 150 MHz
-# grade and the 32 KB derivative. Two chains of one sign-off at a time run side by side: releases 1.0.1
-# and 1.1.1 and the low-power part, whose power trace is set beside release 1.1.1's; and the compact
-# derivative, the grade and the 32 KB derivative. Each of the last four has its output in its own log.
+# all six designs: releases 1.0.2 and 1.1.2, the low-power part, the compact derivative, the 150 MHz
+# grade and the 32 KB derivative. Two chains of one sign-off at a time run side by side: releases 1.0.2
+# and 1.1.2 and the low-power part, whose power trace is set beside release 1.1.2's; and the 32 KB
+# derivative, the compact derivative and the grade. The 32 KB derivative, the largest, goes first, so
+# that it runs beside release 1.0.2 rather than beside the low-power part. Each of the last four has its
+# output in its own log.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory base-sources || exit 1; \
 	$(MAKE) --no-print-directory eco-synth || exit 1; \
 	mkdir -p $(COMPACT_DIR) $(FAST_DIR) $(K32_DIR) $(LP_DIR); \
-	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1; compact=$$?; \
+	{ $(MAKE) --no-print-directory signoff-32k > $(K32_DIR)/signoff.log 2>&1; k32=$$?; \
+	  $(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1; compact=$$?; \
 	  $(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1; fast=$$?; \
-	  $(MAKE) --no-print-directory signoff-32k > $(K32_DIR)/signoff.log 2>&1; k32=$$?; \
 	  exit $$((compact | fast | k32)); } & beside=$$!; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
