@@ -1204,7 +1204,7 @@ POWER_TRACE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POWER_TRACE_ACTIVITY ?= $(ECO_DIR)/signoff/activity/activity.tcl
 POWER_TRACE_REPORT ?= $(dir $(POWER_TRACE_INSTANCES))../report.json
 POWER_TRACE_DIR ?= $(ECO_DIR)/power-trace
-POWER_TRACE_LABEL ?= release 1.1.1
+POWER_TRACE_LABEL ?= release 1.1.2
 POWER_TRACE_BASELINE ?= $(ECO_DIR)/power-trace/power_trace.json
 POWER_TRACE_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TRACE_MACRO_LIBERTY ?= $(foreach macro,$(MACROS) $(K32_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
@@ -1227,7 +1227,7 @@ lp-power-trace:
 	$(MAKE) --no-print-directory power-trace
 	$(MAKE) --no-print-directory power-trace POWER_TRACE_INSTANCES=$(LP_DIR)/signoff/power/instances.tsv \
 		POWER_TRACE_NETLIST=$(LP_RESULTS)/6_final.v POWER_TRACE_ACTIVITY=$(LP_DIR)/signoff/activity/activity.tcl \
-		POWER_TRACE_DIR=$(LP_DIR)/power-trace POWER_TRACE_LABEL='release 1.7.1'
+		POWER_TRACE_DIR=$(LP_DIR)/power-trace POWER_TRACE_LABEL='release 1.7.2'
 
 # instances by unit of the top for release 1.1 and release 1.7, as for release 1.6
 .PHONY: lp-unit-counts

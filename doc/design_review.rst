@@ -136,6 +136,9 @@ First review
        committed-store ways. ``+test=axi``, SLVERR and DECERR on either beat,
        joined misses included. ``+test=parity_pair``, bad words of one way and
        of two ways in back-to-back lookups, each counted once and invalidated
+       once, and in the bench of releases 1.0.2 to 1.7.2 rounds of three to
+       seven bad words in each way, with requests held back while two or more
+       invalidations wait in the backlog (run bench-01)
    * - R10
      - With Metal5 running east to west and TopMetal1 carrying the grid, a macro
        row can be crossed only on Metal2 and Metal4. The planned gap of 40 um gave

@@ -1322,7 +1322,24 @@ reports of releases 1.1.2, 1.4.2, 1.5.2 and 1.6.3, the tag-strip report of
 release 1.5.2, and the views of releases 1.5.2 and 1.7.2 (``fast-views``,
 ``lp-views``). Release 1.1.1's constraint check of its views now passes in
 release 1.1.2, and release 1.6.3's tag strips and release 1.7.2's gap column
-pass their reports. No better test for mutants 108 and 109 was written.
+pass their reports.
+
+The bench then gained the checks of ``bench_checks/`` (*uvira-lsu
+specification*, section Bench checks), which change no RTL: rounds of three to
+seven bad tag words in each way that require requests to be held back while two
+or more invalidations wait in the parity backlog, counters taken past their low
+byte and cleared, and the snapshot registers read after a core reset. On RTL
+copies with one change each, they fail with the backlog's crowding term
+inverted for entries 1 to 4, the repair grant's other-set condition inverted
+for any way, and the low-power part's mutants 5 and 13 and its upper-byte clear
+fault, which its configuration now plants (run bench-01); the crowding term
+inverted for entry 5 passes, since no run fills that entry. One ``make
+signoff`` from a clean checkout of commit 01e0dac (run signoff-13) gave SIGNOFF
+PASS with 31 checks for all six releases, on layouts byte for byte those of run
+signoff-12, with every figure of the table above unchanged. Every mutant draw
+now catches 28 of 30 and all 20 control mutants, the low-power part's included
+(26 of 30 and 18 of 20 before); the survivors are mutant 8 and the join flag
+stuck at 1 in every draw.
 
 .. figure:: img/layout_112.png
    :width: 80%

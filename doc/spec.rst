@@ -4579,6 +4579,43 @@ reset-window`` checks on the placed netlist that no path from ``rst_cfg_n``
 through an asynchronous clear reaches a register that the core samples or a
 ``clk_core`` register.
 
+Bench checks
+~~~~~~~~~~~~
+
+A second bench patch, ``bench_checks/release10_tb.patch`` and
+``bench_checks/release11_tb.patch``, applies after the window parts and adds
+three parts to the bench of every release. It changes no RTL, so the layouts
+stay as they are.
+
+- ``+test=parity_pair`` ends with five rounds of three to seven bad tag words in
+  ways 0, 1, 2, 3 and 0. Each bad word is a dirty line's, put there by the
+  dirty-bit write of a store that took an injected error, so that no miss looks
+  up its set first. Back-to-back lookups of the good lines in another way find
+  the words and return ``ex_rsp_error`` (section Errors). The bench's macro
+  models log every tag write, and each round requires every bad word to be
+  counted once and invalidated once, and no lookup to be accepted in the cycle
+  after an invalidation's slot while two or more bad words found by then wait
+  behind it, since each waits in the backlog until the invalidation ahead of
+  it has been written.
+- ``+test=axi`` ends with 256 failed fills, 64 from each thread, and 300 hits,
+  which take READ_ERRORS and HITS past their low byte. Both are read back
+  exactly, and every counter must read 0 after CLEAR_ERRORS and
+  CLEAR_COUNTERS.
+- ``+test=parity`` ends with a SNAPSHOT that holds a logged parity error and a
+  core reset, after which every snapshot register must read 0 without another
+  SNAPSHOT (*uvira-lsu interface*, section Registers).
+
+On RTL copies with one change each, the rounds fail with the backlog's crowding
+term inverted for entry 1, 2, 3 or 4 and with the repair grant's other-set
+condition inverted for any one way, and the other two parts fail with the
+low-power part's counter 1 upper-byte gate enable inverted, with its
+``snap_parity_valid`` left without a reset and with its upper-byte gates
+without their clear term (run bench-01). The crowding term inverted for entry 5
+passes, because no round fills entry 5: the lowest free entry takes each new
+bad word, and the invalidation ahead is written while the seventh lookup is
+still in the pipeline. The low-power configuration now plants
+``lp/faults/counter_high_clear.patch`` and requires the bench to fail on it.
+
 
 Timing budget
 -------------
@@ -4823,12 +4860,15 @@ signoff-04), and run way-disable-01 gives its figures before and after the ECO.
 The release bars passed for both configurations on the same layouts (run
 release-02), and the design is released as 1.1.
 
-Releases 1.0.2 to 1.7.2 are signed off by run signoff-12: one ``make signoff``
-from a clean checkout gave SIGNOFF PASS with 31 checks each for releases 1.0.2,
-1.4.2, 1.5.2 and 1.7.2, and a second whole run on the same build, with release
-1.1.2's views committed from it, for releases 1.1.2 and 1.6.3 (*uvira-lsu
-releases*, section Releases 1.0.2 to 1.7.2). Releases 1.0.1 to 1.7.1 were signed
-off by run signoff-11.
+Releases 1.0.2 to 1.7.2 were first signed off by run signoff-12: one ``make
+signoff`` from a clean checkout gave SIGNOFF PASS with 31 checks each for
+releases 1.0.2, 1.4.2, 1.5.2 and 1.7.2, and a second whole run on the same
+build, with release 1.1.2's views committed from it, for releases 1.1.2 and
+1.6.3. With the bench's added checks (section Bench checks), one ``make
+signoff`` from a clean checkout gave SIGNOFF PASS with 31 checks for all six
+on the same layouts, each mutant draw catching 28 of 30 and all 20 control
+mutants (run signoff-13; *uvira-lsu releases*, section Releases 1.0.2 to 1.7.2).
+Releases 1.0.1 to 1.7.1 were signed off by run signoff-11.
 
 
 Model checking

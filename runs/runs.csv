@@ -100,3 +100,5 @@ window-01,"register write with rst_cfg_n asserted after the take's edge t, t+1 o
 fast-13,"release 1.5.2's layout: the route ECO stopped on a port buffer among a register's far loads (RSZ-3006), then left three address registers at 310 to 356 fF and a BIST address net at an antenna ratio of 208; with the ECO's port-load and diode options sign-off's antenna, electrical, slack, clocks, routing, DRC and LVS checks pass",+0.047 (at 6.666 ns),0.00,+0.048,"177 in the full route, 104 before detailed routing, 45 in the gap column",0,
 lp-06,"release 1.7.2's layout: a load-word register at 309.5 fF after the route ECO, one of its two far loads left on it; with the ECO's far loads by distance sign-off's antenna, electrical and slack checks pass",,,,"2 in the full route, 3 before detailed routing, none in the gap column",0,
 signoff-12,"make signoff from a clean checkout of 3273149: SIGNOFF PASS for releases 1.0.2, 1.4.2, 1.5.2 and 1.7.2 (31 checks each); release 1.1.2 failed only rebuilt and release 1.6.3 was stopped by the memory limit, both run again on the same build (see the record); own checks pass on 1.0.2; listed failures on the others",+0.047 (release 1.5.2 at 6.666 ns) to +0.432 (1.7.2),0.00,+0.029 (release 1.4.2),"1.0.2: 9 in the full route, 8 before detailed routing; 1.1.2: 5 and 7",0,724994 (release 1.0.2)
+bench-01,"the bench's added checks (parity depth rounds, counter bytes, snapshot reset) on RTL copies with the surviving mutants of run signoff-12 planted by hand: the crowding term for entries 1 to 4, the repair grant for each way, the low-power part's mutants 5 and 13 and its upper-byte clear fault all fail the bench; the crowding term for entry 5 passes",,,,,,
+signoff-13,"make signoff from a clean checkout of 01e0dac (design of 3273149, bench with bench_checks/): SIGNOFF PASS for releases 1.0.2, 1.1.2, 1.4.2, 1.5.2, 1.6.3 and 1.7.2 (31 checks each), every mutant draw 28 of 30 and control 20 of 20; layouts byte for byte those of signoff-12; own checks pass on 1.0.2; listed failures on the others",+0.047 (release 1.5.2 at 6.666 ns) to +0.432 (1.7.2),0.00,+0.029 (release 1.4.2),"1.0.2: 9 in the full route, 8 before detailed routing; 1.1.2: 5 and 7",0,724994 (release 1.0.2)

@@ -29,7 +29,8 @@ and only while the register domain's own two-flop view of `rst_cfg_n` is high,
 so that a command or WAY_DISABLE write acts whole or not at all at any moment
 of either reset's assertion (*uvira-lsu specification*, sections Resets and
 Releases 1.0.2 to 1.7.2). The patches apply over the frozen RTL, bench and
-way-disable patches, and every configuration is laid out afresh with them.
+way-disable patches, and every configuration is laid out afresh with them. The
+bench's added checks (patches in bench_checks/) apply last and change no RTL.
 
 <img src="doc/img/layout_112.png" width="480" alt="routed layout of release 1.1.2">
 
@@ -47,28 +48,23 @@ records are in runs/, one file a run.
 
 ## Results
 
-Releases 1.0.2 to 1.7.2 are the design of commit 3273149. One `make signoff`
-from a clean checkout of that commit, beside the locked limits (run signoff-12),
-gave SIGNOFF PASS for releases 1.0.2, 1.4.2, 1.5.2 and 1.7.2, 31 checks each
-(the frozen, levels and record checks have nothing to judge). Release 1.1.2's
-whole run failed only the rebuilt check: it takes the 150 MHz grade's settings,
-so the route ECO's options added for the grade reached its layout after its
-views had been committed from a working layout. Release 1.6.3's whole run was
-stopped by the machine's memory limit while the low-power part's ran beside it.
-With release 1.1.2's views committed from the run (commit b2ed31b, which
-changes no design input), both whole runs were made again on the same build,
-one at a time, and gave SIGNOFF PASS (run signoff-12, which records both). The project's own checks passed
-on release 1.0.2; on the others only the reports and view checks that
-signoff/pending lists fail (section What is open). CI (`.ci/run`,
-empty HOME) passed 36 of 36 steps in a clean clone of commit 3273149 in 19.6
-minutes. The commits after 3273149 add records, documents and release 1.1.2's
-views and change no design input. The release bars were not run on these
-releases. Every cell below is from run signoff-12; the figures of releases 1.0
-to 1.7.1 are in doc/releases.rst.
+Releases 1.0.2 to 1.7.2 are the design of commit 3273149, and their bench has
+the added checks of bench_checks/ (the parity depth rounds, the counter bytes
+and the snapshot reset; *uvira-lsu specification*, section Bench checks), which
+change no RTL. One `make signoff` from a clean checkout of commit 01e0dac,
+beside the locked limits (run signoff-13), gave SIGNOFF PASS for all six
+releases, 31 checks each (the frozen, levels and record checks have nothing to
+judge). Its layouts are byte for byte those of run signoff-12, which first
+signed these releases off with the bench before the added checks. The
+project's own checks passed on release 1.0.2; on the others only the reports
+and view checks that signoff/pending lists fail (section What is open).
+CI_LINE The release bars were not run on these releases. Every cell below is
+from run signoff-13; the figures of releases 1.0 to 1.7.1 are in
+doc/releases.rst.
 
 | target | bound | 1.0.2 | 1.1.2, way disable | 1.4.2, compact | 1.5.2, 150 MHz | 1.6.3, 32 KB | 1.7.2, low power |
 |---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (second whole run) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (second whole run) | SIGNOFF PASS, 31 checks |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 | setup slack, every mode and corner | at least 0 | +0.255 ns | +0.281 ns | +0.121 ns | +0.047 ns at 6.666 ns | +0.190 ns | +0.432 ns |
 | hold slack, every mode and corner | at least 0 | +0.047 ns | +0.051 ns | +0.029 ns | +0.048 ns | +0.059 ns | +0.077 ns |
 | crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.122 ns, setup +0.827 ns | hold +0.131 ns, setup +0.848 ns | hold +0.063 ns, setup +1.407 ns | hold +0.116 ns, setup +0.733 ns | hold +0.058 ns, setup +1.216 ns | hold +0.095 ns, setup +1.743 ns |
@@ -84,7 +80,7 @@ to 1.7.1 are in doc/releases.rst.
 | die area | 3,336,500 to 3,336,700 um2 (derivatives their own) | 3,336,587 um2 | 3,336,587 um2, release 1.0.2's pins and taps | 2,881,113 um2 | 3,336,587 um2, release 1.1.2's pins and taps | 4,922,482 um2, 2,806.56 x 1,753.92 um | 3,336,587 um2, release 1.1.2's pins and taps |
 | Liberty views against flat timing | within 20 ps per interface | within 18.4 ps | within 15.2 ps | within 19.3 ps | 33.3 ps on the execute inputs' setup, fails | within 11.7 ps | 34.5 ps on the register port's inputs' setup, fails |
 | coverage of lines and branches | 90% | 99.4%, 99.5% | 99.4%, 99.6% | 99.4%, 99.6% | 99.4%, 99.6% | 99.4%, 99.6% | 99.3%, 99.6% |
-| mutants caught | 85% | 28 of 30, control 18 of 20 | 28 of 30, control 18 of 20 | 28 of 30, control 18 of 20 | 28 of 30, control 18 of 20 | 28 of 30, control 19 of 20 | 26 of 30, control 18 of 20 |
+| mutants caught | 85% | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 |
 | power, power-virus window | release 1.7.2 at most 39.5 mW | 47.96 mW, clock 11.23 mW | 44.90 mW, clock 8.59 mW | 45.34 mW, clock 8.80 mW | 51.91 mW, clock 10.73 mW | 50.32 mW, clock 9.96 mW | 36.03 mW, clock 8.35 mW, 80% of release 1.1.2's |
 | clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | 0.323 ns, 3.342 ns | 0.321 ns, 2.407 ns | 0.257 ns, 2.267 ns | 0.404 ns, 2.699 ns | 0.458 ns, 2.613 ns | 0.251 ns, 2.255 ns |
 
@@ -171,27 +167,20 @@ These items stay open in the current releases:
   release 1.1.2 2.407 ns against 2.220 ns, at sign-off's slow corner), and a
   chip retimes its tree to the release's Liberty views. Release 1.0.2's clock
   tree also draws 11.23 mW against release 1.0.1's 8.76 mW.
-- Release 1.1.2's bench, which the low-power part keeps, does not catch two
-  mutants on the part's patch (5, the snapshot's parity-valid bit without its
-  reset, and 13, counter 1's upper-byte gate enable inverted) nor the fault that
-  leaves the clear out of the upper-byte gate's enable; the proof of the part's
-  netlist against release 1.1.2's RTL covers these, and no run of the bench does.
-- Control mutants 108 (the parity backlog's crowding term inverted) and 109 (the
-  parity repair's grant against a lookup of another set inverted), both in
-  `lsu_pipe`, survive in the draws of run signoff-12 (18 of 20 control
-  mutants caught, against a bound of 70%; in release 1.6.3's draw only the
-  crowding term, 19 of 20); the draw of releases 1.0.1 to 1.7.1 held other
-  control mutants and caught all twenty. No better test for
-  them was written in this release: the bench does not check that `ex_req_ready`
-  falls in the cycle after two backlog entries are in use, nor the cycle of a
-  repair's grant.
+- The parity backlog's crowding term inverted for its last entry (entry 5) is
+  not caught by the bench: no run fills entry 5, since the invalidation ahead
+  is written while the seventh lookup of a burst is still in the pipeline. The
+  same term inverted for entries 1 to 4 is caught (run bench-01); the mutant
+  draws of the current releases hold it for entry 3.
 - On a copy with one inferred gate's enable narrowed, the part's gating proof
   ends undecided after its time budget rather than naming the difference; the
   bench's directed run on the netlist catches it (`make lp-equiv-narrowed`, on
   the first gate that clocks store-buffer registers).
-- Mutants 8 and 18 survive (8 and 19, or 20 in the low-power part's draw), 18
-  proved equivalent and 8 differing only under read beats that the interface
-  forbids.
+- Mutants 8 and 18 survive in release 1.0.2's draw (8 and 19 in releases
+  1.1.2, 1.4.2 and 1.5.2, 8 and 20 in the low-power part's, 8 and 21 in the 32
+  KB derivative's): the join flag stuck at 1 was proved equivalent on release
+  1.0's RTL (run real-11), and mutant 8 differs only under read beats that the
+  interface forbids.
 - The write-back select is built by synthesis with 192 nets from ways 0 and 1
   into logic of both pairs where 128 would do (*uvira-lsu design review*, case
   C17).
@@ -235,11 +224,11 @@ then the project's own checks on the routed layout (`make reports`, `scan-sim`,
 `reset-x-routed`, `check-views` and the floorplan check). Two chains run side by
 side: release 1.0.2 (views in views/), release 1.1.2 (`make signoff-eco`, views
 in views/way_disable/) and the low-power part (`make signoff-lp`, log in
-build/lp/signoff.log, views in views/lp/); and the compact derivative (`make
-signoff-compact`, log in build/compact/signoff.log, views in views/compact/),
-the 150 MHz grade (`make signoff-fast`, log in build/fast/signoff.log, views in
-views/fast/) and the 32 KB derivative (`make signoff-32k`, log in
-build/32k/signoff.log, views in views/32k/). Release 1.1.2's own checks add its
+build/lp/signoff.log, views in views/lp/); and the 32 KB derivative (`make
+signoff-32k`, log in build/32k/signoff.log, views in views/32k/), the compact
+derivative (`make signoff-compact`, log in build/compact/signoff.log, views in
+views/compact/) and the 150 MHz grade (`make signoff-fast`, log in
+build/fast/signoff.log, views in views/fast/). Release 1.1.2's own checks add its
 abstract's pins against release 1.0.2's (`make eco-check-pins`), the grade's and
 the low-power part's against release 1.1.2's (`make fast-check-pins`, `make
 lp-check-pins`), and the low-power part's the gating proof (`make lp-equiv`), the
