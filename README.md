@@ -58,7 +58,10 @@ judge). Its layouts are byte for byte those of run signoff-12, which first
 signed these releases off with the bench before the added checks. The
 project's own checks passed on release 1.0.2; on the others only the reports
 and view checks that signoff/pending lists fail (section What is open).
-CI_LINE The release bars were not run on these releases. Every cell below is
+CI (`.ci/run`, empty HOME) passed 36 of 36 steps in a clean clone of commit
+beb938f in 14.0 minutes. The commits after 01e0dac add records and documents and
+change no design input or bench. The release bars were not run on these
+releases. Every cell below is
 from run signoff-13; the figures of releases 1.0 to 1.7.1 are in
 doc/releases.rst.
 
