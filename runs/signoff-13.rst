@@ -68,4 +68,6 @@ fault among them::
 
    PASS  faults       9 of 9 items passed, 316 s
 
+CI passed 36 of 36 steps in a clean clone of commit beb938f (this record's
+commit) in 14.0 minutes with an empty HOME, after the run.
 Not run: the release bars, and the kit's extra design rules.

@@ -61,9 +61,8 @@ and view checks that signoff/pending lists fail (section What is open).
 CI (`.ci/run`, empty HOME) passed 36 of 36 steps in a clean clone of commit
 beb938f in 14.0 minutes. The commits after 01e0dac add records and documents and
 change no design input or bench. The release bars were not run on these
-releases. Every cell below is
-from run signoff-13; the figures of releases 1.0 to 1.7.1 are in
-doc/releases.rst.
+releases. Every cell below is from run signoff-13; the figures of releases 1.0
+to 1.7.1 are in doc/releases.rst.
 
 | target | bound | 1.0.2 | 1.1.2, way disable | 1.4.2, compact | 1.5.2, 150 MHz | 1.6.3, 32 KB | 1.7.2, low power |
 |---|---|---|---|---|---|---|---|
