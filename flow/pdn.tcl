@@ -30,13 +30,15 @@ for {set k 0} {$k < 5} {incr k} {
 }
 
 # trunk width for 8 mV along the full height, each tap feeding a fifth of 90 mW at 1.2 V through
-# TopMetal1 (0.021 ohm/sq) that is drawn evenly along its length
+# TopMetal1 (0.021 ohm/sq) that is drawn evenly along its length, and at most 30 um: the kit's rules
+# ask for slits in TopMetal1 wider than that (Slt.c.TM1), and a tap pin is as wide as its trunk
 set grid_power 0.090
 if {[info exists ::env(GRID_POWER_W)]} {
   set grid_power $::env(GRID_POWER_W)
 }
 set tap_current [expr {$grid_power / 1.2 / 5}]
-set ::trunk_width [format %.2f [expr {$tap_current * 0.021 * $die_height / (2 * 0.008)}]]
+set trunk_width_max 30.0
+set ::trunk_width [format %.2f [expr {min($trunk_width_max, $tap_current * 0.021 * $die_height / (2 * 0.008))}]]
 set trunk_spacing 4.0
 set pair_offset [expr {($::trunk_width + $trunk_spacing) / 2.0}]
 
