@@ -895,11 +895,25 @@ signoff-fast: fast-sources
 	$(MAKE) --no-print-directory check-views $(FAST_VARS) || status=1; \
 	exit $$status
 
-# the kit's extra design rules on the grade's GDS, in a configuration of their own and outside make signoff,
-# since they run for hours on this die
-.PHONY: drc-extra-fast
-drc-extra-fast: fast-gds
-	signoff run signoff/$(TOP)_fast_drc.toml -j 4 --only drc --out $(FAST_DIR)/drc-extra
+# The kit's main and extra design rules on a release's GDS, outside make signoff, since the extra rules
+# run for hours on these dies: sign-off's drc check on a copy of the release's configuration with the
+# extra rules on and a patience of 12, written into the build folder. make -j 6 drc-extra runs all six.
+DRC_EXTRA_DIR := build/drc-extra
+DRC_EXTRA_RELEASES := 1.0.2:gds:$(TOP) 1.1.2:eco-gds:$(TOP)_way_disable 1.4.2:compact-gds:$(TOP)_compact \
+	1.5.2:fast-gds:$(TOP)_fast 1.6.4:32k-gds:$(TOP)_32k 1.7.2:lp-gds:$(TOP)_lp
+drc-extra-config = $(word 3,$(subst :, ,$(filter $(1):%,$(DRC_EXTRA_RELEASES))))
+drc-extra-layout = $(word 2,$(subst :, ,$(filter $(1):%,$(DRC_EXTRA_RELEASES))))
+DRC_EXTRA_TARGETS := $(foreach r,$(DRC_EXTRA_RELEASES),drc-extra-$(firstword $(subst :, ,$(r))))
+.PHONY: drc-extra $(DRC_EXTRA_TARGETS)
+drc-extra: $(DRC_EXTRA_TARGETS)
+$(foreach t,$(DRC_EXTRA_TARGETS),$(eval $(t): $(call drc-extra-layout,$(t:drc-extra-%=%))))
+$(DRC_EXTRA_TARGETS): drc-extra-%:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^patience = 2$$/patience = 12/' -e 's/^extra_rules = false$$/extra_rules = true/' \
+		signoff/$(call drc-extra-config,$*).toml > $(DRC_EXTRA_DIR)/$(call drc-extra-config,$*).toml
+	grep -qx 'patience = 12' $(DRC_EXTRA_DIR)/$(call drc-extra-config,$*).toml
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/$(call drc-extra-config,$*).toml
+	signoff run $(DRC_EXTRA_DIR)/$(call drc-extra-config,$*).toml -j 4 --only drc --out $(DRC_EXTRA_DIR)/$*
 
 # release 1.1's routed layout against the grade's constraints, before any change for the grade
 GRADE_TRACE_ODB ?= $(ECO_RESULTS)/6_final.odb

@@ -4,9 +4,11 @@ drc-01: the kit's extra design rules on release 1.5's GDS
 ``signoff/uvira_lsu_fast_drc.toml``: release 1.5's sign-off configuration with
 the kit's extra rules on (``[decks] extra_rules = true``) and a patience of 12,
 run once with ``--only drc`` and 4 jobs on the GDS of run signoff-08 (final DEF
-c6367a92...), beside the layout work of the 32 KB derivative. ``make
-drc-extra-fast`` runs the same on a fresh build of the grade. Release 1.5's
-layout did not change.
+c6367a92...), beside the layout work of the 32 KB derivative. Release 1.5's
+layout did not change. That configuration is no longer in the tree: ``make
+drc-extra-1.5.2`` runs the same check on release 1.5.2's GDS from a copy of the
+grade's configuration with the extra rules on and a patience of 12 (run
+drc-02).
 
 Result::
 

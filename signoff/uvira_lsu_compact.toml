@@ -163,7 +163,8 @@ committed = "views/compact/ir_summary.txt"
 built = "build/compact/views/ir_summary.txt"
 
 # The kit's extra rules run flat on one core each: on this die two of their six parts had not
-# ended after 90 minutes. A release run of over 10,000 cells leaves them out as well.
+# ended after 90 minutes. A release run of over 10,000 cells leaves them out as well. make drc-extra
+# runs this check with them on, from a copy of this file, outside make signoff.
 [decks]
 extra_rules = false
 

@@ -247,8 +247,9 @@ laid out afresh; they run with the Makefile of commit ad248f0 (`make
 signoff-eco` there).
 
 `make release` applies the release bars to each configuration in turn, and `make
-drc-extra-fast` runs the kit's extra design rules on the grade's GDS, both
-outside `make signoff`. `make power-trace` sorts a sign-off's power table by
+-j 6 drc-extra` runs sign-off's design-rule check with the kit's extra rules on
+each release's GDS (`make drc-extra-1.6.4` on one, logs in build/drc-extra/),
+both outside `make signoff`. `make power-trace` sorts a sign-off's power table by
 class and by unit, and `make lp-unit-counts` counts the low-power part's
 instances by unit against release 1.1.2's. `make reports` runs the layout
 reports (gap column, strip density, port IR, IR result, clocks, crossings,
