@@ -997,8 +997,10 @@ Release 1.6: the 32 KB derivative
        first VDD trunk would reach into the keep-out.
      - minor
      - No fault: the grid places each trunk of a pair (width + 4) / 2 from the
-       tap, so the pins are 34.53 um wide with VDD 38.53 um west of VSS, and
-       the check finds no supply shape in the keep-out.
+       tap, so the pins of releases 1.6 to 1.6.3 are 34.53 um wide with VDD
+       38.53 um west of VSS, those of release 1.6.4 30 um wide with VDD 34 um
+       west of VSS (case K11), and the check finds no supply shape in the
+       keep-out.
      - check-floorplan (taps, keep-out straps)
    * - K10
      - Release 1.0's tag strip is 206.3 um and its channels 247.9 um, not 214
@@ -1009,6 +1011,19 @@ Release 1.6: the 32 KB derivative
        tags, channels of 220.7 um) and, with the tags 2 um from their data rows,
        130.0 um between the tags.
      - run 32k-09
+   * - K11
+     - The trunks of releases 1.6 to 1.6.3, 34.53 um wide over the die's
+       height, break the kit's rule Slt.c.TM1: TopMetal1 wider than 30 um
+       needs slits. The rule belongs to the kit's extra rules, which the
+       sign-off configuration leaves out on this die, so every sign-off passed
+       its drc check.
+     - major
+     - The grid script draws no trunk wider than 30 um (``flow/pdn.tcl``), so
+       release 1.6.4's trunks and tap pins are 30 um wide, which by the trunk
+       formula gives 9.2 mV along the height at 90 mW in place of 8 mV. The
+       other releases' trunks, 28.43 and 17.06 um, are unchanged.
+     - ``make drc-extra-1.6.4``, the kit's extra rules on release 1.6.4's GDS
+       (run drc-02)
 
 
 Release 1.7: the low-power part

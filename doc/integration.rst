@@ -1561,6 +1561,64 @@ power from sign-off's typical corner, with the drops also at 1.25 times.
      - 7.53, 10.00, 3.87, 2.12, 6.50
      - 7.97 and 7.62 mV
 
+Release 1.6.4
+-------------
+
+Release 1.6.4 replaces release 1.6.3. Its ten tap pins and the TopMetal1
+trunks under them are 30 um wide in place of 34.53 um, since the kit's rules
+ask for slits in TopMetal1 wider than 30 um (rule Slt.c.TM1). Each pair keeps
+its inner edges 4 um apart, so each pin's centre moves 2.27 um away from its
+pair's: VDD stands 34 um west of VSS, and the chip's TopMetal2 lands on each
+pin with TopVia2 over the full 30 um square. Its 553 signal pins, outline,
+modes, constraints and port budgets are release 1.6.3's
+(``scripts/compare_lef_pins.py`` against release 1.6.3's abstract: only the
+VDD and VSS pins differ). At the workload's power of 50.74 mW
+(``views/32k/taps.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 24 18 24 18
+
+   * - Tap
+     - Edge
+     - VDD pin centre (um)
+     - VDD current (mA)
+     - VSS pin centre (um)
+     - VSS current (mA)
+   * - 1
+     - north
+     - 439.050, 1,738.920
+     - 12.33
+     - 473.050, 1,738.920
+     - 12.40
+   * - 2
+     - north
+     - 1,351.140, 1,738.920
+     - 16.00
+     - 1,385.140, 1,738.920
+     - 16.51
+   * - 3
+     - north
+     - 2,263.240, 1,738.920
+     - 6.26
+     - 2,297.240, 1,738.920
+     - 9.87
+   * - 4
+     - east
+     - 2,732.480, 1,368.140
+     - 1.87
+     - 2,766.480, 1,368.140
+     - 1.39
+   * - 5
+     - east
+     - 2,732.480, 456.045
+     - 5.83
+     - 2,766.480, 456.045
+     - 2.12
+
+The static drop at 1.25 times the workload's power is 9.53 mV on VDD and
+10.45 mV on VSS (release 1.6.3: 9.34 and 10.19 mV), against 24 mV.
+
 Core connection
 ---------------
 

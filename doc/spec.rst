@@ -1504,7 +1504,8 @@ I x R x L / (2w), with R = 0.021 ohm/sq for TopMetal1. A north trunk with 15 mA
 over the die height of 1,443.96 um needs w of at least 28.43 um for 8 mV. The
 first trunk carries the west region's 16.5 mA over 1,153.5 um and needs 25.0 um.
 The grid script computes the width from the first of these, so every trunk is
-28.43 um wide.
+28.43 um wide. It draws no trunk wider than 30 um, the widest TopMetal1 that
+the kit's rules take without slits (rule Slt.c.TM1).
 
 A Metal5 strap of width w at pitch p, fed from both ends over a span D, drops
 J x p x D^2 x R / (8w) at current density J, with R = 0.103 ohm/sq. Over a span of
@@ -3879,7 +3880,10 @@ four to a column with the outer pairs 162 um from the column's edges (clear of
 the gap column, the channel mouths and the west ends of the east tag pair's
 passage, run 32k-04), and a Metal5 macro grid over each macro's supply pins. The trunks under the taps are sized for 8 mV
 along the die's height with each tap carrying a fifth of 90 mW, which gives
-34.5 um on this die. The derivative's power is expected at 60 to 64 mW:
+34.5 um on this die, the width of releases 1.6 to 1.6.3. From release 1.6.4 on
+they are 30 um wide, the widest TopMetal1 that the kit's rules take without
+slits (rule Slt.c.TM1; *uvira-lsu design review*, case K11), which by the same
+formula gives 9.2 mV at 90 mW. The derivative's power is expected at 60 to 64 mW:
 release 1.1's 46.5 mW with the LRU's clock and register power doubled, and the
 512-deep macros' larger read and write energies (68.90 against 49.63 pJ a data
 read in the typical Liberty). 1.25 times it, 80 mW, stays under the trunks'
@@ -4531,7 +4535,7 @@ predecessor and is laid out afresh.
    * - 1.5.2
      - ``signoff/uvira_lsu_fast.toml``
      - release 1.1.2's
-   * - 1.6.3
+   * - 1.6.3, 1.6.4
      - ``signoff/uvira_lsu_32k.toml``
      - release 1.1.2's with ``32k/``
    * - 1.7.2
@@ -4615,6 +4619,18 @@ passes, because no round fills entry 5: the lowest free entry takes each new
 bad word, and the invalidation ahead is written while the seventh lookup is
 still in the pipeline. The low-power configuration now plants
 ``lp/faults/counter_high_clear.patch`` and requires the bench to fail on it.
+
+Release 1.6.4
+~~~~~~~~~~~~~
+
+Release 1.6.4 is release 1.6.3 with TopMetal1 trunks and tap pins 30 um wide
+in place of 34.53 um, since the kit's rule Slt.c.TM1 asks for slits in
+TopMetal1 wider than 30 um (section Release 1.6: the 32 KB derivative, Grid;
+*uvira-lsu design review*, case K11). Each tap pair keeps its inner edges 4 um
+apart, so VDD stands 34 um west of VSS. Its function, RTL, bench, constraints,
+outline, signal pins and layout settings are release 1.6.3's, and it is laid
+out afresh. The other releases' trunks, 28.43 and 17.06 um, are under the
+rule's width and unchanged.
 
 
 Timing budget
