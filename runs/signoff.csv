@@ -41,19 +41,19 @@ uvira_lsu_32k,bench_workload_operations_per_cycle,0.3314
 uvira_lsu_32k,bench_workload_refills_per_access,0.1254
 uvira_lsu_32k,bench_workload_start_ns,123889
 uvira_lsu_32k,bench_workload_writebacks_per_access,0.1247
-uvira_lsu_32k,cell_area_um2,933694
+uvira_lsu_32k,cell_area_um2,937736
 uvira_lsu_32k,core_area_um2,4.82393e+06
 uvira_lsu_32k,die_area_um2,4.92248e+06
 uvira_lsu_32k,excepted_endpoints,15878
 uvira_lsu_32k,exceptions,10
-uvira_lsu_32k,hold_slack_ns,0.059028
+uvira_lsu_32k,hold_slack_ns,0.098298
 uvira_lsu_32k,max_delays_ns,62.554
 uvira_lsu_32k,period_ns,7.518
-uvira_lsu_32k,power_mw,50.3196
-uvira_lsu_32k,setup_slack_ns,0.189996
+uvira_lsu_32k,power_mw,50.7442
+uvira_lsu_32k,setup_slack_ns,0.215289
 uvira_lsu_32k,synth_cells,44076
 uvira_lsu_32k,timed_endpoints,79053
-uvira_lsu_32k,wire_length_um,5.23351e+06
+uvira_lsu_32k,wire_length_um,5.21622e+06
 uvira_lsu_compact,bench_hit_latency_cycles,4
 uvira_lsu_compact,bench_hit_latency_cycles_three_ways,4
 uvira_lsu_compact,bench_hit_ops_per_kcycle,1000
