@@ -1154,7 +1154,7 @@ defines. A case that lies inside one flop's setup and hold window cannot be show
 by a zero-delay simulation, so its cover is the timing of the paths that remain
 and the reasoning given. Case D4 is mended in releases 1.0.2 and 1.1.2 and in
 every configuration built from release 1.1.2's sources (releases 1.4.2, 1.5.2,
-1.6.3 and 1.7.2). Cases D17 to D20 are what that mend leaves or changes, found
+1.6.3, 1.6.4 and 1.7.2). Cases D17 to D20 are what that mend leaves or changes, found
 by reasoning from the mended RTL and the sections above.
 
 .. list-table::

@@ -1345,3 +1345,51 @@ stuck at 1 in every draw.
    :width: 80%
 
    Routed layout of release 1.1.2 (run signoff-12).
+
+Release 1.6.4
+-------------
+
+Release 1.6.4 is release 1.6.3 with its TopMetal1 trunks and tap pins 30 um wide
+in place of 34.53 um. The kit's rule Slt.c.TM1 asks for slits in TopMetal1
+wider than 30 um, and the ten trunks of releases 1.6 to 1.6.3 broke it along
+their length. The rule is one of the kit's extra rules, which the sign-off
+configurations leave out on these dies, so every sign-off of those releases
+passed its design-rule check (*uvira-lsu design review*, case K11). The grid
+script now draws no trunk wider than 30 um (``flow/pdn.tcl``); each tap pair
+keeps its inner edges 4 um apart, so VDD stands 34 um west of VSS
+(*uvira-lsu integration notes*, section Release 1.6.4). Its function, RTL,
+bench, constraints, outline, signal pins and layout settings are release
+1.6.3's. The other releases' trunks, 28.43 and 17.06 um, are under the rule's
+width, and their layouts did not change: laid out again from commit 7195f33,
+their DEFs with blockages (``final/uvira_lsu.def``) have the sums that runs
+signoff-12 and signoff-13 give, and their views, built again by sign-off's
+first pass and ``make views``, equal the committed ones, file for file.
+
+``make signoff-32k`` gave SIGNOFF PASS with 31 checks on release 1.6.4 (run
+32k-12). ``make -j 6 drc-extra`` ran sign-off's design-rule check with the
+kit's extra rules on every release's GDS (run drc-02).
+
+.. list-table:: Release 1.6.4 against release 1.6.3 (run 32k-12 against signoff-13)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.6.3
+     - 1.6.4
+   * - setup, hold
+     - +0.190, +0.059 ns
+     - +0.215, +0.098 ns
+   * - power, drop at 1.25 times (VDD, VSS)
+     - 50.32 mW, 9.34 and 10.19 mV
+     - 50.74 mW, 9.53 and 10.45 mV
+   * - overflow before detailed routing, own checks that fail
+     - 1 track, in the gap column; report-gap-column
+     - 2 tracks, both in the gap column; report-gap-column
+   * - the kit's extra rules
+     - not run on the release; a 34.53 um trunk breaks Slt.c.TM1 (run drc-02)
+     - run, no marker (run drc-02, 214 minutes)
+
+.. figure:: img/layout_32k.png
+   :width: 80%
+
+   Routed layout of release 1.6.4 (run 32k-12).

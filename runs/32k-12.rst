@@ -5,16 +5,22 @@ The grid script draws no TopMetal1 trunk wider than 30 um (commit 7195f33,
 ``flow/pdn.tcl``), since the kit's rule Slt.c.TM1 asks for slits in TopMetal1
 wider than that and the 32 KB derivative's ten trunks and tap pins were 34.53 um
 wide (*uvira-lsu design review*, case K11). No other input of the derivative
-changed. It was laid out afresh on this session's machine, threads pinned at 8
-(``make 32k-gds``, about 2 minutes), then ``make signoff-32k`` ran in the
-working tree at commit c3d4919 (design inputs those of commit b3d0e99; the
-commits after change only documents), from 12:29 to 13:09 UTC (40 minutes),
+changed. The five other releases, laid out again from the same commit, give
+the DEFs with blockages of run signoff-12 byte for byte (1.0.2 bb6ced6c3f4cb366,
+1.1.2 0617a276017b6388, 1.4.2 183c0bfa3b6410c4, 1.5.2 da641ef827ac3c32, 1.7.2
+f151691aa69a44f1), and sign-off's first pass and ``make views`` on them give
+views equal to the committed ones. The derivative was laid out afresh on this
+machine, threads pinned at 8 (``make 32k-gds``, about 2 minutes), then ``make signoff-32k`` ran in the
+working tree with the content of commit c3d4919 (committed while it ran; its
+design inputs are those of commit b3d0e99, and the commits after change only
+documents and records), from 12:29 to 13:09 UTC (40 minutes),
 beside the extra-rule runs of run drc-02.
 
 Layout
 ------
 
-Final DEF (SHA-256) e922a4d68fe1f23c... The trunks and the ten tap pins are 30
+Final DEF (SHA-256, first 16 digits) e922a4d68fe1f23c, DEF with blockages
+(``final/uvira_lsu.def``) 8e9f60d3f64977bf. The trunks and the ten tap pins are 30
 um wide; each pair keeps its inner edges 4 um apart, so VDD stands 34 um west
 of VSS and each pin's centre moves 2.27 um from release 1.6.3's. The
 abstract's 553 signal pins equal release 1.6.3's (``scripts/compare_lef_pins.py``
