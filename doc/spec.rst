@@ -4846,8 +4846,9 @@ and memory test checks are given in their own sections.
 
 The design-rule check runs without the kit's extra rules, which a release run of
 a design of over 10,000 cells leaves out as well. On this die two of their six
-parts had not ended after 90 minutes. Density is not checked, because no metal
-fill is drawn.
+parts had not ended after 90 minutes. ``make drc-extra`` runs the check with
+them on, apart from ``make signoff``, on each release's GDS (run drc-02).
+Density is not checked, because no metal fill is drawn.
 
 The kit's nwell table finds no NW.b1 marker in the merged GDS, whole or reduced
 to its macros, cells or wiring (run real-10). The 1,034 markers that the same
@@ -4884,7 +4885,10 @@ build, with release 1.1.2's views committed from it, for releases 1.1.2 and
 signoff`` from a clean checkout gave SIGNOFF PASS with 31 checks for all six
 on the same layouts, each mutant draw catching 28 of 30 and all 20 control
 mutants (run signoff-13; *uvira-lsu releases*, section Releases 1.0.2 to 1.7.2).
-Releases 1.0.1 to 1.7.1 were signed off by run signoff-11.
+Releases 1.0.1 to 1.7.1 were signed off by run signoff-11. Release 1.6.4
+(section Release 1.6.4) was signed off by ``make signoff-32k``, SIGNOFF PASS
+with 31 checks (run 32k-12), and the kit's extra rules ran on the GDS of all
+six current releases in run drc-02: no marker on releases 1.0.2 to 1.6.4, and release 1.7.2's latch-up part had not ended when this was written.
 
 
 Model checking

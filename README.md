@@ -16,7 +16,7 @@ domain alone:
 | 1.1.2 | signoff/uvira_lsu_way_disable.toml | 1.0 with the WAY_DISABLE register, so that a part with a failing SRAM macro runs as a three-way, 12 KB cache (1.1) |
 | 1.4.2 | signoff/uvira_lsu_compact.toml | a compact derivative of 2,147.04 x 1,341.90 um with 1.1's function (1.2 to 1.4) |
 | 1.5.2 | signoff/uvira_lsu_fast.toml | a 150 MHz grade of 1.1 in 1.1's outline, pins and taps (1.5) |
-| 1.6.3 | signoff/uvira_lsu_32k.toml | a 32 KB derivative of 1.1 with 512 sets in an outline of 2,806.56 x 1,753.92 um, its port buffers at their pins (1.6, 1.6.1) |
+| 1.6.4 | signoff/uvira_lsu_32k.toml | a 32 KB derivative of 1.1 with 512 sets in an outline of 2,806.56 x 1,753.92 um, its port buffers at their pins (1.6, 1.6.1) and its TopMetal1 trunks and tap pins 30 um wide (1.6.4) |
 | 1.7.2 | signoff/uvira_lsu_lp.toml | a low-power part of 1.1 with clock gates, in 1.1's outline, pins and taps (1.7) |
 
 The first mend (releases 1.0.1 to 1.7.1, patches in domain_reset/) holds the
@@ -36,7 +36,7 @@ bench's added checks (patches in bench_checks/) apply last and change no RTL.
 
 The picture is the routed layout of release 1.1.2 (run signoff-12);
 doc/img/layout_lp.png, layout_32k.png and layout_fast.png show releases 1.7,
-1.6 and 1.5.
+1.6.4 (run 32k-12) and 1.5.
 
 The design is given in *uvira-lsu specification* (doc/spec.rst) and its ports
 and registers in *uvira-lsu interface* (doc/interface.rst). The review table is
@@ -48,43 +48,53 @@ records are in runs/, one file a run.
 
 ## Results
 
-Releases 1.0.2 to 1.7.2 are the design of commit 3273149, and their bench has
-the added checks of bench_checks/ (the parity depth rounds, the counter bytes
-and the snapshot reset; *uvira-lsu specification*, section Bench checks), which
-change no RTL. One `make signoff` from a clean checkout of commit 01e0dac,
-beside the locked limits (run signoff-13), gave SIGNOFF PASS for all six
-releases, 31 checks each (the frozen, levels and record checks have nothing to
-judge). Its layouts are byte for byte those of run signoff-12, which first
-signed these releases off with the bench before the added checks. The
-project's own checks passed on release 1.0.2; on the others only the reports
-and view checks that signoff/pending lists fail (section What is open).
-CI (`.ci/run`, empty HOME) passed 36 of 36 steps in a clean clone of commit
-beb938f in 14.0 minutes. The commits after 01e0dac add records and documents and
-change no design input or bench. The release bars were not run on these
-releases. Every cell below is from run signoff-13; the figures of releases 1.0
-to 1.7.1 are in doc/releases.rst.
+Releases 1.0.2, 1.1.2, 1.4.2, 1.5.2 and 1.7.2 are the design of commit
+3273149, and release 1.6.4 is that commit's release 1.6.3 with its TopMetal1
+trunks and tap pins 30 um wide in place of 34.53 um, the widest that the kit's
+rules take without slits (rule Slt.c.TM1, which releases 1.6 to 1.6.3 broke;
+commit 7195f33). Their bench has the added checks of bench_checks/ (the parity
+depth rounds, the counter bytes and the snapshot reset; *uvira-lsu
+specification*, section Bench checks), which change no RTL. One `make signoff`
+from a clean checkout of commit 01e0dac, beside the locked limits (run
+signoff-13), gave SIGNOFF PASS for the five and for release 1.6.3, 31 checks
+each (the frozen, levels and record checks have nothing to judge). The grid
+change leaves the five as they were: laid out again from commit 7195f33, their
+DEFs are byte for byte those of runs signoff-12 and signoff-13, and their views
+built again equal the committed ones. `make signoff-32k` at commit c3d4919
+(design inputs of commit b3d0e99) gave SIGNOFF PASS, 31 checks, for release
+1.6.4 (run 32k-12). `make -j 6 drc-extra` ran sign-off's design-rule check
+with the kit's extra rules, which `make signoff` leaves out, on all six GDS
+(run drc-02): it passed on five, no marker, in 79 to 214 minutes a release; on release 1.7.2 every part but the extra rules' latch-up part had ended with no marker when this was written, and that part was still running. The project's own checks passed on release
+1.0.2; on the others only the reports and view checks that signoff/pending
+lists fail (section What is open). CI (`.ci/run`, empty HOME) passed 36 of 36
+steps in a clean clone of commit 7126c9b in 20.3 minutes; the commits after it
+add records and documents only. The release bars
+were not run on these releases. Every cell below is from run signoff-13 but
+release 1.6.4's, which are from run 32k-12, and the DRC row's extra rules,
+from run drc-02; the figures of releases 1.0 to 1.7.1 are in
+doc/releases.rst.
 
-| target | bound | 1.0.2 | 1.1.2, way disable | 1.4.2, compact | 1.5.2, 150 MHz | 1.6.3, 32 KB | 1.7.2, low power |
+| target | bound | 1.0.2 | 1.1.2, way disable | 1.4.2, compact | 1.5.2, 150 MHz | 1.6.4, 32 KB | 1.7.2, low power |
 |---|---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| setup slack, every mode and corner | at least 0 | +0.255 ns | +0.281 ns | +0.121 ns | +0.047 ns at 6.666 ns | +0.190 ns | +0.432 ns |
-| hold slack, every mode and corner | at least 0 | +0.047 ns | +0.051 ns | +0.029 ns | +0.048 ns | +0.059 ns | +0.077 ns |
-| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.122 ns, setup +0.827 ns | hold +0.131 ns, setup +0.848 ns | hold +0.063 ns, setup +1.407 ns | hold +0.116 ns, setup +0.733 ns | hold +0.058 ns, setup +1.216 ns | hold +0.095 ns, setup +1.743 ns |
-| global-route overflow, gap-column report | none, report passes | 9 tracks, 8 before detailed routing, none in the gap column, report passes | 5 tracks, 7 before detailed routing, 1 in the gap column, report fails | 915 tracks, 613 before detailed routing, 78 in the gap column, report fails | 177 tracks, 104 before detailed routing, 45 in the gap column, report fails | 1 track, 1 before detailed routing, in the gap column, report fails | 2 tracks, 3 before detailed routing, none in the gap column, report passes |
-| tag-strip density | at most 60% in 20 um bins | 44.3% | 51.0% | 58.5% (w2/w3 held to 72%: 62.2%) | 83.9%, report fails | 54.2% | 57.6% |
-| static IR drop at 1.25 times the power virus | 24 mV per rail | 6.12 mV VDD, 5.68 mV VSS | 9.01 mV VDD, 8.65 mV VSS | 11.27 mV VDD, 10.02 mV VSS (under the derivative's 12 mV grid target) | 9.34 mV VDD, 7.75 mV VSS | 9.34 mV VDD, 10.19 mV VSS | 7.97 mV VDD, 7.62 mV VSS |
-| IR drop at the west port registers | at most 19.2 mV | 4.48 mV VDD, 4.54 mV VSS | 5.18 mV VDD, 6.92 mV VSS | 9.02 mV VDD, 7.94 mV VSS | 6.75 mV VDD, 6.19 mV VSS | 6.30 mV VDD, 6.14 mV VSS | 5.21 mV VDD, 4.79 mV VSS |
+| setup slack, every mode and corner | at least 0 | +0.255 ns | +0.281 ns | +0.121 ns | +0.047 ns at 6.666 ns | +0.215 ns | +0.432 ns |
+| hold slack, every mode and corner | at least 0 | +0.047 ns | +0.051 ns | +0.029 ns | +0.048 ns | +0.098 ns | +0.077 ns |
+| crossing paths with a 0.1 ns clock phase window | at least 0 | hold +0.122 ns, setup +0.827 ns | hold +0.131 ns, setup +0.848 ns | hold +0.063 ns, setup +1.407 ns | hold +0.116 ns, setup +0.733 ns | hold +0.130 ns, setup +1.570 ns | hold +0.095 ns, setup +1.743 ns |
+| global-route overflow, gap-column report | none, report passes | 9 tracks, 8 before detailed routing, none in the gap column, report passes | 5 tracks, 7 before detailed routing, 1 in the gap column, report fails | 915 tracks, 613 before detailed routing, 78 in the gap column, report fails | 177 tracks, 104 before detailed routing, 45 in the gap column, report fails | 3 tracks, 2 before detailed routing, both in the gap column, report fails | 2 tracks, 3 before detailed routing, none in the gap column, report passes |
+| tag-strip density | at most 60% in 20 um bins | 44.3% | 51.0% | 58.5% (w2/w3 held to 72%: 62.2%) | 83.9%, report fails | 53.1% | 57.6% |
+| static IR drop at 1.25 times the power virus | 24 mV per rail | 6.12 mV VDD, 5.68 mV VSS | 9.01 mV VDD, 8.65 mV VSS | 11.27 mV VDD, 10.02 mV VSS (under the derivative's 12 mV grid target) | 9.34 mV VDD, 7.75 mV VSS | 9.53 mV VDD, 10.45 mV VSS | 7.97 mV VDD, 7.62 mV VSS |
+| IR drop at the west port registers | at most 19.2 mV | 4.48 mV VDD, 4.54 mV VSS | 5.18 mV VDD, 6.92 mV VSS | 9.02 mV VDD, 7.94 mV VSS | 6.75 mV VDD, 6.19 mV VSS | 7.18 mV VDD, 6.78 mV VSS | 5.21 mV VDD, 4.79 mV VSS |
 | memory test on all 12 macros, gate simulation of the final netlist | passes, each planted fault fails it | passes, 5,400 cycles to ex_req_ready as the bench counts from the presented write | passes, each planted fault fails it, the faulty-way run passes | passes | passes at 6.666 ns | passes over 512 addresses, 10,776 cycles to ex_req_ready as the bench counts from the presented write | passes |
 | scan shift through every chain, four-state reset | pass | pass | pass | pass | pass | pass, 8 chains, 7,958 flops | pass |
-| DRC and LVS | clean | clean, kit's extra rules left out | clean, kit's extra rules left out | clean, kit's extra rules left out | clean, kit's extra rules left out | clean, kit's extra rules left out | clean, kit's extra rules left out |
+| DRC and LVS | clean | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules: every part but latch-up clean, latch-up not ended (run drc-02) |
 | hit throughput, hit latency, switch latency | 1000 per kcycle, at most 4 cycles, at most 4 cycles | 1000, 4, 3 | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 | the same | the same | the same | the same |
 | instances after synthesis | about 31,000 (62,000 ceiling) | 32,210 | 32,388 | 32,388 | 32,252 | 44,076 (79,000 ceiling) | 30,332, 2,056 fewer than release 1.1.2 |
 | die area | 3,336,500 to 3,336,700 um2 (derivatives their own) | 3,336,587 um2 | 3,336,587 um2, release 1.0.2's pins and taps | 2,881,113 um2 | 3,336,587 um2, release 1.1.2's pins and taps | 4,922,482 um2, 2,806.56 x 1,753.92 um | 3,336,587 um2, release 1.1.2's pins and taps |
-| Liberty views against flat timing | within 20 ps per interface | within 18.4 ps | within 15.2 ps | within 19.3 ps | 33.3 ps on the execute inputs' setup, fails | within 11.7 ps | 34.5 ps on the register port's inputs' setup, fails |
+| Liberty views against flat timing | within 20 ps per interface | within 18.4 ps | within 15.2 ps | within 19.3 ps | 33.3 ps on the execute inputs' setup, fails | within 7.8 ps | 34.5 ps on the register port's inputs' setup, fails |
 | coverage of lines and branches | 90% | 99.4%, 99.5% | 99.4%, 99.6% | 99.4%, 99.6% | 99.4%, 99.6% | 99.4%, 99.6% | 99.3%, 99.6% |
 | mutants caught | 85% | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20 |
-| power, power-virus window | release 1.7.2 at most 39.5 mW | 47.96 mW, clock 11.23 mW | 44.90 mW, clock 8.59 mW | 45.34 mW, clock 8.80 mW | 51.91 mW, clock 10.73 mW | 50.32 mW, clock 9.96 mW | 36.03 mW, clock 8.35 mW, 80% of release 1.1.2's |
-| clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | 0.323 ns, 3.342 ns | 0.321 ns, 2.407 ns | 0.257 ns, 2.267 ns | 0.404 ns, 2.699 ns | 0.458 ns, 2.613 ns | 0.251 ns, 2.255 ns |
+| power, power-virus window | release 1.7.2 at most 39.5 mW | 47.96 mW, clock 11.23 mW | 44.90 mW, clock 8.59 mW | 45.34 mW, clock 8.80 mW | 51.91 mW, clock 10.73 mW | 50.74 mW, clock 10.15 mW | 36.03 mW, clock 8.35 mW, 80% of release 1.1.2's |
+| clock skew at the registers, `clk_core` insertion | derivative at most 0.30 ns, 2.5 ns | 0.323 ns, 3.342 ns | 0.321 ns, 2.407 ns | 0.257 ns, 2.267 ns | 0.404 ns, 2.699 ns | 0.505 ns, 2.151 ns (sign-off's clock skew and mean `clk_core` arrival at the slow corner) | 0.251 ns, 2.255 ns |
 
 ## What is open
 
@@ -100,9 +110,9 @@ check:
 - `fast-global-route-overflow`: release 1.5.2 keeps 104 tracks before detailed
   routing, 45 in the gap column, and its tag strip of ways 0 and 1 reaches
   83.9%, so both reports fail (release 1.5.1: 67, 3 and 73.6%).
-- `32k-global-route-overflow`: release 1.6.3 keeps 1 track before detailed
-  routing, which the gap-column report counts, so that report fails; its strips
-  now pass (54.2%).
+- `32k-global-route-overflow`: release 1.6.4 keeps 2 tracks before detailed
+  routing, both in the gap column, so the gap-column report fails (release
+  1.6.3: 1); its strips pass (53.1%).
 - `lp-global-route-overflow`: release 1.7.2 keeps 3 tracks before detailed
   routing, none in the gap column, so both reports pass.
 - `fast-views`: release 1.5.2's Liberty view gives the execute inputs' setup at
@@ -155,9 +165,10 @@ These items stay open in the current releases:
   reset-01), and the first-access part runs with the port always ready.
 - Release 1.5.2's setup margin at 6.666 ns is thin, +0.047 ns (release 1.5.1:
   +0.165 ns), and release 1.4.2's hold margin +0.029 ns.
-- The design-rule check of `make signoff` runs without the kit's extra rules;
-  run once on release 1.5's GDS they ended in all six parts after 113 minutes
-  with no marker (run drc-01, `make drc-extra-fast`), and not on these releases.
+- The design-rule check of `make signoff` runs without the kit's extra rules,
+  which took 79 to 214 minutes a release here. `make -j 6 drc-extra` runs them
+  apart, and run drc-02 ran them once on the GDS of all six releases:
+  no marker on releases 1.0.2 to 1.6.4; on release 1.7.2 the latch-up part had not ended, so its extra rules are not yet shown clean. A layout that changes must run them again.
 - Density is not checked, because no fill is drawn, and the chip checks it after
   its own fill.
 - The power and the IR drop rest on the macros' typical-only power data, and
