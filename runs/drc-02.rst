@@ -78,14 +78,14 @@ first three, the views' first passes and run 32k-12.
        marker; part 4 was still running at 15:43, when this record was
        written
 
-Every run reports ``ran 862 KLayout rules``, 0 shapes of the database missing
+Every run that ended reports ``ran 862 KLayout rules``, 0 shapes of the database missing
 from the GDS and 0 cells that differ. The main rules' wells part finds 1,034
 markers of NW.b1 in the copy of each layout with 256-deep macros (releases
 1.0.2 to 1.5.2 and 1.7.2), every one inside a macro's outline (checked by
 hand against the macros' places in the DEF), which sign-off treats as black
 boxes and does not count, as in runs drc-01 and real-10; release 1.6.4's
-512-deep macros give none. The longest part was the extra rules' latch-up
-part (part 4) in every run. Density was not checked, since no fill is drawn.
+512-deep macros give none. The extra rules' latch-up part (part 4) ended
+last in every run. Density was not checked, since no fill is drawn.
 
 The recipe's guard was tried on a bad input: on a copy of the 32 KB
 configuration without its ``extra_rules = false`` line, the edited copy lacks
