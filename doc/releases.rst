@@ -1367,9 +1367,7 @@ first pass and ``make views``, equal the committed ones, file for file.
 
 ``make signoff-32k`` gave SIGNOFF PASS with 31 checks on release 1.6.4 (run
 32k-12). ``make -j 6 drc-extra`` ran sign-off's design-rule check with the
-kit's extra rules on every release's GDS (run drc-02): no marker on releases
-1.0.2 to 1.6.4; on release 1.7.2 every part but the latch-up part had ended with
-no marker when this was written.
+kit's extra rules on every release's GDS (run drc-02): no marker on any.
 
 .. list-table:: Release 1.6.4 against release 1.6.3 (run 32k-12 against signoff-13)
    :header-rows: 1

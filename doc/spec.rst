@@ -4888,7 +4888,7 @@ mutants (run signoff-13; *uvira-lsu releases*, section Releases 1.0.2 to 1.7.2).
 Releases 1.0.1 to 1.7.1 were signed off by run signoff-11. Release 1.6.4
 (section Release 1.6.4) was signed off by ``make signoff-32k``, SIGNOFF PASS
 with 31 checks (run 32k-12), and the kit's extra rules ran on the GDS of all
-six current releases in run drc-02: no marker on releases 1.0.2 to 1.6.4, and release 1.7.2's latch-up part had not ended when this was written.
+six current releases in run drc-02: no marker on any.
 
 
 Model checking

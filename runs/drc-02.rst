@@ -72,13 +72,11 @@ first three, the views' first passes and run 32k-12.
      - 214 minutes
      - PASS, 0 markers; Slt.c.TM1 0 errors in the extra rules' part 5
    * - 1.7.2
-     - 13:00, not ended
-     - over 163 minutes
-     - every part but the extra rules' latch-up part (part 4) ended with no
-       marker; part 4 was still running at 15:43, when this record was
-       written
+     - 13:00, 15:51
+     - 171 minutes
+     - PASS, 0 markers
 
-Every run that ended reports ``ran 862 KLayout rules``, 0 shapes of the database missing
+Every run reports ``ran 862 KLayout rules``, 0 shapes of the database missing
 from the GDS and 0 cells that differ. The main rules' wells part finds 1,034
 markers of NW.b1 in the copy of each layout with 256-deep macros (releases
 1.0.2 to 1.5.2 and 1.7.2), every one inside a macro's outline (checked by

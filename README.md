@@ -64,7 +64,7 @@ built again equal the committed ones. `make signoff-32k` at commit c3d4919
 (design inputs of commit b3d0e99) gave SIGNOFF PASS, 31 checks, for release
 1.6.4 (run 32k-12). `make -j 6 drc-extra` ran sign-off's design-rule check
 with the kit's extra rules, which `make signoff` leaves out, on all six GDS
-(run drc-02): it passed on five, no marker, in 79 to 214 minutes a release; on release 1.7.2 every part but the extra rules' latch-up part had ended with no marker when this was written, and that part was still running. The project's own checks passed on release
+(run drc-02): it passed on every one, no marker, in 79 to 214 minutes a release. The project's own checks passed on release
 1.0.2; on the others only the reports and view checks that signoff/pending
 lists fail (section What is open). CI (`.ci/run`, empty HOME) passed 36 of 36
 steps in a clean clone of commit 7126c9b in 20.3 minutes; the commits after it
@@ -86,7 +86,7 @@ doc/releases.rst.
 | IR drop at the west port registers | at most 19.2 mV | 4.48 mV VDD, 4.54 mV VSS | 5.18 mV VDD, 6.92 mV VSS | 9.02 mV VDD, 7.94 mV VSS | 6.75 mV VDD, 6.19 mV VSS | 7.18 mV VDD, 6.78 mV VSS | 5.21 mV VDD, 4.79 mV VSS |
 | memory test on all 12 macros, gate simulation of the final netlist | passes, each planted fault fails it | passes, 5,400 cycles to ex_req_ready as the bench counts from the presented write | passes, each planted fault fails it, the faulty-way run passes | passes | passes at 6.666 ns | passes over 512 addresses, 10,776 cycles to ex_req_ready as the bench counts from the presented write | passes |
 | scan shift through every chain, four-state reset | pass | pass | pass | pass | pass | pass, 8 chains, 7,958 flops | pass |
-| DRC and LVS | clean | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules: every part but latch-up clean, latch-up not ended (run drc-02) |
+| DRC and LVS | clean | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) | clean; kit's extra rules clean (run drc-02) |
 | hit throughput, hit latency, switch latency | 1000 per kcycle, at most 4 cycles, at most 4 cycles | 1000, 4, 3 | four ways and three: 1000 and 1000, 4 and 4, 3 and 3 | the same | the same | the same | the same |
 | instances after synthesis | about 31,000 (62,000 ceiling) | 32,210 | 32,388 | 32,388 | 32,252 | 44,076 (79,000 ceiling) | 30,332, 2,056 fewer than release 1.1.2 |
 | die area | 3,336,500 to 3,336,700 um2 (derivatives their own) | 3,336,587 um2 | 3,336,587 um2, release 1.0.2's pins and taps | 2,881,113 um2 | 3,336,587 um2, release 1.1.2's pins and taps | 4,922,482 um2, 2,806.56 x 1,753.92 um | 3,336,587 um2, release 1.1.2's pins and taps |
@@ -168,7 +168,7 @@ These items stay open in the current releases:
 - The design-rule check of `make signoff` runs without the kit's extra rules,
   which took 79 to 214 minutes a release here. `make -j 6 drc-extra` runs them
   apart, and run drc-02 ran them once on the GDS of all six releases:
-  no marker on releases 1.0.2 to 1.6.4; on release 1.7.2 the latch-up part had not ended, so its extra rules are not yet shown clean. A layout that changes must run them again.
+  no marker on any. A layout that changes must run them again.
 - Density is not checked, because no fill is drawn, and the chip checks it after
   its own fill.
 - The power and the IR drop rest on the macros' typical-only power data, and
